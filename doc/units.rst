@@ -1,0 +1,236 @@
+Unit interfaces
+===============
+
+The top ``ack_proxy`` holds the three reset synchronizers, the seven units and the ten SRAM wrappers. Every unit but
+``emu_link`` and ``apb_regs`` runs on ``clk_core`` with the synchronized core reset ``core_rst_n``. Records passed
+between units are the packed structs of ``ack_pkg``. A pulse is high for exactly one cycle. Cycle numbers below
+count ``clk_core`` edges, and "registered" means that the signal leaves a flop.
+
+Every unit that has clock gates takes ``test_enable`` (the top's ``scan_en``) for their test enable.
+
+Top-level signals
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``core_rst_n``, ``emu_rst_n``, ``apb_rst_n``
+     - ``reset_sync`` at the top
+     - all units of the domain
+     - asynchronous assertion, synchronous release, bypassed by ``test_mode``
+   * - ``ppdu_start``, ``ppdu_info``
+     - ``rx_parser``
+     - ``scoreboard``
+     - a PPDU was accepted; ``ppdu_info`` holds until the next ``ppdu_start``
+   * - ``ppdu_end``
+     - ``rx_parser``
+     - ``scoreboard``
+     - pulse, no earlier than the cycle of the PPDU's last ``mpdu_end_valid``
+   * - ``rx_active``
+     - ``rx_parser``
+     - ``session_table``
+     - a PPDU is being received
+   * - ``word_valid``, ``word``
+     - ``rx_parser``
+     - ``buffer_manager``
+     - MPDU words of accepted PPDUs, FCS included, no delimiters or padding words
+   * - ``ta_valid``, ``ta``
+     - ``rx_parser``
+     - ``session_table``
+     - pulse in the cycle in which MPDU word 3 is on ``word``
+   * - ``header_valid``, ``header``
+     - ``rx_parser``
+     - ``session_table``
+     - pulse in the cycle in which word 6 (word 4 of a BAR) is on ``word``; at most once an MPDU
+   * - ``mpdu_end_valid``, ``mpdu_end``
+     - ``rx_parser``
+     - ``scoreboard``, ``buffer_manager``
+     - pulse in the cycle after the MPDU's last word was on ``word``; exactly once for every ``word.first``
+   * - ``lookup_valid``, ``lookup``
+     - ``session_table``
+     - ``scoreboard``, ``buffer_manager``
+     - registered, in the cycle after ``header_valid``
+   * - ``store_done_valid``, ``store_ok``
+     - ``buffer_manager``
+     - ``scoreboard``
+     - in the same cycle as ``mpdu_end_valid``: the MPDU was written whole into pages
+   * - ``verdict_valid``, ``verdict``
+     - ``scoreboard``
+     - ``buffer_manager``
+     - one for every ``mpdu_end_valid``, in order, in that cycle or later
+   * - ``window_move_valid``, ``window_move``
+     - ``scoreboard``
+     - ``buffer_manager``
+     - a session's window moved (ahead MPDU or BAR)
+   * - ``fresh_clear_valid``, ``fresh_clear_session``
+     - ``scoreboard``
+     - ``session_table``
+     - the fresh session's first load has been done
+   * - ``win_start_write_valid``, ``win_start_write_session``, ``win_start_write``
+     - ``scoreboard``
+     - ``session_table``
+     - write-back of ``WinStart``
+   * - ``scoreboard_busy``
+     - ``scoreboard``
+     - ``rx_parser``, ``session_table``
+     - PPDU work not finished: a load, held accepts, a reply pending or in flight, or a write-back
+   * - ``session_changed_valid``, ``session_changed``
+     - ``session_table``
+     - ``scoreboard``
+     - a session was enabled or disabled; the scoreboard drops a bitmap it holds for it
+   * - ``session_enable_valid``, ``session_enable``, ``session_start_sn``
+     - ``session_table``
+     - ``buffer_manager``
+     - a session was enabled; its release pointer starts at the SN
+   * - ``session_disable_valid``, ``session_disable``
+     - ``session_table``
+     - ``buffer_manager``
+     - a session was disabled; drain its list in SN order
+   * - ``list_nonempty[SESSIONS]``, ``release_pointer[SESSIONS]``
+     - ``buffer_manager``
+     - ``session_table``
+     - for the enable check and ``SESSION_SN`` reads
+   * - ``reply_request_valid``, ``reply_request``, ``bitmap[255:0]``
+     - ``scoreboard``
+     - ``reply_builder``
+     - ``bitmap`` is the working register, circular, held until ``reply_busy`` falls
+   * - ``reply_busy``
+     - ``reply_builder``
+     - ``scoreboard``
+     - from the cycle after the request until the last word was taken
+   * - ``rel_valid``, ``rel_ready``, ``rel_word``
+     - ``buffer_manager``
+     - ``emu_link``
+     - write side of the release FIFO
+   * - ``rel_read_pointer[4:0]``
+     - ``emu_link``
+     - ``buffer_manager``
+     - binary count of release words the emulator took, modulo 32, in ``clk_core``
+   * - ``state_valid``, ``state_data``
+     - ``emu_link``
+     - ``session_table``, ``buffer_manager``
+     - one state message, pulse; always taken
+   * - ``link_reset``
+     - ``emu_link``
+     - ``session_table``, ``buffer_manager``
+     - level in ``clk_core``: the link is being reset after ``rst_emu_n``
+   * - ``rx_enable``, ``own_address``, ``sifs``, ``reserve_pages``, ``rate_table``
+     - ``apb_regs``
+     - units
+     - core-domain configuration registers
+   * - ``reg_session_*``
+     - ``apb_regs``
+     - ``session_table``
+     - core-domain access to the session registers
+   * - ``free_pages``
+     - ``buffer_manager``
+     - ``apb_regs``
+     - ``BUFFER_STATUS``
+   * - ``count_*``
+     - units
+     - ``apb_regs``
+     - one pulse for each counted event
+
+Parser
+------
+
+Stage A is the input register of the PHY RX pins. Stage B registers the word stream with its flags, and the header
+fields are captured from stage A into flops in parallel with stage B, so ``header_valid`` rises in the cycle in which
+the classifying word is on ``word``. The FCS is checked on the CRC register's next value in the cycle of the last
+word, so ``mpdu_end`` follows one cycle later. The parser ignores a ``phy_rx_start`` while ``rx_enable`` is clear,
+while ``scoreboard_busy`` is high, or less than ``RX_GAP_CYCLES`` cycles after the previous ``phy_rx_end``, and counts
+it in ``count_rx_ignored``.
+
+Session table
+-------------
+
+The TA is compared against every entry at ``ta_valid`` and the per-entry match is registered. At ``header_valid`` the
+TID and the enable bits are compared, the lowest matching entry is encoded, and ``lookup`` is registered with the
+entry's attributes. ``hit`` is set only for classes QoS data, QoS Null and BAR. Session register writes wait for
+``!rx_active && !scoreboard_busy`` and are then carried out in one cycle.
+
+Scoreboard and reply latency
+----------------------------
+
+The scoreboard loads the session's eight bitmap words on port 1 of ``u_bitmap_ram`` from the cycle of
+``lookup_valid``, starting with the word that holds ``WinStart``. A read issued in cycle ``t`` is registered at the
+end of cycle ``t + 1`` with no logic ahead of that register, and copied into the working register at the end of cycle
+``t + 2``. Accepts that arrive during the load are held, at most four, and applied one a cycle once the load is done.
+The reply request is raised in the cycle in which the last held accept is applied, so the first reply word, which does
+not depend on the bitmap, is registered in parallel with it.
+
+.. list-table:: Immediate BAR, cycles after the cycle that samples phy_rx_end (E)
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - E - 1
+     - TID word (word 4) on the pins
+   * - E
+     - TID word in stage A
+   * - E + 1
+     - ``header_valid``, TID word on ``word``
+   * - E + 2
+     - ``lookup_valid``; first bitmap read issued
+   * - E + 3
+     - ``mpdu_end_valid`` of the BAR; its window move is held
+   * - E + 9
+     - eighth read issued
+   * - E + 11
+     - eighth word registered from the RAM
+   * - E + 12
+     - working register complete; held window move applied; reply request; first reply word registered
+   * - E + 13
+     - first reply word and TX vector at the port
+
+The write-back of the working register takes eight cycles on port 0 after ``ppdu_end`` and after every held accept
+was applied. The session and its bitmap stay in the working register afterwards. A next PPDU of the same session uses
+them with no load; a PPDU of another session loads after the write-back, which the gap between PPDUs leaves room for.
+
+Buffer manager
+--------------
+
+Page ``p`` lies in ``u_page_ram[p % 8]`` at words ``16 * (p / 8)`` to ``16 * (p / 8) + 15``. Word 0 of an MPDU's first
+page holds its descriptor, written in the cycle after the MPDU's last word, when port 0 is free because a delimiter or
+a PPDU gap always follows an MPDU. ``u_link_ram`` holds one word for each page.
+
+.. list-table:: Link RAM word of page p
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - next page of the same MPDU (not used on its last page)
+   * - 15:8
+     - first page of the next MPDU on the same list (first pages only)
+   * - 27:16
+     - SN of that next MPDU (first pages only)
+   * - 31:28
+     - zero
+
+The two halves are written with the RAM's byte masks, so a page link and a list append never read the word first.
+Each list keeps its head page, head SN and tail page in flops, with the release pointer and a pending flush target. A
+walk reads the link RAM on port 1 at two cycles a link. A walk step whose link word was the tail's at the time of an
+append in the cycles between its read and its use is read again.
+
+Emulator link
+-------------
+
+The release FIFO holds 16 words of 34 bits and the state FIFO 4 words of 32 bits, both with Gray pointers. Each side of
+a FIFO is reset asynchronously by its own domain's reset and synchronously, through a two-stage synchronizer, by the
+other domain's reset. Pointers cross through three stages, one more than the reset indication, so the surviving side
+sees the reset before any pointer that it could move. ``link_reset`` rises in ``clk_core`` as soon as the emulator's
+reset is seen and falls once both sides are out of reset with empty FIFOs; while it is high the buffer manager frees
+nothing and sends nothing.
+
+APB slave
+---------
+
+The APB side holds address, data and direction and raises a request level; the core side captures them when the
+synchronized request rises, checks three cycles later that the request is still high, carries out the access and
+raises an acknowledge level, which the APB side waits for before it ends the transfer with ``apb_pready``. Both sides
+then return to idle. A reset of either side drops its level, so the other side finishes and discards the handshake.
