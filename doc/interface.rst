@@ -354,9 +354,9 @@ the last word at zero. ``phy_tx_vector`` is valid with every word: bits 19:0 giv
 Once the first word is presented, ``phy_tx_valid`` stays high until the last word is taken.
 
 Reply latency is counted in core cycles from the cycle in which ``phy_rx_end`` is sampled to the first cycle with
-``phy_tx_valid`` high. With ``phy_tx_ready`` high it is at most 16 for every reply kind (14 in this design).
+``phy_tx_valid`` high. With ``phy_tx_ready`` high it is at most 16 for every reply kind, and 13 for the slowest, an immediate BAR.
 
-The PHY starts the next PPDU no earlier than 32 cycles after ``phy_rx_end`` and no earlier than 4 cycles after the
+The PHY starts the next PPDU no earlier than 32 cycles after ``phy_rx_end`` and no earlier than 8 cycles after the
 last reply word was taken. A PPDU that starts earlier, or while ``RX_ENABLE`` is clear, is ignored whole and counted
 in ``CNT_RX_IGNORED``. These gaps are far shorter than the SIFS and the reply's airtime, so a real PHY never comes near
 them.
@@ -607,7 +607,8 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its own clock. A domain in reset keeps its
+Each reset is asserted asynchronously and released synchronously to its own clock. A reset must be held low for at
+least 80 ns, two cycles of the slowest clock, with all three clocks running, so that the other domains see it. A domain in reset keeps its
 outputs idle (``phy_tx_valid``, ``emu_rel_valid``, ``emu_st_ready`` and ``apb_pready`` low) and accepts no transfer.
 
 - ``rst_core_n`` alone disables every session, frees every page, clears the counters and the registers of the core
@@ -615,8 +616,9 @@ outputs idle (``phy_tx_valid``, ``emu_rel_valid``, ``emu_st_ready`` and ``apb_pr
   ``apb_pslverr``. The release link stops within three ``clk_emu`` cycles; an MPDU cut short on it is ended by the next
   ``emu_rel_first``, and the emulator must drop it. Both link FIFOs are emptied.
 - ``rst_emu_n`` alone empties both link FIFOs and clears every pause. The core then sends again, from its descriptor
-  word, every MPDU that the emulator had not taken whole, oldest first. Pages of MPDUs that were taken whole stay
-  freed, and no other page is freed.
+  word, every MPDU that the emulator had not taken whole, oldest first. An MPDU whose last word the emulator took before
+  the reset is never sent again, however close the reset came: the count of words taken is held through the reset
+  until the core has read it. Pages of MPDUs that were taken whole are freed, and no other page is.
 - ``rst_apb_n`` alone idles the APB slave. A transfer in progress is abandoned; the core finishes and discards a
   request that it had already seen, and acts on no request whose address and data were not held stable, so an APB reset
   never writes a register.

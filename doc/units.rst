@@ -223,9 +223,12 @@ Emulator link
 The release FIFO holds 16 words of 34 bits and the state FIFO 4 words of 32 bits, both with Gray pointers. Each side of
 a FIFO is reset asynchronously by its own domain's reset and synchronously, through a two-stage synchronizer, by the
 other domain's reset. Pointers cross through three stages, one more than the reset indication, so the surviving side
-sees the reset before any pointer that it could move. ``link_reset`` rises in ``clk_core`` as soon as the emulator's
-reset is seen and falls once both sides are out of reset with empty FIFOs; while it is high the buffer manager frees
-nothing and sends nothing.
+sees the reset before any pointer that it could move. The release FIFO's read pointer on the emulator side is the one
+exception to the emulator reset: it is held, not cleared, until the core has seen its last value, and then cleared by
+the link's own synchronous clear. So an MPDU whose last word was taken just before ``rst_emu_n`` is freed and never sent
+again. ``link_reset`` rises in ``clk_core`` as soon as the emulator's reset is seen and falls once both sides are out
+of reset with empty FIFOs. While it is high the buffer manager sends nothing and keeps counting words taken from
+``rel_read_pointer``, which holds the last count until ``link_reset`` falls and restarts at 0 after it.
 
 APB slave
 ---------

@@ -1,0 +1,561 @@
+Animas-ACK implementation plan
+==============================
+
+Animas-ACK answers 802.11 frames for a MAC that runs in an emulator, far too slowly to reply within SIFS. It takes
+every PPDU from the PHY at one 32-bit word per 80 MHz core cycle (2.56 Gb/s, no back-pressure), checks delimiters and
+FCS, keeps a block-ack scoreboard for each agreement, sends an ACK or a compressed block ack within 16 core cycles of
+the end of reception, and buffers the accepted MPDUs until the emulator takes them in sequence order. The block is one
+flat level on sky130hd with about 36,000 cells and ten SRAM macros. A late kit update is applied to the routed
+database by an ECO. What is seen at the ports and registers is given in the interface specification, and the unit
+ports and their cycle timing in Unit interfaces.
+
+Units and data flow
+-------------------
+
+::
+
+   PHY RX -> rx_parser -> session_table -> scoreboard -> reply_builder -> PHY TX
+                 |                              | window moves
+                 +--> buffer_manager <----------+
+                           |
+                           +--> page RAMs --> emu_link --> release link
+   state link --> emu_link --> buffer_manager (window update), session_table (pause)
+   APB --> apb_regs --> session_table, rate table, counters
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (instance)
+     - clock
+     - contents
+   * - ``rx_parser`` (``u_rx_parser``)
+     - core
+     - PHY input registers, delimiter search (CRC-8, signature 0x4E), FCS as a CRC-32 over one word a cycle with a
+       last word of 1 to 4 bytes, header decode and frame class
+   * - ``session_table`` (``u_session_table``)
+     - core
+     - ``SESSIONS`` entries in flops (16 in this design), TA and TID compared against every entry in two registered
+       stages
+   * - ``scoreboard`` (``u_scoreboard``)
+     - core
+     - bitmap RAM, a 256-bit working register for the PPDU's session, SN classification, window moves, write-back
+       after the PPDU
+   * - ``reply_builder`` (``u_reply_builder``)
+     - core
+     - ACK and compressed block ack (64 or 256 bits), duration and TX vector from the rate table, bitmap rotated to
+       ``WinStart`` 32 bits a cycle, CRC-32, PHY TX handshake
+   * - ``buffer_manager`` (``u_buffer_manager``)
+     - core
+     - free-page bitmap with the reserve, page writes, link RAM, per-session lists and release pointers, release in
+       SN order, the queue of MPDUs with words in the release FIFO
+   * - ``emu_link`` (``u_emu_link``)
+     - emu and core
+     - release FIFO (core to emu) and state FIFO (emu to core), link ports, reset exchange between the two domains
+   * - ``apb_regs`` (``u_apb_regs``)
+     - apb and core
+     - APB slave, registers, request and acknowledge handshake into ``clk_core``
+   * - common modules
+     -
+     - ``crc32_word``, ``async_fifo``, ``sync_bit``, ``reset_sync``, ``clock_gate``, ``ram_512x32``, ``ram_256x32``
+
+Rules that span units:
+
+- The PPDU's session is fixed by the first MPDU that matches an enabled session and passes its FCS. A bitmap loaded for
+  a matching MPDU that then fails its FCS is provisional, and a later MPDU of another session loads its own. MPDUs of
+  any other session in the PPDU are neither buffered nor acknowledged, so the peer retries them.
+- Unicast MPDUs for the own address that match no session go on the default queue and get an ACK when they are alone
+  in the PPDU and ask for one. Group-addressed data and management MPDUs go on the default queue with no reply. Other addresses are
+  dropped.
+- A new MPDU is acknowledged as received only when it passed its FCS and was buffered whole. If pages run out in the
+  middle of an MPDU, its pages are given back and its bit stays clear, so the peer retries it.
+- Each session keeps an arrival-order list in the link RAM and one release pointer. RX only appends. The release
+  engine looks for the pointer's SN at the head of the list, and walks the list when a retry has filled a hole. A walk
+  takes two cycles a link on port 1 and never stalls RX. A walk step whose link word was changed by an append between
+  its read and its use is read again.
+- A scoreboard window move, an emulator window update and the release of the MPDU at the pointer each move the
+  release pointer forward. Each move releases every older MPDU of the session in SN order, skipping holes. An accepted
+  MPDU whose SN is behind its pointer is acknowledged and not kept, so a late retry neither stalls a list nor leaks
+  pages.
+- An MPDU that cannot be released at once may not take the last ``RESERVE`` free pages (section Page reserve).
+- Session register writes are carried out between PPDUs, after the reply and the write-back, so every PPDU sees one
+  session state from its start to its end. Enabling makes a session fresh, and its first bitmap load returns zeros.
+  Enabling a session whose list is not yet empty ends with PSLVERR.
+- QoS Null frames are acknowledged and never touch the scoreboard.
+
+The outcome of requests that meet on one address or resource is given in the interface specification, section
+Requests that meet.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - contents
+     - port 0 (write)
+     - port 1 (read)
+   * - ``u_bitmap_ram``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 479.78 x 397.5
+     - eight words per session at {session, word}, room for 32 sessions
+     - write-back
+     - bitmap load
+   * - ``u_page_ram[0..7]``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.54
+     - 256 pages of 64 bytes, page ``p`` in RAM ``p mod 8``
+     - RX writes and descriptors
+     - release reads
+   * - ``u_link_ram``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 479.78 x 397.5
+     - one word per page (next page, next MPDU of the list and its SN)
+     - links and appends, by byte mask
+     - walks
+
+All SRAMs run on ``clk_core``. A read issued in one cycle changes the read data after the falling edge of the next
+(0.383 to 0.529 ns for the 512-word macro and 0.339 to 0.484 ns for the 256-word one in the typical view). The data
+is registered at the following rising edge with no logic ahead of the register but the merge of the page RAMs. Inputs
+need 0.103 ns of setup in the typical view.
+
+The kit gives typical Liberty only for these macros. Every slow-corner figure on an SRAM path is therefore an
+estimate, timed with a 10% derate on the macro, and the SRAM paths keep margin for a slow-corner macro that is worse
+than that.
+
+Reply latency
+-------------
+
+The session's bitmap is loaded into the working register as soon as TA and TID are known (word 6 of a QoS MPDU,
+word 4 of a BAR). The load is eight reads on port 1, starting with the word that holds ``WinStart``. Accepts that
+arrive during the load are held, at most four, and applied one a cycle after it. A reply starts only when the working
+register is complete and every held accept is applied, because a PHY frame cannot pause once it has started.
+
+The worst case is an immediate BAR, whose TID arrives in the word before the FCS. Cycles count from E, the cycle that
+samples ``phy_rx_end``, as in Unit interfaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - E - 1
+     - TID word on the pins
+   * - E
+     - TID word in the input register
+   * - E + 1
+     - ``header_valid``
+   * - E + 2
+     - ``lookup_valid``, first bitmap read issued
+   * - E + 3
+     - ``mpdu_end_valid`` of the BAR, window move held
+   * - E + 9
+     - eighth read issued
+   * - E + 11
+     - eighth word registered from the RAM
+   * - E + 12
+     - working register complete, held move applied, reply request, first reply word registered
+   * - E + 13
+     - first reply word and TX vector at the port
+
+The first word leaves at E + 13 against the specification's bound of 16, which leaves 3 cycles. For a long MPDU the
+bitmap was loaded long before the end, so the reply waits only for the FCS verdict (``mpdu_end_valid`` at E + 3, the
+accept and the request at E + 4) and leaves at E + 5. Any stage that closure adds on the TID, load or reply path is
+counted against this table, and the bench measures every reply kind, including a 256-bit BAR whose SSN falls in the
+last bitmap word.
+
+A next PPDU of the same session uses the bitmap still held in the working register and does not read the RAM. A PPDU
+of another session loads after the write-back.
+
+Clocks, resets and crossings
+----------------------------
+
+The three functional clocks are mutually asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+     - logic
+   * - ``clk_core``
+     - 12.5 (80 MHz)
+     - 0.375
+     - 0.05
+     - parser, session table, scoreboard, reply builder, buffer manager, all SRAMs, and the core sides of
+       ``emu_link`` and ``apb_regs``
+   * - ``clk_emu``
+     - 20 (50 MHz)
+     - 0.6
+     - 0.05
+     - the emulator side of both link FIFOs and the link ports
+   * - ``clk_apb``
+     - 40 (25 MHz)
+     - 1.2
+     - 0.05
+     - the APB side of ``apb_regs``
+   * - every clock in ``shift``
+     - 50 (20 MHz)
+     - 1.5
+     - 0.05
+     - scan chains
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps. Banks of registers that load rarely (session
+entries, working bitmap, header capture, FIFO storage, APB banks) are gated by ``clock_gate``, a wrapper of
+``sky130_fd_sc_hd__sdlclkp_4`` whose test enable is ``scan_en``.
+
+Crossings:
+
+- Release FIFO, core to emu, 16 words of 34 bits (data, first, last), Gray pointers. Its read pointer, brought into
+  ``clk_core``, tells the buffer manager which words the emulator has taken.
+- State FIFO, emu to core, 4 words of 32 bits, Gray pointers.
+- APB request and acknowledge levels through ``sync_bit``, with address, data and direction held stable while the
+  request crosses.
+- The reset indications between the domains, and the three reset pins.
+
+Every crossing has ``clk_core`` on one side. Each is bounded in the constraints by a maximum delay of 12.5 ns that
+ignores clock latency, with no hold check, and each exception carries its reason. We use no clock groups and no
+blanket false paths, so a path that misses a synchronizer still shows in timing.
+
+Resets:
+
+- Each domain's reset pin is asserted asynchronously and released through ``reset_sync`` on its own clock.
+  ``test_mode`` bypasses the synchronizers so that scan controls the resets from the pins.
+- A domain in reset keeps its outputs idle and accepts no transfer. What each reset alone does is given in the
+  interface specification, section Resets.
+- Each side of a link FIFO is reset asynchronously by its own domain and synchronously, through a two-stage
+  ``sync_bit``, by the other domain. The surviving side therefore never has a flop cleared between its own clock edges.
+  When ``rst_core_n`` alone is asserted, ``emu_rel_valid`` and ``emu_st_ready`` fall on a ``clk_emu`` edge, inside
+  their port budget.
+- Gray pointers cross in three stages, one more than the reset indication. A reset can move a pointer only after the
+  reset itself has changed, so the surviving side sees the indication no later than any pointer value that the reset
+  produced. When a first stage goes metastable the two can arrive in the same cycle, so each side gates its use of
+  the other side's pointer with the indication as it leaves the synchronizer, with no register between.
+- While ``link_reset`` is high the buffer manager frees no page and sends nothing.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. Flops are swapped after the floorplan and stitched by location after the first global
+placement into eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+   * - 0 to 5
+     - ``clk_core``
+   * - 6
+     - ``clk_emu``
+   * - 7
+     - ``clk_apb``
+
+Each chain stays on one clock, so no lockup latch is needed. No chain ends on a synchronizer's first stage. In the
+``shift`` mode every clock runs at 20 MHz with ``scan_en`` and ``test_mode`` high. The scan ports stand in the RTL
+with ``scan_out`` tied low until the chains are stitched, and the sign-off configuration lists them as inserted.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the synthesized netlist with every flop counted as its scan flop, without
+taps, fill or clock tree, over the core area less the macro footprints. The macro sizes are those of the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - result
+   * - page RAMs
+     - 8 x 683.1 x 416.54 um
+     - 2.276 mm2
+   * - bitmap and link RAMs
+     - 2 x 479.78 x 397.5 um
+     - 0.381 mm2
+   * - macros
+     -
+     - 2.658 mm2
+   * - standard cells (estimate)
+     -
+     - 0.45 mm2
+   * - core at 48%
+     - 2.658 + 0.45 / 0.48
+     - 3.596 mm2
+   * - core, 3:2, long side north to south
+     - width sqrt(3.596 / 1.5), height 1.5 x width
+     - 1,549 x 2,323 um
+
+The cell area is the plan's estimate. The first synthesis replaces it, and the floorplan script derives the core and
+everything below from the netlist it reads, rounded to the site and row grid. Rounding up gives 47.8% here.
+
+The long side runs north to south so that the 683.1 um page RAMs fit two abreast and five high without turning them. A
+west to east long side fits only three abreast, and a macro turned by 90 degrees would lay its met4 supply pins
+parallel to the met5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - arithmetic
+     - um
+   * - west and east strips
+     -
+     - 12
+   * - spine beside the page RAMs
+     - 1,549 - 2 x 683.1 - 2 x 12
+     - 159
+   * - spine beside row 3
+     - 1,549 - 2 x 479.78 - 2 x 12
+     - 565
+   * - height left to the channels and bands
+     - 2,323 - (4 x 416.54 + 397.5)
+     - 259.3
+   * - each of four channels
+     - 259.3 / 5
+     - about 52
+   * - north and south bands, half a channel each
+     - 259.3 / 10
+     - about 26
+
+The strips carry the read ports' select and part of their address pins, which lie on the macros' outer sides, to the
+channels.
+Rows shorter than 14 um get no tap cell, so the strips hold no cells and the flow drops their rows. The bands carry
+the outer rows' read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - west column
+     - east column
+     - port 0 faces
+     - port 1 read data faces
+   * - 1
+     - ``u_page_ram[0]``, MY
+     - ``u_page_ram[4]``, R0
+     - channel 1
+     - north band
+   * - 2
+     - ``u_page_ram[1]``, R180
+     - ``u_page_ram[5]``, MX
+     - channel 1
+     - channel 2
+   * - 3
+     - ``u_bitmap_ram``, MY
+     - ``u_link_ram``, R0
+     - channel 3
+     - channel 2
+   * - 4
+     - ``u_page_ram[2]``, MY
+     - ``u_page_ram[6]``, R0
+     - channel 4
+     - channel 3
+   * - 5
+     - ``u_page_ram[3]``, R180
+     - ``u_page_ram[7]``, MX
+     - channel 4
+     - south band
+
+- The west column is mirrored about the spine, so both columns turn their write-port control pins to it. Rows 1 and 2,
+  and rows 4 and 5, are mirrored about the channel between them, so that both rows' write pins face one channel.
+- The 256-word RAMs of row 3 are pushed out to the strips, which opens the spine to 565 um beside them.
+- Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um. Offsets of 2.5 and 3.6 um overflowed in routing on this
+  kit (the sign-off command's closing notes for sky130hd). Keeping the rule moves a row by at most 3.45 um, so the
+  channels and bands above are approximate.
+- In each channel the write data and address form one bus shared by its RAMs, and the read data of its RAMs is merged
+  before it runs to the spine.
+- The parser, scoreboard and reply builder sit in the wide spine beside row 3. The buffer manager and the release logic
+  sit around the link RAM, and the APB slave at the north end of the spine. Port registers sit at the channel mouths
+  and in the wide spine.
+- The closing notes advise 60 um between SRAMs. Four such channels and two bands would need 2,355.7 um of height
+  against 2,323, so we start at about 52 um and let the first global route decide.
+
+Pins by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - count
+     - place
+   * - west
+     - PHY RX (67), PHY TX (67)
+     - 134
+     - RX at the mouth of channel 2, TX at the mouth of channel 3, on met3
+   * - east
+     - state link (34), release link (36)
+     - 70
+     - state at channel 2, release at channel 3, on met3
+   * - north
+     - APB (81), clocks (3), resets (3), test (18)
+     - 105
+     - above the spine, on met2
+
+A PHY group of 67 pins at the met3 pitch of 0.68 um takes 45.6 um. A 52 um mouth with 3 um kept clear of each macro
+edge leaves 45.9 um, so a channel narrowed by the row-edge rule spills the group along the strip. The north pins take
+105 x 0.46 = 48.3 um of the 159 um spine.
+
+Power: met1 followpins, met4 straps in the spine and the channels, and met5 straps west to east across the core over
+the SRAMs' met4 supply pins (``vccd1`` and ``vssd1`` join ``VDD`` and ``VSS``). The block's supply pins are the met5
+straps. Signals stay on met1 to met4.
+
+The first global route decides whether the channels suffice. If they overflow, we first change the pin order, the bus
+merging and the macro orientation. The outline grows only with a recorded reason, and the utilization miss is then
+listed.
+
+Timing budgets
+--------------
+
+Budgets are at ss, 100 C, 1.60 V with 5% OCV. A ``clk_core`` stage has 12.5 - 0.375 = 12.1 ns, about 11.5 ns after
+OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - arithmetic
+     - budget
+     - expected use
+   * - CRC-32 word update, a one-cycle loop
+     - 12.5 - 0.375, less 5% OCV
+     - about 11.5 ns
+     - about 4 ns: one XOR with the data word, five XOR2 levels for the at most 17 terms of a next-state bit, two
+       mux2 levels for the last word's byte count
+   * - PHY input to the input register
+     - 12.5 - 5.0 - 0.375
+     - 7.1 ns less OCV
+     - input buffer and up to about 0.7 mm of wire from the west edge
+   * - register to PHY output
+     - 12.5 - 5.0 - 0.375
+     - 7.1 ns less OCV
+     - clock to output and the wire to the west edge
+   * - SRAM read data to register
+     - 12.5 - 6.25 - 1.1 x 0.529 - 0.375
+     - 5.3 ns, about 5 after setup and OCV
+     - wire from the macro pin and the page-RAM merge
+   * - address compare, two stages
+     - one ``clk_core`` stage each
+     - about 11.5 ns each
+     - TA against all 16 entries with fan-out buffered, then TID, enable, lowest match and the entry's attributes,
+       the hit vector registered
+   * - emulator ports
+     - 20 - 10 - 0.6
+     - 9.4 ns
+     - port register to pin, or pin to port register
+   * - APB ports
+     - 40 - 18 - 1.2
+     - 20.8 ns
+     - port register to pin, or pin to port register
+
+Port budgets count from the mean clock arrival at the port registers. The trial netlist is accepted when placed timing
+at ss, with scan flops, clock gates, OCV and uncertainty, is within 0.625 ns (5%) of the core period.
+
+Page reserve
+------------
+
+An MPDU of ``L`` bytes takes ``ceil((L + 4) / 64)`` pages, because its first page starts with the 4-byte descriptor
+word. A 1,600-byte MPDU therefore needs ``ceil(1604 / 64)`` = 26 pages, and ``RESERVE`` is 26 after reset.
+
+A full buffer always drains, for these reasons:
+
+- An MPDU that cannot be released at once never takes the last ``RESERVE`` free pages, so such MPDUs hold at most
+  256 - 26 = 230 pages.
+- Every other page is free or belongs to an MPDU that is being released (at its release pointer, or on the default
+  queue). The emulator takes those, and their pages come back.
+- The retry that fills the hole at a release pointer may use the reserve, and it fits, since an MPDU that needs more
+  than ``RESERVE`` pages is never kept. Once it is accepted, the pointer moves and the MPDUs behind it are released in
+  SN order.
+
+Least gap between PPDUs
+-----------------------
+
+The PHY starts the next PPDU no earlier than 32 cycles after ``phy_rx_end`` and no earlier than 4 cycles after the
+last reply word was taken.
+
+- The write-back of the working register takes 8 cycles and starts with the reply. The shortest reply after a bitmap
+  change is an ACK of 4 words (14 bytes), so the write-back ends 8 - 4 = 4 cycles after its last word.
+- The longest reply is a 256-bit block ack of 14 words (56 bytes). In the BAR case it leaves from E + 13 to E + 26
+  with ``phy_tx_ready`` high, and its write-back ends at E + 20. Four cycles after the last word gives E + 30, and 32
+  leaves 2 cycles spare.
+
+If closure adds a stage on the reply path, the second rule still holds the PHY off, and only the 2 spare cycles of the
+first shrink. A real PHY waits a SIFS (16 us, 1,280 cycles, at 5 GHz) before the reply goes on the air and the peer a
+SIFS after it, and the reply's airtime comes on top, so the real gap is thousands of cycles.
+
+ECO budget
+----------
+
+The kit update bans ``dlygate4sd*``, ``clkbuf_1`` and ``mux4_*`` and raises met1 to met4 capacitance by 12%. At most 8%
+of the standard-cell instances may be added, removed or resized, which is 2,880 edits at 36,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banned cell
+     - replacement
+     - edits each
+   * - ``mux4_*``
+     - two or three mux2 or and-or cells
+     - 3 to 4
+   * - ``dlygate4sd*``
+     - buffers giving the same hold delay
+     - 1 for the removal, 1 for each buffer
+   * - ``clkbuf_1``
+     - ``clkbuf_2``, resized in place
+     - 1
+
+- mux4 is left out of the frozen flow from the first synthesis, because 1,000 of them would cost more than the whole
+  budget. At ss a mux4 costs about 1.2 ns, and two mux2 levels cost less.
+- Delay cells and drive-1 clock buffers stay available to the frozen flow. Every run record counts them with their
+  replacement cost, and the frozen design keeps that count plus the expected capacitance repair inside the budget.
+- Without delay cells, hold repair falls to buffers in rows that are already full. We leave whitespace near
+  hold-critical endpoints (SRAM inputs, short paths).
+- We keep setup slack for the 12% rise, as much as a trial extraction at the raised capacitance shows to be needed.
+
+Verification
+------------
+
+- The specification and an executable reference model (``model/``, SystemVerilog) come before the RTL.
+- The block-ack window, duplicate, reorder and release rules are model-checked in Murphi before the scoreboard and
+  buffer manager RTL. One model covers the messages between peer, scoreboard, buffer and emulator. The other is a cycle
+  model of the scoreboard's load, held accepts and write-back, and of the link-RAM walk against an RX append. The
+  protocol models note gives their sizes, results and what they leave out, and ``make model`` runs them outside CI.
+- The self-checking testbench ``ack_proxy_tb`` is written from the specification, independently of the RTL. It checks
+  every reply word, every released MPDU and every register read against the reference model, and prints the figures
+  ``rx_gbps`` and ``reply_latency_cycles``.
+- Our own scripts cover a scan shift simulation through every chain, a four-state reset simulation in which no control
+  output is unknown after reset, utilization, skew and latency, and the floorplan and scan targets.
+- The block is one flat level, so there is no flat timing across a hierarchy to run.
+
+.. list-table:: Testbench runs, under 40 s together
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``+test=workload``
+     - A-MPDUs at one word per cycle with the least gap, several sessions, the emulator at full rate, activity for
+       power
+   * - ``+test=window``
+     - window moves, BARs, duplicates, SN wrap, hole fills and list walks, QoS Null
+   * - ``+test=buffer_full``
+     - a full buffer and the reserve
+   * - ``+test=sessions``
+     - several sessions, unmatched, non-agreement and group-addressed frames
+   * - ``+test=reset_core``, ``+test=reset_emu``, ``+test=reset_apb``
+     - each reset alone in mid-traffic, and an access in the first cycle after it
+   * - ``+test=config``
+     - APB configuration, enable, disable, slot reuse, PSLVERR cases
+   * - ``+test=errors``
+     - delimiter and FCS errors, truncated PPDUs
+   * - ``+test=emulator``
+     - back-pressure, window updates, pause and resume, descriptor lengths
+   * - ``+test=latency``
+     - every reply kind uncontended, both bitmap lengths
+   * - ``+test=random +seed=1``
+     - random traffic against the model
