@@ -13,6 +13,11 @@
     "rtl/session_table.sv",
     "rtl/scoreboard.sv",
     "rtl/reply_builder.sv",
+    "rtl/buffer_page_pool.sv",
+    "rtl/buffer_receive.sv",
+    "rtl/buffer_lists.sv",
+    "rtl/buffer_release.sv",
+    "rtl/buffer_page_free.sv",
     "rtl/buffer_manager.sv",
     "rtl/emu_link.sv",
     "rtl/apb_regs.sv",
@@ -20,18 +25,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_emu", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "clk_apb", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_emu",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_emu_n", "active": "low", "sync": false},
-    {"port": "rst_apb_n", "active": "low", "sync": false}
+    {
+      "port": "rst_emu_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ack_proxy_tb",
-    "files": ["model/ack_model_pkg.sv", "tb/ack_proxy_tb.sv"],
+    "files": [
+      "model/ack_model_pkg.sv",
+      "tb/ack_proxy_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -52,9 +84,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/ack_model_pkg.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_rx_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

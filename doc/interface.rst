@@ -288,7 +288,7 @@ An MPDU of the PPDU's session that passed its FCS is classified by its SN agains
      - new: accepted if it was buffered whole and the session is not paused, and its bit is then set
    * - in the window, bit set
      - duplicate: acknowledged (the bit stays set), not buffered
-   * - later than the window end, by less than 2048
+   * - later than the window end, and not behind ``WinStart``
      - ahead: if accepted, the window moves so that it ends at the SN, the bits of the SNs that leave the window are
        cleared, and the SN's bit is set
    * - behind ``WinStart``
@@ -319,7 +319,8 @@ After the PPDU the block sends at most one reply:
   data MPDU of a session gets an ACK.
 - Otherwise no reply.
 
-The reply's RA is the TA of the frame that asked for it. The duration field is the received duration less the SIFS
+The reply's RA is the TA of the frame that asked for it, and its duration follows that frame's duration field. When
+several MPDUs of a PPDU ask for the block ack, the last of them gives the duration. The duration field is the received duration less the SIFS
 register and less the reply's airtime from the rate table, and 0 when that is negative or when bit 15 of the received
 duration is set.
 
@@ -344,8 +345,9 @@ duration is set.
      - 56
 
 The BA control field is 0x0004 with the TID in bits 15:12 (compressed bitmap, immediate, single TID). The starting
-sequence control holds ``WinStart`` in bits 15:4 and a fragment number of 0 for a 64-bit bitmap or 2 for a 256-bit
-bitmap. Bit ``k`` of the bitmap (byte ``k / 8``, bit ``k % 8``) is the bit of SN ``WinStart + k`` after every MPDU of
+sequence control holds ``WinStart`` in bits 15:4 and a fragment number of 0 for a 64-bit bitmap or 4 for a 256-bit
+bitmap (bits 2:1 of the fragment number give the bitmap length, as 802.11ax encodes it). Bit ``k`` of the bitmap
+(byte ``k / 8``, bit ``k % 8``) is the bit of SN ``WinStart + k`` after every MPDU of
 the PPDU was applied. The FCS is computed as on reception.
 
 The reply leaves on the PHY TX port, one word per transfer, with ``phy_tx_last`` on the last word and unused bytes of
@@ -521,7 +523,8 @@ reset end with ``apb_pslverr`` high; such a write changes nothing and such a rea
      - ``CNT_NO_BUFFER``
      - RO
      - 0
-     - MPDUs not kept for lack of pages or the reserve rule
+     - MPDUs with a good FCS, of a class that is buffered, that could not be written whole for lack of pages or
+       by the reserve rule
    * - 0x05C
      - ``CNT_RELEASED``
      - RO

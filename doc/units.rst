@@ -156,8 +156,8 @@ entry's attributes. ``hit`` is set only for classes QoS data, QoS Null and BAR. 
 Scoreboard and reply latency
 ----------------------------
 
-The scoreboard loads the session's eight bitmap words on port 1 of ``u_bitmap_ram`` from the cycle of
-``lookup_valid``, starting with the word that holds ``WinStart``. A read issued in cycle ``t`` is registered at the
+The scoreboard loads the session's bitmap words (eight for a 256-bit bitmap, two for a 64-bit one) on port 1 of
+``u_bitmap_ram`` from the cycle of ``lookup_valid``, starting with the word that holds ``WinStart``. A read issued in cycle ``t`` is registered at the
 end of cycle ``t + 1`` with no logic ahead of that register, and copied into the working register at the end of cycle
 ``t + 2``. Accepts that arrive during the load are held, at most four, and applied one a cycle once the load is done.
 The reply request is raised in the cycle in which the last held accept is applied, so the first reply word, which does
@@ -187,8 +187,9 @@ not depend on the bitmap, is registered in parallel with it.
    * - E + 13
      - first reply word and TX vector at the port
 
-The write-back of the working register takes eight cycles on port 0 after ``ppdu_end`` and after every held accept
-was applied. The session and its bitmap stay in the working register afterwards. A next PPDU of the same session uses
+The write-back of the working register takes one cycle a word on port 0 after ``ppdu_end`` and after every held
+accept was applied. A fresh session's load returns zeros; its fresh flag is cleared at the end of the write-back,
+so a provisional load that is abandoned leaves the session fresh. The session and its bitmap stay in the working register afterwards. A next PPDU of the same session uses
 them with no load; a PPDU of another session loads after the write-back, which the gap between PPDUs leaves room for.
 
 Buffer manager
@@ -213,9 +214,11 @@ a PPDU gap always follows an MPDU. ``u_link_ram`` holds one word for each page.
      - zero
 
 The two halves are written with the RAM's byte masks, so a page link and a list append never read the word first.
-Each list keeps its head page, head SN and tail page in flops, with the release pointer and a pending flush target. A
-walk reads the link RAM on port 1 at two cycles a link. A walk step whose link word was the tail's at the time of an
-append in the cycles between its read and its use is read again.
+Each list keeps its head page, head SN and tail page in flops, with the release pointer and the oldest SN not yet
+released. A walk reads the link RAM on port 1 at two cycles a link. One list operation (an append, an unlink or a
+pointer move) is carried out a cycle. A walk never reads the tail's link word, and an append writes only the tail's
+word, so a walk never uses a word that changed after it was read; an entry that was the tail when the walk visited it
+and has had an append since is read again before it is unlinked.
 
 Emulator link
 -------------
