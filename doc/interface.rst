@@ -413,8 +413,9 @@ word of its MPDU.
 State link
 ----------
 
-The emulator sends 32-bit messages on the state link (``clk_emu``). ``emu_st_ready`` is high whenever the block can
-take a message, which is always except during a reset of either domain and for a few cycles after.
+The emulator sends 32-bit messages on the state link (``clk_emu``). The state FIFO holds four messages, and
+``emu_st_ready`` is low while it is full, during a reset of either domain and for a few cycles after. Messages are
+taken at up to one in two ``clk_emu`` cycles when sent back to back.
 
 .. list-table:: State message
    :header-rows: 1
@@ -616,7 +617,9 @@ outputs idle (``phy_tx_valid``, ``emu_rel_valid``, ``emu_st_ready`` and ``apb_pr
 
 - ``rst_core_n`` alone disables every session, frees every page, clears the counters and the registers of the core
   domain, and ignores RX until the next ``phy_rx_start`` after the reset ends. APB accesses during the reset end with
-  ``apb_pslverr``. The release link stops within three ``clk_emu`` cycles; an MPDU cut short on it is ended by the next
+  ``apb_pslverr``, and so may an access that starts less than four ``clk_apb`` cycles after the reset ends, because the
+APB side sees the core's reset through a synchronizer; later accesses wait until the core is ready and are served.
+The release link stops within three ``clk_emu`` cycles; an MPDU cut short on it is ended by the next
   ``emu_rel_first``, and the emulator must drop it. Both link FIFOs are emptied.
 - ``rst_emu_n`` alone empties both link FIFOs and clears every pause. The core then sends again, from its descriptor
   word, every MPDU that the emulator had not taken whole, oldest first. An MPDU whose last word the emulator took before
