@@ -1,0 +1,122 @@
+# LOADING
+proc read_views {} {
+  global tech_lef cell_lef macro_lefs slow_lib macro_libs dont_use
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_liberty $slow_lib
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+  set_dont_use $dont_use
+}
+
+proc read_constraints {} {
+  global sdc_files rc_settings
+  # A clean read prints nothing: a name that matches nothing, or an exception that covers
+  # nothing, stops the stage.
+  foreach sdc $sdc_files {
+    with_output_to_variable text {read_sdc $sdc}
+    if {[regexp {WARNING|ERROR} $text]} {
+      puts $text
+      error "$sdc does not read cleanly"
+    }
+  }
+  # The layout times shift and test mode with the functional paths, so that scan paths
+  # and the scan enable tree are repaired too. Sign-off holds both pins per mode.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  source $rc_settings
+}
+
+proc save_stage {name} {
+  set out $::env(FLOW_OUT)
+  write_db $out/$name.odb
+  write_def $out/$name.def
+  write_verilog -remove_cells $::tap_cell $out/$name.v
+}
+
+# NAMES
+# Flat names from synthesis keep their dots and brackets; the database escapes the brackets.
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+proc find_macro {wrapper} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string first $wrapper. [plain_name $inst]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] macros under $wrapper"
+  }
+  return [lindex $found 0]
+}
+
+# SCAN FLOPS
+# Every kit flop has a scan twin named with a leading s (dfrtp_1 to sdfrtp_1, edfxtp_1 to sedfxtp_1).
+proc scan_twin {master} {
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} [$master getName] -> base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$base]
+  if {$twin eq "NULL"} {
+    error "[$master getName] has no scan twin"
+  }
+  return $twin
+}
+
+# CLOCK DOMAINS
+# A flop's domain is the clock port at the root of its clock net, traced back through buffers,
+# inverters and clock gates. The second value counts the inversions on the way.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [plain_name $bterm] $inversions]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match *lclkp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?inv_} $master]} {
+      set net [[$driver findITerm A] getNet]
+      incr inversions
+    } elseif {[regexp {__(clk)?buf_|__clkdlybuf} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" 0]
+}
+
+proc sync_stage {inst} {
+  foreach pattern $::sync_stages {
+    if {[string match $pattern [plain_name $inst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# UNITS
+proc microns {dbu} {
+  expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}

@@ -1,0 +1,181 @@
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+DESIGN := ack_proxy
+BUILD := build
+SYNTH_OUT := $(BUILD)/synth
+FLOW_OUT := $(BUILD)/flow
+EQUIV_OUT := $(BUILD)/equiv
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+# VIEWS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_MACRO_VIEWS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef $(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+MACRO_DIR := $(FLOW_OUT)/macros
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lef)
+MACRO_LIBS := $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram)_TT_1p8V_25C.lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# Four-input muxes are left out from the first synthesis, since the kit update bans them and
+# each costs three or four edits of the ECO budget. The rest are the platform's unusable cells.
+DONT_USE := sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+  sky130_fd_sc_hd__lpflow_*
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+SYNTH_NETLIST := $(SYNTH_OUT)/$(DESIGN).v
+
+export TOP := $(DESIGN)
+export TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_LIBS PLATFORM_DIR FLOW_OUT RTL_FILES THREADS
+export DONT_USE
+
+# STAMPS
+# A stage is redone when the content of its inputs changes, not their dates: its .sha file is
+# rewritten only when the hashes of its inputs or its settings differ.
+# $(call stamp,FILES,VALUES) writes the hashes of FILES and the VALUES to the target if they differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call timed,NAME,COMMAND,LOG) runs COMMAND into LOG and adds its run time to times.txt.
+define timed
+	@mkdir -p $(FLOW_OUT) $(dir $(3))
+	@start=$$(date +%s); status=0; $(2) > $(3) 2>&1 || status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(FLOW_OUT)/times.txt; \
+	  if [ $$status -ne 0 ]; then tail -n 40 $(3); echo "$(1) failed, see $(3)"; exit $$status; fi
+endef
+
+.PHONY: FORCE synth floorplan global-place place route-probe picture equiv-synth equiv-place \
+  signoff-early check-layout check-layout-case versions ci-flow ci-equiv ci-early ci
+
+# MACRO VIEWS
+$(MACRO_DIR)/views.sha: FORCE
+	$(call stamp,flow/macro_views.tcl $(KIT_MACRO_VIEWS),)
+
+$(MACRO_LEFS) $(MACRO_LIBS) &: $(MACRO_DIR)/views.sha
+	tclsh flow/macro_views.tcl $(MACRO_DIR) $(KIT_MACRO_VIEWS)
+
+# SYNTHESIS
+$(SYNTH_OUT)/inputs.sha: FORCE $(MACRO_LEFS) $(MACRO_LIBS)
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(MACRO_LEFS) $(MACRO_LIBS),$(SYNTH) $(THREADS) $(DONT_USE) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF))
+
+$(SYNTH_NETLIST): $(SYNTH_OUT)/inputs.sha
+	@rm -rf $(SYNTH_OUT)/stages
+	$(call timed,synth,env SYNTH_OUT=$(SYNTH_OUT) SYNTH_SDC=constraints/func.sdc SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_RUN),$(SYNTH_OUT)/synth.log)
+	@grep -h -A3 'FLOW-040' $(SYNTH_OUT)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# FLOORPLAN: outline, macros, pins, taps, keep-outs, power grid, scan flops
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/common.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
+  flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
+
+$(FLOW_OUT)/2_floorplan.sha: FORCE $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(MACRO_LEFS) $(MACRO_LIBS),$(PNR) $(THREADS))
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_floorplan.sha
+	$(call timed,floorplan,env NETLIST=$(SYNTH_NETLIST) $(PNR_RUN) flow/floorplan.tcl,$(FLOW_OUT)/2_floorplan.log)
+
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+
+# GLOBAL PLACEMENT AND SCAN STITCH
+GLOBAL_PLACE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/checks.tcl flow/global_place.tcl flow/scan_stitch.tcl
+
+$(FLOW_OUT)/3_global_place.sha: FORCE $(FLOW_OUT)/2_floorplan.odb
+	$(call stamp,$(FLOW_OUT)/2_floorplan.odb $(SDC_FILES) $(GLOBAL_PLACE_SCRIPTS),$(PNR) $(THREADS))
+
+$(FLOW_OUT)/3_global_place.odb: $(FLOW_OUT)/3_global_place.sha
+	$(call timed,global-place,$(PNR_RUN) flow/global_place.tcl,$(FLOW_OUT)/3_global_place.log)
+
+global-place: $(FLOW_OUT)/3_global_place.odb
+
+# DETAILED PLACEMENT AND PLACED TIMING
+PLACE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/detail_place.tcl
+
+$(FLOW_OUT)/4_place.sha: FORCE $(FLOW_OUT)/3_global_place.odb
+	$(call stamp,$(FLOW_OUT)/3_global_place.odb $(SDC_FILES) $(PLACE_SCRIPTS),$(PNR) $(THREADS))
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_place.sha
+	$(call timed,place,$(PNR_RUN) flow/detail_place.tcl,$(FLOW_OUT)/4_place.log)
+
+place: $(FLOW_OUT)/4_place.odb
+
+# GLOBAL ROUTE PROBE
+# Not a stage: a first global route of the placed design, reported as overflow in runs/.
+route-probe: $(FLOW_OUT)/4_place.odb
+	$(call timed,route-probe,$(PNR_RUN) flow/route_probe.tcl,$(FLOW_OUT)/route_probe.log)
+	@grep -i -A12 'overflow' $(FLOW_OUT)/route_probe.log | head -30
+
+# PICTURE
+PICTURE := doc/images/ack_proxy_placed.png
+
+$(FLOW_OUT)/picture.sha: FORCE $(FLOW_OUT)/4_place.odb
+	$(call stamp,$(FLOW_OUT)/4_place.def flow/picture.tcl,$(OPENROAD))
+
+$(PICTURE): $(FLOW_OUT)/picture.sha
+	@mkdir -p $(dir $@)
+	$(call timed,picture,env QT_QPA_PLATFORM=offscreen DEF=$(FLOW_OUT)/4_place.def PICTURE=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl,$(FLOW_OUT)/picture.log)
+
+picture: $(PICTURE)
+
+# EQUIVALENCE
+$(EQUIV_OUT)/synth/inputs.sha: FORCE $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_job.yaml tools/drop_ports.py,$(EQUIV))
+
+$(EQUIV_OUT)/synth/pass: $(EQUIV_OUT)/synth/inputs.sha
+	@rm -f $@
+	$(call timed,equiv-synth,$(EQUIV_RUN) $(SYNTH_NETLIST) $(SYNTH_OUT)/stages $(EQUIV_OUT)/synth/run,$(EQUIV_OUT)/synth/run.log)
+	@touch $@
+
+equiv-synth: $(EQUIV_OUT)/synth/pass
+
+$(EQUIV_OUT)/place/inputs.sha: FORCE $(FLOW_OUT)/4_place.odb
+	$(call stamp,$(FLOW_OUT)/4_place.v $(RTL_FILES) tools/equiv.sh tools/equiv_job.yaml tools/drop_ports.py,$(EQUIV))
+
+$(EQUIV_OUT)/place/pass: $(EQUIV_OUT)/place/inputs.sha
+	@rm -f $@
+	$(call timed,equiv-place,$(EQUIV_RUN) $(FLOW_OUT)/4_place.v $(SYNTH_OUT)/stages $(EQUIV_OUT)/place/run,$(EQUIV_OUT)/place/run.log)
+	@touch $@
+
+equiv-place: $(EQUIV_OUT)/place/pass
+
+# SIGN-OFF OF THE CONSTRAINTS AND TAPS
+signoff-early: $(FLOW_OUT)/4_place.odb
+	$(SIGNOFF) run signoff/ack_proxy.toml --early $(FLOW_OUT)/4_place.def
+
+# LAYOUT TARGETS
+check-layout: $(FLOW_OUT)/4_place.odb
+	DEF=$(FLOW_OUT)/4_place.def $(OPENROAD) -no_splash -exit scripts/check_layout.tcl
+
+# The check must fail on the bad case, and name each planted fault
+check-layout-case: $(MACRO_LEFS)
+	@mkdir -p $(FLOW_OUT)
+	@CHECK_LAYOUT_STRICT=1 DEF=tests/cases/bad_layout.def $(OPENROAD) -no_splash -exit scripts/check_layout.tcl > $(FLOW_OUT)/check_layout_case.log 2>&1; \
+	  status=$$?; cat $(FLOW_OUT)/check_layout_case.log; \
+	  if [ $$status -eq 0 ]; then echo "check_layout passed a bad layout"; exit 1; fi; \
+	  for fault in $$(sed -n 's/^# expect: //p' tests/cases/bad_layout.def); do \
+	    grep -q "FAIL $$fault" $(FLOW_OUT)/check_layout_case.log || { echo "check_layout missed $$fault"; exit 1; }; \
+	  done; echo "check_layout failed the bad layout as expected"
+
+# TOOL VERSIONS
+versions:
+	@$(TOOL_VERSIONS)
+
+# CI
+# The flow runs on to detailed placement, which takes seconds, so that the layout check and
+# sign-off see legal places.
+ci-flow: $(FLOW_OUT)/4_place.odb
+ci-equiv: equiv-place
+ci-early: signoff-early
+ci: ci-flow ci-equiv ci-early check-layout check-layout-case

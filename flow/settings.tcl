@@ -1,0 +1,90 @@
+# DESIGN
+set design ack_proxy
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(CELL_LEF)
+set macro_lefs $::env(MACRO_LEFS)
+set slow_lib $::env(SLOW_LIB)
+set macro_libs $::env(MACRO_LIBS)
+set dont_use $::env(DONT_USE)
+set rc_settings $::env(PLATFORM_DIR)/setRC.tcl
+set tracks $::env(PLATFORM_DIR)/make_tracks.tcl
+set sdc_files {constraints/func.sdc}
+set site unithd
+set row_height 2.72
+set site_width 0.46
+
+# FLOORPLAN
+# Utilization is the synthesized cell area with scan flops over the core less the macros.
+set utilization 0.48
+set aspect 1.5                          ;# height over width, long side north to south
+set strip 11.96                         ;# west and east strips for the outward control pins
+set core_margin 2.72                    ;# die beyond the core north and south: rails inside the die, north pins clear of them
+set band_share 0.1                      ;# of the free height, each of the north and south bands
+set channel_shares {0.18 0.22 0.22 0.18} ;# of the free height, channels 1 to 4; the middle two carry the PHY
+set macro_grid 6.9                      ;# macro top edges sit 0.8 um above this grid
+set macro_grid_offset 0.8
+set pin_edge_keepout 5.44               ;# rows kept clear above and below each macro
+set pin_side_keepout 2.76               ;# and beside it, where its control pins face the spine
+
+# MACROS
+# Rows north to south; the west column is mirrored about the spine. Row pairs 1-2 and 4-5 are
+# mirrored about their channel so that both rows' port-0 pins face it.
+set macro_rows {
+  1 {u_page_ram[0]} MY   {u_page_ram[4]} R0
+  2 {u_page_ram[1]} R180 {u_page_ram[5]} MX
+  3 u_bitmap_ram    MY   u_link_ram      R0
+  4 {u_page_ram[2]} MY   {u_page_ram[6]} R0
+  5 {u_page_ram[3]} R180 {u_page_ram[7]} MX
+}
+
+# PINS
+# West edge at the mouths of the middle channels, east edge likewise, north edge above the spine.
+# Groups are listed north to south on the side edges and west to east on the north edge.
+set pin_layer_side met3
+set pin_layer_north met2
+set west_pins {
+  2 {phy_rx_valid phy_rx_start phy_rx_end phy_rx_vector[*] phy_rx_data[*]}
+  3 {phy_tx_ready phy_tx_valid phy_tx_last phy_tx_data[*] phy_tx_vector[*]}
+}
+set east_pins {
+  2 {emu_st_valid emu_st_ready emu_st_data[*]}
+  3 {emu_rel_valid emu_rel_ready emu_rel_first emu_rel_last emu_rel_data[*]}
+}
+set north_pins {
+  scan_in[*] scan_en test_mode
+  apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]
+  rst_apb_n clk_apb rst_core_n clk_core clk_emu rst_emu_n
+  apb_pready apb_pslverr apb_prdata[*]
+  scan_out[*]
+}
+set pin_margin 1.5                      ;# clear of the macro edges at each channel mouth
+
+# POWER GRID
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+set met5_offset 13.6
+set macro_grid_halo 2.0
+
+# TAPS
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set row_min_width 14.0                  ;# rows under this get no tap, so they are dropped
+
+# SCAN
+set scan_clocks {clk_core {0 1 2 3 4 5} clk_emu {6} clk_apb {7}}
+set scan_strip 40.0                     ;# height of the serpentine strips that order a chain
+# Synchronizer stages. No chain may end on one, because a stage but the last may feed only the
+# next stage, and scan_out would be a second load.
+set sync_stages [list {*.stage\[[0-9]\]*}]
+
+# ROUTING
+set signal_layers met1-met4
+
+# PLACEMENT
+set place_density 0.60
+set tie_cell sky130_fd_sc_hd__conb_1
+set port_buffer sky130_fd_sc_hd__buf_4
+set max_fanout 24
