@@ -213,8 +213,8 @@ The CRC-8 is that of 802.11: polynomial x^8 + x^2 + x + 1, preset to all ones, t
 order, complemented, and sent with the remainder's bit 7 first, that is in bit 16. For example, the delimiter of a
 zero-length subframe is 0x4E140000, and that of a 100-byte MPDU is 0x4EA40640. A delimiter is valid when its
 signature and CRC-8 match. A valid delimiter of length zero is padding and is skipped. After an invalid delimiter the
-parser counts a delimiter error and takes the next word as a candidate delimiter, until it finds a valid one or the
-PSDU ends. An MPDU whose length passes the end of the PSDU is truncated.
+parser takes the next word as a candidate delimiter, until it finds a valid one or the PSDU ends, and counts one
+delimiter error for every invalid candidate. An MPDU whose length passes the end of the PSDU is truncated.
 
 An MPDU's last four bytes are its FCS: the CRC-32 of IEEE 802.3 (the function ``crc32`` of zlib) over the bytes
 before it, least significant byte first. An MPDU shorter than 4 bytes fails its FCS.
@@ -243,8 +243,9 @@ Every other MPDU falls into one of the classes below, in this order.
        type or subtype not listed below
      - dropped
    * - group
-     - RA is a group address (bit 0 of byte 0 set), and the type is data (subtype 0 or 8) or management
-     - buffered on the default queue, no reply
+     - RA is a group address (bit 0 of byte 0 set)
+     - data of subtype 0 or 8 and management frames are buffered on the default queue with no reply; any other frame
+       is dropped
    * - foreign
      - RA is neither a group address nor the own address
      - dropped
@@ -360,7 +361,7 @@ Reply latency is counted in core cycles from the cycle in which ``phy_rx_end`` i
 
 The PHY starts the next PPDU no earlier than 32 cycles after ``phy_rx_end`` and no earlier than 8 cycles after the
 last reply word was taken. A PPDU that starts earlier, or while ``RX_ENABLE`` is clear, is ignored whole and counted
-in ``CNT_RX_IGNORED``. These gaps are far shorter than the SIFS and the reply's airtime, so a real PHY never comes near
+in ``CNT_RX_IGNORED``, and so is a ``phy_rx_start`` inside a PPDU, which is otherwise ignored. These gaps are far shorter than the SIFS and the reply's airtime, so a real PHY never comes near
 them.
 
 Buffering
@@ -555,8 +556,8 @@ Counters are 32 bits, wrap, and are cleared by the core reset alone.
    * - 0x200 + 16s
      - ``SESSION_CTRL``
      - RW
-     - bit 0 ``ENABLE``, bit 1 ``BITMAP_256`` (0: 64 bits), bits 7:4 ``TID``, bits 24:16 ``BUFFER_SIZE`` (1 to 256;
-       0 reads as 1, and a value above the bitmap length acts as the bitmap length)
+     - bit 0 ``ENABLE``, bit 1 ``BITMAP_256`` (0: 64 bits), bits 7:4 ``TID``, bits 24:16 ``BUFFER_SIZE`` (1 to 256; a
+       written 0 is stored as 1, and a value above the bitmap length as the bitmap length)
    * - 0x204 + 16s
      - ``SESSION_TA_LO``
      - RW
@@ -575,7 +576,8 @@ All session registers reset to 0. The rules below decide what a session write do
 
 - While a session is enabled, a write to ``SESSION_CTRL`` with ``ENABLE`` clear disables it (the other fields are not
   written). Any other write to its registers ends with ``apb_pslverr`` and changes nothing.
-- While it is disabled, writes to ``SESSION_TA_LO``, ``SESSION_TA_HI`` and ``SESSION_SN`` take effect. A write to
+- While it is disabled, writes to ``SESSION_TA_LO``, ``SESSION_TA_HI`` and ``SESSION_SN`` take effect, and so does a
+  write to ``SESSION_CTRL`` with ``ENABLE`` clear, which stores the other fields. A write to
   ``SESSION_CTRL`` with ``ENABLE`` set enables it with the written fields, fresh, with ``WinStart`` and the release
   pointer at the starting SN, and not paused, unless MPDUs of the session are still buffered. It then ends with
   ``apb_pslverr`` and changes nothing.

@@ -57,7 +57,7 @@ define timed
 endef
 
 .PHONY: FORCE synth floorplan global-place place route-probe picture equiv-synth equiv-place \
-  signoff-early check-layout check-layout-case versions ci-flow ci-equiv ci-early ci
+  signoff-early check-layout check-layout-case versions ci-flow ci-equiv ci-early ci-layout
 
 # MACRO VIEWS
 $(MACRO_DIR)/views.sha: FORCE
@@ -178,4 +178,4 @@ versions:
 ci-flow: $(FLOW_OUT)/4_place.odb
 ci-equiv: equiv-place
 ci-early: signoff-early
-ci: ci-flow ci-equiv ci-early check-layout check-layout-case
+ci-layout: ci-flow ci-equiv ci-early check-layout check-layout-case
