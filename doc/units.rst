@@ -229,8 +229,9 @@ other domain's reset. Pointers cross through three stages, one more than the res
 sees the reset before any pointer that it could move. The release FIFO's read pointer on the emulator side is the one
 exception to the emulator reset: it is held, not cleared, until the core has seen its last value, and then cleared by
 the link's own synchronous clear. So an MPDU whose last word was taken just before ``rst_emu_n`` is freed and never sent
-again. ``link_reset`` rises in ``clk_core`` as soon as the emulator's reset is seen and falls once both sides are out
-of reset with empty FIFOs. While it is high the buffer manager sends nothing and keeps counting words taken from
+again. The core side stops taking release words in the cycle after it sees the emulator's reset, waits four
+``clk_core`` cycles so that the held count has crossed every synchronizer stage, and then raises ``link_reset`` with
+the final count on ``rel_read_pointer``. ``link_reset`` falls once both sides are out of reset with empty FIFOs. While it is high the buffer manager sends nothing and keeps counting words taken from
 ``rel_read_pointer``, which holds the last count until ``link_reset`` falls and restarts at 0 after it.
 
 APB slave

@@ -4,6 +4,7 @@ module async_fifo
 #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 4,
+  parameter bit HELD_READ_POINTER = 1'b0,           // read pointers kept through read_rst_n, cleared by read_clear
   localparam int ADDRESS_BITS = $clog2(DEPTH),
   localparam int POINTER_BITS = ADDRESS_BITS + 1
 ) (
@@ -14,12 +15,14 @@ module async_fifo
   input  logic                    write_valid,
   output logic                    write_ready,
   input  logic [WIDTH-1:0]        write_data,
+  input  logic                    write_count_enable, // low holds write_read_count
   output logic [POINTER_BITS-1:0] write_read_count, // words taken from the head, seen in the write domain
 
   // READ SIDE
   input  logic                    read_clk,
   input  logic                    read_rst_n,
-  input  logic                    read_active,      // low clears the read side on the next edge
+  input  logic                    read_active,      // low drops the head on the next edge
+  input  logic                    read_clear,       // clears the read pointers on the next edge
   output logic                    read_valid,
   input  logic                    read_ready,
   output logic [WIDTH-1:0]        read_data,
@@ -71,7 +74,6 @@ module async_fifo
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_synced;
   logic [POINTER_BITS-1:0] read_binary_settled;
-  logic                    write_active_last;
 
   for (genvar bit_index = 0; bit_index < POINTER_BITS; bit_index++) begin : g_read_pointer_sync
     sync_bit #(
@@ -92,19 +94,12 @@ module async_fifo
     end
   end
 
-  // The count holds for one cycle after the side goes inactive and clears after that, so a
-  // reader of write_read_count sees the link drop before the count restarts.
+  // READ COUNT
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_read_count <= '0;
-      write_active_last <= 1'b0;
-    end else begin
-      write_active_last <= write_active;
-      if (write_active) begin
-        write_read_count <= read_binary_settled;
-      end else if (!write_active_last) begin
-        write_read_count <= '0;
-      end
+    end else if (write_count_enable) begin
+      write_read_count <= read_binary_settled;
     end
   end
 
@@ -169,8 +164,11 @@ module async_fifo
   // READ POINTERS
   // The fetch pointer selects the next word for the head. The read pointer counts the words
   // taken from the head and is the one that crosses, so a word is freed only once it was taken.
+  // An inactive side drops its head and steps the fetch pointer back to the read pointer.
   logic [POINTER_BITS-1:0] fetch_binary;
+  logic [POINTER_BITS-1:0] fetch_binary_next;
   logic [POINTER_BITS-1:0] read_binary;
+  logic [POINTER_BITS-1:0] read_binary_step;
   logic [POINTER_BITS-1:0] read_binary_next;
   logic                    available;
   logic                    load;
@@ -179,23 +177,50 @@ module async_fifo
   assign available = read_active && (fetch_binary != write_binary_settled);
   assign take = read_valid && read_ready;
   assign load = available && (!read_valid || read_ready);
-  assign read_binary_next = read_binary + POINTER_BITS'(take);
+  assign read_binary_step = read_binary + POINTER_BITS'(take);
+
+  always_comb begin
+    if (read_clear) begin
+      fetch_binary_next = '0;
+      read_binary_next = '0;
+    end else if (read_active) begin
+      fetch_binary_next = fetch_binary + POINTER_BITS'(load);
+      read_binary_next = read_binary_step;
+    end else begin
+      fetch_binary_next = read_binary_step;
+      read_binary_next = read_binary_step;
+    end
+  end
+
+  // The held pointers have no reset, so that the count of words taken survives the read side's
+  // reset until the write side has seen it. No word is taken in that reset, because read_valid
+  // is reset, and read_clear defines the pointers before the side is first active.
+  if (HELD_READ_POINTER) begin : g_held_pointers
+    always_ff @(posedge read_clk) begin
+      fetch_binary <= fetch_binary_next;
+      read_binary <= read_binary_next;
+      read_gray <= to_gray(read_binary_next);
+    end
+  end else begin : g_reset_pointers
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        fetch_binary <= '0;
+        read_binary <= '0;
+        read_gray <= '0;
+      end else begin
+        fetch_binary <= fetch_binary_next;
+        read_binary <= read_binary_next;
+        read_gray <= to_gray(read_binary_next);
+      end
+    end
+  end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      fetch_binary <= '0;
-      read_binary <= '0;
-      read_gray <= '0;
       read_valid <= 1'b0;
-    end else if (!read_active) begin
-      fetch_binary <= '0;
-      read_binary <= '0;
-      read_gray <= '0;
+    end else if (read_clear || !read_active) begin
       read_valid <= 1'b0;
     end else begin
-      fetch_binary <= fetch_binary + POINTER_BITS'(load);
-      read_binary <= read_binary_next;
-      read_gray <= to_gray(read_binary_next);
       read_valid <= load || (read_valid && !read_ready);
     end
   end
@@ -224,10 +249,10 @@ module async_fifo
     $past(write_active) |-> $onehot0(write_gray ^ $past(write_gray)));
 
   read_gray_step : assert property (@(posedge read_clk) disable iff (!read_rst_n)
-    $past(read_active) |-> $onehot0(read_gray ^ $past(read_gray)));
+    $past(read_active) && !$past(read_clear) |-> $onehot0(read_gray ^ $past(read_gray)));
 
   // The head holds exactly the word between the fetch and read pointers
   head_pointers : assert property (@(posedge read_clk) disable iff (!read_rst_n)
-    POINTER_BITS'(fetch_binary - read_binary) == POINTER_BITS'(read_valid));
+    read_active |-> POINTER_BITS'(fetch_binary - read_binary) == POINTER_BITS'(read_valid));
 
 endmodule

@@ -28,7 +28,8 @@ module emu_link
   input  logic [31:0]   emu_st_data
 );
 
-  localparam int HOLD_BITS = 3;                // request held low for eight core cycles
+  localparam int WAIT_BITS = 3;                // request held low for eight core cycles
+  localparam int DRAIN_CYCLES = 4;             // from seeing the emulator's reset to link_reset
 
   logic core_request;                          // core side cleared and asking for the link
   logic emu_acknowledge;                       // emulator side cleared and following the request
@@ -37,12 +38,15 @@ module emu_link
   // The request stays low until the emulator side is out of reset and has dropped its
   // acknowledge, and for eight more cycles (five clk_emu periods), so that an emulator side that
   // has just left reset always sees it low. The link is up once the acknowledge follows the
-  // request, and it goes down when either indication from the emulator side falls.
+  // request. When either indication from the emulator side falls, the link drains for
+  // DRAIN_CYCLES and then goes down.
   logic                 emu_running;
   logic                 emu_acknowledge_seen;
   logic                 core_up;
   logic                 core_active;
-  logic [HOLD_BITS-1:0] hold_count;
+  logic                 draining;
+  logic                 count_follow;
+  logic [WAIT_BITS-1:0] wait_count;            // request hold, then drain
 
   sync_bit #(
     .STAGES      (2),
@@ -69,11 +73,14 @@ module emu_link
     if (!core_rst_n) begin
       core_request <= 1'b0;
       core_up <= 1'b0;
-      hold_count <= '0;
+      wait_count <= '0;
     end else if (core_up) begin
-      if (!emu_running || !emu_acknowledge_seen) begin
+      if (wait_count == WAIT_BITS'(DRAIN_CYCLES)) begin
         core_request <= 1'b0;
         core_up <= 1'b0;
+        wait_count <= '0;
+      end else if (draining || !emu_running || !emu_acknowledge_seen) begin
+        wait_count <= wait_count + 1'b1;
       end
     end else if (core_request) begin
       if (!emu_running) begin
@@ -82,18 +89,25 @@ module emu_link
         core_up <= 1'b1;
       end
     end else if (emu_running && !emu_acknowledge_seen) begin
-      hold_count <= hold_count + 1'b1;
-      if (hold_count == '1) begin
+      wait_count <= wait_count + 1'b1;
+      if (wait_count == '1) begin
         core_request <= 1'b1;
       end
     end else begin
-      hold_count <= '0;
+      wait_count <= '0;
     end
   end
 
-  // The synchronizer outputs stop the core side in the cycle in which they fall, ahead of any
-  // pointer that the emulator's reset has disturbed.
-  assign core_active = core_up && emu_running && emu_acknowledge_seen;
+  // The synchronizer outputs stop the core side in the cycle in which they fall, ahead of the
+  // state FIFO's write pointer, which the emulator's reset clears. The release FIFO's read
+  // pointer is held through that reset, and the count of words taken keeps following it while
+  // the link drains. A take just before the reset crosses in three stages and the settling
+  // register, against two stages for the reset indication. It may also reach its first stage up
+  // to a core period after the reset indication and resolve there a cycle late, so the drain
+  // lasts four cycles and link_reset rises with the final count.
+  assign draining = core_up && (wait_count != '0);
+  assign core_active = core_up && !draining && emu_running && emu_acknowledge_seen;
+  assign count_follow = core_up || (core_request && emu_running && emu_acknowledge_seen);
   assign link_reset = !core_up;
 
   // EMULATOR SIDE LINK CONTROL
@@ -126,26 +140,35 @@ module emu_link
   assign emu_active = emu_acknowledge && core_request_seen;
 
   // RELEASE FIFO
+  // The read pointer is cleared only once the core has dropped its request, which it does after
+  // taking the final count. The request synchronizer resets high, so the pointer holds while the
+  // emulator side is in reset.
   release_word_t release_head;
+  logic          release_clear;
+
+  assign release_clear = !core_request_seen;
 
   async_fifo #(
-    .WIDTH ($bits(release_word_t)),
-    .DEPTH (16)
+    .WIDTH             ($bits(release_word_t)),
+    .DEPTH             (16),
+    .HELD_READ_POINTER (1'b1)
   ) u_release_fifo (
-    .write_clk        (clk_core),
-    .write_rst_n      (core_rst_n),
-    .write_active     (core_active),
-    .write_valid      (rel_valid),
-    .write_ready      (rel_ready),
-    .write_data       (rel_word),
-    .write_read_count (rel_read_pointer),
-    .read_clk         (clk_emu),
-    .read_rst_n       (emu_rst_n),
-    .read_active      (emu_active),
-    .read_valid       (emu_rel_valid),
-    .read_ready       (emu_rel_ready),
-    .read_data        (release_head),
-    .test_enable      (test_enable)
+    .write_clk          (clk_core),
+    .write_rst_n        (core_rst_n),
+    .write_active       (core_active),
+    .write_valid        (rel_valid),
+    .write_ready        (rel_ready),
+    .write_data         (rel_word),
+    .write_count_enable (count_follow),
+    .write_read_count   (rel_read_pointer),
+    .read_clk           (clk_emu),
+    .read_rst_n         (emu_rst_n),
+    .read_active        (emu_active),
+    .read_clear         (release_clear),
+    .read_valid         (emu_rel_valid),
+    .read_ready         (emu_rel_ready),
+    .read_data          (release_head),
+    .test_enable        (test_enable)
   );
 
   assign emu_rel_first = release_head.first;
@@ -158,27 +181,32 @@ module emu_link
     .WIDTH (32),
     .DEPTH (4)
   ) u_state_fifo (
-    .write_clk        (clk_emu),
-    .write_rst_n      (emu_rst_n),
-    .write_active     (emu_active),
-    .write_valid      (emu_st_valid),
-    .write_ready      (emu_st_ready),
-    .write_data       (emu_st_data),
-    .write_read_count (),
-    .read_clk         (clk_core),
-    .read_rst_n       (core_rst_n),
-    .read_active      (core_active),
-    .read_valid       (state_valid),
-    .read_ready       (1'b1),
-    .read_data        (state_data),
-    .test_enable      (test_enable)
+    .write_clk          (clk_emu),
+    .write_rst_n        (emu_rst_n),
+    .write_active       (emu_active),
+    .write_valid        (emu_st_valid),
+    .write_ready        (emu_st_ready),
+    .write_data         (emu_st_data),
+    .write_count_enable (1'b0),
+    .write_read_count   (),
+    .read_clk           (clk_core),
+    .read_rst_n         (core_rst_n),
+    .read_active        (core_active),
+    .read_clear         (!core_active),
+    .read_valid         (state_valid),
+    .read_ready         (1'b1),
+    .read_data          (state_data),
+    .test_enable        (test_enable)
   );
 
   // ASSERTIONS
   rel_ready_when_up : assert property (@(posedge clk_core) disable iff (!core_rst_n)
     rel_ready |-> $past(!link_reset));
 
-  release_pointer_frozen : assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    $rose(link_reset) |-> $stable(rel_read_pointer));
+  release_count_held : assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    link_reset && $past(link_reset) |-> $stable(rel_read_pointer));
+
+  drain_inactive : assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    draining |-> !rel_ready);
 
 endmodule
