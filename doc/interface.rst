@@ -356,8 +356,9 @@ the last word at zero. ``phy_tx_vector`` is valid with every word: bits 19:0 giv
 23:21 the format of the received PPDU, bits 27:24 the reply rate from the rate table, and the other bits are zero.
 Once the first word is presented, ``phy_tx_valid`` stays high until the last word is taken.
 
-Reply latency is counted in core cycles from the cycle in which ``phy_rx_end`` is sampled to the first cycle with
-``phy_tx_valid`` high. With ``phy_tx_ready`` high it is at most 16 for every reply kind, and 13 for the slowest, an immediate BAR.
+Reply latency is the number of ``clk_core`` rising edges from the edge that samples ``phy_rx_end`` to the edge after
+which ``phy_tx_valid`` is first high. With ``phy_tx_ready`` high it is at most 16 for every reply kind. The slowest
+reply, the block ack to an immediate BAR, takes 12.
 
 The PHY starts the next PPDU no earlier than 32 cycles after ``phy_rx_end`` and no earlier than 8 cycles after the
 last reply word was taken. A PPDU that starts earlier, or while ``RX_ENABLE`` is clear, is ignored whole and counted
@@ -383,7 +384,8 @@ order, skipping holes:
 
 - the scoreboard's window move (an ahead MPDU or a BAR), to the new ``WinStart``;
 - a window update from the emulator, to its SN, when that is later than the pointer;
-- the release of the MPDU at the pointer, to the next SN.
+- the sending of the MPDU at the pointer, to the next SN. The pointer passes an MPDU when its descriptor word enters
+  the release FIFO, so it can wait while the emulator holds the release link.
 
 An accepted MPDU whose SN is behind its session's release pointer is acknowledged and not kept. MPDUs of the default
 queue are released in arrival order. Disabling a session releases all of its MPDUs in SN order. The order between
@@ -631,7 +633,10 @@ The release link stops within three ``clk_emu`` cycles; an MPDU cut short on it 
   request that it had already seen, and acts on no request whose address and data were not held stable, so an APB reset
   never writes a register.
 
-An access in the first cycle after a reset ends is served normally: a PPDU whose ``phy_rx_start`` comes in the first
-cycle after ``rst_core_n`` is released, an APB transfer whose setup phase is in the first cycle after ``rst_apb_n``
-is released, and a state message or release handshake in the first cycle after ``rst_emu_n`` is released (once
-``emu_st_ready`` or ``emu_rel_valid`` is high).
+A domain's reset ends at the second rising edge of its clock after its reset input rises, when the reset
+synchronizer releases it. Input transfers sampled before that edge are ignored, and a PPDU that started then is
+ignored whole without being counted. An access in the first cycle after a reset ends is served normally: a PPDU whose
+``phy_rx_start`` is sampled at the third ``clk_core`` edge after ``rst_core_n`` rises (it is then counted in
+``CNT_RX_IGNORED`` if ``RX_ENABLE`` is clear, as it is after a core reset), an APB transfer whose setup phase is
+sampled at the third ``clk_apb`` edge after ``rst_apb_n`` rises, and a state message or release handshake as soon as
+``emu_st_ready`` or ``emu_rel_valid`` is high after ``rst_emu_n`` rises.
