@@ -6,8 +6,8 @@ concrete cases through it, recomputed its budgets and reported only the faults t
 case.
 
 The findings DR-1 to DR-16 come from that review, and R2-1 to R2-5 from a second review held the same way. Every fix
-below is in the implementation plan or the interface specification, except where the row says it is open. A covering
-run marked planned has not run yet.
+below is in the implementation plan or the interface specification, except where the row says it is open. The status
+is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16 and of the flow runs in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ run marked planned has not run yet.
      - Enabling makes the session fresh and its first load returns zeros. Disabling releases its list, and enabling
        before the list is empty ends with PSLVERR.
      - ``+test=config`` (slot reused with old bits inside the new window), netlist runs from random start states
-     - planned
+     - passes
    * - DR-2
      - An FCS error at the head of a session lets later MPDUs fill every page, and every retry of the head then finds
        no page, so nothing is released or freed in any session.
@@ -34,7 +34,7 @@ run marked planned has not run yet.
      - Page reserve of 26 pages, a 1,600-byte MPDU with its descriptor, which only an MPDU that can be released at
        once may use.
      - ``+test=buffer_full`` (1,538-byte MPDUs and an FCS error at the head until the pool fills), message model
-     - planned
+     - fails, listed in tb/pending
    * - DR-3
      - A BAR or a later SN moves ``WinStart`` while the release engine still waits for the skipped SN, so that MPDU's
        pages and every later MPDU stay buffered.
@@ -42,20 +42,20 @@ run marked planned has not run yet.
      - One release pointer per session, moved by window moves, window updates and releases, each move releasing
        older MPDUs in SN order and skipping holes.
      - ``+test=window`` (BAR after repeated FCS errors, SN beyond the window end), message model
-     - planned
+     - passes
    * - DR-4
      - After the emulator skips an SN, the retry of that SN is still in the scoreboard's window, joins the list and
        stalls the session or leaks its pages.
      - serious
      - An accepted MPDU behind its release pointer is acknowledged and not kept.
      - ``+test=emulator`` (window update, the skipped SN's retry, then in-order traffic), message model
-     - planned
+     - run fails, listed in tb/pending
    * - DR-5
      - MPDUs of 1,538 and 1,539 bytes both end on word 385, so the emulator cannot find the FCS.
      - serious
      - A descriptor word with the length leads each MPDU, flagged by ``emu_rel_first``.
      - every run checks each descriptor, ``+test=emulator`` covers all four last-word byte counts
-     - planned
+     - errors passes; emulator fails, listed
    * - DR-6
      - ``rst_emu_n`` alone with the tail of one MPDU and the head of the next in the release FIFO resends only one of
        them, and the jump of the read pointer frees pages still to be sent.
@@ -64,14 +64,14 @@ run marked planned has not run yet.
        reset together, and the oldest queued MPDU is sent again.
      - ``+test=reset_emu`` (three MPDUs in the FIFO under back-pressure, each arrives once and whole, all pages free
        afterwards)
-     - planned
+     - passes
    * - DR-7
      - ``rst_core_n`` alone in mid-release leaves the emulator with part of an MPDU and no last word, which it joins
        to the next one.
      - serious
      - ``emu_rel_first`` ends a cut frame, and both FIFO sides reset together.
      - ``+test=reset_core`` (the cut frame is dropped and the next MPDU arrives whole)
-     - planned
+     - passes
    * - DR-8
      - Two page RAMs abreast and a 190 um spine exceed the 1,550 um core, the outer control pins have no strip, and
        the outer rows' read pins face the core edge with 8 um to route in.
@@ -79,7 +79,7 @@ run marked planned has not run yet.
      - The core is fixed first, then 12 um strips, a 159 um spine (565 um beside row 3), channels of about 52 um and
        bands of about 26 um.
      - first floorplan and global route with their run record, CI floorplan check
-     - planned
+     - floorplan checked; routing open
    * - DR-9
      - The ECO budget counted a banned mux4 as one edit, but 1,000 of them pass a 2.8% count and need at least 3,000
        of the 2,880 edits allowed.
@@ -87,7 +87,7 @@ run marked planned has not run yet.
      - mux4 is left out from the first synthesis, and every run counts delay cells and drive-1 clock buffers with
        their replacement cost.
      - banned-cell count in every run record, CI settings check
-     - planned
+     - passes (no mux4, no delay cell)
    * - DR-10
      - An immediate BAR's TID arrives one word before the FCS, so the bitmap load ends after the sixth reply word
        would have left.
@@ -95,46 +95,46 @@ run marked planned has not run yet.
      - A reply starts only when the working register is complete, and the latency table is budgeted on the BAR case
        (first word at E + 13).
      - ``+test=latency`` (256-bit BAR with the SSN in the last bitmap word), ``reply_latency_cycles`` in every run
-     - planned
+     - passes (12 edges)
    * - DR-11
      - A list walk takes two cycles a link, because the link RAM's data is registered before it can address the next
        read.
      - minor
      - Stated in the plan.
      - ``+test=window`` (release progress through hole fills)
-     - planned
+     - passes
    * - DR-12
      - Suspected: an APB reset during a write clears the held address and data while the core still sees the request,
        and writes zero to a register.
      - minor
      - The core acts only on a request whose address and data were held stable.
      - ``+test=reset_apb`` (``rst_apb_n`` in mid-write, no register changes)
-     - planned
+     - passes
    * - DR-13
      - Suspected: ``rst_emu_n`` empties the state FIFO, loses a resume and leaves a session paused.
      - minor
      - ``rst_emu_n`` clears every pause.
      - ``+test=reset_emu``
-     - planned
+     - passes
    * - DR-14
      - Suspected: a QoS Null matches its session and moves ``WinStart`` with a meaningless SN.
      - minor
      - QoS Null frames are acknowledged and do not touch the scoreboard.
      - ``+test=window`` (QoS Null between data MPDUs)
-     - planned
+     - passes
    * - DR-15
      - Suspected: the middle channels overflow, with 67 PHY signals and 64 to 68 RAM bits running along a channel of
        about 52 um, which holds 76 met3 tracks.
      - minor
      - The first global route decides, and pin order and bus merging change first.
      - global-route run record with the congestion map
-     - planned
+     - open: first global route overflows
    * - DR-16
      - Suspected: the 10% derate on the SRAMs' typical-only views understates the slow corner.
      - minor
      - SRAM-path figures are marked as estimates, and SRAM paths keep margin.
      - timing run records list SRAM-path slack apart
-     - planned
+     - estimate only
    * - R2-1
      - An asynchronous reset of one domain clears the FIFO pointer copy that the other, running domain samples, so the
        buffer manager reads 15 or 16 more words taken and frees an MPDU the emulator never got. ``rst_core_n`` alone
@@ -143,7 +143,7 @@ run marked planned has not run yet.
      - The surviving side is reset synchronously to its own clock through a two-stage synchronizer, pointers cross
        in three stages, and freeing is gated by ``link_reset``.
      - ``+test=reset_emu``, ``+test=reset_core``, the sign-off crossing check
-     - planned
+     - passes
    * - R2-2
      - The release engine reads the link word of the list's only MPDU, an append writes its next field in the next
        cycle, and the engine empties the list with the stale word, so the appended MPDU is acknowledged but never
@@ -152,7 +152,7 @@ run marked planned has not run yet.
      - A walk step whose link word was changed by an append between its read and its use is read again.
      - cycle model of the link-RAM walk, ``+test=window`` (a retry fills the head hole while the next MPDU is
        appended)
-     - planned
+     - passes
    * - R2-3
      - A bit error puts the wrong TID in the first MPDU of an A-MPDU, that session is fixed for the PPDU, and the 31
        good MPDUs of the real session are neither kept nor acknowledged.
@@ -160,7 +160,7 @@ run marked planned has not run yet.
      - The session is fixed only by a matching MPDU that passes its FCS, and a bitmap loaded before that is
        provisional.
      - ``+test=errors`` (A-MPDU whose first MPDU carries a corrupted TID)
-     - planned
+     - passes
    * - R2-4
      - A session is disabled, rewritten and enabled over APB while one of its MPDUs is being received, and that MPDU
        then joins the new agreement.
@@ -168,14 +168,13 @@ run marked planned has not run yet.
      - Session writes are carried out between PPDUs, after the reply and the write-back, and enabling with a list
        that is not empty ends with PSLVERR.
      - ``+test=config`` (disable, rewrite and enable during a matched MPDU)
-     - planned
+     - passes
    * - R2-5
      - ``rst_emu_n`` falls just after the emulator took the last word of an MPDU and before the read pointer reached
        the core, so the core sends the MPDU again and the emulator gets it twice, whole both times.
      - serious
-     - Open. The core cannot know of a word taken within the crossing time before the reset, so the specification
-       must let the oldest MPDU in flight repeat after ``rst_emu_n`` and say how the emulator recognizes it. The
-       window is under three ``clk_emu`` cycles and every kept MPDU is at least 8 words on the link, so at most one
-       MPDU is affected.
+     - The emulator side's count of words taken is held through ``rst_emu_n`` and cleared by the link's own
+       synchronous clear; the core waits four cycles for the held count to cross before it raises ``link_reset``,
+       so it frees and never resends an MPDU taken whole.
      - ``+test=reset_emu`` (reset within two ``clk_emu`` cycles of a last word)
-     - planned
+     - passes

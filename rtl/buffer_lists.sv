@@ -26,7 +26,7 @@ module buffer_lists
   output logic [SESSIONS-1:0]              list_nonempty,
   output logic [SESSIONS-1:0][SN_BITS-1:0] release_pointer,
 
-  input  logic                             link_port_busy,      // a page link takes port 0 of the link RAM
+  input  logic                             link_port_soon,      // a page link may take port 0 of the link RAM next cycle
   output logic                             link_write_valid,    // bytes 1 to 3 of the link word
   output page_t                            link_write_page,
   output page_t                            link_write_next,
@@ -74,35 +74,39 @@ module buffer_lists
     WALK_WAIT      = 3'd3,
     WALK_DECIDE    = 3'd4,
     WALK_NEXT_READ = 3'd5,
-    WALK_NEXT_WAIT = 3'd6
+    WALK_NEXT_WAIT = 3'd6,
+    WALK_START     = 3'd7
   } walk_state_t;
 
   // SESSION SELECTION
-  function automatic sn_t select_sn(input logic [SESSIONS-1:0][SN_BITS-1:0] values, input session_t index);
+  function automatic logic [SESSIONS-1:0] decode(input session_t index);
+    logic [SESSIONS-1:0] result;
+    for (int s = 0; s < SESSIONS; s++) begin
+      result[s] = index == session_t'(s);
+    end
+    return result;
+  endfunction
+
+  function automatic sn_t select_sn(input logic [SESSIONS-1:0][SN_BITS-1:0] values, input logic [SESSIONS-1:0] select);
     sn_t result;
     result = '0;
     for (int s = 0; s < SESSIONS; s++) begin
-      result = result | (values[s] & {SN_BITS{index == session_t'(s)}});
+      result = result | (values[s] & {SN_BITS{select[s]}});
     end
     return result;
   endfunction
 
-  function automatic page_t select_page(input logic [SESSIONS-1:0][PAGE_BITS-1:0] values, input session_t index);
+  function automatic page_t select_page(input logic [SESSIONS-1:0][PAGE_BITS-1:0] values, input logic [SESSIONS-1:0] select);
     page_t result;
     result = '0;
     for (int s = 0; s < SESSIONS; s++) begin
-      result = result | (values[s] & {PAGE_BITS{index == session_t'(s)}});
+      result = result | (values[s] & {PAGE_BITS{select[s]}});
     end
     return result;
   endfunction
 
-  function automatic logic select_bit(input logic [SESSIONS-1:0] values, input session_t index);
-    logic result;
-    result = 1'b0;
-    for (int s = 0; s < SESSIONS; s++) begin
-      result = result | (values[s] && (index == session_t'(s)));
-    end
-    return result;
+  function automatic logic select_bit(input logic [SESSIONS-1:0] values, input logic [SESSIONS-1:0] select);
+    return (values & select) != '0;
   endfunction
 
   // SESSION ENTRIES
@@ -123,28 +127,43 @@ module buffer_lists
   page_t queue_tail;
 
   // LIST OPERATION, ONE A CYCLE
-  logic     event_go;
-  logic     update_go;
-  logic     verdict_go;
-  logic     walk_go;
-  logic     drop_go;
-  logic     walk_op_request;
-  session_t walk_session;
-  session_t op_session;
-  logic     write_front;
-  logic     write_tail;
-  logic     write_pointer;
-  logic     write_base;
-  logic     write_mode;
-  logic     set_work;
-  logic     clear_disable;
-  logic     new_nonempty;
-  page_t    new_head_page;
-  sn_t      new_head_sn;
-  page_t    new_tail;
-  sn_t      new_pointer;
-  sn_t      new_base;
-  logic     new_enabled;
+  logic        event_go;
+  logic        update_go;
+  logic        verdict_go;
+  logic        walk_go;
+  logic        drop_go;
+  logic        walk_op_request;
+  session_t    walk_session;
+  session_t    op_session;
+  logic        run_event;                         // operation carried out in this cycle
+  logic        run_update;
+  logic        run_verdict;
+  logic        run_walk;
+  event_kind_t run_kind;
+  session_t    run_session;
+  sn_t         run_sn;
+  page_t       run_page;
+  logic [8:0]  run_pages;
+  logic        run_default;
+  sn_t         run_pointer;                       // the session's entry as the operation starts
+  logic        run_nonempty;
+  page_t       run_tail;
+  logic        run_enabled;
+  logic        run_best_tail;                     // the walk step's tail test, taken with the choice
+  logic        write_front;
+  logic        write_tail;
+  logic        write_pointer;
+  logic        write_base;
+  logic        write_mode;
+  logic        set_work;
+  logic        clear_disable;
+  logic        new_nonempty;
+  page_t       new_head_page;
+  sn_t         new_head_sn;
+  page_t       new_tail;
+  sn_t         new_pointer;
+  sn_t         new_base;
+  logic        new_enabled;
 
   for (genvar s = 0; s < SESSIONS; s++) begin : g_session
     logic  target;
@@ -161,7 +180,7 @@ module buffer_lists
     logic  entry_enabled;
     logic  entry_draining;
 
-    assign target = op_session == session_t'(s);
+    assign target = run_session == session_t'(s);
 
     clock_gate u_front_gate (
       .clk         (clk),
@@ -453,49 +472,19 @@ module buffer_lists
   assign update_head_session = update_session[update_read];
   assign update_head_sn = update_sn[update_read];
 
-  // OPERATION SELECT
-
-  assign event_go = event_ready;
-  assign update_go = !event_go && (update_count != 2'd0);
-  assign verdict_go = !event_go && !update_go && head_ready && head_keep && !link_port_busy && job_space;
-  assign walk_go = !event_go && !update_go && !verdict_go && walk_op_request && !link_port_busy;
-  assign drop_go = !event_ready && head_ready && !head_keep && ((head_pages < 9'd2) || job_space);
-  assign pop = drop_go || verdict_go;
-
-  always_comb begin
-    op_session = walk_session;
-    if (event_go) begin
-      op_session = event_head.session;
-    end else if (update_go) begin
-      op_session = update_head_session;
-    end else if (verdict_go) begin
-      op_session = head_verdict.session;
-    end
-  end
-
-  logic  current_nonempty;
-  page_t current_tail;
-  sn_t   current_pointer;
-  logic  current_enabled;
-
-  assign current_nonempty = select_bit(nonempty, op_session);
-  assign current_tail = select_page(tail_page, op_session);
-  assign current_pointer = select_sn(pointer, op_session);
-  assign current_enabled = select_bit(enabled, op_session);
-
   // WALK STATE
   walk_state_t walk_state;
   logic [5:0]  walk_last;                       // round-robin position, SESSIONS is the default queue
   logic        walk_default;
+  logic        walk_found;                      // the list was not empty at the start
+  page_t       walk_tail;                       // tail of the walked list, kept up to date
   sn_t         walk_base;
   sn_t         walk_pointer;
-  sn_t         walk_span;                       // pointer less base at the start of the walk
   logic        walk_drain;
   page_t       cur_page;
   logic        cur_is_best;
   page_t       best_page;
   sn_t         best_sn;
-  sn_t         best_distance;
   page_t       best_prev;
   logic        best_is_head;
   page_t       best_next_page;
@@ -511,16 +500,121 @@ module buffer_lists
   logic  release_moves_pointer;
   sn_t   pointer_after;
 
-  assign tail_now = walk_default ? queue_tail : select_page(tail_page, walk_session);
+  assign tail_now = walk_default ? queue_tail : walk_tail;
   assign best_tail = best_page == tail_now;
-  assign release_flush = !walk_drain && (best_distance < walk_span);
-  assign walk_releasable = walk_default || walk_drain || release_flush || (best_sn == walk_pointer);
+
+  // Order from the base is tested as intervals of SN values, so no distance is formed. A span that
+  // wraps past 4095 holds the values above the base or below the pointer.
+  logic span_empty;
+  logic pointer_above_base;
+  logic best_above_base;
+  logic best_below_pointer;
+  logic best_flush;
+  logic best_in_span;
+  logic best_at_pointer;
+
+  assign span_empty = walk_pointer == walk_base;
+  assign pointer_above_base = walk_pointer >= walk_base;
+  assign best_above_base = best_sn >= walk_base;
+  assign best_below_pointer = best_sn < walk_pointer;
+  assign best_flush = pointer_above_base ? (best_above_base && best_below_pointer)
+                                         : (best_above_base || best_below_pointer);
+  assign release_flush = !walk_drain && best_in_span;
+  assign walk_releasable = walk_default || walk_drain || release_flush || best_at_pointer;
   assign release_at_pointer = !walk_drain && !release_flush;
-  assign release_empties = best_is_head && best_tail;
-  assign release_moves_pointer = release_at_pointer && (current_pointer == walk_pointer);
-  assign pointer_after = release_moves_pointer ? best_sn + 1'b1 : current_pointer;
+  assign release_empties = best_is_head && run_best_tail;
+  assign release_moves_pointer = release_at_pointer && (run_pointer == walk_pointer);
+  assign pointer_after = release_moves_pointer ? best_sn + 1'b1 : run_pointer;
   assign walk_op_request = (walk_state == WALK_DECIDE)
-                           && (walk_releasable ? (best_tail || best_next_valid) : (walk_span != '0));
+                           && (walk_releasable ? (best_tail || best_next_valid) : !span_empty);
+
+  // OPERATION CHOICE
+  // A page link can be written in the cycle after a page boundary, so an operation that may write
+  // the link RAM is not chosen in a boundary cycle. A walk step waits while an append to its list is
+  // carried out, so the tail it saw stays the tail. A drop waits while a verdict is carried out,
+  // which may free pages itself.
+  logic                walk_blocked;
+  logic                chosen;
+  logic [SESSIONS-1:0] op_select;
+
+  assign walk_blocked = run_verdict && (walk_default ? run_default : !run_default && (run_session == walk_session));
+  assign event_go = event_ready;
+  assign update_go = !event_go && (update_count != 2'd0);
+  assign verdict_go = !event_go && !update_go && head_ready && head_keep && !link_port_soon && job_space;
+  assign walk_go = !event_go && !update_go && !verdict_go && walk_op_request && !walk_blocked && !link_port_soon;
+  assign drop_go = !event_ready && head_ready && !head_keep && !run_verdict && ((head_pages < 9'd2) || job_space);
+  assign pop = drop_go || verdict_go;
+  assign chosen = event_go || update_go || verdict_go || walk_go;
+
+  always_comb begin
+    op_session = walk_session;
+    if (event_go) begin
+      op_session = event_head.session;
+    end else if (update_go) begin
+      op_session = update_head_session;
+    end else if (verdict_go) begin
+      op_session = head_verdict.session;
+    end
+  end
+
+  // Each source decodes its own session, so only the choice itself is late.
+  always_comb begin
+    op_select = decode(walk_session);
+    if (event_go) begin
+      op_select = decode(event_head.session);
+    end else if (update_go) begin
+      op_select = decode(update_head_session);
+    end else if (verdict_go) begin
+      op_select = decode(head_verdict.session);
+    end
+  end
+
+  // SELECTED ENTRY
+  logic same_session;
+  logic run_clk;
+
+  assign same_session = op_session == run_session;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_event <= 1'b0;
+      run_update <= 1'b0;
+      run_verdict <= 1'b0;
+      run_walk <= 1'b0;
+    end else begin
+      run_event <= event_go;
+      run_update <= update_go;
+      run_verdict <= verdict_go;
+      run_walk <= walk_go;
+    end
+  end
+
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (chosen),
+    .test_enable (test_enable),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_kind <= event_head.kind;
+    run_session <= op_session;
+    run_page <= head_page_number;
+    run_pages <= head_pages;
+    run_default <= walk_go ? walk_default : head_verdict.default_queue;
+    if (event_go) begin
+      run_sn <= event_head.sn;
+    end else if (update_go) begin
+      run_sn <= update_head_sn;
+    end else begin
+      run_sn <= head_verdict.sn;
+    end
+    run_pointer <= (same_session && write_pointer) ? new_pointer : select_sn(pointer, op_select);
+    run_nonempty <= (same_session && write_front) ? new_nonempty : select_bit(nonempty, op_select);
+    run_tail <= (same_session && write_tail) ? new_tail : select_page(tail_page, op_select);
+    run_enabled <= (same_session && write_mode) ? new_enabled : select_bit(enabled, op_select);
+    run_best_tail <= best_tail;
+  end
 
   // OPERATION
   logic  behind;
@@ -529,7 +623,7 @@ module buffer_lists
   page_t queue_new_head;
   page_t queue_new_tail;
 
-  assign behind = !head_verdict.default_queue && sn_behind(head_verdict.sn, current_pointer);
+  assign behind = !run_default && sn_behind(run_sn, run_pointer);
 
   always_comb begin
     write_front = 1'b0;
@@ -540,23 +634,23 @@ module buffer_lists
     set_work = 1'b0;
     clear_disable = 1'b0;
     new_nonempty = 1'b1;
-    new_head_page = head_page_number;
-    new_head_sn = head_verdict.sn;
-    new_tail = head_page_number;
-    new_pointer = event_head.sn;
-    new_base = event_head.sn;
+    new_head_page = run_page;
+    new_head_sn = run_sn;
+    new_tail = run_page;
+    new_pointer = run_sn;
+    new_base = run_sn;
     new_enabled = 1'b0;
     link_write_valid = 1'b0;
-    link_write_page = current_tail;
-    link_write_next = head_page_number;
-    link_write_sn = head_verdict.sn;
+    link_write_page = run_tail;
+    link_write_next = run_page;
+    link_write_sn = run_sn;
     queue_write = 1'b0;
     queue_new_nonempty = 1'b1;
     queue_new_head = queue_head;
     queue_new_tail = queue_tail;
 
-    if (event_go) begin
-      case (event_head.kind)
+    if (run_event) begin
+      case (run_kind)
         EVENT_ENABLE: begin
           write_pointer = 1'b1;
           write_base = 1'b1;
@@ -566,50 +660,48 @@ module buffer_lists
         EVENT_DISABLE: begin
           write_mode = 1'b1;
           clear_disable = 1'b1;
-          set_work = current_nonempty;
+          set_work = run_nonempty;
         end
         default: begin
-          if (sn_later(event_head.sn, current_pointer)) begin
+          if (sn_later(run_sn, run_pointer)) begin
             write_pointer = 1'b1;
-            write_base = !current_nonempty;
-            set_work = current_nonempty;
+            write_base = !run_nonempty;
+            set_work = run_nonempty;
           end
         end
       endcase
-    end else if (update_go) begin
-      new_pointer = update_head_sn;
-      new_base = update_head_sn;
-      if (current_enabled && sn_later(update_head_sn, current_pointer)) begin
+    end else if (run_update) begin
+      if (run_enabled && sn_later(run_sn, run_pointer)) begin
         write_pointer = 1'b1;
-        write_base = !current_nonempty;
-        set_work = current_nonempty;
+        write_base = !run_nonempty;
+        set_work = run_nonempty;
       end
-    end else if (verdict_go) begin
-      if (head_verdict.default_queue) begin
+    end else if (run_verdict) begin
+      if (run_default) begin
         queue_write = 1'b1;
-        queue_new_tail = head_page_number;
+        queue_new_tail = run_page;
         if (queue_nonempty) begin
           link_write_valid = 1'b1;
           link_write_page = queue_tail;
         end else begin
-          queue_new_head = head_page_number;
+          queue_new_head = run_page;
         end
       end else if (!behind) begin
         write_tail = 1'b1;
-        set_work = head_verdict.sn == current_pointer;
-        if (current_nonempty) begin
+        set_work = run_sn == run_pointer;
+        if (run_nonempty) begin
           link_write_valid = 1'b1;
         end else begin
           write_front = 1'b1;
         end
       end
-    end else if (walk_go) begin
+    end else if (run_walk) begin
       if (!walk_releasable) begin
         write_base = 1'b1;
         new_base = walk_pointer;
-      end else if (walk_default) begin
+      end else if (run_default) begin
         queue_write = 1'b1;
-        queue_new_nonempty = !best_tail;
+        queue_new_nonempty = !run_best_tail;
         queue_new_head = best_next_page;
       end else begin
         write_pointer = release_moves_pointer;
@@ -617,7 +709,7 @@ module buffer_lists
         write_base = 1'b1;
         new_base = release_empties ? pointer_after : best_sn + 1'b1;
         set_work = !release_empties;
-        new_nonempty = !best_tail;
+        new_nonempty = !run_best_tail;
         new_head_page = best_next_page;
         new_head_sn = best_next_sn;
         new_tail = best_prev;
@@ -626,7 +718,7 @@ module buffer_lists
         link_write_sn = best_next_sn;
         if (best_is_head) begin
           write_front = 1'b1;
-        end else if (best_tail) begin
+        end else if (run_best_tail) begin
           write_tail = 1'b1;
         end else begin
           link_write_valid = 1'b1;
@@ -635,18 +727,23 @@ module buffer_lists
     end
   end
 
+  // The release is handed on when the step is chosen, so the next walk sees the room that is left.
   assign release_valid = walk_go && walk_releasable;
   assign release_page = best_page;
 
   // FREEING DROPPED MPDUS
-  logic drop_now;
+  logic       drop_now;
+  page_t      drop_page;
+  logic [8:0] drop_pages;
 
-  assign drop_now = drop_go || (verdict_go && behind);
-  assign free_valid = drop_now && (head_pages == 9'd1);
-  assign free_page = head_page_number;
-  assign job_valid = drop_now && (head_pages > 9'd1);
-  assign job_page = head_page_number;
-  assign job_pages = head_pages;
+  assign drop_now = drop_go || (run_verdict && behind);
+  assign drop_page = run_verdict ? run_page : head_page_number;
+  assign drop_pages = run_verdict ? run_pages : head_pages;
+  assign free_valid = drop_now && (drop_pages == 9'd1);
+  assign free_page = drop_page;
+  assign job_valid = drop_now && (drop_pages > 9'd1);
+  assign job_page = drop_page;
+  assign job_pages = drop_pages;
 
   // QUEUE POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -710,14 +807,14 @@ module buffer_lists
       disable_pending <= '0;
     end else begin
       for (int s = 0; s < SESSIONS; s++) begin
-        if (set_work && (op_session == session_t'(s))) begin
+        if (set_work && (run_session == session_t'(s))) begin
           work[s] <= 1'b1;
         end else if (walk_start && (walk_pick == 6'(s))) begin
           work[s] <= 1'b0;
         end
         if (session_disable_valid && (session_disable == session_t'(s))) begin
           disable_pending[s] <= 1'b1;
-        end else if (clear_disable && (op_session == session_t'(s))) begin
+        end else if (clear_disable && (run_session == session_t'(s))) begin
           disable_pending[s] <= 1'b0;
         end
       end
@@ -727,9 +824,10 @@ module buffer_lists
   // WALK
   // The walk looks for the buffered MPDU of the smallest SN counted from the base, two cycles a
   // link. It reads only link words of entries that are not the tail, and only an append writes the
-  // tail's word, so no read can return a word that changes before its use. Whether an entry is the
-  // tail is taken from the flops in the cycle of use, in which no other list operation runs. An
-  // entry found as the tail that an append has since passed is read again before it is unlinked.
+  // tail's word, so no read can return a word that changes before its use. The walk keeps its own
+  // copy of the list's tail, written with the session's tail, and no append is carried out between
+  // the choice of a walk step and the step. An entry found as the tail that an append has since
+  // passed is read again before it is unlinked.
   function automatic logic [5:0] next_queue(input logic [SESSIONS:0] requests, input logic [5:0] last);
     logic [5:0] lowest;
     logic [5:0] above;
@@ -755,31 +853,61 @@ module buffer_lists
   assign walk_start = (walk_state == WALK_IDLE) && release_space && (walk_requests != '0);
   assign walk_pick = next_queue(walk_requests, walk_last);
 
-  logic  snap_nonempty;
-  page_t snap_head;
-  sn_t   snap_head_sn;
-  sn_t   snap_base;
-  sn_t   snap_pointer;
+  // The entry of the walked session is registered in WALK_FIRST and used from WALK_START on.
+  logic [SESSIONS-1:0] walk_select;
+  logic                snap_nonempty;
+  page_t               snap_head;
+  sn_t                 snap_head_sn;
+  sn_t                 snap_base;
+  sn_t                 snap_pointer;
+  logic                snap_drain;
+  page_t               snap_tail;
+  logic                tail_follows;
 
-  assign snap_nonempty = walk_default ? queue_nonempty : select_bit(nonempty, walk_session);
-  assign snap_head = walk_default ? queue_head : select_page(head_page, walk_session);
-  assign snap_head_sn = select_sn(head_sn, walk_session);
-  assign snap_base = select_sn(base, walk_session);
-  assign snap_pointer = select_sn(pointer, walk_session);
+  assign walk_select = decode(walk_session);
+  assign snap_nonempty = walk_default ? queue_nonempty : select_bit(nonempty, walk_select);
+  assign snap_head = walk_default ? queue_head : select_page(head_page, walk_select);
+  assign snap_head_sn = select_sn(head_sn, walk_select);
+  assign snap_base = select_sn(base, walk_select);
+  assign snap_pointer = select_sn(pointer, walk_select);
+  assign snap_drain = select_bit(draining, walk_select);
+  assign snap_tail = select_page(tail_page, walk_select);
+  assign tail_follows = write_tail && (run_session == walk_session);
 
+  // A step is better when its SN lies in the interval from the base up to the best SN.
   page_t step_page;
   sn_t   step_sn;
-  sn_t   step_distance;
   logic  step_exact;
+  logic  step_above_base;
+  logic  step_below_best;
+  logic  step_below_pointer;
+  logic  step_taken;
   logic  step_better;
   logic  step_tail;
 
   assign step_page = link_data[15:8];
   assign step_sn = link_data[27:16];
-  assign step_distance = step_sn - walk_base;
   assign step_exact = step_sn == walk_base;
-  assign step_better = step_exact || (step_distance < best_distance);
+  assign step_above_base = step_sn >= walk_base;
+  assign step_below_best = step_sn < best_sn;
+  assign step_below_pointer = step_sn < walk_pointer;
+  assign step_better = step_exact || (best_above_base ? (step_above_base && step_below_best)
+                                                      : (step_above_base || step_below_best));
   assign step_tail = step_page == tail_now;
+  assign step_taken = (walk_state == WALK_WAIT) && walk_data_valid && step_better;
+
+  // The release decision follows best_sn, which changes in WALK_FIRST and with a better step, so it
+  // is registered and holds from the cycle after WALK_START.
+  always_ff @(posedge clk) begin
+    if (step_taken) begin
+      best_in_span <= pointer_above_base ? (step_above_base && step_below_pointer)
+                                         : (step_above_base || step_below_pointer);
+      best_at_pointer <= step_sn == walk_pointer;
+    end else begin
+      best_in_span <= best_flush;
+      best_at_pointer <= best_sn == walk_pointer;
+    end
+  end
 
   always_comb begin
     walk_read_request = 1'b0;
@@ -807,6 +935,7 @@ module buffer_lists
       walk_last <= '0;
       walk_session <= '0;
       walk_default <= 1'b0;
+      walk_found <= 1'b0;
       best_next_valid <= 1'b0;
     end else begin
       case (walk_state)
@@ -820,9 +949,13 @@ module buffer_lists
         end
         WALK_FIRST: begin
           best_next_valid <= 1'b0;
-          if (!snap_nonempty) begin
+          walk_found <= snap_nonempty;
+          walk_state <= WALK_START;
+        end
+        WALK_START: begin
+          if (!walk_found) begin
             walk_state <= WALK_IDLE;
-          end else if (walk_default || (snap_head_sn == snap_base) || (snap_head == tail_now)) begin
+          end else if (walk_default || (best_sn == walk_base) || (best_page == tail_now)) begin
             walk_state <= WALK_DECIDE;
           end else begin
             walk_state <= WALK_READ;
@@ -855,7 +988,7 @@ module buffer_lists
             end else if (walk_go) begin
               walk_state <= WALK_IDLE;
             end
-          end else if ((walk_span == '0) || walk_go) begin
+          end else if (span_empty || walk_go) begin
             walk_state <= WALK_IDLE;
           end
         end
@@ -879,13 +1012,11 @@ module buffer_lists
       WALK_FIRST: begin
         walk_base <= snap_base;
         walk_pointer <= snap_pointer;
-        walk_span <= snap_pointer - snap_base;
-        walk_drain <= select_bit(draining, walk_session);
+        walk_drain <= snap_drain;
         cur_page <= snap_head;
         cur_is_best <= 1'b1;
         best_page <= snap_head;
         best_sn <= snap_head_sn;
-        best_distance <= snap_head_sn - snap_base;
         best_is_head <= 1'b1;
       end
       WALK_WAIT: begin
@@ -897,7 +1028,6 @@ module buffer_lists
           if (step_better) begin
             best_page <= step_page;
             best_sn <= step_sn;
-            best_distance <= step_distance;
             best_prev <= cur_page;
             best_is_head <= 1'b0;
           end
@@ -914,6 +1044,15 @@ module buffer_lists
       default: begin
       end
     endcase
+  end
+
+  // An append carried out in WALK_FIRST is taken into the copy at once.
+  always_ff @(posedge clk) begin
+    if (tail_follows) begin
+      walk_tail <= new_tail;
+    end else if (walk_state == WALK_FIRST) begin
+      walk_tail <= snap_tail;
+    end
   end
 
   // CHECKS
@@ -937,5 +1076,19 @@ module buffer_lists
     head_ready |-> head_verdict == pending_verdict[head_index]);
   event_head_copy : assert property (@(posedge clk) disable iff (!rst_n)
     (event_push_pointer != event_pop_pointer) |-> event_head == events[event_pop_pointer[EVENT_BITS-1:0]]);
+  run_entry_copy : assert property (@(posedge clk) disable iff (!rst_n)
+    run_event || run_update || ((run_verdict || run_walk) && !run_default)
+    |-> run_pointer == select_sn(pointer, decode(run_session)) && run_nonempty == select_bit(nonempty, decode(run_session))
+        && (!run_nonempty || run_tail == select_page(tail_page, decode(run_session)))
+        && run_enabled == select_bit(enabled, decode(run_session)));
+  walk_tail_copy : assert property (@(posedge clk) disable iff (!rst_n)
+    (walk_state != WALK_IDLE) && (walk_state != WALK_FIRST) && walk_found && !walk_default
+    |-> walk_tail == snap_tail);
+  walk_step_tail : assert property (@(posedge clk) disable iff (!rst_n)
+    run_walk |-> run_best_tail == best_tail);
+  walk_decision : assert property (@(posedge clk) disable iff (!rst_n)
+    walk_state == WALK_DECIDE |-> best_in_span == best_flush && best_at_pointer == (best_sn == walk_pointer));
+  one_drop : assert property (@(posedge clk) disable iff (!rst_n)
+    !(drop_go && run_verdict));
 
 endmodule

@@ -90,6 +90,7 @@ module buffer_manager
   logic       chain_write_valid;
   page_t      chain_write_page;
   page_t      chain_write_next;
+  logic       chain_write_soon;
   logic       entry_valid;
   page_t      entry_page;
   logic [8:0] entry_pages;
@@ -119,6 +120,7 @@ module buffer_manager
     .chain_write_valid  (chain_write_valid),
     .chain_write_page   (chain_write_page),
     .chain_write_next   (chain_write_next),
+    .chain_write_soon   (chain_write_soon),
     .entry_valid        (entry_valid),
     .entry_page         (entry_page),
     .entry_pages        (entry_pages),
@@ -171,7 +173,8 @@ module buffer_manager
   end
 
   // LINK RAM WRITE PORT
-  // A page link of the MPDU being received has the port; a list update waits for a free cycle.
+  // A page link of the MPDU being received has the port. The lists choose no operation that may
+  // write the link RAM in the cycle before a page link.
   logic  list_write_valid;
   page_t list_write_page;
   page_t list_write_next;
@@ -213,7 +216,7 @@ module buffer_manager
     .state_data            (state_data),
     .list_nonempty         (list_nonempty),
     .release_pointer       (release_pointer),
-    .link_port_busy        (chain_write_valid),
+    .link_port_soon        (chain_write_soon),
     .link_write_valid      (list_write_valid),
     .link_write_page       (list_write_page),
     .link_write_next       (list_write_next),
@@ -288,5 +291,9 @@ module buffer_manager
     .free_valid         (free_a_valid),
     .free_page          (free_a_page)
   );
+
+  // CHECKS
+  link_port_shared : assert property (@(posedge clk) disable iff (!rst_n)
+    !(chain_write_valid && list_write_valid));
 
 endmodule

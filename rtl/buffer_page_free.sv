@@ -63,7 +63,8 @@ module buffer_page_free
     assign queued_pages[i] = stored_pages;
   end
 
-  assign job_space = (job_write - job_read) != (JOB_BITS+1)'(JOB_DEPTH);
+  // Room for two, as the job of a verdict taken now may follow one written in this cycle.
+  assign job_space = (job_write - job_read) < (JOB_BITS+1)'(JOB_DEPTH - 1);
   assign job_queued = job_write != job_read;
 
   // CHAIN FOLLOWER
@@ -128,7 +129,7 @@ module buffer_page_free
 
   // CHECKS
   job_room : assert property (@(posedge clk) disable iff (!rst_n)
-    job_valid |-> job_space);
+    job_valid |-> (job_write - job_read) != (JOB_BITS+1)'(JOB_DEPTH));
   job_size : assert property (@(posedge clk) disable iff (!rst_n)
     (state == FREE_IDLE) && (job_queued || done_valid) |=> remaining != '0);
 

@@ -23,34 +23,47 @@ module buffer_page_pool
   logic [PAGES-1:0] free_map;                   // free pages, the prefetched one excluded
 
   // LOWEST FREE PAGE
-  function automatic logic [3:0] lowest_set(input logic [15:0] bits);
+  // The lowest free page is found one-hot, which clears its bit without a decoder, and encoded
+  // alongside for the prefetch register.
+  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
+    logic [15:0] result;
+    logic        below;
+    below = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = bits[i] && !below;
+      below = below || bits[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] one_hot);
     logic [3:0] index;
     index = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 4'(i);
-      end
+    for (int i = 0; i < 16; i++) begin
+      index = index | (4'(i) & {4{one_hot[i]}});
     end
     return index;
   endfunction
 
-  logic [GROUPS-1:0]     group_any;
-  logic [3:0]            first_group;
-  logic [GROUP_SIZE-1:0] first_group_bits;
-  logic                  map_any;
-  page_t                 map_first;
+  logic [GROUPS-1:0]                 group_any;
+  logic [GROUPS-1:0]                 group_first;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] group_lowest;
+  logic                              map_any;
+  logic [PAGES-1:0]                  map_first_bit;
+  page_t                             map_first;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_any[g] = |free_map[g*GROUP_SIZE +: GROUP_SIZE];
+      group_lowest[g] = lowest_one(free_map[g*GROUP_SIZE +: GROUP_SIZE]);
     end
     map_any = |group_any;
-    first_group = lowest_set(group_any);
-    first_group_bits = '0;
+    group_first = lowest_one(group_any);
+    map_first = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      first_group_bits = first_group_bits | (free_map[g*GROUP_SIZE +: GROUP_SIZE] & {GROUP_SIZE{first_group == 4'(g)}});
+      map_first_bit[g*GROUP_SIZE +: GROUP_SIZE] = group_lowest[g] & {GROUP_SIZE{group_first[g]}};
+      map_first = map_first | ({4'(g), encode(group_lowest[g])} & {8{group_first[g]}});
     end
-    map_first = {first_group, lowest_set(first_group_bits)};
   end
 
   // PREFETCH AND MAP UPDATE
@@ -73,7 +86,7 @@ module buffer_page_pool
       next_page <= '0;
     end else begin
       for (int p = 0; p < PAGES; p++) begin
-        if ((take_map && map_first == page_t'(p))) begin
+        if (take_map && map_first_bit[p]) begin
           free_map[p] <= 1'b0;
         end else if ((free_a_valid && !bypass_a && free_a_page == page_t'(p))
                      || (free_b_valid && !bypass_b && free_b_page == page_t'(p))) begin
@@ -94,11 +107,32 @@ module buffer_page_pool
   end
 
   // FREE COUNT
+  // The sums are formed from the count alone, and the requests, which come late, only pick one.
+  logic [8:0] count_less_one;
+  logic [8:0] count_and_one;
+  logic [8:0] count_and_two;
+  logic [8:0] count_next;
+
+  assign count_less_one = free_pages - 9'd1;
+  assign count_and_one = free_pages + 9'd1;
+  assign count_and_two = free_pages + 9'd2;
+
+  always_comb begin
+    case ({free_a_valid, free_b_valid, allocate})
+      3'b001: count_next = count_less_one;
+      3'b010,
+      3'b100: count_next = count_and_one;
+      3'b110: count_next = count_and_two;
+      3'b111: count_next = count_and_one;
+      default: count_next = free_pages;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_pages <= 9'(PAGES);
     end else begin
-      free_pages <= free_pages + 9'(free_a_valid) + 9'(free_b_valid) - 9'(allocate);
+      free_pages <= count_next;
     end
   end
 

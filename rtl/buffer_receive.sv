@@ -26,6 +26,7 @@ module buffer_receive
   output logic                             chain_write_valid,   // byte 0 of the link word
   output page_t                            chain_write_page,
   output page_t                            chain_write_next,
+  output logic                             chain_write_soon,    // a page link may be written next cycle
 
   output logic                             entry_valid,
   output page_t                            entry_page,
@@ -201,6 +202,8 @@ module buffer_receive
   end
 
   // PAGE CHAIN
+  assign chain_write_soon = boundary && writing;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_write_valid <= 1'b0;

@@ -28,10 +28,23 @@ module reply_builder
   localparam logic [15:0] CONTROL_BLOCK_ACK = 16'h0094;
   localparam logic [11:0] BLOCK_ACK_CONTROL = 12'h004;  // compressed bitmap, immediate, single TID
 
+  // Each borrow only selects between the two results of the next nibble, because synthesis builds
+  // a plain difference as one chain of full adders, too slow ahead of the first word.
   function automatic logic [15:0] remaining_duration(input logic [15:0] received, input logic [8:0] gap);
-    logic [16:0] difference;
-    difference = {1'b0, received} - {8'd0, gap};
-    return (received[15] || difference[16]) ? 16'h0000 : difference[15:0];
+    logic [15:0] subtrahend;
+    logic [4:0]  nibble [2];
+    logic [15:0] difference;
+    logic        borrow;
+    subtrahend = {7'd0, gap};
+    borrow     = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      for (int b = 0; b < 2; b++) begin
+        nibble[b] = {1'b0, received[4 * n +: 4]} - {1'b0, subtrahend[4 * n +: 4]} - 5'(b);
+      end
+      difference[4 * n +: 4] = nibble[borrow][3:0];
+      borrow                 = nibble[borrow][4];
+    end
+    return (received[15] || borrow) ? 16'h0000 : difference;
   endfunction
 
   function automatic logic [2:0] next_word(input logic [2:0] word, input logic long_bitmap);
@@ -178,6 +191,8 @@ module reply_builder
   end
 
   // OUTPUT REGISTERS
+  // A request comes only while idle, so the registers below select on phy_tx_valid and the late
+  // request reaches no more than the clock gates and phy_tx_valid.
   logic data_clk;
 
   clock_gate u_data_gate (
@@ -190,25 +205,25 @@ module reply_builder
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       phy_tx_data <= '0;
-    end else if (reply_request_valid) begin
+    end else if (!phy_tx_valid) begin
       phy_tx_data <= first_word;
     end else begin
       phy_tx_data <= following_word;
     end
   end
 
+  // The bitmap word pointers start from the captured WinStart while the header words leave.
   always_ff @(posedge data_clk) begin
-    if (reply_request_valid) begin
-      crc       <= 32'hFFFF_FFFF;
-      low_word  <= reply_request.kind == REPLY_BA256 ? reply_request.win_start[7:5]
-                                                     : {2'b00, reply_request.win_start[5]};
-      high_word <= reply_request.kind == REPLY_BA256 ? reply_request.win_start[7:5] + 3'd1
-                                                     : {2'b00, ~reply_request.win_start[5]};
+    if (!phy_tx_valid) begin
+      crc <= 32'hFFFF_FFFF;
     end else begin
       crc <= ((kind == REPLY_ACK) && (word_index == 4'd1)) ? crc_tail : crc_word;
       if (next_index >= 4'd5) begin
         low_word  <= next_word(low_word, long_bitmap);
         high_word <= next_word(high_word, long_bitmap);
+      end else begin
+        low_word  <= long_bitmap ? win_start[7:5] : {2'b00, win_start[5]};
+        high_word <= long_bitmap ? win_start[7:5] + 3'd1 : {2'b00, ~win_start[5]};
       end
     end
   end
@@ -219,8 +234,8 @@ module reply_builder
       phy_tx_last   <= 1'b0;
       phy_tx_vector <= '0;
       word_index    <= '0;
-    end else if (reply_request_valid) begin
-      phy_tx_valid  <= 1'b1;
+    end else if (!phy_tx_valid) begin
+      phy_tx_valid  <= reply_request_valid;
       phy_tx_last   <= 1'b0;
       phy_tx_vector <= {4'd0, rate_entry[3:0], reply_request.format, 15'd0, reply_length};
       word_index    <= '0;

@@ -60,27 +60,63 @@ module scoreboard
     logic        default_queue;
     session_t    session;
     sn_t         sn;
+    sn_t         target;                        // WinStart after a move: the SSN, or SN - WinSize + 1
     logic        accept_allowed;                // buffered whole and the session not paused
     logic        ack_request;                   // a lone QoS data MPDU with ack policy 0
   } entry_t;
 
   // THERMOMETER OF BITMAP POSITIONS AT OR ABOVE A POSITION
-  function automatic logic [255:0] at_or_above(input logic [7:0] position);
-    logic [7:0]   word_above;
-    logic [7:0]   word_equal;
-    logic [31:0]  bit_at_or_above;
-    logic [255:0] result;
+  // Kept as its word and bit parts, which are registered, and expanded to 256 bits after the register.
+  typedef struct packed {
+    logic [7:0]  word_above;                    // words after the position's word
+    logic [7:0]  word_at;                       // the position's word
+    logic [31:0] bit_from;                      // bits at or above the position's bit
+  } thermometer_t;
+
+  function automatic thermometer_t thermometer(input logic [7:0] position);
+    thermometer_t result;
     for (int w = 0; w < 8; w++) begin
-      word_above[w] = 3'(w) > position[7:5];
-      word_equal[w] = 3'(w) == position[7:5];
+      result.word_above[w] = 3'(w) > position[7:5];
+      result.word_at[w]    = 3'(w) == position[7:5];
     end
     for (int b = 0; b < 32; b++) begin
-      bit_at_or_above[b] = 5'(b) >= position[4:0];
-    end
-    for (int p = 0; p < 256; p++) begin
-      result[p] = word_above[p / 32] | (word_equal[p / 32] & bit_at_or_above[p % 32]);
+      result.bit_from[b] = 5'(b) >= position[4:0];
     end
     return result;
+  endfunction
+
+  function automatic logic [255:0] at_or_above(input thermometer_t parts);
+    logic [255:0] result;
+    for (int p = 0; p < 256; p++) begin
+      result[p] = parts.word_above[p / 32] | (parts.word_at[p / 32] & parts.bit_from[p % 32]);
+    end
+    return result;
+  endfunction
+
+  // SN DIFFERENCE BY NIBBLES
+  // Each borrow only selects between the two results of the next nibble, because synthesis builds
+  // a plain difference as one chain of full adders, too slow for the classification.
+  function automatic sn_t sn_difference(input sn_t minuend, input sn_t subtrahend);
+    logic [4:0] low;
+    logic [4:0] middle [2];
+    logic [4:0] high [2];
+    logic [4:0] middle_selected;
+    low = {1'b0, minuend[3:0]} - {1'b0, subtrahend[3:0]};
+    for (int borrow = 0; borrow < 2; borrow++) begin
+      middle[borrow] = {1'b0, minuend[7:4]} - {1'b0, subtrahend[7:4]} - 5'(borrow);
+      high[borrow]   = {1'b0, minuend[11:8]} - {1'b0, subtrahend[11:8]} - 5'(borrow);
+    end
+    middle_selected = middle[low[4]];
+    return {high[middle_selected[4]][3:0], middle_selected[3:0], low[3:0]};
+  endfunction
+
+  // The sign bit alone, from comparisons of the lower eleven bits in three groups.
+  function automatic logic sn_sign(input sn_t minuend, input sn_t subtrahend);
+    logic below;
+    below = minuend[3:0] < subtrahend[3:0];
+    below = (minuend[7:4] < subtrahend[7:4]) || ((minuend[7:4] == subtrahend[7:4]) && below);
+    below = (minuend[10:8] < subtrahend[10:8]) || ((minuend[10:8] == subtrahend[10:8]) && below);
+    return minuend[SN_BITS-1] ^ subtrahend[SN_BITS-1] ^ below;
   endfunction
 
   function automatic logic [2:0] next_word(input logic [2:0] word, input logic long_bitmap);
@@ -261,72 +297,108 @@ module scoreboard
   assign apply_bar  = pop && (head.kind == ENTRY_BAR);
 
   // SN CLASSIFICATION
-  sn_t        offset;
-  logic       in_window;
+  // The head is classified and WinStart moved in the cycle of the pop, and the bitmap bits follow
+  // one cycle later from registered operands. The window end is compared through the entry's
+  // target, which already holds the SN less WinSize - 1.
+  sn_t        distance;
   logic       behind;
+  logic       later;
+  logic       in_window;
   logic       ahead;
   logic [7:0] position;
+  logic       bit_held;
+  logic       bit_leaves;
   logic       bit_set;
   logic       duplicate;
   logic       accept;
-  logic       advance;
-  logic       bar_later;
   logic       move;
 
-  assign offset    = head.sn - win_start;
-  assign in_window = (offset[11:8] == 4'd0) && (offset[7:0] <= win_size_less_one);
-  assign behind    = offset[11];
-  assign ahead     = !in_window && !behind;
+  assign distance  = sn_difference(head.target, win_start);
+  assign behind    = sn_sign(head.sn, win_start);
+  assign later     = (head.target != win_start) && !sn_sign(head.target, win_start);
+  assign in_window = !behind && !later;
+  assign ahead     = !behind && later;
   assign position  = bitmap_256 ? head.sn[7:0] : {2'b00, head.sn[5:0]};
-  assign bit_set   = bitmap[position];
-  assign duplicate = in_window && bit_set;
-  assign accept    = apply_data && head.accept_allowed && (ahead || (in_window && !bit_set));
-  assign advance   = accept && ahead;
-  assign bar_later = apply_bar && (offset != '0) && !offset[11];
-  assign move      = advance || bar_later;
+  assign bit_held  = bitmap[position];
+  assign duplicate = in_window && bit_held;
+  assign accept    = apply_data && head.accept_allowed && !behind && (later || !bit_set);
+  assign move      = ahead && (apply_bar || (apply_data && head.accept_allowed));
+
+  // BIT OF THE PENDING UPDATE
+  // The update of the previous entry is not yet in the register, so its set bit and its
+  // cleared range are applied to the bit read here.
+  logic       update_move;
+  logic       update_accept;
+  logic       update_whole;
+  logic       update_wraps;
+  logic [7:0] update_position;
+  logic [7:0] update_old_position;
+  logic [7:0] update_new_position;
+  thermometer_t update_old_parts;
+  thermometer_t update_new_parts;
+
+  assign bit_leaves = update_whole || ((position >= update_old_position) ^ (position >= update_new_position) ^ update_wraps);
+  assign bit_set    = (bit_held && !(update_move && bit_leaves)) || (update_accept && (position == update_position));
 
   // WINDOW MOVE
-  // The bits of the SNs that leave are cleared in one step with a mask of the circular range
-  // from the old to the new WinStart, or of every bit when the move reaches the bitmap length.
-  sn_t          new_start;
-  sn_t          distance;
-  logic         whole_bitmap;
-  logic [7:0]   old_position;
-  logic [7:0]   new_position;
-  logic         wraps;
-  logic [255:0] leaving;
-  logic [255:0] receiving;
-  logic [255:0] applied;
-  sn_t          start_after;
-
-  always_comb begin
-    if (head.kind == ENTRY_BAR) begin
-      new_start = head.sn;
-      distance  = offset;
-    end else begin
-      new_start = head.sn - sn_t'(win_size_less_one);
-      distance  = head.sn - win_start - sn_t'(win_size_less_one);
-    end
-  end
+  logic       whole_bitmap;
+  logic [7:0] old_position;
+  logic [7:0] new_position;
+  logic       wraps;
+  sn_t        start_after;
+  logic       update_clk;
 
   assign whole_bitmap = distance >= (bitmap_256 ? 12'd256 : 12'd64);
   assign old_position = bitmap_256 ? win_start[7:0] : {2'b00, win_start[5:0]};
-  assign new_position = bitmap_256 ? new_start[7:0] : {2'b00, new_start[5:0]};
+  assign new_position = bitmap_256 ? head.target[7:0] : {2'b00, head.target[5:0]};
   assign wraps        = old_position > new_position;
-  assign leaving      = {256{whole_bitmap}} | (at_or_above(old_position) ^ at_or_above(new_position) ^ {256{wraps}});
-  assign receiving    = 256'(1) << position;
-  assign applied      = (bitmap & ~(leaving & {256{move}})) | (receiving & {256{accept}});
-  assign start_after  = move ? new_start : win_start;
+  assign start_after  = move ? head.target : win_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_move   <= 1'b0;
+      update_accept <= 1'b0;
+    end else begin
+      update_move   <= move;
+      update_accept <= accept;
+    end
+  end
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (move || accept),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_whole        <= whole_bitmap;
+    update_wraps        <= wraps;
+    update_position     <= position;
+    update_old_position <= old_position;
+    update_new_position <= new_position;
+    update_old_parts    <= thermometer(old_position);
+    update_new_parts    <= thermometer(new_position);
+  end
 
   // WORKING REGISTER UPDATE
-  logic        apply_session;
-  logic [7:0]  working_enable;
-  logic [7:0]  working_clk;
+  // The bits of the SNs that leave are cleared in one step with a mask of the circular range
+  // from the old to the new WinStart, or of every bit when the move reaches the bitmap length.
+  logic         update_valid;
+  logic [255:0] leaving;
+  logic [255:0] receiving;
+  logic [255:0] applied;
+  logic [7:0]   working_enable;
+  logic [7:0]   working_clk;
 
-  assign apply_session = apply_data || apply_bar;
+  assign update_valid = update_move || update_accept;
+  assign leaving      = {256{update_whole}} |
+                        (at_or_above(update_old_parts) ^ at_or_above(update_new_parts) ^ {256{update_wraps}});
+  assign receiving    = 256'(1) << update_position;
+  assign applied      = (bitmap & ~(leaving & {256{update_move}})) | (receiving & {256{update_accept}});
 
   for (genvar w = 0; w < 8; w++) begin : g_working
-    assign working_enable[w] = fresh_start || apply_session || (copy_enable && (stage2_word == 3'(w)));
+    assign working_enable[w] = fresh_start || update_valid || (copy_enable && (stage2_word == 3'(w)));
 
     clock_gate u_working_gate (
       .clk         (clk),
@@ -340,7 +412,7 @@ module scoreboard
     always_ff @(posedge working_clk[w]) begin
       if (fresh_start) begin
         word_bits <= '0;
-      end else if (apply_session) begin
+      end else if (update_valid) begin
         word_bits <= applied[32 * w +: 32];
       end else begin
         word_bits <= read_word;
@@ -423,6 +495,7 @@ module scoreboard
     new_entry.default_queue  = !(is_qos_data && end_hit);
     new_entry.session        = pending_session;
     new_entry.sn             = pending_sn;
+    new_entry.target         = is_bar ? pending_sn : sn_difference(pending_sn, sn_t'(win_size_less_one));
     new_entry.accept_allowed = end_stored && !pending_paused;
     new_entry.ack_request    = !ppdu_info.aggregated && normal_ack;
     if (own_session && is_qos_data) begin
@@ -524,9 +597,10 @@ module scoreboard
   end
 
   // REPLY DECISION
-  // Raised in the cycle that applies the last held MPDU, so the first reply word is
-  // registered in parallel with that update.
-  assign ack_now = apply_data && head.ack_request && (accept || duplicate || behind);
+  // Raised in the cycle that classifies the last held MPDU, so the first reply word is registered
+  // in parallel with its bitmap update. A lone MPDU never follows a pending update, so its ACK
+  // reads the duplicate bit from the register.
+  assign ack_now = apply_data && head.ack_request && (head.accept_allowed || behind || duplicate);
   assign decide  = ppdu_active && ppdu_ended &&
                    ((queue_count == 3'd0) || ((queue_count == 3'd1) && pop)) &&
                    (!fixed || loaded);
@@ -556,14 +630,16 @@ module scoreboard
         verdict.session       <= head.session;
         verdict.sn            <= head.sn;
       end
-      if (move) begin
+      if (pop) begin
         window_move.session   <= tag_session;
-        window_move.win_start <= new_start;
+        window_move.win_start <= head.target;
       end
     end
   end
 
   // WRITE-BACK
+  // It starts one cycle after the decision, once the last bitmap update is in the register.
+  logic       writeback_start;
   logic       writeback_active;
   logic [2:0] writeback_word;
   logic       writeback_last;
@@ -573,15 +649,19 @@ module scoreboard
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      writeback_start  <= 1'b0;
       writeback_active <= 1'b0;
       writeback_word   <= '0;
-    end else if (decide && fixed) begin
-      writeback_active <= 1'b1;
-      writeback_word   <= '0;
-    end else if (writeback_active) begin
-      writeback_word <= writeback_word + 3'd1;
-      if (writeback_last) begin
-        writeback_active <= 1'b0;
+    end else begin
+      writeback_start <= decide && fixed;
+      if (writeback_start) begin
+        writeback_active <= 1'b1;
+        writeback_word   <= '0;
+      end else if (writeback_active) begin
+        writeback_word <= writeback_word + 3'd1;
+        if (writeback_last) begin
+          writeback_active <= 1'b0;
+        end
       end
     end
   end
@@ -602,7 +682,7 @@ module scoreboard
       scoreboard_busy <= 1'b0;
     end else begin
       scoreboard_busy <= ppdu_start || ppdu_active || load_start || load_issuing || stage1_valid || stage2_valid ||
-                         (decide && fixed) || writeback_active || reply_request_valid || reply_busy;
+                         (decide && fixed) || writeback_start || writeback_active || reply_request_valid || reply_busy;
     end
   end
 
@@ -615,5 +695,9 @@ module scoreboard
     !(ppdu_start && scoreboard_busy));
   change_during_ppdu: assert property (@(posedge clk) disable iff (!rst_n)
     !(session_changed_valid && ppdu_active));
+  lone_after_update: assert property (@(posedge clk) disable iff (!rst_n)
+    !(apply_data && head.ack_request && update_valid));
+  update_during_load: assert property (@(posedge clk) disable iff (!rst_n)
+    !(update_valid && (fresh_start || copy_enable)));
 
 endmodule
