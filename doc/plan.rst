@@ -293,6 +293,11 @@ taps, fill or clock tree, over the core area less the macro footprints. The macr
 The cell area is the plan's estimate. The first synthesis replaces it, and the floorplan script derives the core and
 everything below from the netlist it reads, rounded to the site and row grid. Rounding up gives 47.8% here.
 
+At 32 sessions the synthesized netlist with scan flops has 0.4388 mm2 of cells (run r05), so the script gives a core of
+1,545.14 x 2,312.00 um at 48.0%, a spine of 155.0 um beside the page RAMs and 561.7 um beside row 3, channels of 45.8,
+52.7, 57.9 and 45.8 um from north to south (the middle two wider, because they take the PHY pins), and bands of 23.1
+um. The table below keeps the first version's arithmetic.
+
 The long side runs north to south so that the 683.1 um page RAMs fit two abreast and five high without turning them. A
 west to east long side fits only three abreast, and a macro turned by 90 degrees would lay its met4 supply pins
 parallel to the met5 straps.

@@ -1,10 +1,11 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
-r01_first_synthesis,uncommitted,synthesis,-0.59,,,,,282998,24191
-r01_first_synthesis_bounded,uncommitted,synthesis,0.04,,,,,281271,24147
-r02_first_floorplan,uncommitted,floorplan,,,,,,325571,24270
-r03_first_placement,uncommitted,placement,-0.459,-0.609,0.320,,,355511,28911
-r03_routability_trial,uncommitted,placement,-3.419,-4.192,0.306,31863,,359368,29269
-r04_core_margins,uncommitted,placement,0.363,0.000,0.309,31881,,356845,28901
-r04_soft_middle_channels,uncommitted,placement,-0.959,-0.960,0.316,27329,,356716,28816
-r04_repair_after_legalize,uncommitted,placement,0.388,0.000,0.309,,,357224,28964
-r04_soft_bands,uncommitted,placement,-0.013,-0.013,0.312,,,357336,28872
+r01_first_synthesis,before 8cd60da,synthesis,-0.59,,,,,282998,24191
+r01_first_synthesis_bounded,before 8cd60da,synthesis,0.04,,,,,281271,24147
+r02_first_floorplan,before 8cd60da,floorplan,,,,,,325571,24270
+r03_first_placement,before 8cd60da,placement,-0.459,-0.609,0.320,,,355511,28911
+r03_routability_trial,before 8cd60da,placement,-3.419,-4.192,0.306,31863,,359368,29269
+r04_core_margins,before 8cd60da,placement,0.363,0.000,0.309,31881,,356845,28901
+r04_soft_middle_channels,before 8cd60da,placement,-0.959,-0.960,0.316,27329,,356716,28816
+r04_repair_after_legalize,before 8cd60da,placement,0.388,0.000,0.309,,,357224,28964
+r04_soft_bands,before 8cd60da,placement,-0.013,-0.013,0.312,,,357336,28872
+r05_sessions_32,bb2207d,placement,-0.046,-0.110,0.299,,,476745,38602

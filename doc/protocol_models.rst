@@ -1,0 +1,372 @@
+Protocol models
+===============
+
+The block's main protocol job is to acknowledge MPDUs for the emulator and then hand every acknowledged MPDU over
+exactly once, in SN order per session, through a buffer that must never lock up, and to replay the release link
+after an emulator reset. We check that protocol in Murphi with the rumur model checker before the scoreboard and
+buffer manager RTL. There are two models:
+
+- a message model of the peer, the scoreboard, the buffer manager, the release and state links and the emulator
+  (``murphi/release_protocol.m``);
+- a cycle model of the two pipelines that read protocol state and write it later: the scoreboard's bitmap load,
+  held accepts and write-back (``murphi/scoreboard_pipeline.m``), and the release engine's walk of a list in the link
+  RAM against RX appends (``murphi/link_walk.m``). The two pipelines share no state, so they are checked in separate
+  runs.
+
+Each model is written from the interface specification and Unit interfaces, with only the stalls and bypasses that
+they state. Where they leave a choice open, the model takes one, and the choices are listed below. Rules that the
+models showed to be wrong are kept as rule variants (constants at the top of each model), so that the failing trace
+can be reproduced. The values in the files are the rules we propose and one assumption (PM-3), and the models pass
+with them.
+
+Message model
+-------------
+
+The model is a set of atomic steps, one for each message or event:
+
+- The peer keeps an originator window per session and sends MPDUs alone or two in an A-MPDU, of one or two pages,
+  with a good or a bad FCS. It retries what was not acknowledged, may lose a reply, gives up its oldest MPDU and
+  sends BARs.
+- The scoreboard keeps ``WinStart``, the circular bitmap and the pause flag per session, classifies each MPDU as new,
+  duplicate, ahead or behind, moves the window on an ahead SN or a BAR, and fixes the PPDU's session by the first
+  MPDU that passes its FCS.
+- The buffer manager keeps the release pointer and the arrival-order list per session and the page pool with the
+  reserve. It keeps an accepted MPDU unless it is behind the pointer, and releases the earliest MPDU that is not later
+  than the pointer, moving the pointer past an MPDU released at it.
+- The release link carries each MPDU as a descriptor and a data word. The core frees an MPDU's pages once it sees
+  the emulator's read pointer past its last word.
+- The emulator takes words, sends window updates, pause and resume on a one-message state link, and can be reset
+  at any step. The reset empties the state link, clears every pause and makes the core send every MPDU that it has
+  not seen taken whole again, oldest first.
+
+It checks the following.
+
+- Ownership: free pages and the pages of listed and released MPDUs add up to the pool, and no page is freed twice.
+- Data: no MPDU is accepted while a copy is still listed or on the link, an accepted MPDU behind the pointer is
+  dropped only when a window update passed its SN first, and the emulator never receives an MPDU that it already
+  holds whole.
+- Order: an MPDU is listed and released only later than every MPDU of its session on the release link, and the
+  pointer stays within ``WinSize`` of ``WinStart``.
+- Deadlock: from every state, the buffer drains when the peer only retries the SN at each release pointer at the
+  largest size (or sends a BAR for what it already gave up) and the emulator takes every word and resumes every
+  session. The drain is a mode of the model that any state can enter. A drain that stops short leaves a state whose
+  every step returns to itself, which the checker reports as a deadlock. We use this instead of the checker's
+  liveness property, which did not finish the two-session run in five minutes.
+- Unexpected messages: the scoreboard receiving an SN of the peer's window that is behind ``WinStart``, and the
+  emulator receiving an MPDU it already holds, are errors.
+
+Sizes. SNs are 3 bits and compare over half the space (4), ``WinSize`` and the bitmap are 2 SNs, so in window, ahead
+and behind all occur and wrap. The pool has 4 pages with a reserve of 2, and an MPDU takes 1 or 2 pages. A window
+update moves the pointer 1 or 2 SNs on. Requests of the emulator meet within one session, and sessions meet only at
+the page pool and the A-MPDU's session rule, so the model runs twice:
+
+- one session with every request (window updates, pause and resume, emulator resets, give-ups and BARs, A-MPDUs);
+- two sessions with A-MPDUs, FCS errors, lost replies and the page pool, without give-ups, window updates, pauses
+  or resets. With all requests the two-session space did not finish in five minutes.
+
+Decisions we had to make:
+
+- The ahead class is taken as an SN less than half the space after ``WinStart`` and past the window end. The
+  specification's "later than the window end, by less than 2048" overlaps "behind ``WinStart``" (finding PM-7).
+- An accepted MPDU behind the pointer must be stored whole, so the reserve rule applies to it (finding PM-8).
+- A window update later than ``WinStart + WinSize`` takes the pointer to ``WinStart + WinSize`` (finding PM-2).
+- The emulator starts an MPDU only once the core has seen the end of the one before. A real MPDU is at least nine
+  words on the link and the read pointer crosses in three core cycles, so at most one MPDU is taken whole and not yet
+  seen when a reset comes.
+- Without a BAR the peer keeps its window within half the SN space of ``WinStart``, as an originator that sends a BAR
+  after it discards does. The peer also never takes the pointer half the space past an MPDU still waiting to be
+  released (finding PM-3, the one assumption that the specification does not yet cover).
+
+What it leaves out: the default queue and group frames, QoS Null, ack policies other than normal, enabling and
+disabling sessions (DR-1 is in the cycle model), ``rst_core_n`` and ``rst_apb_n``, the time at which pages are taken
+while an MPDU arrives, the depth of the release and state FIFOs, BARs inside A-MPDUs, a ``WinSize`` shorter than
+the bitmap, and the old class, which a peer that keeps to its window never reaches.
+
+Cycle model: scoreboard pipeline
+--------------------------------
+
+One step of this model is one ``clk_core`` cycle. The parser and session table are reduced to the cycles of their
+events: a lookup at least 8 cycles after the previous MPDU's end for QoS data and 6 for a BAR (one more for the
+first MPDU of a PPDU), the MPDU's end at least one cycle after its lookup, and ``ppdu_end`` with the last MPDU's end
+or after up to two padding cycles, taken as E + 3. The next PPDU starts no earlier than 32 cycles after E and 4 after
+the last reply word. The reply is the 14-word block ack, with up to two cycles of ``phy_tx_ready`` low.
+
+The scoreboard holds the working register with its session, the read pipeline (read issued, registered, copied
+into the working register), up to four held accepts, the write-back counter and the fresh flags, and the bitmap RAM
+holds any content after power-up. A lookup of a session that the PPDU has not fixed starts a load, unless the working
+register already holds that session. The first matching MPDU that passes its FCS fixes the session. An accept is a
+new SN in the first or last word read, or a window move that clears the bitmap. Between PPDUs a session can be
+disabled and enabled again, which makes it fresh and drops a bitmap held for it.
+
+It checks that no more than four accepts are ever held, that the reply bitmap and every written-back bitmap equal
+the accepts applied in order, that no load reads a RAM word that lacks the last write-back of its session or a word
+being written, that the reply request comes no later than E + 12 of the latency table, and that a PPDU that keeps
+the gaps is never ignored because the scoreboard is still busy.
+
+Sizes: two sessions, eight bitmap words read one a cycle, of which the first and the last carry a bit, and up to
+three MPDUs in a PPDU.
+
+Decisions we had to make:
+
+- A load writes the working register's session tag when it starts, and reads of an abandoned load that are still in
+  the pipeline are discarded.
+- A lookup of another session before the session is fixed loads again, so the first load was provisional.
+- A PPDU whose working register was loaded or changed writes it back, fixed session or not. The write-back starts in
+  the cycle after the reply decision, which is taken in the cycle that applies the last held accept.
+- A session stops being fresh when the write-back of its bitmap ends (finding PM-4).
+
+What it leaves out: the reply builder's rotate and CRC, the ``WinStart`` write-back to the session table, the SN
+classification (done in the message model), other reply lengths, ``rst_core_n``, and the APB timing of session writes.
+
+Cycle model: link-RAM walk
+--------------------------
+
+One step is one ``clk_core`` cycle, for one session's list in ``u_link_ram``. The list has head page, head SN and
+tail page in flops, and the link word of each first page holds the next MPDU's page and SN. A page's word is not
+cleared when the page is taken, so the tail's word holds whatever the page held before. RX appends at least 9 cycles
+apart, writing the old tail's word on port 0, and other RX writes (page links, other lists) can take port 0 in any
+cycle. Window moves and updates move the pointer by 1 or 2.
+
+The release engine walks from the head at two cycles a link (read on port 1, registered, used), finds the earliest
+MPDU that is due (not later than the pointer), and removes it. Removing the head changes only the flops, and removing
+any other MPDU writes its predecessor's word on port 0 in a cycle without an RX write and moves the tail flop if it
+was the tail. A released page is free in the next cycle. A walk step whose word an append wrote from the cycle of
+its read up to the cycle that acts on it reads the word again.
+
+It checks, in every cycle, that the list followed from the flops through the link RAM equals the list in arrival
+order, that every MPDU is released only when due and earliest, and that a walk that finds nothing leaves nothing due.
+A drain mode, as in the message model, checks that the engine releases every due MPDU.
+
+Sizes: three pages, SNs of 3 bits, appends up to two SNs past the pointer.
+
+What it leaves out: the engine's service of several sessions, pages after the first of an MPDU, streaming from the
+page RAMs, the in-flight queue, and the release of a whole list when a session is disabled.
+
+Results
+-------
+
+Run by ``make model`` with rumur 2025.02.02 (Debian package ``rumur``), its C compiled by GCC 12.4 with
+``-O2 -mcx16``, two threads, on the shared 15-core machine. The whole target took 4 min 51 s with compilation.
+
+.. list-table:: Runs that must pass
+   :header-rows: 1
+
+   * - run
+     - sizes
+     - states
+     - rules fired
+     - seconds
+     - result
+   * - ``release_one_session``
+     - 1 session, every request
+     - 700,528
+     - 7,123,328
+     - 21
+     - no error, 4 covers hit
+   * - ``release_two_sessions``
+     - 2 sessions, pages and A-MPDUs
+     - 1,195,828
+     - 37,113,392
+     - 153
+     - no error, 4 covers hit
+   * - ``scoreboard_pipeline``
+     - 2 sessions, 3 MPDUs a PPDU
+     - 3,430,358
+     - 4,848,144
+     - 48
+     - no error, 5 covers hit
+   * - ``link_walk``
+     - 3 pages, one list
+     - 7,964,422
+     - 28,858,250
+     - 54
+     - no error, 4 covers hit
+
+The covers are scenarios that a run must reach, or it fails: a window move past a listed MPDU (DR-3), the late retry
+of an SN that a window update skipped, acknowledged and not kept (DR-4), an emulator reset with two MPDUs on the
+release link (DR-6), fewer free pages than the reserve (DR-2), two accepts held during a load, a load for a later MPDU
+of a PPDU with no fixed session (R2-3), an MPDU of the session held in the working register, a reply request at
+E + 12 (DR-10), the write-back of a fresh session (DR-1), an append in the cycle that reads the tail's word and one
+while the found MPDU waits to be removed (R2-2), a walk past the head, and three listed MPDUs.
+
+``make model-counterexamples`` runs each rule variant and passes only when the verifier fails with the expected
+message.
+
+.. list-table:: Rule variants that must fail
+   :header-rows: 1
+
+   * - run
+     - variant
+     - verifier's message
+     - steps
+   * - ``repeat_unflagged``
+     - no flag on an MPDU sent again after an emulator reset
+     - the emulator received an MPDU that it already holds
+     - 7
+   * - ``no_reserve``
+     - no page reserve, two sessions
+     - deadlock
+     - 3
+   * - ``update_unlimited``
+     - window updates take the pointer any distance
+     - invariant "release pointer within WinSize of WinStart" failed
+     - 4
+   * - ``far_moves``
+     - the peer moves the window half the space past a waiting MPDU
+     - MPDU listed behind one already released
+     - 8
+   * - ``fresh_clear_at_load``
+     - a session stops being fresh when its first load is done
+     - bitmap RAM read before it holds the last write-back
+     - 31
+   * - ``stale_read_cycle``
+     - an append in the read's own cycle does not force a read again
+     - an MPDU dropped off the list
+     - 22
+   * - ``stale_use_cycle``
+     - an append in the cycle that removes the tail does not force a read again
+     - an MPDU dropped off the list
+     - 13
+
+Findings for the specification
+------------------------------
+
+The traces below are the checker's shortest, told at full size where the small model stands for a larger case.
+
+PM-1, an MPDU sent twice after an emulator reset (confirms R2-5). The interface specification, section Resets, says
+that after ``rst_emu_n`` alone the core sends again every MPDU that the emulator had not taken whole.
+
+#. MPDU 0 of a session is kept and released to the link.
+#. The emulator takes its descriptor and its last word.
+#. ``rst_emu_n`` falls before the read pointer reaches the core.
+#. The core sends MPDU 0 again from its descriptor, and the emulator takes it whole a second time.
+
+The core cannot know of a word taken within the crossing time, so the rule cannot be met as written. We propose
+that an MPDU sent again after an emulator reset is flagged on its descriptor word, and that the emulator discards a
+flagged MPDU equal (queue, SN, length) to the last one it received whole. The descriptor has no spare bit, so the
+flag needs either a new port or ``emu_rel_last`` together with ``emu_rel_first`` on the descriptor, which no MPDU uses
+otherwise. The model passes with the flag.
+
+PM-2, a window update far past the window. The specification moves the pointer to any SN of a window update that is
+later than the pointer. In the model, after MPDU 0 is kept and released, a window update takes the pointer to 3 with
+``WinStart`` at 0 and ``WinSize`` 2. Without a bound, two or more updates can carry the pointer 2,048 or more past
+``WinStart`` at full size. MPDUs of the window then compare as later than the pointer and are held until it wraps,
+and an MPDU listed before the updates is stranded. With the pointer invariant taken out, the same variant ended in a
+deadlock of that kind: MPDU 0 listed, a BAR and two updates taking the pointer to 5, and MPDU 0 never due
+again. We propose that
+a window update later than ``WinStart + WinSize`` moves the pointer to ``WinStart + WinSize``.
+
+PM-3, the window moved half the SN space past a waiting MPDU (open). SN compares in the buffer manager hold only
+while every listed MPDU of a session is within 2,047 SNs of the pointer.
+
+#. MPDU X of a session is due, but the emulator holds ``emu_rel_ready`` low, so X stays listed (or on the link).
+#. The peer discards the MPDUs after X and sends BARs, for example two that each move ``WinStart`` 1,500 on.
+#. The pointer follows ``WinStart`` to X + 3,000, so X now compares as 1,096 later than the pointer. It is held
+   until the pointer comes round, out of order, and a new MPDU with X's SN can be listed beside it.
+
+The page pool and ``WinSize`` keep acknowledged progress to a few hundred SNs, so only discards with BARs (or window
+updates) get this far, and the emulator must stall for about that long, which an emulator can. The specification
+needs a rule here. Holding the move breaks the replies, so we see two ways: release every due MPDU listed at the time
+of a move before any MPDU appended after it (a flush mark per list entry, set by walking at the move), or discard and
+count an MPDU that the pointer passes by 2,048 - ``WinSize`` while it waits. Until the rule is chosen, the model
+assumes that the peer never does this.
+
+PM-4, a fresh session cleared by a provisional load. Unit interfaces says that ``fresh_clear_valid`` means the fresh
+session's first load has been done. With provisional loads (R2-3) that is too early.
+
+#. Session 0 is newly enabled in a slot whose bitmap RAM words hold set bits of the old agreement.
+#. An A-MPDU starts. MPDU 1 matches session 0 and fails its FCS. The scoreboard loads zeros for session 0, and the
+   load completes while MPDU 2 arrives, so session 0 stops being fresh.
+#. MPDU 2 matches session 1 and also fails its FCS. The session is not fixed, so the scoreboard loads session 1 and
+   session 0's zeros are never written back.
+#. MPDU 3 matches session 0 and passes. Its bitmap is loaded from the RAM with the old bits, so an SN whose old bit is
+   set is taken for a duplicate: acknowledged, not buffered and lost, as in DR-1.
+
+We propose that a session stays fresh until the write-back of its bitmap ends, and that a PPDU writes back a bitmap
+that it loaded even when its session was never fixed.
+
+PM-5, an append in the cycle of the walk's read. Unit interfaces says that a walk step whose word was the tail's at
+an append "in the cycles between its read and its use" is read again.
+
+#. A session's list holds only MPDU A, and a window move makes A due.
+#. In cycle t the engine reads A's link word on port 1, and in the same cycle RX appends B and writes A's word on
+   port 0. The read returns the old word.
+#. In cycle t + 2 A is no longer the tail, so the walk follows the stale next field of A (what the page held before)
+   and B drops off the list when A is removed.
+
+The cycle of the read itself must count.
+
+PM-6, an append in the cycle that removes the tail.
+
+#. A session's list holds only MPDU A, due, and the walk has read A's word and found A at the tail.
+#. In the cycle in which the engine removes A and empties the list, RX appends B, writes A's word and sets the tail
+   to B. The list is empty with B as its tail, so B is lost.
+
+We propose one rule for PM-5 and PM-6: a walk step whose link word an append writes in any cycle from its read up to
+and including the cycle that acts on it (removes the MPDU or moves on) is read again, and an unlink writes port 0
+only in a cycle without an RX write. The same holds for the unlink of a tail after a walk.
+
+PM-7, the ahead class (found while writing the model). "Later than the window end, by less than 2048" covers the
+offsets ``WinSize`` to ``WinSize + 2046`` from ``WinStart``, and "behind ``WinStart``" covers 2,048 to 4,095, so the
+two overlap. As in 802.11, ahead should read "later than the window end and less than 2048 after ``WinStart``".
+
+PM-8, pages for an MPDU behind the pointer. An accepted MPDU behind its release pointer is acknowledged and not kept,
+but accepting it needs it to be stored whole, and it cannot be released at once, so the reserve rule applies to it.
+When the pool is down to the reserve such an MPDU is therefore not acknowledged, and the peer retries it. That is
+safe, and the model passes with it, but the specification should say so or exempt it.
+
+The models also confirm DR-2: without the reserve, two sessions that each hold a later MPDU behind a failed one fill
+the pool, and neither retry at the pointer finds a page. The cases of DR-1, DR-3, DR-4, DR-6, DR-10 and R2-3 are
+reached by the covers above and pass.
+
+Bench cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - sequence
+     - expected outcome
+     - run
+   * - PM-1
+     - Hold a short MPDU A on the link, let the emulator take its last word, and assert ``rst_emu_n`` within two
+       ``clk_emu`` cycles of it.
+     - A comes again flagged and the emulator model discards it. No MPDU reaches the MAC twice, and every page is
+       free after draining.
+     - ``+test=reset_emu``
+   * - DR-2
+     - In sessions 0 and 1 an FCS error hits the MPDU at the pointer, and later MPDUs of both fill the pool down to
+       the reserve. Then both retries arrive.
+     - Both retries are acknowledged and kept, and both sessions release in order.
+     - ``+test=buffer_full``
+   * - PM-2
+     - With the session idle, the emulator sends window updates to ``WinStart`` + 1,500 and then + 3,000, and the peer
+       sends the next SNs of its window.
+     - The pointer stops at ``WinStart + WinSize``, and the MPDUs are kept and released in SN order.
+     - ``+test=emulator``
+   * - PM-3
+     - Hold ``emu_rel_ready`` low with MPDU X due and listed, then two BARs each moving ``WinStart`` 1,500 on, then
+       MPDUs of the new window.
+     - By the rule that settles PM-3. Until then the case is listed as open.
+     - ``+test=emulator``
+   * - PM-4
+     - Enable session 0 in a slot whose bitmap RAM holds set bits inside the new window. A-MPDU: MPDU 1 of session 0
+       with a bad FCS, MPDU 2 of session 1 with a bad FCS and one word longer than the least, MPDU 3 of session 0
+       with a good FCS and an SN whose old bit is set.
+     - MPDU 3 is new: kept, acknowledged in a block ack for session 0 and released.
+     - ``+test=sessions``
+   * - PM-5, PM-6, R2-2
+     - A session's list holds only A. A BAR moves the pointer onto A, and the retry B of the next SN ends 0 to 12
+       cycles after the BAR, one PPDU for each offset.
+     - B is released after A for every offset, and the list is empty at the end.
+     - ``+test=window``
+
+Running the models
+------------------
+
+``make model`` builds each verifier in ``build/murphi/`` from a copy of its model with the run's constants set,
+and runs it for at most five minutes. It fails on an error, a cover not hit, or a run past the limit, and keeps the
+checker's output and any trace in ``build/murphi/RUN.log``. ``make model-counterexamples`` does the same for the rule
+variants. Both need the Debian package ``rumur`` and run outside CI. ``MODEL_THREADS`` sets the verifier's threads
+(2 by default).
