@@ -337,7 +337,8 @@ module scoreboard
   thermometer_t update_old_parts;
   thermometer_t update_new_parts;
 
-  assign bit_leaves = update_whole || ((position >= update_old_position) ^ (position >= update_new_position) ^ update_wraps);
+  assign bit_leaves = update_whole ||
+                      ((position >= update_old_position) ^ (position >= update_new_position) ^ update_wraps);
   assign bit_set    = (bit_held && !(update_move && bit_leaves)) || (update_accept && (position == update_position));
 
   // WINDOW MOVE
