@@ -16,6 +16,14 @@ SIM ?= poppy
 SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
 
+# SIMULATOR ON NETLISTS
+# $(call SIM_NETLIST_RUN,TOP,FILES,ARGUMENT_FILE) compiles and runs a bench on a netlist in four
+# states, with the kit's functional cell models and no specify blocks. Files that set no timescale
+# take the cells' one. The seed and thread count are pinned, so that runs repeat.
+SIM_CHECK_THREADS ?= 2
+SIM_NETLIST_RUN = $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps \
+  --threads $(SIM_CHECK_THREADS) --build-threads $(SIM_CHECK_THREADS) --seed 1 --top $(1) $(if $(3),-f $(3)) $(2)
+
 # EQUIVALENCE CHECKER
 EQUIV ?= eqcheck
 EQUIV_RUN = THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh
