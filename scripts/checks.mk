@@ -1,0 +1,61 @@
+NETLIST ?= $(FLOW_OUT)/4_place.v
+SCAN_REPORT ?= $(FLOW_OUT)/scan_chains.txt
+CHECKS_OUT := $(BUILD)/checks
+SCAN_OUT ?= $(CHECKS_OUT)/scan
+RESET_OUT ?= $(CHECKS_OUT)/reset
+CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+GATE_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
+
+.PHONY: scan-flush scan-flush-case reset-sim reset-sim-case
+
+# $(call check_sim,BENCH,NETLIST,ARGUMENT_FILE,LOG) runs tests/BENCH.sv on NETLIST and prints its
+# verdict lines. A run passes only when it exits 0 and its last verdict says pass.
+define check_sim
+	@mkdir -p $(dir $(4))
+	@start=$$(date +%s); status=0; \
+	  $(call SIM_NETLIST_RUN,$(1),$(GATE_MODELS) $(2) tests/$(1).sv,$(3)) > $(4) 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL|RESULT) ' $(4); \
+	  grep -q '^RESULT ' $(4) || tail -n 20 $(4); \
+	  echo "$(1) on $(2): exit $$status in $$(( $$(date +%s) - start )) s, log $(4)"; \
+	  [ $$status -eq 0 ] && grep '^RESULT ' $(4) | tail -n 1 | grep -q '^RESULT pass:'
+endef
+
+# SCAN SHIFT
+# The chains are traced in the netlist and held to the stitch report before the shift
+scan-flush: $(NETLIST) $(SCAN_REPORT)
+	@mkdir -p $(SCAN_OUT)
+	python3 scripts/scan_chains.py $(NETLIST) $(SCAN_REPORT) $(SCAN_OUT)/chains.f
+	$(call check_sim,scan_flush_tb,$(NETLIST),$(SCAN_OUT)/chains.f,$(SCAN_OUT)/sim.log)
+
+# The shift must catch a flop without its scan enable, and the trace a flop taken off its chain
+SCAN_CASES := cut-enable:3 drop-flop:6
+
+scan-flush-case: $(NETLIST) $(SCAN_REPORT)
+	@for case in $(SCAN_CASES); do \
+	  fault=$${case%:*}; chain=$${case#*:}; out=$(CHECKS_OUT)/scan-case/$$fault; \
+	  mkdir -p $$out; \
+	  python3 tests/cases/break_netlist.py $$fault $$chain $(NETLIST) $$out/netlist.v || exit 1; \
+	  if $(MAKE) --no-print-directory scan-flush NETLIST=$$out/netlist.v SCAN_OUT=$$out > $$out/check.log 2>&1; then \
+	    cat $$out/check.log; echo "scan-flush passed a netlist with $$fault on chain $$chain"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$out/check.log; \
+	  grep -q "^FAIL chain $$chain:" $$out/check.log || { echo "scan-flush did not name chain $$chain"; exit 1; }; \
+	  echo "scan-flush failed on $$fault in chain $$chain as expected"; \
+	done
+
+# FOUR-STATE RESET
+reset-sim: $(NETLIST)
+	$(call check_sim,reset_sim_tb,$(NETLIST),,$(RESET_OUT)/sim.log)
+
+RESET_CASE_PORT := phy_tx_valid
+
+reset-sim-case: $(NETLIST)
+	@out=$(CHECKS_OUT)/reset-case; mkdir -p $$out; \
+	  python3 tests/cases/break_netlist.py drop-reset $(RESET_CASE_PORT) $(NETLIST) $$out/netlist.v || exit 1; \
+	  if $(MAKE) --no-print-directory reset-sim NETLIST=$$out/netlist.v RESET_OUT=$$out > $$out/check.log 2>&1; then \
+	    cat $$out/check.log; echo "reset-sim passed a netlist whose $(RESET_CASE_PORT) flop has no reset"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$out/check.log; \
+	  grep -q '^FAIL $(RESET_CASE_PORT):' $$out/check.log || { echo "reset-sim did not name $(RESET_CASE_PORT)"; exit 1; }; \
+	  echo "reset-sim failed on $(RESET_CASE_PORT) without its reset as expected"
