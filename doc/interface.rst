@@ -384,8 +384,10 @@ order, skipping holes:
 
 - the scoreboard's window move (an ahead MPDU or a BAR), to the new ``WinStart``;
 - a window update from the emulator, to its SN, when that is later than the pointer;
-- the sending of the MPDU at the pointer, to the next SN. The pointer passes an MPDU when its descriptor word enters
-  the release FIFO, so it can wait while the emulator holds the release link.
+- the sending of the MPDU at the pointer, to the next SN. The pointer passes an MPDU when the release unit takes it into
+  its send queue, which holds at most eight MPDUs that are being sent or wait to be sent. An MPDU leaves that queue
+  once the emulator has taken its last word, so the pointer can wait while the emulator holds the release link and
+  eight MPDUs are queued.
 
 An accepted MPDU whose SN is behind its session's release pointer is acknowledged and not kept. MPDUs of the default
 queue are released in arrival order. Disabling a session releases all of its MPDUs in SN order. The order between
@@ -582,7 +584,8 @@ All session registers reset to 0. The rules below decide what a session write do
   write to ``SESSION_CTRL`` with ``ENABLE`` clear, which stores the other fields. A write to
   ``SESSION_CTRL`` with ``ENABLE`` set enables it with the written fields, fresh, with ``WinStart`` and the release
   pointer at the starting SN, and not paused, unless MPDUs of the session are still buffered. It then ends with
-  ``apb_pslverr`` and changes nothing.
+  ``apb_pslverr`` and changes nothing. MPDUs in the send queue do not count as buffered here: they leave on the
+  release link with the old agreement's queue number, and ``SESSION_SN`` bit 30 does not count them either.
 - Disabling releases every buffered MPDU of the session in SN order and clears its pause.
 - A session write is carried out between PPDUs, once the previous PPDU's reply and scoreboard write-back are done, and
   the APB transfer ends after it. So the PPDU in progress sees the old state and the next PPDU the new one.

@@ -3,6 +3,16 @@ package ack_model_pkg;
   localparam int SESSIONS = ack_pkg::SESSIONS;
   localparam int PAGES = 256;
   localparam int DEFAULT_QUEUE = 63;
+  localparam int SEND_QUEUE_MPDUS = 8;
+
+  // Bounds in clk_core cycles on the release unit, which the bench sees only through the release link. They are
+  // generous, because they only decide when the model may be sure that an MPDU has entered the send queue.
+  localparam int WALK_CYCLES = 16;            // one walk step, plus two for each link of its list
+  localparam int WALK_SPARE = 64;
+  localparam int LEAVE_CYCLES = 128;          // from the last word on the release link to the send queue's room
+  localparam int VERDICT_CYCLES = 16;         // from the end of a PPDU to its last release
+  localparam int MESSAGE_CYCLES = 64;         // from a state message on the link to its release
+  localparam int APB_CYCLES = 64;             // from the core's part of an APB transfer to its end
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID = 12'h000;
@@ -312,6 +322,13 @@ package ack_model_pkg;
     int sn;
     int pages;
     int ppdu;
+    bit passes;                         // released at the pointer, which passes it as it enters the send queue
+    bit descriptor_taken;
+    bit done;                           // the emulator took its last word
+    longint descriptor_cycle;
+    longint released_early;             // bounds on the cycle of its release
+    longint released_late;
+    mpdu_record ahead[$];               // MPDUs of other queues surely in the send queue when it was released
 
     function new();
       length = 0;
@@ -319,6 +336,12 @@ package ack_model_pkg;
       sn = 0;
       pages = 0;
       ppdu = 0;
+      passes = 0;
+      descriptor_taken = 0;
+      done = 0;
+      descriptor_cycle = 0;
+      released_early = 0;
+      released_late = 0;
     endfunction
   endclass
 
@@ -384,19 +407,23 @@ package ack_model_pkg;
     bit [11:0] release_pointer[SESSIONS];
     bit paused[SESSIONS];
     bit bitmap[SESSIONS][256];
-    mpdu_record held[SESSIONS][$];      // buffered, waiting for the release pointer
+    // Sized at 64, not SESSIONS: Verilator 5.046 runs queue methods on a copy, and loses the
+    // queue, in an array whose size is not a power of two
+    mpdu_record held[64][$];            // buffered, waiting for the release pointer
 
     // buffer and release link
     mpdu_record expected[64][$];        // released, in order per queue, not yet taken whole
+    int words_taken[64];                // words of the oldest MPDU of each queue that the emulator took
     int free_pages;
     bit emulator_stalled;               // the bench holds emu_rel_ready low
     longint freed_cycle[$];
     int freed_pages[$];
+    longint left_cycle[$];              // the emulator took the last word of an MPDU
+    longint now;                        // clk_core cycle, kept by the bench
 
     // bookkeeping
     int ppdu_index;
     int races;
-    int unspecified;
     string last_problem;
 
     // per-PPDU context
@@ -408,11 +435,16 @@ package ack_model_pkg;
     protected bit [15:0] reply_duration_field;
     protected int free_low;
     protected int free_high;
+    protected int pointer_slack;
+    protected longint ppdu_cycle;
+    protected longint lookup_cycle;
+    protected longint release_early;
+    protected longint release_late;
 
     function new();
+      now = 0;
       core_reset();
       races = 0;
-      unspecified = 0;
       last_problem = "";
     endfunction
 
@@ -445,16 +477,24 @@ package ack_model_pkg;
         for (int b = 0; b < 256; b++) bitmap[s][b] = 0;
         held[s].delete();
       end
-      for (int q = 0; q < 64; q++) expected[q].delete();
+      for (int q = 0; q < 64; q++) begin
+        foreach (expected[q][i]) expected[q][i].done = 1;
+        expected[q].delete();
+        words_taken[q] = 0;
+      end
       free_pages = PAGES;
       emulator_stalled = 0;
       freed_cycle.delete();
       freed_pages.delete();
+      left_cycle.delete();
+      release_early = now;
+      release_late = now;
       ppdu_index = 0;
     endfunction
 
     function void emulator_reset();
       for (int s = 0; s < SESSIONS; s++) paused[s] = 0;
+      for (int q = 0; q < 64; q++) words_taken[q] = 0;
     endfunction
 
     // SESSION HELPERS
@@ -471,10 +511,6 @@ package ack_model_pkg;
     function int lookup(bit [47:0] transmitter, bit [3:0] traffic_id);
       for (int s = 0; s < SESSIONS; s++) if (enable[s] && peer[s] == transmitter && tid[s] == traffic_id) return s;
       return -1;
-    endfunction
-
-    function bit session_buffered(int s);
-      return held[s].size() != 0 || expected[s].size() != 0;
     endfunction
 
     function int pages_in_flight();
@@ -507,6 +543,15 @@ package ack_model_pkg;
 
     // RELEASES
     function void release_mpdu(mpdu_record record);
+      int window = walk_cycles();
+      record.released_early = release_early;
+      record.released_late = release_late;
+      for (int q = 0; q < 64; q++) begin
+        if (q == record.queue) continue;
+        foreach (expected[q][i]) begin
+          if (surely_queued(expected[q][i], release_early, window)) record.ahead.push_back(expected[q][i]);
+        end
+      end
       expected[record.queue].push_back(record);
       free_high += record.pages;
     endfunction
@@ -517,6 +562,7 @@ package ack_model_pkg;
         found = 0;
         for (int i = 0; i < held[s].size(); i++) begin
           if (held[s][i].sn == int'(release_pointer[s])) begin
+            held[s][i].passes = 1;
             release_mpdu(held[s][i]);
             held[s].delete(i);
             release_pointer[s] = release_pointer[s] + 1;
@@ -541,7 +587,9 @@ package ack_model_pkg;
       end
     endfunction
 
+    // A move also carries a pointer that still waits on MPDUs before the target past them.
     function void move_release_pointer(int s, int target);
+      foreach (expected[s][i]) if (sn_later(target, expected[s][i].sn)) expected[s][i].passes = 0;
       if (!sn_later(target, release_pointer[s])) return;
       release_before(s, target);
       release_pointer[s] = 12'(target);
@@ -560,8 +608,124 @@ package ack_model_pkg;
       end
     endfunction
 
+    // SEND QUEUE
+    // cycles in which the walk surely hands on every released MPDU while the send queue has room
+    function int walk_cycles();
+      int total = WALK_SPARE;
+      for (int q = 0; q < 64; q++) begin
+        int steps = expected[q].size() + (held[q].size() != 0 ? 1 : 0);
+        total += steps * (WALK_CYCLES + 2 * (expected[q].size() + held[q].size()));
+      end
+      return total;
+    endfunction
+
+    // MPDUs that may share the send queue with this one from the given cycle on, itself included
+    function int queue_sharers(mpdu_record record, longint since);
+      int total = 0;
+      for (int q = 0; q < 64; q++) begin
+        if (q != record.queue) begin
+          total += expected[q].size();
+          continue;
+        end
+        foreach (expected[q][i]) begin
+          total++;
+          if (expected[q][i] == record) break;
+        end
+      end
+      foreach (left_cycle[i]) if (left_cycle[i] >= since - LEAVE_CYCLES) total++;
+      return total;
+    endfunction
+
+    // The MPDU was in the send queue by the given cycle: the emulator took its descriptor, or the walk had time to
+    // hand it on while the queue had room for it.
+    function bit surely_queued(mpdu_record record, longint cycle, int window);
+      if (record.descriptor_taken && record.descriptor_cycle <= cycle) return 1;
+      // left_cycle goes back 4,096 cycles
+      if (cycle - window < record.released_late || window + LEAVE_CYCLES > 4096) return 0;
+      return queue_sharers(record, cycle - window) <= SEND_QUEUE_MPDUS;
+    endfunction
+
+    function int words_left(mpdu_record record);
+      int queue = record.queue;
+      if (expected[queue].size() != 0 && expected[queue][0] == record) return record.words.size() - words_taken[queue];
+      return record.words.size();
+    endfunction
+
+    // The MPDU can't have entered the send queue: eight MPDUs ahead of it stay there, even if the emulator takes
+    // slack more words and spends them on the shortest.
+    function bit surely_waiting(mpdu_record record, int slack);
+      int remaining[$];
+      int finished = 0;
+      foreach (expected[record.queue][i]) begin
+        if (expected[record.queue][i] == record) break;
+        remaining.push_back(words_left(expected[record.queue][i]));
+      end
+      foreach (record.ahead[i]) if (!record.ahead[i].done) remaining.push_back(words_left(record.ahead[i]));
+      remaining.sort();
+      foreach (remaining[i]) begin
+        if (remaining[i] > slack) break;
+        slack -= remaining[i];
+        finished++;
+      end
+      return remaining.size() - finished >= SEND_QUEUE_MPDUS;
+    endfunction
+
+    // The pointer has passed every MPDU released at it before certain, and none from possible on.
+    function void pointer_bounds(int s, longint cycle, int slack, output int certain, output int possible);
+      int window = walk_cycles();
+      bit certain_found = 0;
+      bit possible_found = 0;
+      certain = int'(release_pointer[s]);
+      possible = int'(release_pointer[s]);
+      foreach (expected[s][i]) begin
+        bit queued;
+        if (!expected[s][i].passes) continue;
+        queued = surely_queued(expected[s][i], cycle, window);
+        if (!certain_found && !queued) begin
+          certain = expected[s][i].sn;
+          certain_found = 1;
+        end
+        if (!possible_found && surely_waiting(expected[s][i], slack)) begin
+          possible = expected[s][i].sn;
+          possible_found = 1;
+          if (queued) begin
+            races++;
+            $sformat(last_problem, "session %0d: SN %0d is both in the send queue and waiting for it", s,
+                     expected[s][i].sn);
+          end
+        end
+      end
+    endfunction
+
+    // 1 while the walk surely has MPDUs of the session to hand on, 0 when surely not, -1 when unknown
+    function int list_state(int s, longint cycle);
+      int window = walk_cycles();
+      bit all_queued = 1;
+      if (held[s].size() != 0) return 1;
+      foreach (expected[s][i]) begin
+        if (surely_waiting(expected[s][i], 0)) return 1;
+        if (!surely_queued(expected[s][i], cycle, window)) all_queued = 0;
+      end
+      return all_queued ? 0 : -1;
+    endfunction
+
+    // THE EMULATOR TOOK A WORD
+    function void word_taken(int queue, bit first);
+      if (expected[queue].size() == 0) return;
+      if (first) begin
+        words_taken[queue] = 0;
+        if (!expected[queue][0].descriptor_taken) expected[queue][0].descriptor_cycle = now;
+        expected[queue][0].descriptor_taken = 1;
+      end
+      words_taken[queue]++;
+    endfunction
+
     // THE EMULATOR TOOK THE LAST WORD OF AN MPDU
     function void taken(mpdu_record record, longint cycle);
+      words_taken[record.queue] = 0;
+      record.done = 1;
+      left_cycle.push_back(cycle);
+      while (left_cycle[0] < cycle - 4096) void'(left_cycle.pop_front());
       free_pages += record.pages;
       count_released++;
       freed_cycle.push_back(cycle);
@@ -575,6 +739,8 @@ package ack_model_pkg;
       case (message[31:28])
         MESSAGE_WINDOW_UPDATE: begin
           free_high = free_pages;
+          release_early = now;
+          release_late = now + MESSAGE_CYCLES;
           move_release_pointer(s, int'(message[11:0]));
         end
         MESSAGE_PAUSE: paused[s] = 1;
@@ -594,7 +760,12 @@ package ack_model_pkg;
           4'h0: data = {7'd0, buffer_size[s], 8'd0, tid[s], 2'b00, bitmap_256[s], enable[s]};
           4'h4: data = peer[s][31:0];
           4'h8: data = {16'd0, peer[s][47:32]};
-          default: data = {paused[s], session_buffered(s), 2'b00, release_pointer[s], 4'd0, win_start[s]};
+          default: begin
+            int certain;
+            int possible;
+            pointer_bounds(s, now - APB_CYCLES, 0, certain, possible);
+            data = {paused[s], list_state(s, now - APB_CYCLES) != 0, 2'b00, 12'(certain), 4'd0, win_start[s]};
+          end
         endcase
         return;
       end
@@ -624,17 +795,20 @@ package ack_model_pkg;
       endcase
     endfunction
 
-    // Bits of a register read that the model can predict now. Whether a released MPDU still counts as buffered,
-    // and how far the release pointer has moved, rest on how far the emulator has taken it.
+    // Bits of a register read that the model can predict now. Whether a released MPDU is still listed, and how far
+    // the release pointer has moved, rest on whether it has entered the send queue.
     function bit [31:0] settled_bits(bit [11:0] address);
       bit [11:0] offset = {address[11:2], 2'b00};
       if (offset >= REG_SESSION && offset < REG_SESSION + 16 * SESSIONS && offset[3:0] == 4'hC) begin
         int s = (offset - REG_SESSION) / 16;
         bit [31:0] mask = 32'hFFFFFFFF;
+        int certain;
+        int possible;
         // a disabled session's window is not specified
         if (!enable[s]) mask = 32'hC0000000;
-        // the release pointer follows the MPDUs that the release link has taken on
-        if (expected[s].size() != 0) mask &= held[s].size() == 0 ? 32'hB000FFFF : 32'hF000FFFF;
+        if (list_state(s, now - APB_CYCLES) < 0) mask[30] = 0;
+        pointer_bounds(s, now - APB_CYCLES, 0, certain, possible);
+        if (certain != possible) mask[27:16] = 0;
         return mask;
       end
       return 32'hFFFFFFFF;
@@ -668,6 +842,8 @@ package ack_model_pkg;
           free_high = free_pages;
           enable[s] = 0;
           paused[s] = 0;
+          release_early = now - APB_CYCLES;
+          release_late = now;
           release_all(s);
         end else begin
           error = 1;
@@ -679,9 +855,17 @@ package ack_model_pkg;
         4'h8: peer[s][47:32] = data[15:0];
         4'hC: start_sn[s] = data[11:0];
         default: begin
-          if (data[0] && session_buffered(s)) begin
-            error = 1;
-            return;
+          // MPDUs in the send queue don't keep a session from being enabled
+          if (data[0]) begin
+            int listed = list_state(s, now - APB_CYCLES);
+            if (listed < 0) begin
+              races++;
+              $sformat(last_problem, "enabling session %0d rests on whether its MPDUs have entered the send queue", s);
+            end
+            if (listed != 0) begin
+              error = 1;
+              return;
+            end
           end
           bitmap_256[s] = data[1];
           tid[s] = data[7:4];
@@ -689,6 +873,7 @@ package ack_model_pkg;
           // stored as the window size: a written 0 as 1, and no more than the bitmap length
           buffer_size[s] = 9'(window_size(s));
           if (data[0]) begin
+            foreach (expected[s][i]) expected[s][i].passes = 0;
             enable[s] = 1;
             paused[s] = 0;
             win_start[s] = start_sn[s];
@@ -705,8 +890,9 @@ package ack_model_pkg;
       return at_once ? needed <= free : needed + int'(reserve) <= free;
     endfunction
 
-    // take the pages of an MPDU that is to be kept; note when the outcome rests on page frees in flight
-    function bit take_pages(int length, bit at_once);
+    // take the pages of an MPDU that is to be kept; note when the outcome rests on page frees in flight, or on
+    // whether the release pointer has yet reached the MPDU
+    function bit take_pages(int length, bit at_once, bit at_once_later = at_once);
       int needed = pages_for(length);
       bit low_fits = fits(free_low, needed, at_once);
       bit high_fits = fits(free_high, needed, at_once);
@@ -714,6 +900,11 @@ package ack_model_pkg;
         races++;
         $sformat(last_problem, "PPDU %0d: keeping a %0d-byte MPDU depends on page frees in flight (%0d to %0d free)",
                  ppdu_index, length, free_low, free_high);
+      end
+      if (fits(free_low, needed, at_once_later) != low_fits || fits(free_high, needed, at_once_later) != high_fits) begin
+        races++;
+        $sformat(last_problem, "PPDU %0d: keeping a %0d-byte MPDU depends on whether the release pointer has reached it",
+                 ppdu_index, length);
       end
       if (!low_fits) begin
         count_no_buffer++;
@@ -748,6 +939,7 @@ package ack_model_pkg;
       int available = received < psdu_words ? received : psdu_words;
       byte_queue_t psdu;
       int recent = 0;
+      int idle = 0;
 
       ppdu_index++;
       reply.ppdu = ppdu_index;
@@ -767,6 +959,10 @@ package ack_model_pkg;
       foreach (freed_pages[i]) recent += freed_pages[i];
       free_low = free_pages - recent;
       free_high = emulator_stalled ? free_pages : free_pages + pages_in_flight();
+      foreach (ppdu.idle_before[i]) idle += ppdu.idle_before[i];
+      pointer_slack = emulator_stalled ? 2 : received + idle + 64;
+      ppdu_cycle = cycle;
+      release_late = cycle + received + idle + VERDICT_CYCLES;
 
       fixed_session = -1;
       aggregated = ppdu.vector[20];
@@ -817,6 +1013,8 @@ package ack_model_pkg;
       bit [47:0] transmitter;
       int sn;
 
+      lookup_cycle = ppdu_cycle + offset / 4;
+      release_early = lookup_cycle;
       for (int i = 0; i < length; i++) mpdu.push_back(psdu[offset + i]);
       if (length < 4) begin
         count_fcs_error++;
@@ -905,11 +1103,6 @@ package ack_model_pkg;
       size = window_size(s);
       length = bitmap_length(s);
       distance = (sn - win_start[s]) & 12'hFFF;
-      if (distance >= 2048 && distance <= size + 2046) begin
-        unspecified++;
-        $sformat(last_problem, "PPDU %0d: SN %0d is both ahead of the window and behind WinStart %0d", ppdu_index,
-                 sn, win_start[s]);
-      end
 
       // duplicate or old
       acknowledged = 1;
@@ -918,8 +1111,10 @@ package ack_model_pkg;
         acknowledged = 0;
         if (!paused[s]) begin
           bit behind = sn_later(release_pointer[s], sn);
-          bit at_once = sn == int'(release_pointer[s]);
-          if (take_pages(mpdu.size(), at_once)) begin
+          int certain;
+          int possible;
+          pointer_bounds(s, lookup_cycle, pointer_slack, certain, possible);
+          if (take_pages(mpdu.size(), sn == certain, sn == possible)) begin
             acknowledged = 1;
             if (distance >= size) move_window(s, (sn - size + 1) & 12'hFFF);
             bitmap[s][sn % length] = 1;

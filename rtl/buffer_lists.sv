@@ -1087,7 +1087,7 @@ module buffer_lists
   walk_step_tail : assert property (@(posedge clk) disable iff (!rst_n)
     run_walk |-> run_best_tail == best_tail);
   walk_decision : assert property (@(posedge clk) disable iff (!rst_n)
-    walk_state == WALK_DECIDE |-> best_in_span == best_flush && best_at_pointer == (best_sn == walk_pointer));
+    walk_state == WALK_DECIDE && !walk_default |-> best_in_span == best_flush && best_at_pointer == (best_sn == walk_pointer));
   one_drop : assert property (@(posedge clk) disable iff (!rst_n)
     !(drop_go && run_verdict));
 

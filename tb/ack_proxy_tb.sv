@@ -11,6 +11,8 @@ module ack_proxy_tb;
   localparam int LATENCY_LIMIT = 16;
   localparam int ERROR_LIMIT = 12;
   localparam real WATCHDOG_US = 4000.0;
+  localparam int ST_FIFO_DEPTH = 4;
+  localparam int ST_DRAIN_CYCLES = 64;        // clk_emu cycles in which the core empties the state FIFO
 
   // RUN SETTINGS
   real core_period = 12.5;
@@ -99,7 +101,8 @@ module ack_proxy_tb;
   int measured_ppdus[$];
 
   // release link
-  int release_mode = 0;                       // 0 full rate, 1 random, 2 held low
+  int release_mode = 0;                       // 0 full rate, 1 random, 2 held low, 3 one MPDU at a time
+  bit release_step_done = 1'b0;               // mode 3: an MPDU was taken, so the link is held
   int release_percent = 100;
   bit frame_open = 1'b0;
   bit [31:0] frame[$];
@@ -110,6 +113,8 @@ module ack_proxy_tb;
   bit flush_active = 1'b0;
   int core_reset_emu_edges = 0;
   longint st_ready_due = 0;
+  longint st_last_taken_edge = -1000;
+  int st_taken_recent = 0;                    // messages taken since the state FIFO was last drained
 
   int_queue_t no_sns;
 
@@ -134,7 +139,6 @@ module ack_proxy_tb;
     longint good_words;
     if (finished) return;
     if (model.races != 0) fail($sformatf("%0d page decisions rested on a race: %s", model.races, model.last_problem));
-    if (model.unspecified != 0) fail($sformatf("stimulus left the specification: %s", model.last_problem));
     if (latency_count != 0) $display("FIGURE reply_latency_cycles %0d", latency_max);
     if (test_name == "workload") begin
       good_words = 0;
@@ -189,6 +193,7 @@ module ack_proxy_tb;
   always @(posedge clk_core) begin
     core_edge++;
     core_edge_time = $realtime;
+    if (model != null) model.now = core_edge;
   end
 
   always @(posedge clk_emu) begin
@@ -199,7 +204,11 @@ module ack_proxy_tb;
       flush_active = 1'b0;
       for (int q = 0; q < 64; q++) flushed[q].delete();
     end
-    if (rst_core_n !== 1'b1 || rst_emu_n !== 1'b1) st_ready_due = emu_edge + 1000000;
+    if (rst_core_n !== 1'b1 || rst_emu_n !== 1'b1) begin
+      st_ready_due = emu_edge + 1000000;
+      st_taken_recent = 0;
+    end
+    if (emu_edge - st_last_taken_edge >= ST_DRAIN_CYCLES) st_taken_recent = 0;
   end
 
   always @(posedge clk_apb) apb_edge_time = $realtime;
@@ -337,6 +346,7 @@ module ack_proxy_tb;
     case (release_mode)
       0: emu_rel_ready = 1'b1;
       2: emu_rel_ready = 1'b0;
+      3: emu_rel_ready = !release_step_done;
       default: emu_rel_ready = release_pressure.chance(release_percent);
     endcase
   end
@@ -362,17 +372,30 @@ module ack_proxy_tb;
       if (emu_rel_valid) fail("the release link still runs three clk_emu cycles into the core reset");
       if (emu_st_ready) fail("emu_st_ready is high in the core reset");
     end
-    if (emu_edge >= st_ready_due && !emu_st_ready) fail("emu_st_ready is low outside a reset");
+    // state link: ready may fall only in the cycle after a transfer, while the FIFO is full, or near a reset
+    if (emu_edge >= st_ready_due && !emu_st_ready) begin
+      if (emu_edge - st_last_taken_edge >= ST_DRAIN_CYCLES)
+        fail($sformatf("emu_st_ready still low %0d clk_emu cycles after the last state message", ST_DRAIN_CYCLES));
+      else if (st_taken_recent < ST_FIFO_DEPTH && st_last_taken_edge != emu_edge)
+        fail($sformatf("emu_st_ready low with %0d state messages taken since the FIFO drained", st_taken_recent));
+    end
+    if (emu_st_valid === 1'b1 && emu_st_ready === 1'b1) begin
+      st_last_taken_edge = emu_edge + 1;
+      st_taken_recent++;
+    end
     if (emu_rel_valid && !frame_open && model.expected_count() == 0 && flushed_count() == 0)
       fail("emu_rel_valid is high with no MPDU released");
     if (emu_rel_valid && emu_rel_ready) release_word(emu_rel_first, emu_rel_last, emu_rel_data);
   endfunction
 
   function automatic void release_word(logic first, logic last, logic [31:0] data);
+    int queue;
     if ($isunknown({first, last, data})) begin
       fail($sformatf("unknown release word: first %b, last %b, data %h", first, last, data));
       return;
     end
+    queue = int'(first ? data[19:14] : frame.size() != 0 ? frame[0][19:14] : 0);
+    if ((first || frame_open) && !(flush_active && flushed[queue].size() != 0)) model.word_taken(queue, first);
     if (first) begin
       if (last) fail("emu_rel_first and emu_rel_last on one word");
       if (frame_open && !cut_allowed) fail($sformatf("descriptor %08h before the last word of the MPDU", data));
@@ -389,6 +412,7 @@ module ack_proxy_tb;
     frame.push_back(data);
     if (last) begin
       frame_open = 1'b0;
+      if (release_mode == 3) release_step_done = 1'b1;
       last_mpdu_end_emu_edge = emu_edge;
       mpdu_complete();
     end
@@ -980,6 +1004,42 @@ module ack_proxy_tb;
       end
       drain();
       check_session(3);
+
+      // PM-5, PM-6: a BAR makes the only listed MPDU due while the next SN is appended, at several offsets
+      for (int offset = 0; offset <= 12; offset++) begin
+        int pointer = model.release_pointer[0];
+        ppdu_builder builder = new();
+        if (offset == 7) set_release(1, 40);
+        transmit(single_ppdu(session_mpdu(0, pointer + 1, 40)));
+        builder.add_mpdu(block_ack_request(OWN, session_peer[0], 0, (pointer + 1) & 12'hFFF));
+        builder.add_padding(offset);
+        builder.add_mpdu(session_mpdu(0, pointer + 2, 30 + 4 * (offset % 3)));
+        transmit(builder.finish());
+      end
+      set_release(0);
+      drain();
+      check_session(0);
+
+      // a BAR while a long list drains at the pointer, then an MPDU later than the new pointer
+      enable_session(4, peer_address(3), 2, 1'b1, 256, 1100);
+      for (int i = 0; i < 3; i++) transmit(session_ampdu(4, sn_run(1101 + 20 * i, 20), no_sns, 30));
+      transmit(single_ppdu(session_mpdu(4, 1100, 30)));
+      transmit(single_ppdu(block_ack_request(OWN, session_peer[4], 2, 1420)));
+      transmit(single_ppdu(session_mpdu(4, 1670, 40)));
+      check_session(4);
+      transmit(single_ppdu(block_ack_request(OWN, session_peer[4], 2, 1671)));
+      drain();
+      check_session(4);
+
+      // PM-7: 2,048 SNs on from WinStart is behind it, and 2,047 on is ahead
+      base = model.win_start[2];
+      transmit(single_ppdu(session_mpdu(2, base + 2048, 80)));
+      transmit(session_ampdu(2, '{base + 2050, base + 3000}));
+      check_session(2);
+      transmit(single_ppdu(session_mpdu(2, base + 2047, 80)));
+      transmit(single_ppdu(block_ack_request(OWN, session_peer[2], 3, base + 2048)));
+      drain();
+      check_session(2);
       check_counters();
     endtask
 
@@ -1043,12 +1103,101 @@ module ack_proxy_tb;
       transmit(single_ppdu(session_mpdu(1, 700, 60)));
       set_release(0);
       drain();
+
+      // The retry at the pointer releases the list of nine, but the pointer passes each MPDU only as it enters the
+      // send queue. With the link held the queue takes eight, so the pointer stops at the ninth and the MPDU after
+      // the list is refused the reserve until the list has gone.
+      set_release(2);
       transmit(single_ppdu(session_mpdu(1, 700, 60)));
+      if (model.expected[1].size() != 9) fail("the retry did not release a list of nine");
+      transmit(single_ppdu(session_mpdu(1, sn, 60)));
+      core_step(512);
+      read_register(REG_BUFFER_STATUS);
+      check_session(1);
+      set_release(0);
+      drain();
       transmit(single_ppdu(session_mpdu(1, sn, 60)));
       drain();
       check_counters();
       check_session(0);
       check_session(1);
+
+      // PM-8: an MPDU behind the pointer can't be released at once, so it may not take the reserve
+      needed = model.release_pointer[1];
+      send_message(state_message(MESSAGE_WINDOW_UPDATE, 1, needed + 3));
+      set_release(2);
+      sn = needed + 4;
+      while (model.free_pages - 30 > 30) begin
+        transmit(single_ppdu(session_mpdu(1, sn, 64 * 30 - 4)));
+        sn++;
+      end
+      transmit(single_ppdu(session_mpdu(1, sn, 64 * (model.free_pages - 30) - 4)));
+      if (model.free_pages != 30) fail("the test missed the reserve boundary behind the pointer");
+      transmit(single_ppdu(session_mpdu(1, needed + 1, 60)));
+      transmit(single_ppdu(session_mpdu(1, needed + 3, 60)));
+      set_release(0);
+      drain();
+      transmit(single_ppdu(session_mpdu(1, needed + 1, 60)));
+      drain();
+      check_counters();
+      check_session(1);
+
+      // With the link held the send queue still has room for 2000 and 2001, so the pointer passes both once the walk
+      // had time, and 2002 takes the reserve.
+      enable_session(2, peer_address(2), 0, 1'b1, 256, 1000);
+      enable_session(3, peer_address(3), 0, 1'b1, 256, 2000);
+      set_release(2);
+      transmit(single_ppdu(session_mpdu(3, 2001, 200)));
+      sn = 1001;
+      while (model.free_pages - 34 > 30) begin
+        transmit(single_ppdu(session_mpdu(2, sn, 64 * 30 - 4)));
+        sn++;
+      end
+      needed = model.free_pages - 34;
+      if (needed > 0) transmit(single_ppdu(session_mpdu(2, sn, 64 * needed - 4)));
+      transmit(single_ppdu(session_mpdu(3, 2000, 200)));
+      if (model.free_pages != 30) fail("the test missed the reserve boundary behind the held link");
+      core_step(256);
+      transmit(single_ppdu(session_mpdu(3, 2002, 60)));
+      if (model.free_pages != 29) fail("2002 was not kept at the pointer");
+      core_step(256);
+      read_register(REG_BUFFER_STATUS);
+      check_session(3);
+      set_release(0);
+      drain();
+      transmit(single_ppdu(session_mpdu(2, 1000, 60)));
+      drain();
+      check_counters();
+      check_session(2);
+      check_session(3);
+
+      // The send queue serves every queue. Seven default-queue MPDUs wait in it on the held link, so it takes 2003
+      // and not 2004, and 2005 is refused the reserve.
+      set_release(2);
+      transmit(single_ppdu(session_mpdu(3, 2004, 200)));
+      for (int i = 0; i < 7; i++) transmit(single_ppdu(plain_frame(FC_DATA, OWN, peer_address(6), 20 + i, 60, random)));
+      sn = model.release_pointer[2] + 1;
+      while (model.free_pages - 34 > 30) begin
+        transmit(single_ppdu(session_mpdu(2, sn, 64 * 30 - 4)));
+        sn++;
+      end
+      needed = model.free_pages - 34;
+      if (needed > 0) transmit(single_ppdu(session_mpdu(2, sn, 64 * needed - 4)));
+      transmit(single_ppdu(session_mpdu(3, 2003, 200)));
+      if (model.free_pages != 30) fail("the test missed the reserve boundary behind the shared queue");
+      transmit(single_ppdu(session_mpdu(3, 2005, 60)));
+      if (model.free_pages != 30) fail("2005 was kept");
+      core_step(512);
+      read_register(REG_BUFFER_STATUS);
+      check_session(3);
+      set_release(0);
+      drain();
+      transmit(single_ppdu(session_mpdu(3, 2005, 60)));
+      transmit(single_ppdu(session_mpdu(2, model.release_pointer[2], 60)));
+      drain();
+      check_counters();
+      check_session(2);
+      check_session(3);
     endtask
 
     // TEST: SESSIONS
@@ -1110,6 +1259,34 @@ module ack_proxy_tb;
       transmit(aggregate(mpdus));
       next_sn[8]++;
       drain();
+
+      // every slot holds MPDUs behind two holes; a retry releases up to the second, a window update past it
+      for (int s = 0; s < SESSIONS; s++) transmit(session_ampdu(s, '{next_sn[s] + 1, next_sn[s] + 3}, no_sns, 60));
+      for (int s = 0; s < SESSIONS; s++) transmit(single_ppdu(session_mpdu(s, next_sn[s], 60)));
+      drain();
+      for (int s = 0; s < SESSIONS; s++) check_session(s);
+      for (int s = 0; s < SESSIONS; s++) send_message(state_message(MESSAGE_WINDOW_UPDATE, s, next_sn[s] + 3));
+      drain();
+      for (int s = 0; s < SESSIONS; s++) begin
+        transmit(single_ppdu(session_mpdu(s, next_sn[s] + 2, 60)));
+        next_sn[s] = (next_sn[s] + 4) & 12'hFFF;
+      end
+      drain();
+      check_counters();
+
+      // PM-4: a fresh session loaded and then left for another stays fresh, so old bits in its RAM slot are unseen
+      for (int variant = 0; variant < 4; variant++) begin
+        disable_session(0);
+        drain();
+        enable_session(0, peer_address(0), 0, 1'b1, 16, 0);
+        mpdus.delete();
+        mpdus.push_back(corrupt(session_mpdu(0, 5, 30 + 4 * variant), 20));
+        mpdus.push_back(corrupt(session_mpdu(1, next_sn[1], 34), 20));
+        mpdus.push_back(session_mpdu(0, 1, 60));
+        transmit(aggregate(mpdus));
+        drain();
+        check_session(0);
+      end
       check_counters();
       for (int s = 0; s < SESSIONS; s++) check_session(s);
     endtask
@@ -1348,13 +1525,16 @@ module ack_proxy_tb;
       drain();
       check_session(0);
 
-      // enabling while MPDUs of the session are still buffered fails; DR-1 slot reuse
+      // Enabling while MPDUs of the session are still buffered fails (DR-1 slot reuse). The held link keeps two of
+      // the ten out of the send queue, so they stay buffered.
       enable_session(1, peer_address(1), 4, 1'b0, 200, 300);
       set_release(2);
-      transmit(session_ampdu(1, sn_run(301, 6), no_sns, 600));
+      transmit(session_ampdu(1, sn_run(301, 10), no_sns, 600));
       disable_session(1);
       write_register(session_register(1, 12), 310);
       write_register(session_register(1, 0), 32'h0040_0041);
+      core_step(512);
+      check_session(1);
       set_release(0);
       drain();
       check_session(1);
@@ -1376,6 +1556,22 @@ module ack_proxy_tb;
       transmit(session_ampdu(1, sn_run(298, 10)));
       drain();
       check_session(1);
+
+      // MPDUs in the send queue are not buffered: a new agreement takes the slot while they wait on the held link,
+      // and they leave ahead of its MPDUs with the same queue number
+      set_release(2);
+      transmit(session_ampdu(1, '{309, 310, 311}, no_sns, 100));
+      disable_session(1);
+      core_step(512);
+      check_session(1);
+      enable_session(1, peer_address(7), 9, 1'b0, 64, 100);
+      transmit(session_ampdu(1, sn_run(100, 3), no_sns, 80));
+      core_step(512);
+      check_session(1);
+      set_release(0);
+      drain();
+      check_session(1);
+      check_counters();
 
       // SIFS, rate table, duration limits and formats
       write_register(REG_SIFS, 10);
@@ -1621,6 +1817,12 @@ module ack_proxy_tb;
       transmit(session_ampdu(2, '{600, 605}));
       send_message(state_message(MESSAGE_RESUME, 2, 0));
 
+      // messages back to back with emu_st_valid held high fill the state FIFO, and none is lost
+      send_message(state_message(MESSAGE_PAUSE, 2, 0), 0, 0);
+      for (int i = 1; i < 9; i++) send_message(state_message(i % 2 == 0 ? MESSAGE_PAUSE : MESSAGE_RESUME, 2, 0), 1,
+                                               i == 8 ? 40 : 0);
+      check_session(2);
+
       // messages that are ignored, and two for one session back to back
       send_message(state_message(MESSAGE_PAUSE, 20, 0), 0, 0);
       send_message(state_message(4'd7, 2, 0), 0, 0);
@@ -1646,6 +1848,26 @@ module ack_proxy_tb;
       set_release(0);
       drain();
       check_session(0);
+      check_counters();
+
+      // the emulator takes one MPDU at a time, and the pages of each are freed before it takes the next
+      set_release(2);
+      for (int i = 0; i < 10; i++) transmit(single_ppdu(plain_frame(FC_DATA, OWN, peer_address(5), 40 + i, 36, random)));
+      for (int i = 0; i < 10; i++) begin
+        int released_before = released_total;
+        int guard = 0;
+        release_step_done = 1'b0;
+        set_release(3);
+        while (released_total == released_before && guard < 2000) begin
+          core_step();
+          guard++;
+        end
+        core_step(64);
+        read_register(REG_BUFFER_STATUS);
+        read_register(REG_CNT_RELEASED);
+      end
+      set_release(0);
+      drain();
       check_counters();
     endtask
 
