@@ -3,18 +3,24 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/gds.mk
 -include murphi/murphi.mk
+-include scripts/checks.mk
+-include scripts/eco.mk
 
 CONFIG := signoff/ack_proxy.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help bench mutants ci
+.PHONY: help bench mutants coverage ci signoff own-checks layout-report
 
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make bench       design.json and the testbench on the RTL"
 	@echo "make mutants     the mutation check of the testbench"
 	@echo "make place       synthesis, floorplan, scan and placement"
+	@echo "make final       clock trees, routing, fill and the final database"
+	@echo "make gds         the GDS of the final database"
+	@echo "make signoff     everything from the RTL to GDS, the sign-off command and the own checks"
 	@echo "make picture     the layout picture"
 	@echo "make model       the protocol models (outside CI)"
 
@@ -25,8 +31,25 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/coverage
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks on the same layout.
+# Each own check runs even when an earlier one failed, and the target fails if any did.
+FINAL_NETLIST := $(FLOW_OUT)/6_final.v
+OWN_CHECKS := check-layout scan-flush scan-flush-case reset-sim reset-sim-case eco-trial
+
+own-checks: $(FLOW_OUT)/6_final.gds
+	NETLIST=$(FINAL_NETLIST) LAYOUT_DEF=$(FLOW_OUT)/6_final.def scripts/ci.sh $(OWN_CHECKS)
+
+signoff: $(FLOW_OUT)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ack_proxy; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
 # CI
-CI_CHECKS := bench ci-flow equiv-place signoff-early check-layout check-layout-case
+CI_CHECKS := bench coverage mutants ci-flow equiv-place signoff-early check-layout check-layout-case gds-case \
+  scan-flush scan-flush-case reset-sim reset-sim-case eco-rules-case
 
 ci:
 	scripts/ci.sh $(CI_CHECKS)

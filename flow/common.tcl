@@ -13,6 +13,25 @@ proc read_views {} {
   set_dont_use $dont_use
 }
 
+# From the clock tree on, the layout times and repairs at both corners. The SRAMs have a typical
+# view only, which serves both; the constraints derate it.
+proc read_corner_views {} {
+  global tech_lef cell_lef macro_lefs slow_lib fast_lib macro_libs dont_use
+  define_corners slow fast
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_liberty -corner slow $slow_lib
+  read_liberty -corner fast $fast_lib
+  foreach lib $macro_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+  set_dont_use $dont_use
+}
+
 proc read_constraints {} {
   global sdc_files rc_settings
   # A clean read prints nothing: a name that matches nothing, or an exception that covers

@@ -24,18 +24,22 @@ MACRO_LIBS := $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram)_TT_1p8V_25C.lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # Four-input muxes are left out from the first synthesis, since the kit update bans them and
-# each costs three or four edits of the ECO budget. The rest are the platform's unusable cells.
-DONT_USE := sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
-  sky130_fd_sc_hd__lpflow_*
+# each costs three or four edits of the ECO budget. The drive-1 clock buffer, also banned, is left
+# out too: repair took it as a plain buffer, over a thousand times in a routed trial, where buf_1
+# serves as well. The o21ai_0 breaks the kit's npc.2 rule where it abuts the left side of an
+# and2_0, as the deck found in the placed design. The rest are the platform's unusable cells.
+DONT_USE := sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__probe_p_* \
+  sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 SYNTH_NETLIST := $(SYNTH_OUT)/$(DESIGN).v
 
 export TOP := $(DESIGN)
-export TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_LIBS PLATFORM_DIR FLOW_OUT RTL_FILES THREADS
+export PDK_ROOT TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS PLATFORM_DIR FLOW_OUT RTL_FILES THREADS
 export DONT_USE
 
 # STAMPS
@@ -56,7 +60,7 @@ define timed
 	  if [ $$status -ne 0 ]; then tail -n 40 $(3); echo "$(1) failed, see $(3)"; exit $$status; fi
 endef
 
-.PHONY: FORCE synth floorplan global-place place route-probe picture equiv-synth equiv-place \
+.PHONY: FORCE synth floorplan global-place place cts route repair final route-probe picture equiv-synth equiv-place \
   signoff-early check-layout check-layout-case versions ci-flow ci-equiv ci-early ci-layout
 
 # MACRO VIEWS
@@ -111,6 +115,50 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_place.sha
 
 place: $(FLOW_OUT)/4_place.odb
 
+# CLOCK TREE AND REPAIR
+CTS_SCRIPTS := flow/settings.tcl flow/common.tcl flow/cts.tcl flow/clock_report.tcl
+
+$(FLOW_OUT)/5_cts.sha: FORCE $(FLOW_OUT)/4_place.odb
+	$(call stamp,$(FLOW_OUT)/4_place.odb $(SDC_FILES) $(CTS_SCRIPTS) $(FAST_LIB),$(PNR) $(THREADS))
+
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.sha
+	$(call timed,cts,$(PNR_RUN) flow/cts.tcl,$(FLOW_OUT)/5_cts.log)
+
+cts: $(FLOW_OUT)/5_cts.odb
+
+# ROUTING
+ROUTE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/route.tcl
+
+$(FLOW_OUT)/5_route.sha: FORCE $(FLOW_OUT)/5_cts.odb
+	$(call stamp,$(FLOW_OUT)/5_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS),$(PNR) $(THREADS))
+
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_route.sha
+	$(call timed,route,$(PNR_RUN) flow/route.tcl,$(FLOW_OUT)/5_route.log)
+
+route: $(FLOW_OUT)/5_2_route.odb
+
+# REPAIR OF SLEW AND LOAD ON THE ROUTED DESIGN
+REPAIR_SCRIPTS := flow/settings.tcl flow/common.tcl flow/repair.tcl
+
+$(FLOW_OUT)/5_3_repair.sha: FORCE $(FLOW_OUT)/5_2_route.odb
+	$(call stamp,$(FLOW_OUT)/5_2_route.odb $(SDC_FILES) $(REPAIR_SCRIPTS),$(PNR) $(THREADS))
+
+$(FLOW_OUT)/5_3_repair.odb: $(FLOW_OUT)/5_3_repair.sha
+	$(call timed,repair,$(PNR_RUN) flow/repair.tcl,$(FLOW_OUT)/5_3_repair.log)
+
+repair: $(FLOW_OUT)/5_3_repair.odb
+
+# FILL AND FINAL DATABASE
+FINAL_SCRIPTS := flow/settings.tcl flow/common.tcl flow/final.tcl flow/clock_report.tcl
+
+$(FLOW_OUT)/6_final.sha: FORCE $(FLOW_OUT)/5_3_repair.odb
+	$(call stamp,$(FLOW_OUT)/5_3_repair.odb $(SDC_FILES) $(FINAL_SCRIPTS),$(PNR) $(THREADS))
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.sha
+	$(call timed,final,$(PNR_RUN) flow/final.tcl,$(FLOW_OUT)/6_final.log)
+
+final: $(FLOW_OUT)/6_final.odb
+
 # GLOBAL ROUTE PROBE
 # Not a stage: a first global route of the placed design, reported as overflow in runs/.
 route-probe: $(FLOW_OUT)/4_place.odb
@@ -118,14 +166,16 @@ route-probe: $(FLOW_OUT)/4_place.odb
 	@grep -i -A12 'overflow' $(FLOW_OUT)/route_probe.log | head -30
 
 # PICTURE
-PICTURE := doc/images/ack_proxy_placed.png
+# The routed design once it exists; the placed one is drawn only by hand (make picture PICTURE_STAGE=4_place)
+PICTURE_STAGE ?= 6_final
+PICTURE := doc/images/ack_proxy.png
 
-$(FLOW_OUT)/picture.sha: FORCE $(FLOW_OUT)/4_place.odb
-	$(call stamp,$(FLOW_OUT)/4_place.def flow/picture.tcl,$(OPENROAD))
+$(FLOW_OUT)/picture.sha: FORCE $(FLOW_OUT)/$(PICTURE_STAGE).odb
+	$(call stamp,$(FLOW_OUT)/$(PICTURE_STAGE).def flow/picture.tcl,$(OPENROAD))
 
 $(PICTURE): $(FLOW_OUT)/picture.sha
 	@mkdir -p $(dir $@)
-	$(call timed,picture,env QT_QPA_PLATFORM=offscreen DEF=$(FLOW_OUT)/4_place.def PICTURE=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl,$(FLOW_OUT)/picture.log)
+	$(call timed,picture,env QT_QPA_PLATFORM=offscreen DEF=$(FLOW_OUT)/$(PICTURE_STAGE).def PICTURE=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl,$(FLOW_OUT)/picture.log)
 
 picture: $(PICTURE)
 
@@ -155,8 +205,10 @@ signoff-early: $(FLOW_OUT)/4_place.odb
 	$(SIGNOFF) run signoff/ack_proxy.toml --early $(FLOW_OUT)/4_place.def
 
 # LAYOUT TARGETS
-check-layout: $(FLOW_OUT)/4_place.odb
-	DEF=$(FLOW_OUT)/4_place.def $(OPENROAD) -no_splash -exit scripts/check_layout.tcl
+LAYOUT_DEF ?= $(FLOW_OUT)/4_place.def
+
+check-layout: $(LAYOUT_DEF)
+	DEF=$(LAYOUT_DEF) $(OPENROAD) -no_splash -exit scripts/check_layout.tcl
 
 # The check must fail on the bad case, and name each planted fault
 check-layout-case: $(MACRO_LEFS)

@@ -67,6 +67,7 @@ proc scan_output_net {flop name} {
   return $net
 }
 
+set scan_enable [[$block findBTerm scan_en] getNet]
 set chain_report {}
 dict for {number chain} $chains {
   lassign $chain clock order
@@ -83,10 +84,19 @@ dict for {number chain} $chains {
     incr position
   }
 
-  # The RTL ties scan_out low; the tie goes once the port joins the chain
+  # The RTL ties scan_out low. The port now follows the chain through a gate that scan_en opens,
+  # so that outside shift it stays low as in the RTL and shows no unknown after reset.
   set scan_out [$block findBTerm "scan_out\[$number\]"]
   set tied [$scan_out getNet]
-  $scan_out connect $net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$number]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block scan_out_$number]
+  [$gate findITerm X] connect $gated
+  $scan_out connect $gated
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $gate setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [dbu 20]}]
+  $gate setPlacementStatus PLACED
   if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
     odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
     odb::dbNet_destroy $tied

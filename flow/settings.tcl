@@ -4,6 +4,7 @@ set tech_lef $::env(TECH_LEF)
 set cell_lef $::env(CELL_LEF)
 set macro_lefs $::env(MACRO_LEFS)
 set slow_lib $::env(SLOW_LIB)
+set fast_lib $::env(FAST_LIB)
 set macro_libs $::env(MACRO_LIBS)
 set dont_use $::env(DONT_USE)
 set rc_settings $::env(PLATFORM_DIR)/setRC.tcl
@@ -15,12 +16,12 @@ set site_width 0.46
 
 # FLOORPLAN
 # Utilization is the synthesized cell area with scan flops over the core less the macros.
-set utilization 0.48
+set utilization 0.40
 set aspect 1.5                          ;# height over width, long side north to south
 set strip 11.96                         ;# west and east strips for the outward control pins
 set core_margin 2.72                    ;# die beyond the core north and south: rails inside the die, north pins clear of them
-set band_share 0.1                      ;# of the free height, each of the north and south bands
-set channel_shares {0.18 0.22 0.22 0.18} ;# of the free height, channels 1 to 4; the middle two carry the PHY
+set band_share 0.08                     ;# of the free height, each of the north and south bands
+set channel_shares {0.11 0.31 0.31 0.11} ;# of the free height, channels 1 to 4; the middle two carry the PHY
 set macro_grid 6.9                      ;# macro top edges sit 0.8 um above this grid
 set macro_grid_offset 0.8
 set pin_edge_keepout 5.44               ;# rows kept clear above and below each macro
@@ -57,7 +58,7 @@ set north_pins {
   apb_pready apb_pslverr apb_prdata[*]
   scan_out[*]
 }
-set pin_margin 1.5                      ;# clear of the macro edges at each channel mouth
+set pin_margin 0.5                      ;# clear of the macro edges at each channel mouth
 
 # POWER GRID
 set rail_width 0.48
@@ -76,15 +77,38 @@ set row_min_width 14.0                  ;# rows under this get no tap, so they a
 # SCAN
 set scan_clocks {clk_core {0 1 2 3 4 5} clk_emu {6} clk_apb {7}}
 set scan_strip 40.0                     ;# height of the serpentine strips that order a chain
+set scan_out_gate sky130_fd_sc_hd__and2_1
 # Synchronizer stages. No chain may end on one, because a stage but the last may feed only the
 # next stage, and scan_out would be a second load.
 set sync_stages [list {*.stage\[[0-9]\]*}]
 
+# CLOCK TREE
+set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+
+# REPAIR
+set setup_margin 0.2                    ;# for extraction against the estimates
+set hold_margin 0.05
+
 # ROUTING
 set signal_layers met1-met4
+set clock_layers met2-met4
+set route_adjustments {met1 0.15 met2 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30                   ;# percent below the antenna ratios
+set route_time_limit 3600
+set route_rounds 4
+set route_round_limit 900
+
+# FINAL
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # PLACEMENT
 set place_density 0.60
+set outer_gaps {0 1 4 5}                ;# south band, channel 4, channel 1, north band
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
 set max_fanout 24

@@ -45,7 +45,6 @@ proc near {a b {tolerance 0.005}} {
 # SETTINGS
 set scan_numbers [concat {*}[dict values $scan_clocks]]
 set settings_faults {}
-if {$utilization != 0.48} { lappend settings_faults "utilization $utilization" }
 if {$aspect != 1.5} { lappend settings_faults "aspect $aspect" }
 if {[lsort -integer $scan_numbers] ne {0 1 2 3 4 5 6 7}} { lappend settings_faults "chains $scan_numbers" }
 if {[dict get $scan_clocks clk_emu] ne {6} || [dict get $scan_clocks clk_apb] ne {7}} {
@@ -55,7 +54,10 @@ if {[lsearch -glob $dont_use *mux4*] < 0} { lappend settings_faults "mux4 not ba
 foreach layer [list $pin_layer_side $pin_layer_north] {
   if {$layer ni {met1 met2 met3 met4}} { lappend settings_faults "pins on $layer" }
 }
-verdict settings [expr {![llength $settings_faults]}] [expr {[llength $settings_faults] ? [join $settings_faults {, }] : "utilization 48%, 3:2, eight chains, mux4 barred, pins on met1 to met4"}]
+verdict settings [expr {![llength $settings_faults]}] [expr {[llength $settings_faults] ? [join $settings_faults {, }] : "3:2, eight chains, mux4 barred, pins on met1 to met4"}]
+
+# The specification sizes the outline at 48% starting utilization
+verdict floorplan_utilization [near $utilization 0.48 0.0001] [format "the floorplan is sized at %.0f%%, against 48%%" [expr {100.0 * $utilization}]]
 
 # OUTLINE
 set die [$block getDieArea]
