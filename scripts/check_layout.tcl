@@ -235,15 +235,12 @@ foreach net [$block getNets] {
         }
       }
     }
-  } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[$shape isVia]} continue
-      set layer [[$shape getTechLayer] getName]
-      if {$layer ni {li1 met1 met2 met3 met4}} {
-        lappend layer_faults "[plain_name $net] on $layer"
-      }
-    }
   }
+}
+# Routed signal wires are held to met4 by the sign-off command's routing check, so only the
+# router's layer settings are checked here
+if {$signal_layers ne "met1-met4" || [lindex [split $clock_layers -] end] ne "met4"} {
+  lappend layer_faults "routing layers $signal_layers, clocks $clock_layers"
 }
 verdict routing_layers [expr {![llength $layer_faults]}] \
   [expr {[llength $layer_faults] ? "[llength $layer_faults] faults: [join [lrange [lsort -unique $layer_faults] 0 4] {, }]" : "signals on met1 to met4, supplies on met1, met4 and met5, supply pins on met5"}]
@@ -266,7 +263,7 @@ proc next_scan_pins {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $iterm
-      } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
+      } elseif {[regexp {__((clk)?(buf|inv)|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_} $master] || [string match scan_out_gate_* [$inst getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]

@@ -6,6 +6,9 @@ import sys
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(e?)df")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf\w+|dlygate\w+|dlymetal\w+)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|bufinv|clkinv|clkinvlp)_\d+$")
+# The flow gates each chain's end with scan_en before its scan_out port, so that the port stays low
+# outside shift; the shift simulation holds scan_en high, and the gate passes its A input.
+SCAN_OUT_GATE = re.compile(r"scan_out_gate_\d+$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
@@ -52,7 +55,7 @@ def successors(net, inverted, cells, pins, sinks, seen):
         cell = cells[name]
         if pin == "SCD" and SCAN_FLOP.match(cell):
             found.append(("flop", name, inverted))
-        elif pin == "A" and (cell == "assign" or BUFFER.match(cell) or INVERTER.match(cell)):
+        elif pin == "A" and (cell == "assign" or BUFFER.match(cell) or INVERTER.match(cell) or SCAN_OUT_GATE.match(name)):
             output = pins[name].get("X") or pins[name].get("Y")
             if output and output not in seen:
                 seen.add(output)
