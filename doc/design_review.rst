@@ -5,7 +5,9 @@ Before any design work, reviewers who had no part in the plan read only the requ
 concrete cases through it, recomputed its budgets and reported only the faults that they could show with a failing
 case.
 
-The findings DR-1 to DR-16 come from that review, and R2-1 to R2-5 from a second review held the same way. Every fix
+The findings DR-1 to DR-16 come from that review, R2-1 to R2-5 from a second review held the same way, and R3-1 to
+R3-7 from a review of the floorplan change that the first routes called for (run r06), held the same way on the
+requirements and the plan alone. Every fix
 below is in the implementation plan or the interface specification, except where the row says it is open. The status
 is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16 and of the flow runs in runs/.
 
@@ -178,3 +180,57 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
        so it frees and never resends an MPDU taken whole.
      - ``+test=reset_emu`` (reset within two ``clk_emu`` cycles of a last word)
      - passes
+   * - R3-1
+     - The outline target of 48% is dropped for 40%, with one method tried at four sizes and no detailed route at 42% or
+       45% to show that 40% is the least growth that routes.
+     - serious
+     - Three floorplans at 48% (as planned, outer channels blocked, heights moved to the middle channels) overflowed
+       the global route by 34,540, 15,335 and 8,061 tracks. The miss stands in the pending list with these figures and
+       says that no floorplan above 40% was routed in detail.
+     - runs r06 and r07
+     - open, listed
+   * - R3-2
+     - After stitching, each ``scan_out`` is driven by its chain's last flop, so outside shift the netlist shows live
+       data where the RTL ties the port low, and a chain that ends on a flop without reset shows an unknown value.
+     - serious
+     - Each chain drives its ``scan_out`` through an AND gate opened by ``scan_en``.
+     - four-state reset simulation of the final netlist, scan shift simulation
+     - fixed
+   * - R3-3
+     - A delay cell replaced by plain buffers costs six to eight edits, so about 350 of them use the whole 8% budget.
+     - minor
+     - The ECO replaces a ``dlygate4sd*`` by a ``clkdlybuf4s*`` of like delay, which the update does not ban, one edit
+       each; the trial extraction counts them, and the drive-1 clock buffer is left out of the layout's repair.
+     - trial extraction report (``make eco-trial``)
+     - measured
+   * - R3-4
+     - The outer channels shrink to 32 um, below the 60 um that the closing notes advise, with four macros' write pins
+       facing each.
+     - minor
+     - The detailed route shows whether markers cluster there; if they do, the outer channels widen at the middle
+       channels' cost. They did not: the route closes with no marker, and the last two lay at the bitmap RAM's corner
+       by the wide spine.
+     - run r07, router markers by place
+     - passes
+   * - R3-5
+     - Nothing keeps free sites near the bitmap and link RAM inputs, which face the crowded middle channels, for hold
+       buffers in the ECO.
+     - minor
+     - The trial extraction reports the free area within 10 and 20 um of every SRAM input and of the 100 worst hold
+       endpoints.
+     - trial extraction report
+     - measured, open
+   * - R3-6
+     - The figures of the change disagree: the quoted core gives 39.4%, not 40%, and the spine takes the whole growth in
+       width, not its square root.
+     - minor
+     - The plan quotes the core that the flow built and the spine arithmetic as it is.
+     - run r07 floorplan report
+     - fixed
+   * - R3-7
+     - The floorplan section still gives the 48% tables as current and does not state the session count of the runs
+       it quotes.
+     - minor
+     - The section states 32 sessions and the 40% outline, and keeps the 48% table as the first version.
+     - plan
+     - fixed

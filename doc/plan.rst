@@ -259,6 +259,11 @@ Each chain stays on one clock, so no lockup latch is needed. No chain ends on a 
 ``shift`` mode every clock runs at 20 MHz with ``scan_en`` and ``test_mode`` high. The scan ports stand in the RTL
 with ``scan_out`` tied low until the chains are stitched, and the sign-off configuration lists them as inserted.
 
+Each chain's last flop drives its ``scan_out`` through an AND gate opened by ``scan_en``. Outside shift the scan
+outputs then stay low as in the RTL, and a chain that ends on a flop without reset, or on one that a crossing feeds,
+shows no unknown value after reset. A four-state reset simulation of the placed netlist found three such chain ends
+before the gates were added.
+
 Floorplan
 ---------
 
@@ -293,10 +298,11 @@ taps, fill or clock tree, over the core area less the macro footprints. The macr
 The cell area is the plan's estimate. The first synthesis replaces it, and the floorplan script derives the core and
 everything below from the netlist it reads, rounded to the site and row grid. Rounding up gives 47.8% here.
 
-At 32 sessions the synthesized netlist with scan flops has 0.4388 mm2 of cells (run r05), so the script gives a core of
-1,545.14 x 2,312.00 um at 48.0%, a spine of 155.0 um beside the page RAMs and 561.7 um beside row 3, channels of 45.8,
-52.7, 57.9 and 45.8 um from north to south (the middle two wider, because they take the PHY pins), and bands of 23.1
-um. The table below keeps the first version's arithmetic.
+The design has 32 sessions. Its synthesized netlist with scan flops has 0.4388 mm2 of cells, so at 48% the script gave
+a core of 1,545.14 x 2,312.00 um (run r05). That outline did not route (see Routing and the outline below), and the
+floorplan is now sized at 40%: a core of 1,583.32 x 2,369.12 um, a spine of 193.2 um beside the page RAMs and 599.8 um
+beside row 3, channels of 32.0, 94.1, 92.4 and 32.0 um from north to south, and bands of 25.0 and 30.0 um (run r07).
+The table below keeps the first version's arithmetic at 48%.
 
 The long side runs north to south so that the 683.1 um page RAMs fit two abreast and five high without turning them. A
 west to east long side fits only three abreast, and a macro turned by 90 degrees would lay its met4 supply pins
@@ -410,9 +416,33 @@ Power: met1 followpins, met4 straps in the spine and the channels, and met5 stra
 the SRAMs' met4 supply pins (``vccd1`` and ``vssd1`` join ``VDD`` and ``VSS``). The block's supply pins are the met5
 straps. Signals stay on met1 to met4.
 
-The first global route decides whether the channels suffice. If they overflow, we first change the pin order, the bus
-merging and the macro orientation. The outline grows only with a recorded reason, and the utilization miss is then
-listed.
+Routing and the outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block met1 to met4 over their whole footprint, so each macro row is a wall from strip to spine, and every
+wire between the rows runs through the spine. At 48% the spine beside the page RAMs is 155 um wide, which gives about
+500 vertical tracks on met2 and met4 before the cells and straps take their share. The first routes of the placed
+design (run r06) show where that fails. The placer filled the outer channels and bands with logic of every unit,
+because their area counts in the utilization, and 684 nets crossed the middle of row 4 and 688 the middle of row 2.
+The global route overflowed by 34,540 tracks, most of it over the macros beside the spine.
+
+We made three changes, in this order, each measured by a global route of the placed design:
+
+- Soft placement blockages over the outer channels and the bands, outside the spine. Only repair and legalization may
+  put cells there, so these gaps carry the SRAM buses and the outer rows' read data and little else. Overflow fell to
+  15,335 tracks at 48%.
+- The free height is shared 8% to each band, 11% to each outer channel and 31% to each middle channel. The middle
+  channels hold logic beside the wide spine, and the outer ones need only the write buses of four RAMs.
+- The outline grows to 40% utilization. The macros keep their width, so the spine takes the whole growth in width,
+  from 155 to 193 um (about 640 vertical tracks on met2 and met4), and the middle channels grow to 94 and 92 um. At 48%, 45% and 42% the same floorplan overflowed by 8,061, 5,288
+  and 850 tracks, and at 40% by 203.
+
+At 40% the core is 1,583.32 x 2,369.12 um, 5% more area than at 48%. The utilization target is missed and listed in
+the sign-off pending list, with these runs as its reason. Routability-driven placement then swells the cells where
+the routes crowd, which are the corners of the bitmap and link RAMs by the wide spine. The router is followed by rounds
+of marker repair and further detailed routing until no marker is left. A last stage on the routed design swaps the
+``and2_0`` cells, which break the kit's npc.2 rule beside a ``buf_1``, for ``and2_1`` of the same size, and mends
+slew and load on an extraction with the kit's maximum rules, which sign-off also uses (run r07).
 
 Timing budgets
 --------------
@@ -564,3 +594,11 @@ Verification
      - every reply kind uncontended, both bitmap lengths
    * - ``+test=random +seed=1``
      - random traffic against the model
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 028a458, the first whose bench passes every run with the specification's release-pointer
+rule, and at which lines and branches are covered at 98.8% and 97.8% with no exclusion. From there CI runs coverage
+and mutants at every landing. A later RTL change needs a reason from a report, a review or a failing test, named in its
+commit. The kit update's ECO leaves the frozen RTL as it is and carries any RTL change as a patch in ``eco/``.

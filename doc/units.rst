@@ -183,15 +183,16 @@ not depend on the bitmap, is registered in parallel with it.
    * - E + 11
      - eighth word registered from the RAM
    * - E + 12
-     - working register complete; held window move applied; reply request; first reply word registered
+     - working register complete; the held BAR classified and ``WinStart`` moved; reply request; first reply word
+       registered
    * - E + 13
-     - first reply word and TX vector at the port
+     - first reply word and TX vector at the port; the bits that the window move left behind are cleared
 
 The first word leaves the edge that ends cycle E + 12, twelve edges after the one that sampled ``phy_rx_end``, which is
 the latency as the interface specification counts it.
 
 The write-back of the working register takes one cycle a word on port 0 after ``ppdu_end`` and after every held
-accept was applied. A fresh session's load returns zeros; its fresh flag is cleared at the end of the write-back,
+accept was applied, and starts the cycle after the bits behind a window move are cleared. A fresh session's load returns zeros; its fresh flag is cleared at the end of the write-back,
 so a provisional load that is abandoned leaves the session fresh. The session and its bitmap stay in the working register afterwards. A next PPDU of the same session uses
 them with no load; a PPDU of another session loads after the write-back, which the gap between PPDUs leaves room for.
 

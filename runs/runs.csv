@@ -9,3 +9,10 @@ r04_soft_middle_channels,before 8cd60da,placement,-0.959,-0.960,0.316,27329,,356
 r04_repair_after_legalize,before 8cd60da,placement,0.388,0.000,0.309,,,357224,28964
 r04_soft_bands,before 8cd60da,placement,-0.013,-0.013,0.312,,,357336,28872
 r05_sessions_32,bb2207d,placement,-0.046,-0.110,0.299,,,476745,38602
+r06_floorplan_48_blocked,after 90cdf6e,global route,0.866,0.000,,15335,,,
+r06_floorplan_42_shares,after 90cdf6e,global route,0.285,0.000,,850,,,
+r06_floorplan_40_shares,after 90cdf6e,global route,0.396,0.000,,203,,,
+r06_detail_route_t13,after 90cdf6e,detailed route,,,,,754,,
+r06_detail_route_t16,after 90cdf6e,detailed route,,,,,379,,
+r07_first_signoff,after 028a458,sign-off,1.189,0.000,0.051,5152,3,518639,42305
+r07_second_signoff,bcc3d2f,sign-off,1.220,0.000,0.051,5152,0,519312,42477
