@@ -92,6 +92,12 @@ stopped. The whole command then passed 28 checks, DRC and LVS among them, and fa
 one net is listed in the pending list with its figures; a stronger cell there, or a buffer near the load, is the next
 fix. The run wrote runs/signoff.csv with ``--record``.
 
+A third whole run on the same layout, with that net and the outline miss in the pending list, ended::
+
+    OPEN  electrical   15 of 19 items passed
+    PASS  drc, lvs, routing, antenna, slack, clocks, gatesim, mutants, coverage, record and 19 more
+    SIGNOFF OPEN ack_proxy (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+
 .. list-table:: Second run, figures (commit of the flow: bcc3d2f)
    :header-rows: 1
 
