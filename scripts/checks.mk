@@ -59,3 +59,35 @@ reset-sim-case: $(NETLIST)
 	  grep '^FAIL' $$out/check.log; \
 	  grep -q '^FAIL $(RESET_CASE_PORT):' $$out/check.log || { echo "reset-sim did not name $(RESET_CASE_PORT)"; exit 1; }; \
 	  echo "reset-sim failed on $(RESET_CASE_PORT) without its reset as expected"
+
+# CUT LINES
+# Nets against routing tracks across every row and column of macros. The DEF and the SRAM views
+# are copied first, because the flow rewrites them in place.
+CUT_DEF ?= $(FLOW_OUT)/4_place.def
+CUT_OUT ?= $(BUILD)/cutline
+CUT_LAYERS := $(shell sed -n 's/^set signal_layers //p' flow/settings.tcl)
+CUT_LEFS := $(TECH_LEF) $(CELL_LEF) $(addprefix $(CUT_OUT)/,$(notdir $(MACRO_LEFS)))
+CUT_CASE := tests/cases/bad_cut_lines.def
+
+.PHONY: cut-lines cut-lines-case
+
+cut-lines:
+	@mkdir -p $(CUT_OUT)
+	cp $(MACRO_LEFS) $(CUT_OUT)/
+	[ $(CUT_DEF) -ef $(CUT_OUT)/$(notdir $(CUT_DEF)) ] || cp $(CUT_DEF) $(CUT_OUT)/
+	python3 scripts/cut_lines.py $(CUT_OUT)/$(notdir $(CUT_DEF)) --lef $(CUT_LEFS) --layers $(CUT_LAYERS) \
+	  --csv $(CUT_OUT)/$(basename $(notdir $(CUT_DEF)))_cut_lines.csv
+
+# The script must stop on a net pin that it cannot place, and name it
+cut-lines-case:
+	@mkdir -p $(CUT_OUT)/case
+	@cp $(MACRO_LEFS) $(CUT_OUT)/
+	@log=$(CUT_OUT)/case/check.log; \
+	  if python3 scripts/cut_lines.py $(CUT_CASE) --lef $(CUT_LEFS) --layers $(CUT_LAYERS) \
+	      --csv $(CUT_OUT)/case/cut_lines.csv > $$log 2>&1; then \
+	    cat $$log; echo "cut_lines read a DEF with a pin it cannot place"; exit 1; \
+	  fi; \
+	  cat $$log; \
+	  expected=$$(sed -n 's/^# expect: //p' $(CUT_CASE)); \
+	  grep -qF "$$expected" $$log || { echo "cut_lines did not name the bad pin"; exit 1; }; \
+	  echo "cut_lines failed on the bad DEF as expected"
