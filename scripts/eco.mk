@@ -1,55 +1,84 @@
-ECO_OUT := $(BUILD)/eco_trial
-ECO_DATABASE ?= $(FLOW_OUT)/6_final.odb
-# 1 extracts a trial database that still has shorts; the report then says so
-ECO_ALLOW_FAULTS ?= 0
+ECO_OUT := $(BUILD)/eco
+KIT_OUT := $(ECO_OUT)/kit
 
-# KIT UPDATE RULES
-# Run-time copies of the kit's extraction rules with met1 to met4 capacitance raised
+# KIT UPDATE
+# Run-time copies of the kit with met1 to met4 capacitance raised and the banned cells marked
 ECO_WIRE_SCALE := 1.12
-ECO_WIRE_LAYERS := 1,2,3,4
+ECO_WIRE_LAYERS := met1,met2,met3,met4
+KIT_BANNED := scripts/kit_banned.txt
+KIT_UPDATE := python3 scripts/kit_update.py
+
 KIT_RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 KIT_RCX_MIN := $(KIT_RCX_DIR)/rules.openrcx.sky130A.min.calibre
 KIT_RCX_NOM := $(KIT_RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 KIT_RCX_MAX := $(KIT_RCX_DIR)/rules.openrcx.sky130A.max.calibre
 KIT_RCX := $(KIT_RCX_MIN) $(KIT_RCX_NOM) $(KIT_RCX_MAX)
-ECO_RCX := $(addprefix $(ECO_OUT)/,$(notdir $(KIT_RCX)))
-ECO_RCX_MIN := $(ECO_OUT)/$(notdir $(KIT_RCX_MIN))
-ECO_RCX_MAX := $(ECO_OUT)/$(notdir $(KIT_RCX_MAX))
-ECO_RULES = python3 scripts/eco_rules.py --scale $(ECO_WIRE_SCALE) --layers $(ECO_WIRE_LAYERS)
+KIT_RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+KIT_LIB_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+KIT_LIBS := $(foreach corner,$(KIT_LIB_CORNERS),$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib)
 
-.PHONY: eco-rules eco-trial eco-rules-case
+ECO_RCX := $(addprefix $(KIT_OUT)/,$(notdir $(KIT_RCX)))
+ECO_RCX_MIN := $(KIT_OUT)/$(notdir $(KIT_RCX_MIN))
+ECO_RCX_MAX := $(KIT_OUT)/$(notdir $(KIT_RCX_MAX))
+ECO_TECH_LEF := $(KIT_OUT)/$(notdir $(TECH_LEF))
+ECO_RC_SETTINGS := $(KIT_OUT)/setRC.tcl
+ECO_BANNED_LIST := $(KIT_OUT)/banned_cells.txt
+ECO_LIBS := $(addprefix $(KIT_OUT)/,$(notdir $(KIT_LIBS)))
+ECO_SLOW_LIB := $(KIT_OUT)/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_FAST_LIB := $(KIT_OUT)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+ECO_KIT := $(ECO_RCX) $(ECO_TECH_LEF) $(ECO_RC_SETTINGS) $(ECO_BANNED_LIST) $(ECO_LIBS)
 
-$(ECO_RCX) &: scripts/eco_rules.py $(KIT_RCX)
-	$(ECO_RULES) --out $(ECO_OUT) $(KIT_RCX)
+ECO_RULES = python3 scripts/eco_rules.py --scale $(ECO_WIRE_SCALE) --layers $(ECO_WIRE_LAYERS) --lef $(TECH_LEF)
+
+.PHONY: kit-update kit-update-case eco-rules eco-trial eco-rules-case
+
+$(ECO_RCX) &: scripts/eco_rules.py scripts/kit_update.py $(KIT_RCX) $(TECH_LEF)
+	$(ECO_RULES) --out $(KIT_OUT) $(KIT_RCX)
+
+$(ECO_TECH_LEF): scripts/kit_update.py $(TECH_LEF)
+	$(KIT_UPDATE) lef --scale $(ECO_WIRE_SCALE) --layers $(ECO_WIRE_LAYERS) --out $@ $(TECH_LEF)
+
+$(ECO_RC_SETTINGS): scripts/kit_update.py $(KIT_RC_SETTINGS)
+	$(KIT_UPDATE) rc --scale $(ECO_WIRE_SCALE) --layers $(ECO_WIRE_LAYERS) --out $@ $(KIT_RC_SETTINGS)
+
+$(ECO_BANNED_LIST): scripts/kit_update.py $(KIT_BANNED) $(CELL_LEF)
+	$(KIT_UPDATE) banned --cell-lef $(CELL_LEF) --out $@ $(KIT_BANNED)
+
+$(ECO_LIBS) &: scripts/kit_update.py $(ECO_BANNED_LIST) $(KIT_LIBS)
+	$(KIT_UPDATE) liberty --banned-list $(ECO_BANNED_LIST) --out $(KIT_OUT) $(KIT_LIBS)
+
+kit-update: $(ECO_KIT)
 
 eco-rules: $(ECO_RCX)
 
-# TRIAL EXTRACTION
-# Timing on the kit's rules and on the raised ones, banned cells and free sites near hold endpoints
-ECO_TRIAL_SCRIPTS := flow/settings.tcl flow/common.tcl scripts/eco_trial.tcl
+# Each generator must refuse its bad case, name each fault that the case plants and write nothing.
+# The planted faults are the case's "expect:" lines, KIND:TEXT for a line "FAIL KIND: ...TEXT...".
+# $(call refuse,NAME,CASE,COMMAND,OUTPUT)
+define refuse
+	@out=$(KIT_OUT)/case; mkdir -p $$out; rm -f $(4); \
+	  $(3) > $$out/$(1).log 2>&1; status=$$?; cat $$out/$(1).log; \
+	  if [ $$status -eq 0 ]; then echo "$(1) passed $(2)"; exit 1; fi; \
+	  faults=$$(sed -n 's/^.*expect: \([^ ]*\).*$$/\1/p' $(2)); \
+	  [ -n "$$faults" ] || { echo "$(2) plants no fault"; exit 1; }; \
+	  for fault in $$faults; do \
+	    grep -q "^FAIL $${fault%%:*}: .*$${fault#*:}" $$out/$(1).log || { echo "$(1) missed $$fault"; exit 1; }; \
+	  done; \
+	  if ls $(4) > /dev/null 2>&1; then echo "$(1) wrote $(4) from a bad input"; exit 1; fi; \
+	  echo "$(1) refused $(2) as expected"
+endef
 
-$(ECO_OUT)/inputs.sha: FORCE $(ECO_DATABASE) $(ECO_RCX)
-	$(call stamp,$(ECO_DATABASE) $(ECO_RCX) $(ECO_TRIAL_SCRIPTS) $(SDC_FILES),$(PNR) $(ECO_ALLOW_FAULTS))
-
-$(ECO_OUT)/eco_trial.txt: $(ECO_OUT)/inputs.sha
-	@start=$$(date +%s); status=0; \
-	  env ECO_DATABASE=$(ECO_DATABASE) ECO_OUT=$(ECO_OUT) ECO_ALLOW_FAULTS=$(ECO_ALLOW_FAULTS) \
-	    KIT_RCX_MIN=$(KIT_RCX_MIN) KIT_RCX_MAX=$(KIT_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN) ECO_RCX_MAX=$(ECO_RCX_MAX) \
-	    $(PNR_RUN) scripts/eco_trial.tcl > $(ECO_OUT)/eco_trial.log 2>&1 || status=$$?; \
-	  echo "eco-trial $$(( $$(date +%s) - start )) s, exit $$status" >> $(ECO_OUT)/times.txt; \
-	  if [ $$status -ne 0 ]; then \
-	    tail -n 40 $(ECO_OUT)/eco_trial.log; rm -f $@; echo "eco-trial failed, see $(ECO_OUT)/eco_trial.log"; exit $$status; \
-	  fi
-	@cat $@
-
-eco-trial: $(ECO_OUT)/eco_trial.txt
+kit-update-case: $(ECO_BANNED_LIST)
+	$(call refuse,lef,tests/cases/bad_tech.lef,$(KIT_UPDATE) lef --scale $(ECO_WIRE_SCALE) --layers $(ECO_WIRE_LAYERS) --out $$out/tech.lef tests/cases/bad_tech.lef,$$out/tech.lef)
+	$(call refuse,rc,tests/cases/bad_rc.tcl,$(KIT_UPDATE) rc --scale $(ECO_WIRE_SCALE) --layers $(ECO_WIRE_LAYERS) --out $$out/setRC.tcl tests/cases/bad_rc.tcl,$$out/setRC.tcl)
+	$(call refuse,banned,tests/cases/bad_banned.txt,$(KIT_UPDATE) banned --cell-lef $(CELL_LEF) --out $$out/banned_cells.txt tests/cases/bad_banned.txt,$$out/banned_cells.txt)
+	$(call refuse,liberty,tests/cases/bad_cells.lib,$(KIT_UPDATE) liberty --banned-list $(ECO_BANNED_LIST) --out $$out tests/cases/bad_cells.lib,$$out/bad_cells.lib)
 
 # The rules copy must refuse the bad case, name each planted fault and write nothing
 ECO_RULES_CASE := tests/cases/bad_rules.calibre
-ECO_RULES_CASE_FAULTS := bad-row:calibre:26 figure-count:met2 missing-layer:met3
+ECO_RULES_CASE_FAULTS := bad-row:calibre:26 figure-count:met1 missing-layer:met2 missing-layer:met4
 
 eco-rules-case:
-	@out=$(ECO_OUT)/rules_case; rm -rf $$out; mkdir -p $$out; \
+	@out=$(KIT_OUT)/rules_case; rm -rf $$out; mkdir -p $$out; \
 	  $(ECO_RULES) --out $$out $(ECO_RULES_CASE) > $$out.log 2>&1; status=$$?; cat $$out.log; \
 	  if [ $$status -eq 0 ]; then echo "eco_rules.py passed bad rules"; exit 1; fi; \
 	  for fault in $(ECO_RULES_CASE_FAULTS); do \
@@ -57,3 +86,28 @@ eco-rules-case:
 	  done; \
 	  if [ -n "$$(ls -A $$out)" ]; then echo "eco_rules.py wrote a copy of bad rules"; exit 1; fi; \
 	  echo "eco_rules.py failed the bad rules as expected"
+
+# TRIAL EXTRACTION
+# Timing on the kit's rules and on the raised ones, banned cells and free sites near hold endpoints
+ECO_TRIAL_OUT := $(ECO_OUT)/trial
+ECO_DATABASE ?= $(FLOW_OUT)/6_final.odb
+# 1 extracts a trial database that still has shorts; the report then says so
+ECO_ALLOW_FAULTS ?= 0
+ECO_TRIAL_SCRIPTS := flow/settings.tcl flow/common.tcl scripts/eco_trial.tcl $(KIT_BANNED)
+
+$(ECO_TRIAL_OUT)/inputs.sha: FORCE $(ECO_DATABASE) $(ECO_RCX)
+	$(call stamp,$(ECO_DATABASE) $(ECO_RCX) $(ECO_TRIAL_SCRIPTS) $(SDC_FILES),$(PNR) $(ECO_ALLOW_FAULTS))
+
+$(ECO_TRIAL_OUT)/eco_trial.txt: $(ECO_TRIAL_OUT)/inputs.sha
+	@start=$$(date +%s); status=0; \
+	  env ECO_DATABASE=$(ECO_DATABASE) ECO_OUT=$(ECO_TRIAL_OUT) ECO_ALLOW_FAULTS=$(ECO_ALLOW_FAULTS) \
+	    KIT_BANNED=$(KIT_BANNED) KIT_RCX_MIN=$(KIT_RCX_MIN) KIT_RCX_MAX=$(KIT_RCX_MAX) \
+	    ECO_RCX_MIN=$(ECO_RCX_MIN) ECO_RCX_MAX=$(ECO_RCX_MAX) \
+	    $(PNR_RUN) scripts/eco_trial.tcl > $(ECO_TRIAL_OUT)/eco_trial.log 2>&1 || status=$$?; \
+	  echo "eco-trial $$(( $$(date +%s) - start )) s, exit $$status" >> $(ECO_TRIAL_OUT)/times.txt; \
+	  if [ $$status -ne 0 ]; then \
+	    tail -n 40 $(ECO_TRIAL_OUT)/eco_trial.log; rm -f $@; echo "eco-trial failed, see $(ECO_TRIAL_OUT)/eco_trial.log"; exit $$status; \
+	  fi
+	@cat $@
+
+eco-trial: $(ECO_TRIAL_OUT)/eco_trial.txt
