@@ -356,22 +356,44 @@ verdict chains [expr {![llength $chain_faults]}] \
   [expr {[llength $chain_faults] ? "[join [lrange $chain_faults 0 4] {, }]" : "lengths [join [lmap {number length} $lengths {list $number:$length}] { }]"}]
 
 # BANNED CELLS
-# The kit update bans these; the ECO budget is 8% of the cell instances, and each cell costs the
-# edits that replace it: one for a delay cell or a drive-1 clock buffer, four for a mux4.
-set delay 0
-set clock_buffers 0
-set muxes 0
+# The kit update's list (scripts/kit_banned.txt) gives the edits that replace one instance of each
+# banned pattern. The ECO budget is 8% of the cell instances, and a mux4 fails outright, since the
+# flow bars it from synthesis on.
+set banned {}
+set list [open scripts/kit_banned.txt]
+foreach line [split [read $list] \n] {
+  set line [string trim [lindex [split $line #] 0]]
+  if {$line eq ""} continue
+  if {[llength $line] != 3 || ![string is integer -strict [lindex $line 1]]} {
+    error "scripts/kit_banned.txt: '$line' is not a pattern, edits each and a replacement"
+  }
+  dict set banned [lindex $line 0] [lindex $line 1]
+}
+close $list
+set banned_counts [dict create]
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match sky130_fd_sc_hd__dlygate4sd* $master]} { incr delay }
-  if {$master eq "sky130_fd_sc_hd__clkbuf_1"} { incr clock_buffers }
-  if {[string match sky130_fd_sc_hd__mux4_* $master]} { incr muxes }
+  dict for {pattern edits} $banned {
+    if {[string match $pattern $master]} {
+      dict incr banned_counts $pattern
+      break
+    }
+  }
 }
-set cost [expr {$delay + $clock_buffers + 4 * $muxes}]
+set cost 0
+set muxes 0
+set parts {}
+dict for {pattern count} $banned_counts {
+  incr cost [expr {$count * [dict get $banned $pattern]}]
+  if {[string match *mux4* $pattern]} {
+    incr muxes $count
+  }
+  lappend parts "$count [string map {sky130_fd_sc_hd__ {}} $pattern]"
+}
 set budget [expr {int(0.08 * [llength $cells])}]
 verdict banned_cells [expr {$muxes == 0 && $cost <= $budget}] \
-  [format "%d delay cells, %d clkbuf_1, %d mux4: %d edits of the %d that 8%% of %d cells allow" \
-    $delay $clock_buffers $muxes $cost $budget [llength $cells]]
+  [format "%s: %d edits of the %d that 8%% of %d cells allow" \
+    [expr {[llength $parts] ? [join $parts {, }] : "no banned cell"}] $cost $budget [llength $cells]]
 
 if {[llength $failed]} {
   puts "check_layout: [llength $failed] targets missed: $failed"

@@ -91,15 +91,19 @@ foreach corner {slow fast} label {ss ff} {
 lappend lines ""
 
 # BANNED CELLS
-# A delay gate is swapped for a clock delay buffer (clkdlybuf4s), as wide as sd3 and one site
-# wider than sd1 and sd2. A drive-1 clock buffer becomes buf_1 of its width on a data net, or
-# clkbuf_2 in a clock tree. Each swap is one edit. A four-input mux becomes three two-input muxes,
-# which is four edits with its removal.
-set banned {
-  sky130_fd_sc_hd__dlygate4sd* 1
-  sky130_fd_sc_hd__clkbuf_1 1
-  sky130_fd_sc_hd__mux4_* 4
+# The kit update's list gives each banned pattern the edits that replace one instance: buffers of
+# the same delay for a delay cell, a resize for clkbuf_1, three mux2 for a mux4.
+set banned {}
+set list [open $::env(KIT_BANNED)]
+foreach line [split [read $list] \n] {
+  set line [string trim [lindex [split $line #] 0]]
+  if {$line eq ""} continue
+  if {[llength $line] != 3 || ![string is integer -strict [lindex $line 1]]} {
+    error "$::env(KIT_BANNED): '$line' is not a pattern, edits each and a replacement"
+  }
+  dict set banned [lindex $line 0] [lindex $line 1]
 }
+close $list
 set physical {fill sky130_fd_sc_hd__fill_* tap sky130_fd_sc_hd__tapvpwrvgnd_* decap sky130_fd_sc_hd__decap_*}
 set physical_counts [dict create fill 0 tap 0 decap 0]
 set counts [dict create]
