@@ -74,3 +74,8 @@ min = 2.56
 [[goal]]
 figure = "bench_max_reply_latency_cycles"
 max = 16
+
+# Outline at 48% starting utilization: 1,545.14 x 2,317.44 um die at 32 sessions
+[[goal]]
+figure = "die_area_um2"
+max = 3581000
