@@ -91,3 +91,27 @@ cut-lines-case:
 	  expected=$$(sed -n 's/^# expect: //p' $(CUT_CASE)); \
 	  grep -qF "$$expected" $$log || { echo "cut_lines did not name the bad pin"; exit 1; }; \
 	  echo "cut_lines failed on the bad DEF as expected"
+
+# IR-DROP FEED POINTS
+# The feed points follow the supply pins of the final layout. The committed file must match them.
+POWER_SOURCES := signoff/ack_proxy_power.toml
+POWER_DEF ?= $(FLOW_OUT)/6_final.def
+POWER_CASE := tests/cases/bad_supply_pins.def
+
+.PHONY: power-sources power-sources-check power-sources-case
+
+power-sources: $(POWER_DEF)
+	python3 scripts/power_sources.py $(POWER_DEF) --source build/flow/6_final.def --out $(POWER_SOURCES)
+
+power-sources-check: $(POWER_DEF)
+	python3 scripts/power_sources.py $(POWER_DEF) --source build/flow/6_final.def --out $(POWER_SOURCES) --check
+
+# The script must refuse supply pins that are not met5 straps reaching both side edges
+power-sources-case:
+	@mkdir -p $(BUILD)/checks
+	@log=$(BUILD)/checks/power_sources_case.log; \
+	  if python3 scripts/power_sources.py $(POWER_CASE) --out $(BUILD)/checks/power_case.toml > $$log 2>&1; then \
+	    cat $$log; echo "power_sources.py passed bad supply pins"; exit 1; \
+	  fi; \
+	  cat $$log; grep -q "FAIL .*VDD has a pin on met4" $$log || { echo "power_sources.py missed the met4 pin"; exit 1; }; \
+	  echo "power_sources.py failed the bad supply pins as expected"

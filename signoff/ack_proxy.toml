@@ -1,4 +1,4 @@
-include = "signoff/ack_proxy.limits.toml"
+include = ["signoff/ack_proxy.limits.toml", "signoff/ack_proxy_power.toml"]
 design = "design.json"
 
 # The final layout; trials name an earlier stage with -D final=4_place
