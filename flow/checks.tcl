@@ -15,7 +15,7 @@ proc check_macros {} {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       lappend faults "$name is [$inst getPlacementStatus]"
     }
-    if {[$inst getOrient] ni {R0 MX MY R180}} {
+    if {[$inst getOrient] ni $::macro_orients} {
       lappend faults "$name is turned to [$inst getOrient]"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

@@ -40,10 +40,10 @@ source $tracks
 suppress_message PPL 70
 
 # MACROS
-source flow/macros.tcl
+source $macro_script
 
 # PINS
-source flow/pins.tcl
+source $pin_script
 
 # TAPS AND KEEP-OUTS
 # Rows stop short of every macro, and the pieces left in the strips are too short for a tap.
@@ -51,7 +51,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $pin_side_keepout -halo_width_y $pin_edge_keepout -row_min_width $row_min_width
 
 # POWER GRID
-source flow/power.tcl
+source $power_script
 
 # SCAN FLOPS
 # The swap replaces instances, which would drop the constraints that name them, so the

@@ -28,6 +28,9 @@ set pin_edge_keepout 5.44               ;# rows kept clear above and below each 
 set pin_side_keepout 2.76               ;# and beside it, where its control pins face the spine
 
 # MACROS
+set macro_script flow/macros.tcl
+set pin_script flow/pins.tcl
+set macro_orients {R0 MX MY R180}     ;# met4 supply pins upright, across the met5 straps
 # Rows north to south; the west column is mirrored about the spine. Row pairs 1-2 and 4-5 are
 # mirrored about their channel so that both rows' port-0 pins face it.
 set macro_rows {
@@ -61,6 +64,7 @@ set north_pins {
 set pin_margin 0.5                      ;# clear of the macro edges at each channel mouth
 
 # POWER GRID
+set power_script flow/power.tcl
 set rail_width 0.48
 set strap_width 1.6
 set met4_pitch 27.14
@@ -109,6 +113,15 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # PLACEMENT
 set place_density 0.60
 set outer_gaps {0 1 4 5}                ;# south band, channel 4, channel 1, north band
+# Units placed in one part of the core: name, units, the macro row that bounds the part, and the
+# core edge it runs to. The units' registers and every cell that feeds only them go there.
+set placement_regions {}
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
 set max_fanout 24
+
+# TRIALS
+# A trial file sets other values for one run of the flow, in its own output folder.
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+  source $::env(FLOW_TRIAL)
+}
