@@ -7,6 +7,7 @@ include flow/gds.mk
 -include murphi/murphi.mk
 -include scripts/checks.mk
 -include scripts/eco.mk
+-include scripts/handoff.mk
 
 CONFIG := signoff/ack_proxy.toml
 SIGNOFF_JOBS ?= 8
