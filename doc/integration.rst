@@ -145,30 +145,175 @@ set.
 Hand-off views
 --------------
 
-``make handoff`` builds these views for the frozen design (``ack_proxy``) and for the ECO (``ack_proxy_eco``).
+``make handoff`` writes the views of one level of the block into ``build/handoff/LEVEL``. With
+``HANDOFF_LEVEL=frozen``, the default, it reads the final database, DEF and GDS of the layout flow (``6_final``), and
+with ``HANDOFF_LEVEL=eco`` those of the kit update's ECO (``7_eco``). Every view is written from the routed database,
+so the netlists, parasitics, abstract and models describe one layout. The cell is ``ack_proxy`` in every view of both
+levels. The views are build products and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the routed layout, SRAMs merged
-   * - LEF
-     - outline, pins, supply straps and obstructions
-   * - Liberty
-     - one timing view for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95)
-   * - netlist
-     - the routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - the ``func`` and ``shift`` constraints
-   * - pin order
-     - the table of pins written by the floorplan script
+   * - ``ack_proxy.gds``
+     - the routed layout with the cell and SRAM layouts merged, as the flow streams it
+   * - ``ack_proxy.lef``
+     - abstract with the outline, the signal pins, the ``VDD`` and ``VSS`` straps on met5, and every layer in use
+       blocked over the whole block
+   * - ``ack_proxy.v``
+     - logical netlist with the scan chains stitched, without fill, tap, decap and antenna diode cells and without
+       supply pins
+   * - ``ack_proxy_physical.v``
+     - every cell of the layout with its supply pins, for the chip's LVS
+   * - ``ack_proxy_func.sdc``, ``ack_proxy_shift.sdc``
+     - the constraints of each mode as the timer holds them after the clock tree, with propagated clocks and the port
+       delays referred to the register that stands for the mean clock arrival
+   * - ``ack_proxy_CORNER.lib``
+     - timing model of the ``func`` mode
+   * - ``ack_proxy_CORNER.spef``
+     - parasitics of every routed net
+   * - ``ack_proxy_pins.txt``
+     - pin order: edge, order along the edge, pin, layer, position of the pin's centre along the edge (um from the
+       die origin) and direction
+   * - ``reply_latency.txt``
+     - verdict and reply latency of every testbench run on ``ack_proxy.v``, and the worst latency
 
-The ECO views differ from the frozen ones where the ECO edited cells and wires, and their SPEF and Liberty are
-extracted with the updated kit's capacitance. Macros, pins and the power grid are the same in both.
+The north edge is listed west to east and the side edges north to south, as the floorplan places the groups. The
+models and parasitics are made at three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - extraction rules
+   * - ``ss_100C_1v60``
+     - ss, 100 C, 1.60 V
+     - maximum
+   * - ``tt_025C_1v80``
+     - tt, 25 C, 1.80 V
+     - nominal
+   * - ``ff_n40C_1v95``
+     - ff, -40 C, 1.95 V
+     - minimum
+
+The frozen level is extracted with the kit's rules, and the ECO level with the updated kit's, whose met1 to met4
+capacitance is 12% higher.
+
+How the models are made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each corner is extracted and modelled in a session of its own. With several corners loaded, the fast model would
+  take the slow corner's clock-to-output delays and hide hold misses at the chip.
+- The models are written from ``ack_proxy_func.sdc`` less its ``set_driving_cell`` lines, because a driving cell
+  would be counted into every arc of its port, and the chip brings its own drivers. Output arcs are tables over the
+  load, so the 15 fF of the constraints does not enter them either.
+- The models keep the derates of the constraints, 5% on cells and wires and 10% on the SRAMs, so the chip must not
+  derate the block's arcs a second time.
+- The model writer leaves out path exceptions that name a ``-to`` or ``-through`` point. In these constraints only
+  the crossings between registers inside the block have such exceptions, and no port arc passes them.
+- Only the ``func`` mode has models. The scan ports, ``scan_en`` and ``test_mode`` have no arcs in them, since the mode
+  holds the scan enable low. The chip times scan shift from ``ack_proxy_shift.sdc`` with the netlist and SPEF.
+
+Checks
+~~~~~~
+
+``make handoff`` fails unless every view passes these checks:
+
+- The abstract, read in a fresh session, is of class ``BLOCK``, has the supplies ``VDD`` and ``VSS``, and holds
+  exactly the signal pins of the pin order table.
+- Every model reads back with the abstract's pins and the same arcs as the other corners, and every functional
+  output has a clock-to-output arc. A wrapper instantiates the abstract with the three models, as the chip does, and
+  the latest arrival at every output must fall from ss to tt to ff. A fast model copied from the tt one fails this
+  on all 136 functional outputs.
+- Each SPEF is read on the physical netlist. It must name no net or pin that the netlist lacks, and every driver with
+  a load must have its parasitics.
+- Both SDC files read on the physical netlist without a warning.
+- The pin order fails on a pin that touches no edge of the die, a pin without a place, pins that overlap on one layer,
+  and a pin count that differs from the DEF's. ``make handoff-pins-case`` runs it on ``tests/cases/bad_pin_order.def``,
+  which holds one fault of each kind, and expects all four.
+- Every testbench run is simulated on ``ack_proxy.v`` with the kit's functional cell models, in four states. The
+  target fails if a run fails, if no run reports ``reply_latency_cycles``, or if the worst exceeds 16 cycles.
+
+Frozen views
+~~~~~~~~~~~~
+
+We made the frozen views from the final database of run r07 (commit bcc3d2f) on two threads, twice from scratch,
+in 2 minutes 43 s and 3 minutes 3 s, with identical files. Each corner took 26 to 34 s, about 17 s of it
+extraction, and the twelve testbench runs took about 60 s together.
+
+.. list-table:: Views of run r07
+   :header-rows: 1
+
+   * - file
+     - size (MB)
+   * - ``ack_proxy.gds``
+     - 112.6
+   * - ``ack_proxy.lef``
+     - 0.13
+   * - ``ack_proxy.v``, ``ack_proxy_physical.v``
+     - 7.4, 18.6
+   * - ``ack_proxy_func.sdc``, ``ack_proxy_shift.sdc``
+     - 0.29 each
+   * - ``ack_proxy_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
+     - 0.70, 0.81, 0.82
+   * - ``ack_proxy_ss_100C_1v60.spef``, ``tt_025C_1v80``, ``ff_n40C_1v95``
+     - 117.5, 114.1, 109.0
+   * - ``ack_proxy_pins.txt``
+     - 0.02
+
+.. list-table:: Checks of the views of run r07
+   :header-rows: 1
+
+   * - view
+     - result
+   * - abstract
+     - 1,583.32 x 2,374.56 um, 309 signal pins, supplies ``VDD`` and ``VSS``
+   * - models, each corner
+     - 309 pins, 143 setup and 140 hold checks (none for hold at the three resets), 272 clock-to-output arcs, and
+       period, pulse width and tree delay for each clock
+   * - SPEF, each corner
+     - 42,662 drivers with loads, all annotated, and 514 drivers without a load (unused SRAM read ports, tie cells,
+       antenna loads), unannotated
+   * - pin order
+     - 105 pins on the north edge (met2), 70 on the east and 134 on the west (met3), none on the south, at the
+       positions of the floorplan's own list
+   * - reply latency on ``ack_proxy.v``
+     - 12 of 12 runs pass, worst 12 cycles (``+test=latency`` and ``+test=random``, immediate BAR), 6 in the other
+       runs, against the limit of 16
+
+.. list-table:: Timing in the model sessions, run r07 (estimates: the SRAMs have typical views only)
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - latest output after ``clk_core`` (ns)
+   * - ``ss_100C_1v60``
+     - +1.265
+     - +0.321
+     - 9.161
+   * - ``tt_025C_1v80``
+     - +3.376
+     - +0.154
+     - 4.831
+   * - ``ff_n40C_1v95``
+     - +4.138
+     - +0.076
+     - 3.069
+
+The slacks are read on the hand-off's own SPEF with the functional constraints less the port drivers. The output
+arrival is taken at an unloaded output and counts the clock tree, which is about 4.6 ns deep at ss. The sign-off
+figures are given in Animas-ACK acknowledgment proxy, section Status.
+
+Not made yet
+~~~~~~~~~~~~
+
+- The ECO level's views, with the reply latency on its netlist, because the ECO database (``7_eco``) does not exist
+  yet. ``make handoff HANDOFF_LEVEL=eco`` makes them from it once it does.
+- Timing models of the ``shift`` mode.
+- The frozen views are of the r07 layout, which is not signed off (Animas-ACK acknowledgment proxy, section Status).
 
 Reply latency
 -------------
