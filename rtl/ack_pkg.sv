@@ -2,7 +2,7 @@
 package ack_pkg;
 
   // SIZES
-  localparam int SESSIONS = 32;                 // block-ack agreements, 8 to 32
+  localparam int SESSIONS = 30;                 // block-ack agreements, 8 to 32
   localparam int SESSION_BITS = 5;              // session index width, enough for 32
   localparam int PAGES = 256;                   // 64-byte pages in eight page RAMs
   localparam int PAGE_BITS = 8;
