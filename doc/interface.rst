@@ -15,7 +15,7 @@ Conventions
 - Sequence numbers (SN) are 12 bits and compare modulo 4096 over half the space. SN ``a`` is *later* than ``b`` when
   ``(a - b) mod 4096`` lies in 1 to 2047, and *earlier* (behind) when it lies in 2048 to 4095.
 - A transfer on a valid/ready port takes place in a cycle in which both are high.
-- ``SESSIONS`` is the number of block-ack agreements, a parameter of the package ``ack_pkg`` (16 in this design, 8 to
+- ``SESSIONS`` is the number of block-ack agreements, a parameter of the package ``ack_pkg`` (32 in this design, 8 to
   32 allowed). Session registers beyond ``SESSIONS`` are unmapped.
 
 Ports
@@ -623,7 +623,11 @@ least 80 ns, two cycles of the slowest clock, with all three clocks running, so 
 outputs idle (``phy_tx_valid``, ``emu_rel_valid``, ``emu_st_ready`` and ``apb_pready`` low) and accepts no transfer.
 
 - ``rst_core_n`` alone disables every session, frees every page, clears the counters and the registers of the core
-  domain, and ignores RX until the next ``phy_rx_start`` after the reset ends. APB accesses during the reset end with
+  domain, and ignores RX until the next ``phy_rx_start`` after the reset ends. The PHY TX port shows zeros (``phy_tx_valid``,
+  ``phy_tx_last``, ``phy_tx_data`` and ``phy_tx_vector``) in the reset and up to the edge at which it ends. From the
+  next edge ``phy_tx_vector`` is 0x0000000E, the vector of an ACK at the rate index of ``RATE[0]``, until a PPDU is
+  received or ``RATE[0]`` is written, and ``phy_tx_data`` and ``phy_tx_last`` stay zero until the first reply. Outside
+  a reply the vector has no other specified value. APB accesses during the reset end with
   ``apb_pslverr``, and so may an access that starts less than four ``clk_apb`` cycles after the reset ends, because the
 APB side sees the core's reset through a synchronizer; later accesses wait until the core is ready and are served.
 The release link stops within three ``clk_emu`` cycles; an MPDU cut short on it is ended by the next

@@ -257,6 +257,32 @@ module ack_proxy_tb;
       fail("apb_pready changed between clk_apb edges");
   end
 
+  // PHY TX PORT IN AND AFTER A CORE RESET
+  // The port is zero in the reset and up to the edge that ends it. From the next edge the vector is that of an ACK at
+  // RATE[0], until a PPDU is received or RATE[0] is written.
+  localparam bit [31:0] TX_VECTOR_AFTER_RESET = 32'h0000000E;
+  longint core_release_edge = 0;
+  bit tx_vector_fresh = 1'b1;
+
+  always @(posedge rst_core_n) begin
+    core_release_edge = core_edge;
+    tx_vector_fresh = 1'b1;
+  end
+
+  always @(negedge clk_core) if (!finished && core_edge >= 2) tx_reset_monitor();
+
+  function automatic void tx_reset_monitor();
+    if (rst_core_n !== 1'b1 || core_edge - core_release_edge <= 2) begin
+      if ({phy_tx_valid, phy_tx_last, phy_tx_data, phy_tx_vector} !== '0)
+        fail($sformatf("PHY TX port in the core reset: valid %b last %b data %h vector %h, expected zeros",
+                       phy_tx_valid, phy_tx_last, phy_tx_data, phy_tx_vector));
+    end else if (tx_vector_fresh) begin
+      if ({phy_tx_valid, phy_tx_last, phy_tx_data} !== '0 || phy_tx_vector !== TX_VECTOR_AFTER_RESET)
+        fail($sformatf("PHY TX port after the core reset: valid %b last %b data %h vector %h, expected vector %h",
+                       phy_tx_valid, phy_tx_last, phy_tx_data, phy_tx_vector, TX_VECTOR_AFTER_RESET));
+    end
+  endfunction
+
   // PHY TX MONITOR
   always @(negedge clk_core) if (checking && !finished) reply_monitor();
 
@@ -519,6 +545,7 @@ module ack_proxy_tb;
     end
     early = !gap_kept();
     rx_abort = 1'b0;
+    if (model.rx_enable && !early) tx_vector_fresh = 1'b0;
     reply = model.receive(ppdu, early, core_edge);
     ppdu_words[reply.ppdu] = count;
     if (measuring) begin
@@ -759,6 +786,7 @@ module ack_proxy_tb;
       bit error;
       bit expected_error;
       bit done;
+      if ({address[11:2], 2'b00} == REG_RATE) tx_vector_fresh = 1'b0;
       apb_transfer(1, address, data, unused, error, done, aligned);
       if (!done) return;
       if (core_in_reset) expected_error = 1;
