@@ -415,6 +415,51 @@ included, with unused bytes of the last word undefined.
 The emulator may hold ``emu_rel_ready`` low for any time. A page is freed only when the emulator has taken the last
 word of its MPDU.
 
+Release timing
+--------------
+
+The release unit serves one list at a time in a walk, and takes the sessions and the default queue that have work in
+turn. A walk starts only while the send queue has room, and hands at most one MPDU to it. The bounds below are in
+``clk_core`` cycles at the specified clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - bound
+   * - a walk of a list of ``n`` MPDUs, from its start to the release pointer moving past the MPDU that it hands on
+     - 7 + 2n cycles
+   * - the next walk
+     - starts in the cycle after the previous one hands on its MPDU
+   * - other work ahead of a walk
+     - one cycle for each list operation (append, drop, window move, window update, session change) and each link RAM
+       read of the page stream or the page free that goes first, and two for an append to the walked list
+   * - from the pointer moving to the descriptor in the release FIFO
+     - 4 cycles, when no earlier MPDU is being streamed and the FIFO has room
+   * - from the release FIFO to the release port
+     - the fifth ``clk_emu`` rising edge after the write, when the FIFO holds no earlier word, so 12 cycles from the
+       pointer moving in all
+
+So once an MPDU is due and the send queue has room, the pointer passes it at the end of at most one walk of every
+other list with work, one walk for each due MPDU ahead of it in its own list, and its own walk. An idle release port
+shows its descriptor 12 cycles later.
+
+An MPDU becomes due, and the send queue gets room, at these times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - carried out
+   * - the verdicts and window moves of the MPDUs of a PPDU
+     - within 15 cycles of the edge that samples ``phy_rx_end``
+   * - a window update
+     - within 8 cycles of the ``clk_emu`` edge that takes the state message
+   * - room in the send queue
+     - within 8 cycles of the ``clk_emu`` edge at which the emulator takes the last word of an MPDU, once the page free
+       has freed the pages of the MPDUs that left before it and of any dropped MPDUs queued ahead of it, 3 cycles a
+       page
+
 State link
 ----------
 

@@ -5,14 +5,19 @@ package ack_model_pkg;
   localparam int DEFAULT_QUEUE = 63;
   localparam int SEND_QUEUE_MPDUS = 8;
 
-  // Bounds in clk_core cycles on the release unit, which the bench sees only through the release link. They are
-  // generous, because they only decide when the model may be sure that an MPDU has entered the send queue.
-  localparam int WALK_CYCLES = 16;            // one walk step, plus two for each link of its list
-  localparam int WALK_SPARE = 64;
-  localparam int LEAVE_CYCLES = 128;          // from the last word on the release link to the send queue's room
-  localparam int VERDICT_CYCLES = 16;         // from the end of a PPDU to its last release
-  localparam int MESSAGE_CYCLES = 64;         // from a state message on the link to its release
-  localparam int APB_CYCLES = 64;             // from the core's part of an APB transfer to its end
+  // RELEASE TIMING
+  // The bounds of the interface specification (section Release timing), in clk_core cycles. The model takes an MPDU
+  // for certain in the send queue only once they have all run out.
+  localparam int WALK_CYCLES = 7;             // one walk to the pointer move, plus two for each MPDU of its list
+  localparam int VERDICT_CYCLES = 15;         // from the edge that samples phy_rx_end to the PPDU's last list operation
+  localparam int MESSAGE_CYCLES = 8;          // from the core edge before a state message's transfer to its update
+  localparam int LEAVE_CYCLES = 9;            // from the core edge before the last word's take to room in the queue
+  localparam int FREE_PAGE_CYCLES = 3;        // the page free, for each page ahead of a departure
+  localparam int STREAM_CYCLES = 12;          // from the pointer move to the descriptor at an idle release port
+
+  // The core reads a session register one core cycle and three clk_apb edges (11 cycles) before apb_pready rises, and
+  // the bench compares at most one clk_apb cycle and a half (5 cycles) after that.
+  localparam int APB_CYCLES = 16;
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID = 12'h000;
@@ -418,7 +423,11 @@ package ack_model_pkg;
     bit emulator_stalled;               // the bench holds emu_rel_ready low
     longint freed_cycle[$];
     int freed_pages[$];
-    longint left_cycle[$];              // the emulator took the last word of an MPDU
+    longint left_cycle[$];              // latest cycle at which an MPDU that the emulator took leaves the send queue
+    int left_pages[$];
+    longint free_busy;                  // the page free has work up to this cycle
+    longint busy_cycle[$];              // list operations and link RAM reads that can delay a walk
+    int busy_units[$];
     longint now;                        // clk_core cycle, kept by the bench
 
     // bookkeeping
@@ -440,6 +449,7 @@ package ack_model_pkg;
     protected longint lookup_cycle;
     protected longint release_early;
     protected longint release_late;
+    protected int mpdu_ends;
 
     function new();
       now = 0;
@@ -487,6 +497,10 @@ package ack_model_pkg;
       freed_cycle.delete();
       freed_pages.delete();
       left_cycle.delete();
+      left_pages.delete();
+      free_busy = now;
+      busy_cycle.delete();
+      busy_units.delete();
       release_early = now;
       release_late = now;
       ppdu_index = 0;
@@ -543,13 +557,12 @@ package ack_model_pkg;
 
     // RELEASES
     function void release_mpdu(mpdu_record record);
-      int window = walk_cycles();
       record.released_early = release_early;
       record.released_late = release_late;
       for (int q = 0; q < 64; q++) begin
         if (q == record.queue) continue;
         foreach (expected[q][i]) begin
-          if (surely_queued(expected[q][i], release_early, window)) record.ahead.push_back(expected[q][i]);
+          if (surely_queued(expected[q][i], release_early)) record.ahead.push_back(expected[q][i]);
         end
       end
       expected[record.queue].push_back(record);
@@ -609,14 +622,27 @@ package ack_model_pkg;
     endfunction
 
     // SEND QUEUE
-    // cycles in which the walk surely hands on every released MPDU while the send queue has room
-    function int walk_cycles();
-      int total = WALK_SPARE;
+    function void note_busy(longint cycle, int units);
+      busy_cycle.push_back(cycle);
+      busy_units.push_back(units);
+      while (busy_cycle[0] < cycle - 8192) begin
+        void'(busy_cycle.pop_front());
+        void'(busy_units.pop_front());
+      end
+    endfunction
+
+    // Cycles by which the walks surely hand on every released MPDU while the send queue has room, counted from the
+    // given cycle: one walk of each list for each MPDU to hand on and one more, and a cycle for every list operation
+    // and link RAM read that may take precedence from then on. Every page in flight may still be streamed and freed.
+    function int walk_cycles(longint since);
+      int total = 0;
       for (int q = 0; q < 64; q++) begin
         int steps = expected[q].size() + (held[q].size() != 0 ? 1 : 0);
         total += steps * (WALK_CYCLES + 2 * (expected[q].size() + held[q].size()));
       end
-      return total;
+      foreach (busy_cycle[i]) if (busy_cycle[i] >= since) total += busy_units[i];
+      foreach (left_cycle[i]) if (left_cycle[i] >= since) total += left_pages[i];
+      return total + 2 * pages_in_flight();
     endfunction
 
     // MPDUs that may share the send queue with this one from the given cycle on, itself included
@@ -632,16 +658,18 @@ package ack_model_pkg;
           if (expected[q][i] == record) break;
         end
       end
-      foreach (left_cycle[i]) if (left_cycle[i] >= since - LEAVE_CYCLES) total++;
+      foreach (left_cycle[i]) if (left_cycle[i] >= since) total++;
       return total;
     endfunction
 
     // The MPDU was in the send queue by the given cycle: the emulator took its descriptor, or the walk had time to
     // hand it on while the queue had room for it.
-    function bit surely_queued(mpdu_record record, longint cycle, int window);
+    function bit surely_queued(mpdu_record record, longint cycle);
+      int window;
       if (record.descriptor_taken && record.descriptor_cycle <= cycle) return 1;
-      // left_cycle goes back 4,096 cycles
-      if (cycle - window < record.released_late || window + LEAVE_CYCLES > 4096) return 0;
+      window = walk_cycles(record.released_late);
+      // the departures and the walk's competitors go back 4,096 cycles
+      if (cycle - window < record.released_late || window > 4096) return 0;
       return queue_sharers(record, cycle - window) <= SEND_QUEUE_MPDUS;
     endfunction
 
@@ -672,7 +700,6 @@ package ack_model_pkg;
 
     // The pointer has passed every MPDU released at it before certain, and none from possible on.
     function void pointer_bounds(int s, longint cycle, int slack, output int certain, output int possible);
-      int window = walk_cycles();
       bit certain_found = 0;
       bit possible_found = 0;
       certain = int'(release_pointer[s]);
@@ -680,7 +707,7 @@ package ack_model_pkg;
       foreach (expected[s][i]) begin
         bit queued;
         if (!expected[s][i].passes) continue;
-        queued = surely_queued(expected[s][i], cycle, window);
+        queued = surely_queued(expected[s][i], cycle);
         if (!certain_found && !queued) begin
           certain = expected[s][i].sn;
           certain_found = 1;
@@ -699,12 +726,11 @@ package ack_model_pkg;
 
     // 1 while the walk surely has MPDUs of the session to hand on, 0 when surely not, -1 when unknown
     function int list_state(int s, longint cycle);
-      int window = walk_cycles();
       bit all_queued = 1;
       if (held[s].size() != 0) return 1;
       foreach (expected[s][i]) begin
         if (surely_waiting(expected[s][i], 0)) return 1;
-        if (!surely_queued(expected[s][i], cycle, window)) all_queued = 0;
+        if (!surely_queued(expected[s][i], cycle)) all_queued = 0;
       end
       return all_queued ? 0 : -1;
     endfunction
@@ -724,8 +750,15 @@ package ack_model_pkg;
     function void taken(mpdu_record record, longint cycle);
       words_taken[record.queue] = 0;
       record.done = 1;
-      left_cycle.push_back(cycle);
-      while (left_cycle[0] < cycle - 4096) void'(left_cycle.pop_front());
+      // The MPDU leaves the send queue once the page free has finished the work ahead of it.
+      if (free_busy < cycle + LEAVE_CYCLES) free_busy = cycle + LEAVE_CYCLES;
+      left_cycle.push_back(free_busy);
+      left_pages.push_back(record.pages);
+      free_busy += FREE_PAGE_CYCLES * record.pages + 1;
+      while (left_cycle[0] < cycle - 4096) begin
+        void'(left_cycle.pop_front());
+        void'(left_pages.pop_front());
+      end
       free_pages += record.pages;
       count_released++;
       freed_cycle.push_back(cycle);
@@ -738,6 +771,7 @@ package ack_model_pkg;
       if (s >= SESSIONS || !enable[s]) return;
       case (message[31:28])
         MESSAGE_WINDOW_UPDATE: begin
+          note_busy(now, 1);
           free_high = free_pages;
           release_early = now;
           release_late = now + MESSAGE_CYCLES;
@@ -837,6 +871,7 @@ package ack_model_pkg;
 
     function void session_write(int s, bit [3:0] register, bit [31:0] data, output bit error);
       error = 0;
+      if (register == 4'h0) note_busy(now - APB_CYCLES, 1);
       if (enable[s]) begin
         if (register == 4'h0 && !data[0]) begin
           free_high = free_pages;
@@ -964,6 +999,7 @@ package ack_model_pkg;
       ppdu_cycle = cycle;
       release_late = cycle + received + idle + VERDICT_CYCLES;
 
+      mpdu_ends = 0;
       fixed_session = -1;
       aggregated = ppdu.vector[20];
       block_ack_asked = 0;
@@ -999,6 +1035,16 @@ package ack_model_pkg;
         end
       end
 
+      // Each MPDU end may bring a list operation, a window move and a blocked walk step, and each page a page link and
+      // a free. The frees of dropped MPDUs go ahead of departures still waiting for the page free.
+      begin
+        int pages = (4 * received + 63) / 64 + mpdu_ends;
+        note_busy(release_late, 3 * (mpdu_ends + 1) + pages);
+        foreach (left_cycle[i]) if (left_cycle[i] >= cycle) left_cycle[i] += FREE_PAGE_CYCLES * pages;
+        if (free_busy < cycle) free_busy = cycle;
+        free_busy += FREE_PAGE_CYCLES * pages;
+      end
+
       build_reply(ppdu, reply);
       return reply;
     endfunction
@@ -1013,6 +1059,7 @@ package ack_model_pkg;
       bit [47:0] transmitter;
       int sn;
 
+      mpdu_ends++;
       lookup_cycle = ppdu_cycle + offset / 4;
       release_early = lookup_cycle;
       for (int i = 0; i < length; i++) mpdu.push_back(psdu[offset + i]);

@@ -483,6 +483,35 @@ module ack_proxy_tb;
     released_total++;
   endfunction
 
+  // RELEASE TIMING
+  // While the emulator is ready and the release port shows no word, an MPDU that the model has for certain in the send
+  // queue must reach the port within the stream bound. The check waits for the link's first word after a reset.
+  longint link_busy_edge = 0;
+  bit link_armed = 1'b0;
+
+  always @(negedge clk_core) if (checking && !finished) release_deadline();
+
+  function automatic void release_deadline();
+    mpdu_record record;
+    if (rst_core_n !== 1'b1 || rst_emu_n !== 1'b1 || flush_active) link_armed = 1'b0;
+    if (emu_rel_valid === 1'b1) link_armed = 1'b1;
+    if (!link_armed || emu_rel_valid !== 1'b0 || emu_rel_ready !== 1'b1) begin
+      link_busy_edge = core_edge;
+      return;
+    end
+    if (core_edge - link_busy_edge <= STREAM_CYCLES || model.expected_count() == 0) return;
+    for (int q = 0; q < 64; q++) begin
+      if (model.expected[q].size() == 0) continue;
+      record = model.expected[q][0];
+      if (!record.descriptor_taken && model.surely_queued(record, core_edge - STREAM_CYCLES)) begin
+        fail($sformatf("queue %0d SN %0d of PPDU %0d is not at the idle release port %0d cycles after its bound", q,
+                       record.sn, record.ppdu, STREAM_CYCLES));
+        link_busy_edge = core_edge;
+        return;
+      end
+    end
+  endfunction
+
   // RESET EVENTS AS THE BENCH SEES THEM
   function automatic void core_reset_asserted();
     for (int q = 0; q < 64; q++) begin
