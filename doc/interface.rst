@@ -393,6 +393,17 @@ An accepted MPDU whose SN is behind its session's release pointer is acknowledge
 queue are released in arrival order. Disabling a session releases all of its MPDUs in SN order. The order between
 queues is free.
 
+A window update is not bounded by the window. Its SN becomes the release pointer whenever it is later than the
+pointer, however far past ``WinStart + WinSize`` it lies. If updates carry the pointer 2,048 or more SNs past
+``WinStart``, the SNs of the window compare as later than the pointer again. MPDUs accepted there are then kept, and
+they wait until a window move or a further update takes the pointer to them. They are then released in SN order.
+The emulator should therefore keep its updates within ``WinStart + WinSize``.
+
+A window move or update also never strands an MPDU that it makes due. The block keeps, for each list, the oldest SN
+that it has not released, and releases the listed MPDUs from that SN up to the pointer in SN order, ahead of every
+MPDU appended later. This holds however long the send queue keeps them waiting and however far the window moves, as
+long as the pointer stays less than 4,096 SNs past the oldest of them.
+
 Release link
 ------------
 

@@ -17,7 +17,8 @@ Each model is written from the interface specification and Unit interfaces, with
 they state. Where they leave a choice open, the model takes one, and the choices are listed below. Rules that the
 models showed to be wrong are kept as rule variants (constants at the top of each model), so that the failing trace
 can be reproduced. The values in the files are the rules we propose and one assumption (PM-3), and the models pass
-with them.
+with them. For PM-2 and PM-3 the interface specification has since taken the block's own behaviour as its rule, which
+differs from the proposal and the assumption (see the findings below).
 
 Message model
 -------------
@@ -69,13 +70,14 @@ Decisions we had to make:
 - The ahead class is taken as an SN less than half the space after ``WinStart`` and past the window end. The
   specification's "later than the window end, by less than 2048" overlaps "behind ``WinStart``" (finding PM-7).
 - An accepted MPDU behind the pointer must be stored whole, so the reserve rule applies to it (finding PM-8).
-- A window update later than ``WinStart + WinSize`` takes the pointer to ``WinStart + WinSize`` (finding PM-2).
+- A window update later than ``WinStart + WinSize`` takes the pointer to ``WinStart + WinSize`` (finding PM-2). The
+  specification has no such bound, so this choice is the model's alone.
 - The emulator starts an MPDU only once the core has seen the end of the one before. A real MPDU is at least nine
   words on the link and the read pointer crosses in three core cycles, so at most one MPDU is taken whole and not yet
   seen when a reset comes.
 - Without a BAR the peer keeps its window within half the SN space of ``WinStart``, as an originator that sends a BAR
   after it discards does. The peer also never takes the pointer half the space past an MPDU still waiting to be
-  released (finding PM-3, the one assumption that the specification does not yet cover).
+  released (finding PM-3). The specification now covers this case, but the model keeps the assumption.
 
 What it leaves out: the default queue and group frames, QoS Null, ack policies other than normal, enabling and
 disabling sessions (DR-1 is in the cycle model), ``rst_core_n`` and ``rst_apb_n``, the time at which pages are taken
@@ -253,10 +255,17 @@ later than the pointer. In the model, after MPDU 0 is kept and released, a windo
 ``WinStart`` at full size. MPDUs of the window then compare as later than the pointer and are held until it wraps,
 and an MPDU listed before the updates is stranded. With the pointer invariant taken out, the same variant ended in a
 deadlock of that kind: MPDU 0 listed, a BAR and two updates taking the pointer to 5, and MPDU 0 never due
-again. We propose that
-a window update later than ``WinStart + WinSize`` moves the pointer to ``WinStart + WinSize``.
+again. We proposed that a window update later than ``WinStart + WinSize`` moves the pointer to
+``WinStart + WinSize``.
 
-PM-3, the window moved half the SN space past a waiting MPDU (open). SN compares in the buffer manager hold only
+The rule now stands in the interface specification, section Buffering, and it is the block's own: an update is not
+bounded by the window. MPDUs of the window that compare as later than the pointer are kept and wait for the next
+window move or update, which releases them in SN order. The block releases from the oldest SN of each list that it
+has not released, so the MPDU listed before the updates is not stranded. The message model still runs with the
+bound, and its variant ``update_unlimited`` still fails on the model's own invariant that keeps the pointer within
+``WinSize`` of ``WinStart``.
+
+PM-3, the window moved half the SN space past a waiting MPDU. SN compares in the buffer manager hold only
 while every listed MPDU of a session is within 2,047 SNs of the pointer.
 
 #. MPDU X of a session is due, but the emulator holds ``emu_rel_ready`` low, so X stays listed (or on the link).
@@ -268,8 +277,12 @@ The page pool and ``WinSize`` keep acknowledged progress to a few hundred SNs, s
 updates) get this far, and the emulator must stall for about that long, which an emulator can. The specification
 needs a rule here. Holding the move breaks the replies, so we see two ways: release every due MPDU listed at the time
 of a move before any MPDU appended after it (a flush mark per list entry, set by walking at the move), or discard and
-count an MPDU that the pointer passes by 2,048 - ``WinSize`` while it waits. Until the rule is chosen, the model
-assumes that the peer never does this.
+count an MPDU that the pointer passes by 2,048 - ``WinSize`` while it waits. The model assumes that the peer never
+does this.
+
+The rule now stands in the interface specification, section Buffering. The block keeps, for each list, the oldest SN
+that it has not released and releases from there up to the pointer in SN order, so X leaves ahead of every MPDU
+appended after the moves. The rule holds while the pointer stays less than 4,096 SNs past the oldest listed MPDU.
 
 PM-4, a fresh session cleared by a provisional load. Unit interfaces says that ``fresh_clear_valid`` means the fresh
 session's first load has been done. With provisional loads (R2-3) that is too early.
@@ -343,12 +356,14 @@ Bench cases
    * - PM-2
      - With the session idle, the emulator sends window updates to ``WinStart`` + 1,500 and then + 3,000, and the peer
        sends the next SNs of its window.
-     - The pointer stops at ``WinStart + WinSize``, and the MPDUs are kept and released in SN order.
+     - The pointer goes to each SN. The MPDUs of the window are kept, and the next window move releases them in SN
+       order.
      - ``+test=emulator``
    * - PM-3
      - Hold ``emu_rel_ready`` low with MPDU X due and listed, then two BARs each moving ``WinStart`` 1,500 on, then
        MPDUs of the new window.
-     - By the rule that settles PM-3. Until then the case is listed as open.
+     - X stays listed while the pointer follows the BARs. Once the link runs, X leaves first, then the MPDUs of the
+       new window in SN order.
      - ``+test=emulator``
    * - PM-4
      - Enable session 0 in a slot whose bitmap RAM holds set bits inside the new window. A-MPDU: MPDU 1 of session 0

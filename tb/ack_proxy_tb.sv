@@ -1907,6 +1907,50 @@ module ack_proxy_tb;
       check_session(0);
       check_counters();
 
+      // PM-2: window updates carry the pointer 1,500 and then 3,000 SNs past WinStart, so the SNs of the window are
+      // later than the pointer again. They are kept until the next window move brings the pointer to WinStart.
+      begin
+        int start;
+        enable_session(3, peer_address(3), 5, 1'b0, 16, 3500);
+        start = model.win_start[3];
+        send_message(state_message(MESSAGE_WINDOW_UPDATE, 3, start + 1500));
+        check_session(3);
+        send_message(state_message(MESSAGE_WINDOW_UPDATE, 3, start + 3000));
+        check_session(3);
+        transmit(session_ampdu(3, sn_run(start, 4)));
+        transmit(single_ppdu(session_mpdu(3, start + 5, 80)));
+        core_step(200);
+        check_session(3);
+        read_register(REG_BUFFER_STATUS);
+        transmit(session_ampdu(3, '{start + 20, start + 4}));
+        drain();
+        check_session(3);
+      end
+
+      // PM-3: with the send queue full on a held link, MPDU X at the pointer stays listed while two BARs move the
+      // window 1,500 and then 3,000 SNs on. X still leaves first, ahead of the MPDUs of the new window.
+      begin
+        int start = 200;
+        enable_session(4, peer_address(4), 6, 1'b0, 64, start);
+        set_release(2);
+        transmit(session_ampdu(4, sn_run(start, 9), no_sns, 60));
+        core_step(200);
+        check_session(4);
+        transmit(single_ppdu(block_ack_request(OWN, session_peer[4], 6, start + 1500)));
+        check_session(4);
+        transmit(single_ppdu(block_ack_request(OWN, session_peer[4], 6, start + 3000)));
+        transmit(session_ampdu(4, sn_run(start + 3000, 3), no_sns, 60));
+        core_step(200);
+        check_session(4);
+        set_release(0);
+        drain();
+        check_session(4);
+        transmit(session_ampdu(4, sn_run(start + 3003, 2), no_sns, 60));
+        drain();
+        check_session(4);
+        check_counters();
+      end
+
       // the emulator takes one MPDU at a time, and the pages of each are freed before it takes the next
       set_release(2);
       for (int i = 0; i < 10; i++) transmit(single_ppdu(plain_frame(FC_DATA, OWN, peer_address(5), 40 + i, 36, random)));
