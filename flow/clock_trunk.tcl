@@ -1,7 +1,8 @@
 # CLOCK TRUNKS
-# A trunked clock gets its whole tree here, with the same number of levels to every register. The
-# tree builder spent 11 to 15 levels on clk_core, and as many again below a trunk of our own, so
-# it is left the other clocks.
+# A trunked clock gets its whole tree here: a trunk down the spine, the same number of levels to
+# every register, gated or not, and pad buffers where a subtree runs early. The tree builder spent
+# 11 to 15 levels on clk_core, and as many again below a trunk of our own, so it is left the
+# other clocks.
 set trunk_clocks {clk_core}
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step 1300.0                   ;# um of trunk wire that one buffer drives at most
@@ -15,6 +16,8 @@ set tap_level {sky130_fd_sc_hd__clkbuf_16 8 250.0}
 set gate_buffer sky130_fd_sc_hd__clkbuf_16
 set pad_buffer sky130_fd_sc_hd__clkbuf_4
 set branch_fanout 6                     ;# loads of each level above the taps, whose span doubles
+set skew_limit 0.25                     ;# ns at ss that a subtree may run ahead of the latest register
+set pad_delay 0.25                      ;# ns of one pad buffer at ss, driving a single clock input
 
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
@@ -138,6 +141,55 @@ proc spine_span {x low high} {
   list $west $east
 }
 
+proc is_tree_cell {inst} {
+  regexp {__(clkbuf_|sdlclkp)} [[$inst getMaster] getName]
+}
+
+# Latest arrival at ss below each cell of the tree, kept in latest_below
+proc latest_arrival {inst} {
+  global latest_below
+  set latest 0.0
+  foreach iterm [clock_loads [[output_of $inst] getNet]] {
+    set load [$iterm getInst]
+    if {[is_tree_cell $load]} {
+      set arrival [latest_arrival $load]
+    } else {
+      set arrival [clock_arrival [sta::db_to_sta_pin $iterm] slow]
+      if {$arrival eq ""} {
+        error "no clock arrival at [[$iterm getInst] getName]"
+      }
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  dict set latest_below $inst $latest
+  return $latest
+}
+
+# Pad buffers ahead of every subtree that runs ahead of the target by more than the limit,
+# as high in the tree as they serve; returns how many went in
+proc pad_subtrees {net target ahead name} {
+  global latest_below skew_limit pad_delay pad_buffer
+  set count 0
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {![is_tree_cell $inst]} continue
+    set early [expr {$target - [dict get $latest_below $inst] - $ahead}]
+    set pads [expr {$early > $skew_limit ? int($early / $pad_delay) : 0}]
+    set location [free_point {*}[lrange [point $iterm] 0 1]]
+    set pin $iterm
+    for {set pad 0} {$pad < $pads} {incr pad} {
+      set buffer [insert_buffer -buffer_cell $pad_buffer -load_pins [list [sta::db_to_sta_pin $pin]] \
+        -location $location -buffer_name $name -net_name $name]
+      set pin [[sta::sta_to_db_inst $buffer] findITerm A]
+    }
+    incr count $pads
+    incr count [pad_subtrees [[output_of $inst] getNet] $target [expr {$ahead + $pads * $pad_delay}] $name]
+  }
+  return $count
+}
+
+source flow/clock_report.tcl
+
 # FLOORPLAN
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -228,8 +280,21 @@ foreach clock $trunk_clocks {
     set trunk_net [[output_of [sta::sta_to_db_inst $buffer]] getNet]
     $trunk_net setSigType CLOCK
   }
+
+  # BALANCE
+  # Subtrees near the trunk's end or with few levels of wire run early, so they get pad buffers.
+  # A second round takes up what the first one's estimate of a pad missed.
+  set_propagated_clock [get_clocks $clock]
+  set trunk_end [driver_of $trunk_net]
+  set balance_pads 0
+  foreach round {1 2} {
+    estimate_parasitics -placement
+    set latest_below [dict create]
+    incr balance_pads [pad_subtrees $trunk_net [latest_arrival $trunk_end] 0.0 ${clock}_balance]
+  }
   puts [format "%s: trunk of %d buffers over %.0f um to (%.0f, %.0f), %d levels of taps and branches, %d gates, %d sinks" \
     $clock [expr {$steps + 1}] $length $end_x $end_y $levels [llength $gated_nets] [llength $sinks]]
+  puts "$clock: $balance_pads pad buffers, latest register at [format %.3f [dict get $latest_below $trunk_end]] ns at ss"
 }
 
 detailed_placement
