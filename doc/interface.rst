@@ -451,9 +451,9 @@ turn. A walk starts only while the send queue has room, and hands at most one MP
      - the fifth ``clk_emu`` rising edge after the write, when the FIFO holds no earlier word, so 12 cycles from the
        pointer moving in all
 
-So once an MPDU is due and the send queue has room, the pointer passes it at the end of at most one walk of every
-other list with work, one walk for each due MPDU ahead of it in its own list, and its own walk. An idle release port
-shows its descriptor 12 cycles later.
+So once an MPDU is due (its SN is at the release pointer or earlier) and the send queue has room, the pointer passes
+it at the end of at most one walk of every other list with work, one walk for each due MPDU ahead of it in its own
+list, and its own walk. An idle release port shows its descriptor 12 cycles later.
 
 An MPDU becomes due, and the send queue gets room, at these times:
 
@@ -679,11 +679,11 @@ least 80 ns, two cycles of the slowest clock, with all three clocks running, so 
 outputs idle (``phy_tx_valid``, ``emu_rel_valid``, ``emu_st_ready`` and ``apb_pready`` low) and accepts no transfer.
 
 - ``rst_core_n`` alone disables every session, frees every page, clears the counters and the registers of the core
-  domain, and ignores RX until the next ``phy_rx_start`` after the reset ends. The PHY TX port shows zeros (``phy_tx_valid``,
-  ``phy_tx_last``, ``phy_tx_data`` and ``phy_tx_vector``) in the reset and up to the edge at which it ends. From the
-  next edge ``phy_tx_vector`` is 0x0000000E, the vector of an ACK at the rate index of ``RATE[0]``, until a PPDU is
-  received or ``RATE[0]`` is written, and ``phy_tx_data`` and ``phy_tx_last`` stay zero until the first reply. Outside
-  a reply the vector has no other specified value. APB accesses during the reset end with
+  domain, and ignores RX until the next ``phy_rx_start`` after the reset ends. The PHY TX port shows zeros
+  (``phy_tx_valid``, ``phy_tx_last``, ``phy_tx_data`` and ``phy_tx_vector``) in the reset and up to the edge at which
+  it ends. From the next edge ``phy_tx_vector`` is 0x0000000E, the vector of an ACK with every register at its reset
+  value, until a PPDU is received or ``RATE[0]`` is written. ``phy_tx_data`` and ``phy_tx_last`` stay zero until the
+  first reply. Between replies the vector has no other specified value. APB accesses during the reset end with
   ``apb_pslverr``, and so may an access that starts less than four ``clk_apb`` cycles after the reset ends, because the
 APB side sees the core's reset through a synchronizer; later accesses wait until the core is ready and are served.
 The release link stops within three ``clk_emu`` cycles; an MPDU cut short on it is ended by the next
