@@ -10,6 +10,8 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # ROUTER
 PNR ?= laypnr
 PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
+# $(call PNR_THREADS_RUN,N) runs the router on N threads, for stages that share the machine
+PNR_THREADS_RUN = $(PNR) -no_splash -threads $(1) -exit
 
 # SIMULATOR
 SIM ?= poppy
