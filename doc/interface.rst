@@ -15,8 +15,8 @@ Conventions
 - Sequence numbers (SN) are 12 bits and compare modulo 4096 over half the space. SN ``a`` is *later* than ``b`` when
   ``(a - b) mod 4096`` lies in 1 to 2047, and *earlier* (behind) when it lies in 2048 to 4095.
 - A transfer on a valid/ready port takes place in a cycle in which both are high.
-- ``SESSIONS`` is the number of block-ack agreements, a parameter of the package ``ack_pkg`` (32 in this design, 8 to
-  32 allowed). Session registers beyond ``SESSIONS`` are unmapped.
+- ``SESSIONS`` is the number of block-ack agreements, a parameter of the package ``ack_pkg`` (8 to 32, read in
+  ``PARAMETERS``). Session registers beyond ``SESSIONS`` are unmapped.
 
 Ports
 -----
