@@ -139,3 +139,28 @@ proc microns {dbu} {
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# HOLD REPAIR
+# The port buffers keep their cells, because hold repair would otherwise make one of them a delay
+# cell that drives the whole wire from the port to its registers. The delay goes near the load.
+proc port_buffers {} {
+  set cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {__(buf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+        lappend cells [plain_name $inst]
+      }
+    }
+  }
+  get_cells $cells
+}
+
+proc repair_hold {margin} {
+  set held [port_buffers]
+  set_dont_touch $held
+  repair_timing -hold -hold_margin $margin
+  unset_dont_touch $held
+}

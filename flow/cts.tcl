@@ -10,9 +10,10 @@ set out $::env(FLOW_OUT)
 # CLOCK TREES
 # The kit update bans the drive-1 clock buffer, so the trees are built without it
 set_placement_padding -masters $tie_cell -left 1 -right 1
+source flow/clock_trunk.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -apply_ndr none
+  -max_skew $clock_max_skew -apply_ndr none -clk_nets $clock_tree_nets
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
@@ -25,7 +26,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

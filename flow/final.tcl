@@ -22,8 +22,9 @@ check_antennas -report_file $out/6_final_antennas.rpt
 save_stage 6_final
 
 # FINAL TIMING
-# Both corners on the kit's maximum rules, as sign-off reads the slow corner
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# Both corners on the router's extraction with the kit's maximum rules, for a first look; the
+# timing report by mode and corner reads sign-off's extraction
+extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set summary {}
 foreach corner {slow fast} {
   lappend summary [format "%-5s worst setup slack %.3f ns, total %.3f ns" $corner \

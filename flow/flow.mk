@@ -6,6 +6,10 @@ DESIGN := ack_proxy
 BUILD := build
 SYNTH_OUT := $(BUILD)/synth
 FLOW_OUT := $(BUILD)/flow
+# A trial's settings file, for runs into another FLOW_OUT
+FLOW_TRIAL ?=
+export FLOW_TRIAL
+PARASITICS := $(FLOW_OUT)/parasitics
 EQUIV_OUT := $(BUILD)/equiv
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -60,7 +64,7 @@ define timed
 	  if [ $$status -ne 0 ]; then tail -n 40 $(3); echo "$(1) failed, see $(3)"; exit $$status; fi
 endef
 
-.PHONY: FORCE synth floorplan global-place place cts route repair final route-probe picture equiv-synth equiv-place \
+.PHONY: FORCE timing-report synth floorplan global-place place cts route repair final route-probe picture equiv-synth equiv-place \
   signoff-early check-layout check-layout-case versions ci-flow ci-equiv ci-early ci-layout
 
 # MACRO VIEWS
@@ -82,7 +86,7 @@ $(SYNTH_NETLIST): $(SYNTH_OUT)/inputs.sha
 synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN: outline, macros, pins, taps, keep-outs, power grid, scan flops
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/common.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
+FLOORPLAN_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
 
 $(FLOW_OUT)/2_floorplan.sha: FORCE $(SYNTH_NETLIST)
@@ -94,7 +98,7 @@ $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_floorplan.sha
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 
 # GLOBAL PLACEMENT AND SCAN STITCH
-GLOBAL_PLACE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/checks.tcl flow/global_place.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/checks.tcl flow/global_place.tcl flow/scan_stitch.tcl
 
 $(FLOW_OUT)/3_global_place.sha: FORCE $(FLOW_OUT)/2_floorplan.odb
 	$(call stamp,$(FLOW_OUT)/2_floorplan.odb $(SDC_FILES) $(GLOBAL_PLACE_SCRIPTS),$(PNR) $(THREADS))
@@ -105,7 +109,7 @@ $(FLOW_OUT)/3_global_place.odb: $(FLOW_OUT)/3_global_place.sha
 global-place: $(FLOW_OUT)/3_global_place.odb
 
 # DETAILED PLACEMENT AND PLACED TIMING
-PLACE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/detail_place.tcl
+PLACE_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/detail_place.tcl
 
 $(FLOW_OUT)/4_place.sha: FORCE $(FLOW_OUT)/3_global_place.odb
 	$(call stamp,$(FLOW_OUT)/3_global_place.odb $(SDC_FILES) $(PLACE_SCRIPTS),$(PNR) $(THREADS))
@@ -116,7 +120,7 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_place.sha
 place: $(FLOW_OUT)/4_place.odb
 
 # CLOCK TREE AND REPAIR
-CTS_SCRIPTS := flow/settings.tcl flow/common.tcl flow/cts.tcl flow/clock_report.tcl
+CTS_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/clock_trunk.tcl flow/cts.tcl flow/clock_report.tcl
 
 $(FLOW_OUT)/5_cts.sha: FORCE $(FLOW_OUT)/4_place.odb
 	$(call stamp,$(FLOW_OUT)/4_place.odb $(SDC_FILES) $(CTS_SCRIPTS) $(FAST_LIB),$(PNR) $(THREADS))
@@ -127,7 +131,7 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.sha
 cts: $(FLOW_OUT)/5_cts.odb
 
 # ROUTING
-ROUTE_SCRIPTS := flow/settings.tcl flow/common.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/route.tcl
 
 $(FLOW_OUT)/5_route.sha: FORCE $(FLOW_OUT)/5_cts.odb
 	$(call stamp,$(FLOW_OUT)/5_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS),$(PNR) $(THREADS))
@@ -138,18 +142,18 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_route.sha
 route: $(FLOW_OUT)/5_2_route.odb
 
 # REPAIR OF SLEW AND LOAD ON THE ROUTED DESIGN
-REPAIR_SCRIPTS := flow/settings.tcl flow/common.tcl flow/repair.tcl
+REPAIR_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/repair.tcl
 
-$(FLOW_OUT)/5_3_repair.sha: FORCE $(FLOW_OUT)/5_2_route.odb
-	$(call stamp,$(FLOW_OUT)/5_2_route.odb $(SDC_FILES) $(REPAIR_SCRIPTS),$(PNR) $(THREADS))
+$(FLOW_OUT)/5_3_repair.sha: FORCE $(FLOW_OUT)/5_2_route.odb $(PARASITICS)/5_2_route_slow.spef $(PARASITICS)/5_2_route_fast.spef
+	$(call stamp,$(FLOW_OUT)/5_2_route.odb $(PARASITICS)/5_2_route_slow.spef $(PARASITICS)/5_2_route_fast.spef $(SDC_FILES) $(REPAIR_SCRIPTS),$(PNR) $(THREADS))
 
 $(FLOW_OUT)/5_3_repair.odb: $(FLOW_OUT)/5_3_repair.sha
-	$(call timed,repair,$(PNR_RUN) flow/repair.tcl,$(FLOW_OUT)/5_3_repair.log)
+	$(call timed,repair,env SPEF_SLOW=$(PARASITICS)/5_2_route_slow.spef SPEF_FAST=$(PARASITICS)/5_2_route_fast.spef $(PNR_RUN) flow/repair.tcl,$(FLOW_OUT)/5_3_repair.log)
 
 repair: $(FLOW_OUT)/5_3_repair.odb
 
 # FILL AND FINAL DATABASE
-FINAL_SCRIPTS := flow/settings.tcl flow/common.tcl flow/final.tcl flow/clock_report.tcl
+FINAL_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/final.tcl flow/clock_report.tcl
 
 $(FLOW_OUT)/6_final.sha: FORCE $(FLOW_OUT)/5_3_repair.odb
 	$(call stamp,$(FLOW_OUT)/5_3_repair.odb $(SDC_FILES) $(FINAL_SCRIPTS),$(PNR) $(THREADS))
@@ -158,6 +162,38 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.sha
 	$(call timed,final,$(PNR_RUN) flow/final.tcl,$(FLOW_OUT)/6_final.log)
 
 final: $(FLOW_OUT)/6_final.odb
+
+# SIGN-OFF EXTRACTION AND TIMING BY MODE
+# The router's own extraction read some long nets 13% lighter than sign-off's (90 against 103 fF
+# on one port net), so parasitics for timing and repair come from OpenROAD's extraction of the
+# stage's DEF with the kit's rules and cut resistances, one corner a session as sign-off runs it.
+KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+KIT_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RULES_slow := $(KIT_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RULES_fast := $(KIT_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+# $(call extract,STAGE,CORNER) writes the stage's SPEF at the corner
+define extract
+$(PARASITICS)/$(1)_$(2).sha: FORCE $(FLOW_OUT)/$(1).odb
+	$$(call stamp,$(FLOW_OUT)/$(1).def flow/extract.tcl $(RULES_$(2)) $(KIT_TECH_LEF) $(MACRO_LEFS),$(OPENROAD))
+
+$(PARASITICS)/$(1)_$(2).spef: $(PARASITICS)/$(1)_$(2).sha
+	$$(call timed,extract-$(1)-$(2),env DEF=$(FLOW_OUT)/$(1).def RULES=$(RULES_$(2)) SPEF=$$@ KIT_TECH_LEF=$(KIT_TECH_LEF) $(OPENROAD) -no_splash -exit flow/extract.tcl,$(PARASITICS)/$(1)_$(2).log)
+endef
+$(foreach stage,5_2_route 6_final,$(foreach corner,slow fast,$(eval $(call extract,$(stage),$(corner)))))
+
+# Worst setup and hold per clock, mode and corner on the final database
+TIMING_MODES := func shift
+TIMING_CORNERS := slow fast
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(FLOW_OUT)/timing/6_final_$(mode)_$(corner).txt))
+
+$(FLOW_OUT)/timing/6_final_%.txt: $(PARASITICS)/6_final_slow.spef $(PARASITICS)/6_final_fast.spef flow/timing_report.tcl
+	@mkdir -p $(dir $@)
+	$(call timed,timing-$*,env STAGE=6_final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SPEF=$(PARASITICS)/6_final_$(word 2,$(subst _, ,$*)).spef REPORT=$@ $(PNR_RUN) flow/timing_report.tcl,$@.log)
+
+timing-report: $(TIMING_REPORTS)
+	@grep -h "setup\|limit" $(TIMING_REPORTS)
 
 # GLOBAL ROUTE PROBE
 # Not a stage: a first global route of the placed design, reported as overflow in runs/.

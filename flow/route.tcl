@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -50,3 +50,4 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
     -droute_time_limit $route_round_limit
 }
 write_db $out/5_2_route.odb
+write_def $out/5_2_route.def

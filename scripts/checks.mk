@@ -115,3 +115,22 @@ power-sources-case:
 	  fi; \
 	  cat $$log; grep -q "FAIL .*VDD has a pin on met4" $$log || { echo "power_sources.py missed the met4 pin"; exit 1; }; \
 	  echo "power_sources.py failed the bad supply pins as expected"
+
+# CORRELATION
+# The flow's worst slack by mode and corner against the last whole sign-off run, within 50 ps
+CORRELATION_REPORT ?= $(BUILD)/signoff/ack_proxy/report.json
+
+.PHONY: correlation correlation-case
+
+correlation: $(TIMING_REPORTS)
+	python3 scripts/correlation.py $(CORRELATION_REPORT) $(TIMING_REPORTS)
+
+# The script must refuse a report without its summary line
+correlation-case:
+	@mkdir -p $(BUILD)/checks
+	@log=$(BUILD)/checks/correlation_case.log; \
+	  if python3 scripts/correlation.py tests/cases/signoff_report.json tests/cases/bad_timing_report.txt > $$log 2>&1; then \
+	    cat $$log; echo "correlation.py passed a report without its summary"; exit 1; \
+	  fi; \
+	  cat $$log; grep -q "FAIL .*bad_timing_report.txt: 0 summary lines" $$log || { echo "correlation.py missed the fault"; exit 1; }; \
+	  echo "correlation.py failed the bad report as expected"
