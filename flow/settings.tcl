@@ -16,7 +16,7 @@ set site_width 0.46
 
 # FLOORPLAN
 # Utilization is the synthesized cell area with scan flops over the core less the macros.
-set utilization 0.40
+set utilization 0.42
 set aspect 1.5                          ;# height over width, long side north to south
 set strip 11.96                         ;# west and east strips for the outward control pins
 set core_margin 2.72                    ;# die beyond the core north and south: rails inside the die, north pins clear of them
