@@ -39,7 +39,7 @@ coverage:
 # The whole sign-off run on the final layout, then the project's own checks on the same layout.
 # Each own check runs even when an earlier one failed, and the target fails if any did.
 FINAL_NETLIST := $(FLOW_OUT)/6_final.v
-OWN_CHECKS := check-layout scan-flush scan-flush-case reset-sim reset-sim-case eco-trial
+OWN_CHECKS := check-layout scan-flush scan-flush-case reset-sim reset-sim-case eco-trial power-sources-check correlation
 
 own-checks: $(FLOW_OUT)/6_final.gds
 	NETLIST=$(FINAL_NETLIST) LAYOUT_DEF=$(FLOW_OUT)/6_final.def scripts/ci.sh $(OWN_CHECKS)
@@ -50,7 +50,8 @@ signoff: $(FLOW_OUT)/6_final.gds
 
 # CI
 CI_CHECKS := bench coverage mutants ci-flow equiv-place signoff-early check-layout check-layout-case gds-case \
-  scan-flush scan-flush-case reset-sim reset-sim-case eco-rules-case
+  scan-flush scan-flush-case reset-sim reset-sim-case eco-rules-case cut-lines-case handoff-pins-case \
+  power-sources-case correlation-case
 
 ci:
 	scripts/ci.sh $(CI_CHECKS)
