@@ -111,3 +111,129 @@ $(ECO_TRIAL_OUT)/eco_trial.txt: $(ECO_TRIAL_OUT)/inputs.sha
 	@cat $@
 
 eco-trial: $(ECO_TRIAL_OUT)/eco_trial.txt
+
+# ECO STAGE
+# The frozen routed database under the updated kit: banned cells replaced, each mode repaired at ss
+# and ff with the raised rules, changed nets routed again, antennas, fill and the GDS. Each step
+# saves its database, so that a rerun starts from the step whose inputs changed.
+ECO_FROZEN ?= $(FLOW_OUT)/6_final
+ECO_THREADS ?= 4
+ECO_MACRO_LEFS ?= $(MACRO_LEFS)
+ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl $(KIT_BANNED)
+ECO_ENV = env ECO_OUT=$(ECO_OUT) ECO_SLOW_LIB=$(ECO_SLOW_LIB) ECO_FAST_LIB=$(ECO_FAST_LIB) \
+  ECO_RC_SETTINGS=$(ECO_RC_SETTINGS) ECO_RCX_MAX=$(ECO_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN) \
+  ECO_BANNED_LIST=$(ECO_BANNED_LIST) ECO_BANNED_RULES=$(KIT_BANNED)
+ECO_PNR = $(call PNR_THREADS_RUN,$(ECO_THREADS))
+
+# $(call eco_timed,NAME,COMMAND,LOG) runs COMMAND into LOG and adds its run time to the ECO's times.txt
+define eco_timed
+	@mkdir -p $(ECO_OUT)
+	@start=$$(date +%s); status=0; $(2) > $(3) 2>&1 || status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(ECO_OUT)/times.txt; \
+	  if [ $$status -ne 0 ]; then tail -n 40 $(3); echo "$(1) failed, see $(3)"; exit $$status; fi
+endef
+
+.PHONY: eco eco-timing eco-count eco-count-case
+
+# BANNED CELLS REPLACED
+$(ECO_OUT)/7_1_swap.sha: FORCE $(ECO_FROZEN).odb $(ECO_KIT)
+	$(call stamp,$(ECO_FROZEN).odb $(ECO_SCRIPTS) flow/eco_swap.tcl $(ECO_KIT),$(PNR) $(ECO_THREADS))
+
+$(ECO_OUT)/7_1_swap.odb: $(ECO_OUT)/7_1_swap.sha
+	$(call eco_timed,eco-swap,$(ECO_ENV) ECO_INPUT=$(ECO_FROZEN).odb $(ECO_PNR) flow/eco_swap.tcl,$(ECO_OUT)/7_1_swap.log)
+	@cat $(ECO_OUT)/7_1_swap.txt
+
+# FUNCTIONAL MODE, THEN SHIFT MODE
+$(ECO_OUT)/7_2_func.sha: FORCE $(ECO_OUT)/7_1_swap.odb
+	$(call stamp,$(ECO_OUT)/7_1_swap.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+
+$(ECO_OUT)/7_2_func.odb: $(ECO_OUT)/7_2_func.sha
+	$(call eco_timed,eco-func,$(ECO_ENV) ECO_MODE=func ECO_INPUT=$(ECO_OUT)/7_1_swap.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_2_func.log)
+	@cat $(ECO_OUT)/7_2_func.txt
+
+$(ECO_OUT)/7_3_shift.sha: FORCE $(ECO_OUT)/7_2_func.odb
+	$(call stamp,$(ECO_OUT)/7_2_func.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+
+$(ECO_OUT)/7_3_shift.odb: $(ECO_OUT)/7_3_shift.sha
+	$(call eco_timed,eco-shift,$(ECO_ENV) ECO_MODE=shift ECO_INPUT=$(ECO_OUT)/7_2_func.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_3_shift.log)
+	@cat $(ECO_OUT)/7_3_shift.txt
+
+# INCREMENTAL ROUTE AND ANTENNAS
+$(ECO_OUT)/7_4_route.sha: FORCE $(ECO_OUT)/7_3_shift.odb
+	$(call stamp,$(ECO_OUT)/7_3_shift.odb $(ECO_SCRIPTS) flow/eco_route.tcl,$(PNR) $(ECO_THREADS))
+
+$(ECO_OUT)/7_4_route.odb: $(ECO_OUT)/7_4_route.sha
+	$(call eco_timed,eco-route,$(ECO_ENV) ECO_INPUT=$(ECO_OUT)/7_3_shift.odb $(ECO_PNR) flow/eco_route.tcl,$(ECO_OUT)/7_4_route.log)
+	@grep -E '^eco (route|antenna)' $(ECO_OUT)/7_4_route.log
+
+# MARKERS LEFT BY THE ROUTE
+$(ECO_OUT)/7_5_clean.sha: FORCE $(ECO_OUT)/7_4_route.odb
+	$(call stamp,$(ECO_OUT)/7_4_route.odb $(ECO_SCRIPTS) flow/eco_clean.tcl,$(PNR) $(ECO_THREADS))
+
+$(ECO_OUT)/7_5_clean.odb: $(ECO_OUT)/7_5_clean.sha
+	$(call eco_timed,eco-clean,$(ECO_ENV) ECO_INPUT=$(ECO_OUT)/7_4_route.odb $(ECO_PNR) flow/eco_clean.tcl,$(ECO_OUT)/7_5_clean.log)
+	@grep -E '^eco clean' $(ECO_OUT)/7_5_clean.log
+
+# SLEW AND LOAD ON THE ROUTED ECO
+$(ECO_OUT)/7_6_limits.sha: FORCE $(ECO_OUT)/7_5_clean.odb
+	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_SCRIPTS) flow/eco_limits.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+
+$(ECO_OUT)/7_6_limits.odb: $(ECO_OUT)/7_6_limits.sha
+	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
+	@grep -E '^eco limits' $(ECO_OUT)/7_6_limits.log
+
+# FILL, DATABASE, NETLISTS AND GDS
+$(ECO_OUT)/7_eco.sha: FORCE $(ECO_OUT)/7_6_limits.odb
+	$(call stamp,$(ECO_OUT)/7_6_limits.odb $(ECO_SCRIPTS) flow/eco_final.tcl,$(PNR) $(ECO_THREADS))
+
+$(ECO_OUT)/7_eco.odb: $(ECO_OUT)/7_eco.sha
+	$(call eco_timed,eco-final,$(ECO_ENV) ECO_INPUT=$(ECO_OUT)/7_6_limits.odb $(ECO_PNR) flow/eco_final.tcl,$(ECO_OUT)/7_eco.log)
+
+$(ECO_OUT)/7_eco.def $(ECO_OUT)/7_eco.v $(ECO_OUT)/7_eco_logic.v: $(ECO_OUT)/7_eco.odb ;
+
+ECO_STREAM_OPTIONS = --top $(DESIGN) --tech $(STREAM_TECH) --lef $(ECO_TECH_LEF) $(CELL_LEF) $(ECO_MACRO_LEFS) \
+  --gds $(STREAM_LAYOUTS)
+
+$(ECO_OUT)/7_eco.gds: $(ECO_OUT)/7_eco.def flow/stream_gds.py $(ECO_TECH_LEF)
+	$(call eco_timed,eco-stream,$(STREAM) $< $@ $(ECO_STREAM_OPTIONS),$(ECO_OUT)/7_eco_gds.log)
+	@tail -n 1 $(ECO_OUT)/7_eco_gds.log
+
+eco: $(ECO_OUT)/7_eco.gds
+	$(eco_count)
+
+# EDIT COUNT
+# The ECO against the frozen DEF: cells added, removed or resized within 8%, no banned cell, and
+# macros, pins, supply wiring and outline unchanged
+# ECO_RESULT names another ECO of the same frozen layout, such as a copy kept from an earlier run
+ECO_RESULT ?= $(ECO_OUT)/7_eco
+ECO_COUNT = python3 scripts/eco_count.py --banned $(KIT_BANNED)
+
+define eco_count
+	@$(ECO_COUNT) $(ECO_FROZEN).def $(ECO_RESULT).def > $(ECO_OUT)/eco_count.txt; status=$$?; \
+	  cat $(ECO_OUT)/eco_count.txt; exit $$status
+endef
+
+eco-count: $(ECO_RESULT).def
+	$(eco_count)
+
+# The count must fail the bad case, and name each fault that it plants
+eco-count-case:
+	@mkdir -p $(ECO_OUT); \
+	  $(ECO_COUNT) tests/cases/eco_frozen.def tests/cases/bad_eco.def > $(ECO_OUT)/eco_count_case.log 2>&1; \
+	  status=$$?; cat $(ECO_OUT)/eco_count_case.log; \
+	  if [ $$status -eq 0 ]; then echo "eco_count.py passed a bad ECO"; exit 1; fi; \
+	  for fault in $$(sed -n 's/^# expect: //p' tests/cases/bad_eco.def); do \
+	    grep -q "^FAIL $$fault:" $(ECO_OUT)/eco_count_case.log || { echo "eco_count.py missed $$fault"; exit 1; }; \
+	  done; echo "eco_count.py failed the bad ECO as expected"
+
+# TIMING BEFORE AND AFTER
+# Each mode in its own session at ss and ff with the raised rules, on the frozen and the ECO database
+eco-timing: $(ECO_RESULT).odb
+	@for label in frozen eco; do \
+	  database=$$([ $$label = frozen ] && echo $(ECO_FROZEN).odb || echo $(ECO_RESULT).odb); \
+	  for mode in func shift; do \
+	    $(ECO_ENV) ECO_MODE=$$mode ECO_LABEL=$$label ECO_INPUT=$$database $(ECO_PNR) flow/eco_timing.tcl \
+	      > $(ECO_OUT)/timing_$${label}_$$mode.log 2>&1 || { tail -n 30 $(ECO_OUT)/timing_$${label}_$$mode.log; exit 1; }; \
+	  done; \
+	done; \
+	for label in frozen eco; do echo "$$label"; cat $(ECO_OUT)/timing_$${label}_func.txt $(ECO_OUT)/timing_$${label}_shift.txt; done

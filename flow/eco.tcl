@@ -1,0 +1,137 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+set out $::env(ECO_OUT)
+set frozen_cells $out/frozen_cells.tsv
+set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__decap_*}
+
+# UPDATED KIT
+# Liberty copies with the banned cells marked, timed at ss and ff. The SRAMs keep their typical view.
+define_corners slow fast
+read_liberty -corner slow $::env(ECO_SLOW_LIB)
+read_liberty -corner fast $::env(ECO_FAST_LIB)
+foreach lib $macro_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+proc read_list {path} {
+  set stream [open $path]
+  set names {}
+  foreach line [split [read $stream] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $stream
+  return $names
+}
+
+set banned [read_list $::env(ECO_BANNED_LIST)]
+if {![llength $banned]} {
+  error "$::env(ECO_BANNED_LIST) names no cell"
+}
+set_dont_use [concat $dont_use $banned]
+
+proc physical {master} {
+  foreach pattern $::physical_cells {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# FROZEN CELLS
+# The first step records the frozen cells, so that later steps know what the ECO added, resized or moved
+proc read_frozen {} {
+  set stream [open $::frozen_cells]
+  set cells [dict create]
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] name master x y
+    dict set cells $name [list $master $x $y]
+  }
+  close $stream
+  return $cells
+}
+
+# Instances that are new, resized or moved since the frozen database
+proc changed_cells {} {
+  set frozen [read_frozen]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[physical $master] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getOrigin] x y
+    set name [$inst getName]
+    if {![dict exists $frozen $name] || [dict get $frozen $name] ne [list $master $x $y]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Only the given cells are legalized: every other placed cell is locked around detailed_placement,
+# so that a full row pushes its new cell to the nearest free sites instead of shifting neighbours.
+proc place_only {cells} {
+  set movable [dict create]
+  foreach inst $cells {
+    dict set movable $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc save_eco {name} {
+  write_db $::out/$name.odb
+  write_def $::out/$name.def
+}
+
+# TIMING OF ONE MODE
+# The mode's own constraints at ss with the raised maximum rules and at ff with the raised minimum
+# rules, each extracted and handed to the timer through SPEF, as sign-off times them. Nets that a
+# repair changes later are estimated from their places with the raised layer settings. Before the
+# ECO's route the changed nets are open, so the repair steps extract with the faults kept.
+proc time_mode {mode {extract_options {}}} {
+  set ::clock_tree_built 1
+  with_output_to_variable text {read_sdc constraints/$mode.sdc}
+  if {[regexp {WARNING|ERROR} $text]} {
+    puts $text
+    error "constraints/$mode.sdc does not read cleanly"
+  }
+  set_propagated_clock [all_clocks]
+  source $::env(ECO_RC_SETTINGS)
+  estimate_parasitics -placement
+  foreach corner {slow fast} rules [list $::env(ECO_RCX_MAX) $::env(ECO_RCX_MIN)] {
+    extract_parasitics -ext_model_file $rules {*}$extract_options
+    write_spef $::out/${mode}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::out/${mode}_$corner.spef
+  }
+}
+
+proc mode_summary {mode} {
+  set lines {}
+  foreach corner {slow fast} label {ss ff} {
+    set setup [find_timing_paths -path_delay max -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    set hold [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    lappend lines [format "%-6s %-3s setup %7.3f ns, total %9.3f ns, %5d endpoints; hold %7.3f ns, total %9.3f ns, %5d endpoints" \
+      $mode $label [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [llength $setup] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] [llength $hold]]
+  }
+  return $lines
+}

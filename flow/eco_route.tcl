@@ -1,0 +1,46 @@
+source flow/eco.tcl
+
+# INCREMENTAL ROUTE
+# Every net on a new, resized or moved cell loses its wires and is routed again; the rest stay.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental -allow_congestion
+set touched [dict create]
+foreach inst [changed_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco route: [dict size $touched] nets routed again"
+detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+  -droute_time_limit $route_round_limit
+for {set round 1} {$round <= $route_rounds} {incr round} {
+  set left [finish_route]
+  puts "eco route round $round: $left markers left"
+  if {$left == 0 || $round == $route_rounds} break
+  detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_time_limit $route_round_limit
+}
+
+# ANTENNAS
+# Long nets routed again can break the ratios anew. Each round repairs on the detailed routes
+# and routes what the repair changed.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $out/7_4_antennas.rpt]
+  puts "eco antenna round $round: $violations violations"
+  if {$violations == 0} break
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  place_only [changed_cells]
+  detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_time_limit $route_round_limit
+}
+save_eco 7_4_route
