@@ -144,11 +144,11 @@ route: $(FLOW_OUT)/5_2_route.odb
 # REPAIR OF SLEW AND LOAD ON THE ROUTED DESIGN
 REPAIR_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/repair.tcl
 
-$(FLOW_OUT)/5_3_repair.sha: FORCE $(FLOW_OUT)/5_2_route.odb $(PARASITICS)/5_2_route_slow.spef $(PARASITICS)/5_2_route_fast.spef
-	$(call stamp,$(FLOW_OUT)/5_2_route.odb $(PARASITICS)/5_2_route_slow.spef $(PARASITICS)/5_2_route_fast.spef $(SDC_FILES) $(REPAIR_SCRIPTS),$(PNR) $(THREADS))
+$(FLOW_OUT)/5_3_repair.sha: FORCE $(FLOW_OUT)/5_2_route.odb
+	$(call stamp,$(FLOW_OUT)/5_2_route.odb $(SDC_FILES) $(REPAIR_SCRIPTS),$(PNR) $(THREADS))
 
 $(FLOW_OUT)/5_3_repair.odb: $(FLOW_OUT)/5_3_repair.sha
-	$(call timed,repair,env SPEF_SLOW=$(PARASITICS)/5_2_route_slow.spef SPEF_FAST=$(PARASITICS)/5_2_route_fast.spef $(PNR_RUN) flow/repair.tcl,$(FLOW_OUT)/5_3_repair.log)
+	$(call timed,repair,$(PNR_RUN) flow/repair.tcl,$(FLOW_OUT)/5_3_repair.log)
 
 repair: $(FLOW_OUT)/5_3_repair.odb
 

@@ -9,21 +9,7 @@ set_propagated_clock [all_clocks]
 set out $::env(FLOW_OUT)
 set block [ord::get_db_block]
 
-# SIGN-OFF PARASITICS
-# Slew and load are repaired first on OpenROAD's extraction of the routed design at both corners,
-# which reads the long nets as sign-off does; the router's own extraction read some of them light.
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
-set routed_cells {}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend routed_cells $inst
-  }
-}
-
-# NPC SPACING AND LIMITS
+# NPC SPACING
 # The kit's and2_0 breaks npc.2 where a buf_1 abuts its left side (three places in the first routed
 # design). Each becomes an and2_1 of the same size, and the nets on its pins are routed again.
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -40,28 +26,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set limit_margin 20                     ;# percent below the slew and load limits
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-
-# Only the new and resized cells move; the nets on their pins are routed again
-foreach inst $routed_cells {
-  $inst setPlacementStatus LOCKED
-}
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-foreach inst $routed_cells {
-  $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {[dict exists $before $id] && [dict get $before $id] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -71,14 +35,18 @@ foreach net [dict values $touched] {
 global_route -end_incremental
 detailed_route -output_drc $out/5_3_repair_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -droute_time_limit $route_round_limit
-puts "npc spacing and sign-off limits: [dict size $touched] nets routed again"
+puts "npc spacing: [dict size $touched] nets of the swapped cells routed again"
 
 # SLEW AND LOAD ON THE ROUTED DESIGN
 # Sign-off extracts with the kit's maximum rules, which put long wires (the SRAM read data, the reset
 # trees) over the slew and load limits that the estimates had met. The repair extracts with the same
-# rules, buffers or resizes those drivers, and routes the changed nets again. Hold is left alone: it
-# is met at sign-off, and the flow's own reading of the shift paths is the more pessimistic.
+# rules, buffers or resizes those drivers, and routes the changed nets again. The router's extraction
+# reads long nets up to 13% lighter than sign-off's, so the margin is 30%. A first pass on sign-off's
+# own extraction of the routed design found 144 nets and rerouted 364, which left markers at the
+# bitmap and link RAM corners for the rounds below to chase (run r09). Hold is left alone: the tree
+# and route stages repair it, and the timing report by mode reads it on sign-off's extraction.
 set kit_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set limit_margin 30                     ;# percent below the slew and load limits
 repair_routed_timing -skip_hold -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
   -extract_args [list -ext_model_file $kit_rules] \
   -route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_round_limit]

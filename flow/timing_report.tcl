@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 
 # WORST SLACK PER CLOCK
 set lines {}
-foreach clock [lsort [get_object_name [all_clocks]]] {
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   foreach path_delay {max min} {
     set paths [find_timing_paths -path_delay $path_delay -to [get_clocks $clock] -group_path_count 1 -sort_by_slack]
     set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
