@@ -7,7 +7,8 @@ case.
 
 The findings DR-1 to DR-16 come from that review, R2-1 to R2-5 from a second review held the same way, and R3-1 to
 R3-7 from a review of the floorplan change that the first routes called for (run r06), held the same way on the
-requirements and the plan alone. Every fix
+requirements and the plan alone. F1 to F8 come from a reading of the routed and signed-off design at commit b7d69a5
+against the requirements. Every fix
 below is in the implementation plan or the interface specification, except where the row says it is open. The status
 is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16 and of the flow runs in runs/.
 
@@ -234,3 +235,88 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - The section states 32 sessions and the 40% outline, and keeps the 48% table as the first version.
      - plan
      - fixed
+   * - F1
+     - The 48% outline was given up after one floorplan topology: the trials of run r06 kept the column arrangement and
+       moved only band and channel shares, while about 650 nets cross each macro row through some 500 spine tracks.
+     - serious
+     - A cut-line budget script counts nets against tracks at every macro row and column. Three kinds of floorplan
+       were tried at 48%: the columns with a placement region for the session table and APB registers (refused by the
+       placer for lack of rows), page RAMs turned into side columns with a centre stack (1,059 nets on 600 tracks
+       across the stack, 67,089 tracks short), and a landscape outline (the macros do not fit). The columns as built
+       read 1.04 nets a track at 48% and 0.88 at 40%, where they route. The next floors were routed in detail: 42%
+       closed and is now the outline, 45% did not. The outline miss stays listed with the 42% figure.
+     - runs r08 and r09, ``make cut-lines``
+     - open, listed
+   * - F2
+     - The session count was set to 32 because the bench failed at 30, which proved to be a simulator fault, though 30
+       is nearer the 36,000 placed cells of the specification.
+     - minor
+     - 30 sessions: 36,623 cells placed before the clock tree against 37,596 at 32, on the 42% floorplan. The plan
+       gives the planned size and both counts.
+     - run r09, bench, coverage and mutants at 30 sessions
+     - fixed
+   * - F3
+     - Hold repair made the port buffer of ``phy_rx_vector[23]`` a ``dlygate4sd3_1`` that drove 105 fF to its register
+       over 234 um, past the slew and load limits, and the repair after routing did not see it.
+     - serious
+     - Hold repair keeps the port buffers, so the delay goes in near the load. The routed repair keeps 30% inside the
+       slew and load limits, since its extraction reads long nets up to 13% light.
+     - whole sign-off run, electrical check (run r09)
+     - fixed
+   * - F4
+     - The flow's timing does not predict sign-off: its extraction differs by up to 1.8 ns of setup at ss, and its hold
+       reading after routing merges the modes.
+     - serious
+     - The router's ``extract_parasitics`` had left the flow's final timing without any wire (its timer reads wires
+       only from a SPEF or with ``-for_timing``), and its own extraction read long nets up to 13% light. The flow now
+       extracts the final layout with OpenROAD and the kit's rules at both corners, times each mode with its own
+       constraints at each corner (``make timing-report``), and ``make correlation`` holds it within 50 ps of the
+       sign-off run. Repair on that extraction was tried and dropped, since its reroutes left markers (run r09).
+     - ``make correlation`` after the whole run (run r09)
+     - fixed
+   * - F5
+     - ``clk_core`` reaches its registers 4.48 ns after its pin at ss, 36% of the period, with 0.54 ns of skew.
+     - minor
+     - The tree builder used 11 to 15 cells a path and a buffer behind each of 390 gates. ``clk_core`` now gets a
+       trunk and equal levels of our own (6.17 to 4.24 ns on the placed 30-session design). The aim of 2.5 ns is not
+       reached: three long stages, the gate and its buffer take about 3 ns, and widely spread gates set the rest. The
+       plan says what would shorten it.
+     - clock report of the tree and final stages, sign-off clocks check
+     - improved, open
+   * - F6
+     - The IR-drop figure shows little, because the grid is fed at every point of its met5 straps.
+     - minor
+     - Sign-off feeds each rail only at both ends of every met5 strap, where the chip's met5 joins the block, from a
+       file written from the final DEF and checked against it. The integration notes state the choice.
+     - sign-off ir check, ``make power-sources-check``
+     - fixed
+   * - F7
+     - Specification and test gaps: no reset value for ``phy_tx_vector`` (a mutant that keeps the last vector through
+       a core reset survives), survivors said to change nothing without proof, PM-2 and PM-3 without a rule, and no
+       bound on how soon the release pointer passes an MPDU (a copy with every walk 20 cycles late passed every run).
+     - serious
+     - The interface specification gives the TX port's reset values, the rules of PM-2 and PM-3 as the block behaves,
+       and the release timing (7 + 2n cycles a walk of n MPDUs, then 12 cycles to an idle release port). The model
+       and bench use exactly those bounds. The reset check catches the vector mutant. The last three survivors are
+       argued below.
+     - every bench run, ``+test=reset_core``, ``+test=emulator``, mutation run (28 of 30 and 19 of 20 caught)
+     - fixed
+
+Surviving mutants
+-----------------
+
+The last mutation run leaves three mutants uncaught. For each, no input within the port budgets shows a difference at
+the ports, for the reason below. A bounded proof of the second (32 frames, 25 minutes) found no counterexample but did
+not finish, so the arguments stand as written and not as proofs.
+
+- The clock pin of the state FIFO's entry-1 clock gate inverted: the entry loads ``emu_st_data`` at the falling edge
+  of ``clk_emu`` instead of the next rising one. Its enable and data arrive within the 10 ns input budget, so at the
+  SDC's 50% duty cycle they have settled by the falling edge and hold to the rising one, and the word is the same. The
+  core reads the entry only after the write pointer has crossed, and the writer overwrites it only after the read
+  pointer shows the old word taken.
+- ``next_page[1]`` cleared when a chain read is granted: ``next_page`` is used only at a page change, which needs
+  ``next_valid``. That flag is low from every chain request until the chain data reloads all eight bits, and no read
+  is issued while it is low.
+- ``rx_active`` cleared whenever ``ppdu_end`` is low: its only reader is the session table's write, which also needs
+  ``scoreboard_busy`` low. The mutant differs only from the second cycle after the start of a PPDU, and from then on
+  ``scoreboard_busy`` is high until at least two cycles after its end, so no session write moves.

@@ -110,7 +110,10 @@ Supply
 
 ``VDD`` and ``VSS`` are the block's only supply pins, both on met5 straps that run west to east across the block. The
 SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside. The chip's grid joins the straps on met5, where the LEF
-shows them.
+shows them. We assume that the chip's met5 rails continue the block's straps at its west and east edges, so each
+strap is fed at both of its ends and nowhere else, and the block's IR-drop check is fed at exactly those points
+(``signoff/ack_proxy_power.toml``, written from the final DEF by ``make power-sources``). A chip that joins the
+straps elsewhere, or at fewer of them, must run the drop again.
 
 The block keeps its own static IR drop within 3% per rail (54 mV at 1.80 V), counted from its met5 pins at the typical
 corner with 6 mW for each of the ten SRAMs at full access. The chip's drop up to those pins adds to it, so the chip

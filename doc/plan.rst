@@ -34,7 +34,7 @@ Units and data flow
        last word of 1 to 4 bytes, header decode and frame class
    * - ``session_table`` (``u_session_table``)
      - core
-     - ``SESSIONS`` entries in flops (16 in this design), TA and TID compared against every entry in two registered
+     - ``SESSIONS`` entries in flops (30 in this design), TA and TID compared against every entry in two registered
        stages
    * - ``scoreboard`` (``u_scoreboard``)
      - core
@@ -237,6 +237,27 @@ Resets:
   the other side's pointer with the indication as it leaves the synchronizer, with no register between.
 - While ``link_reset`` is high the buffer manager frees no page and sends nothing.
 
+Clock trees
+~~~~~~~~~~~
+
+The clock pins stand on the north edge, and the farthest ``clk_core`` registers lie about 2.3 mm south of them. The
+tree builder spent 11 to 15 cells from the pin to each register on ``clk_core`` (4.48 ns at ss in run r07, and 6.17 ns
+on the placed 30-session design), because it joins sinks two to four at a time over the whole die, and 7,719 of the
+9,157 register clock pins sit behind one of 390 clock gates, each of which it followed with a buffer of its own.
+
+``clk_core`` therefore gets a tree of our own (``flow/clock_trunk.tcl``), built before the tree builder runs: two
+``clkbuf_16`` trunk stages down the spine to the registers' centroid, then branches, taps and leaves with the same
+number of levels to every register, gated or not. Every gate is an ``sdlclkp_4``, and a pad buffer goes ahead of any
+subtree that runs more than 0.25 ns early. The tree builder then builds only the trees of ``clk_emu`` and ``clk_apb``,
+whose gated trees are built first so that it balances their roots against them.
+
+On the placed design the mean insertion of ``clk_core`` at ss fell from 6.17 to 4.24 ns, with a spread of 0.28 ns.
+The aim of 2.5 ns is not reached. At ss one ``clkbuf_16`` stage costs 0.27 ns unloaded and 0.5 to 0.7 ns over 0.5 to
+1 mm of wire, so the southern registers need at least three long stages before the tap, the gate, its buffer and the
+leaf, about 3 ns, and balancing lifts the rest to that. Gates whose registers spread over 300 to 700 um (the session
+entries, the lookup, the link data) set the latest arrivals. Placing each gate's registers together, or one copy of a
+gate for each cluster, would shorten the tree.
+
 Scan and test
 -------------
 
@@ -298,10 +319,14 @@ taps, fill or clock tree, over the core area less the macro footprints. The macr
 The cell area is the plan's estimate. The first synthesis replaces it, and the floorplan script derives the core and
 everything below from the netlist it reads, rounded to the site and row grid. Rounding up gives 47.8% here.
 
-The design has 32 sessions. Its synthesized netlist with scan flops has 0.4388 mm2 of cells, so at 48% the script gave
-a core of 1,545.14 x 2,312.00 um (run r05). That outline did not route (see Routing and the outline below), and the
-floorplan is now sized at 40%: a core of 1,583.32 x 2,369.12 um, a spine of 193.2 um beside the page RAMs and 599.8 um
-beside row 3, channels of 32.0, 94.1, 92.4 and 32.0 um from north to south, and bands of 25.0 and 30.0 um (run r07).
+The design has 30 sessions. The specification plans about 36,000 cells as placed, and each session adds 135 registers
+(9,416 at 32 sessions, 9,146 at 30) with their compare and select logic. On the 42% floorplan, detailed placement before the clock
+tree gave 37,596 cells at 32 sessions and 36,623 at 30 (run r09), and synthesis 31,800 and 31,210. We use 30, the
+count nearer the plan. The clock tree, the repairs and the hold cells add about 4,500 cells more to the routed
+design. The synthesized netlist with scan flops has 0.4262 mm2 of cells. At 48% the script gave a core of
+1,545.14 x 2,312.00 um (run r05, 32 sessions), which did not route (see Routing and the outline below). The floorplan
+is sized at 42%: a core of 1,566.30 x 2,344.64 um, a spine of 176.2 um beside the page RAMs and 582.8 um beside
+row 3, channels of 32.0, 87.2, 85.5 and 32.0 um from north to south, and bands of 21.3 and 23.1 um (run r09).
 The table below keeps the first version's arithmetic at 48%.
 
 The long side runs north to south so that the 683.1 um page RAMs fit two abreast and five high without turning them. A
@@ -437,12 +462,34 @@ We made three changes, in this order, each measured by a global route of the pla
   from 155 to 193 um (about 640 vertical tracks on met2 and met4), and the middle channels grow to 94 and 92 um. At 48%, 45% and 42% the same floorplan overflowed by 8,061, 5,288
   and 850 tracks, and at 40% by 203.
 
-At 40% the core is 1,583.32 x 2,369.12 um, 5% more area than at 48%. The utilization target is missed and listed in
-the sign-off pending list, with these runs as its reason. Routability-driven placement then swells the cells where
-the routes crowd, which are the corners of the bitmap and link RAMs by the wide spine. The router is followed by rounds
-of marker repair and further detailed routing until no marker is left. A last stage on the routed design swaps the
-``and2_0`` cells, which break the kit's npc.2 rule beside a ``buf_1``, for ``and2_1`` of the same size, and mends
-slew and load on an extraction with the kit's maximum rules, which sign-off also uses (run r07).
+Floorplans of other kinds were then tried at 48% (run r08) and judged by a cut-line budget (``make cut-lines``),
+which counts the nets with pins on both sides of a line through a macro row or column against the tracks in the gaps
+along it. Across a page row about 570 nets must cross at any outline, because the wide spine beside row 3 holds only a
+third of the cells. At 40% the spine offers 667 tracks and the design routed at 0.88 nets a track. At 48% it offers
+549 and every cut is over 1.0:
+
+- the column floorplan as built: 1.04 nets a track at page row 2, 9,083 tracks short in the global route;
+- the session table and APB registers held north of page row 2 by a placement region: their cells exceed the rows
+  there, and the placer refuses it;
+- page RAMs turned a quarter into west and east columns with a stack in the centre, every page RAM on port 0: the
+  stack splits the logic into two channels, 1,059 nets cross it on 600 tracks, and the route is 67,089 tracks short;
+- a landscape outline of the same area: the ten macros do not fit unturned (a row of two page RAMs and both small
+  RAMs is 2,325.8 um wide against 2,317.4 um).
+
+The next floors were then routed in detail at 30 sessions (run r09). 42% routed with no marker left after three
+rounds, and 45% did not close. The floorplan is therefore sized at 42%, a die 2.8% larger in area than the
+3,581,000 um2 of the specification's 48% outline, and the miss stands in the sign-off pending list with these runs as its reason.
+
+Routability-driven placement swells the cells where the routes crowd, which are the corners of the bitmap and link
+RAMs by the wide spine. The router is followed by rounds of marker repair and further detailed routing until no marker
+is left. A last stage on the routed design swaps the ``and2_0`` cells, which break the kit's npc.2 rule beside a
+``buf_1``, for ``and2_1`` of the same size. It then mends slew and load on the router's extraction with the kit's
+maximum rules, 30% inside the limits, because that extraction read one port net at 90 fF where sign-off read 103 fF
+(run r07). A pass on OpenROAD's extraction, which is sign-off's, found 144 slew and load violations and mended
+them, but rerouted 364 nets and left markers at the bitmap and link RAM corners, so it was dropped (run r09). The timing report by mode and corner then
+reads OpenROAD's extraction of the final layout, and the correlation against sign-off checks it. Hold repair leaves
+the port buffers alone, so a delay goes in near its load and no delay cell at a port drives the whole wire to its
+register, as one did in run r07.
 
 Timing budgets
 --------------
@@ -552,6 +599,139 @@ of the standard-cell instances may be added, removed or resized, which is 2,880 
 - Without delay cells, hold repair falls to buffers in rows that are already full. We leave whitespace near
   hold-critical endpoints (SRAM inputs, short paths).
 - We keep setup slack for the 12% rise, as much as a trial extraction at the raised capacitance shows to be needed.
+
+Kit update and ECO
+------------------
+
+The kit update is applied by script (``make kit-update``) to run-time copies of the kit in ``build/eco/kit``, never to
+the installed kit and never to the repository. Each copy opens with a line that names its generator and its source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+   * - technology LEF
+     - ``CAPACITANCE CPERSQDIST`` and ``EDGECAPACITANCE`` of met1 to met4 times 1.12
+   * - extraction rules, min, nom and max
+     - every coupling and fringe figure of a met1 to met4 wire times 1.12, resistance unchanged
+   * - layer RC settings of the platform
+     - ``set_layer_rc -capacitance`` of met1 to met4 times 1.12, for the estimates of the ECO's repair
+   * - banned cell list
+     - the cells of the kit's LEF that match the banned patterns, passed to the ECO as dont-use
+   * - Liberty at ss, tt and ff
+     - ``dont_use : true`` on every banned cell, for the sign-off corners
+
+The rules number the routing layers of the technology LEF from 1, so their Metal 1 is li1 and Metal 5 is met4. The
+script maps layer names through the LEF and checks each table's width against the layer's. The first trial
+extraction had raised Metal 1 to 4, which is li1 to met3, and missed met4: total net capacitance rose 9.5% there, and
+12.0% at both corners now.
+
+We take the cautious reading of the update. Every capacitance figure of a met1 to met4 wire is raised, its coupling
+to met5 above and to li1 below included, although the dielectric between met4 and met5 might be read as unchanged.
+The tables of li1 and met5 wires stay as they are, because li1 carries only cell wiring and met5 only the supply
+straps, which the timer never sees.
+
+Banned cells
+~~~~~~~~~~~~
+
+We read the ban strictly: every delay cell (``dlygate4sd*``, ``dlymetal6s*`` and ``clkdlybuf4s*``, which is a delay
+cell too), ``clkbuf_1`` and ``mux4_*``. The trial's plan to swap delay gates for ``clkdlybuf4s`` is dropped. Hold is
+repaired with plain buffers (``buf_*``) only. A delay cell costs as many ``buf_1`` as give its delay at ff (0.061 ns
+each at a light load), the first of them taking its place as a resize. ``scripts/kit_banned.txt`` holds the list,
+and the layout check and the trial count with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banned cell
+     - delay at ff, ns
+     - replacement
+     - edits each
+     - in the frozen layout
+   * - ``dlygate4sd1_1``, ``dlygate4sd2_1``
+     - 0.133, 0.144
+     - ``buf_1``
+     - 3
+     - 34, 12
+   * - ``dlygate4sd3_1``
+     - 0.381
+     - ``buf_1``
+     - 7
+     - 121
+   * - ``dlymetal6s2s``, ``4s``, ``6s``
+     - 0.075, 0.127, 0.170
+     - ``buf_1``
+     - 2, 3, 3
+     - 0
+   * - ``clkdlybuf4s15``, ``18``, ``25``
+     - 0.124, 0.134, 0.169
+     - ``buf_1``
+     - 3
+     - 0, 0, 3
+   * - ``clkdlybuf4s50``
+     - 0.323
+     - ``buf_1``
+     - 6
+     - 13
+   * - ``clkbuf_1``
+     - 0.060
+     - ``clkbuf_2`` in place
+     - 1
+     - 0
+   * - ``mux4_*``
+     - 0.137
+     - three ``mux2_1``
+     - 4
+     - 0
+
+The frozen layout holds 183 banned cells, 1,072 edits by this table against a budget of 3,398 (8% of 42,477
+standard cells without fill, taps and decaps). The budget must also carry the repair at the raised capacitance and
+the antenna cells of the new routes, so the table is a planning figure and the ECO's own count is the one that binds.
+
+ECO stage
+~~~~~~~~~
+
+``make eco`` starts from the frozen final database (``$(FLOW_OUT)/6_final.odb``) and saves a database after each step,
+so a rerun starts at the step whose inputs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - database
+     - work
+   * - swap
+     - ``7_1_swap``
+     - fill removed, each banned cell replaced (same pins in place, a mux4 by three mux2)
+   * - func, shift
+     - ``7_2_func``, ``7_3_shift``
+     - the mode's own constraints at ss (raised max rules) and ff (raised min rules): slew and load, setup by
+       sizing only, hold by plain buffers with a 0.05 ns margin
+   * - route
+     - ``7_4_route``
+     - every net on a new, resized or moved cell routed again, antenna rounds
+   * - clean
+     - ``7_5_clean``
+     - every net with wire within 3, 6 and then 10 um of a marker that the route left is routed again
+   * - limits
+     - ``7_6_limits``
+     - slew and load repaired on the routed design at ss, changed nets routed again
+   * - final
+     - ``7_eco``
+     - fill, DEF, netlist, netlist without physical cells, GDS
+
+- Rows are full around the logic, so only new and resized cells may move. Every other cell is locked around
+  ``detailed_placement``, and a new cell takes the nearest free site, most often a former fill site beside its
+  endpoint.
+- Macros, pins and the supply grid are never touched. ``scripts/eco_count.py`` compares the frozen and ECO DEFs:
+  cells added, removed or resized within 8%, no banned instance, and macros, pins, supply wiring and outline
+  unchanged. ``make eco-count-case`` shows it failing a bad ECO.
+- ``make eco-timing`` times each mode in its own session at ss and ff on the raised rules, on the frozen and the ECO
+  database.
+- The ECO's sign-off configuration is ``signoff/ack_proxy_eco.toml``: the same limits, the updated LEF, rules and
+  Liberty for each corner, and a ``[frozen]`` table on the frozen DEF that keeps ports, logic, pins, pin order,
+  outline, clock tree and the met5 straps with their vias.
 
 Verification
 ------------

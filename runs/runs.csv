@@ -16,3 +16,10 @@ r06_detail_route_t13,after 90cdf6e,detailed route,,,,,754,,
 r06_detail_route_t16,after 90cdf6e,detailed route,,,,,379,,
 r07_first_signoff,after 028a458,sign-off,1.189,0.000,0.051,5152,3,518639,42305
 r07_second_signoff,bcc3d2f,sign-off,1.220,0.000,0.051,5152,0,519312,42477
+r08_t48_base,e15fdd6,global route,-0.266,-5.519,0.297,9083,,471052,37607
+r08_t48_north,e15fdd6,global placement,,,,,,,
+r08_t457_s30,e15fdd6,global route,0.466,0.000,0.299,13871,,459396,36732
+r08_rot,e15fdd6,global route,0.510,0.000,0.300,67089,,473848,38198
+r09_t42_s32,8aaa7f6,global route,,,,28448,,472024,37596
+r09_t42_s30,8aaa7f6,detailed route,-0.238,-0.238,0.295,18865,0,459378,36623
+r09_t45_s30,8aaa7f6,detailed route,-0.974,-4.126,0.296,39086,147436,458806,36719
