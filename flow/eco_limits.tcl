@@ -3,7 +3,8 @@ source flow/eco.tcl
 # SLEW AND LOAD ON THE ROUTED ECO
 # Routing and the antenna repair's load gates leave a few drivers just over the slew limit at ss.
 # The repair sizes or buffers them on the extraction with the raised rules, and only the nets it
-# changes are routed again.
+# changes are routed again. A margin of 20% buffered long nets into a setup path (ss slack fell
+# from 0.53 to 0.04 ns) and left more pins over the limit after routing than 10% did.
 time_mode func
 with_output_to_variable before {report_check_types -max_slew -max_capacitance -violators}
 set_routing_layers -signal $signal_layers -clock $clock_layers
