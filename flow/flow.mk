@@ -144,11 +144,21 @@ route: $(FLOW_OUT)/5_2_route.odb
 # REPAIR OF SLEW AND LOAD ON THE ROUTED DESIGN
 REPAIR_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/repair.tcl
 
-$(FLOW_OUT)/5_3_repair.sha: FORCE $(FLOW_OUT)/5_2_route.odb
-	$(call stamp,$(FLOW_OUT)/5_2_route.odb $(SDC_FILES) $(REPAIR_SCRIPTS),$(PNR) $(THREADS))
+# The router's antenna check is laxer than sign-off's on SRAM inputs, so OpenROAD checks the routed
+# design with sign-off's reading and the repair stage gets the nets by name
+ANTENNA_NETS := $(FLOW_OUT)/antenna/5_2_route.nets
+
+$(FLOW_OUT)/antenna/5_2_route.sha: FORCE $(FLOW_OUT)/5_2_route.odb
+	$(call stamp,$(FLOW_OUT)/5_2_route.def flow/antenna_check.tcl $(MACRO_LEFS),$(OPENROAD))
+
+$(ANTENNA_NETS): $(FLOW_OUT)/antenna/5_2_route.sha
+	$(call timed,antenna-check,env DEF=$(FLOW_OUT)/5_2_route.def REPORT=$(FLOW_OUT)/antenna/5_2_route.rpt NETS=$@ $(OPENROAD) -no_splash -exit flow/antenna_check.tcl,$(FLOW_OUT)/antenna/5_2_route.log)
+
+$(FLOW_OUT)/5_3_repair.sha: FORCE $(FLOW_OUT)/5_2_route.odb $(ANTENNA_NETS)
+	$(call stamp,$(FLOW_OUT)/5_2_route.odb $(ANTENNA_NETS) $(SDC_FILES) $(REPAIR_SCRIPTS),$(PNR) $(THREADS))
 
 $(FLOW_OUT)/5_3_repair.odb: $(FLOW_OUT)/5_3_repair.sha
-	$(call timed,repair,$(PNR_RUN) flow/repair.tcl,$(FLOW_OUT)/5_3_repair.log)
+	$(call timed,repair,env ANTENNA_NETS=$(ANTENNA_NETS) $(PNR_RUN) flow/repair.tcl,$(FLOW_OUT)/5_3_repair.log)
 
 repair: $(FLOW_OUT)/5_3_repair.odb
 

@@ -26,6 +26,56 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# ANTENNAS AS SIGN-OFF READS THEM
+# The router's check allows a met4 side-area ratio of about 2,960 on the SRAM inputs where sign-off's
+# allows 400 (two page RAM write-data nets in run r09). Each net that sign-off's check finds on the
+# routed design gets a diode beside every SRAM input on it, in the channel that the pin faces.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set antenna_file [open $::env(ANTENNA_NETS)]
+set antenna_nets [string trim [read $antenna_file]]
+close $antenna_file
+set diodes {}
+foreach name $antenna_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "antenna net $name is not in the design"
+  }
+  foreach iterm [$net getITerms] {
+    set macro [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$macro getMaster] isBlock]} continue
+    set pin [$iterm getBBox]
+    set outline [$macro getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] <= [$outline yMin]} {
+      set y [expr {[$outline yMin] - [dbu [expr {3 * $row_height}]]}]
+    } else {
+      set y [expr {[$outline yMax] + [dbu [expr {2 * $row_height}]]}]
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_diode_[llength $diodes]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    lappend diodes $diode
+    dict set touched [$net getName] $net
+  }
+}
+set locked {}
+if {[llength $diodes]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
+puts "antennas: [llength $diodes] diodes on [llength $antenna_nets] nets"
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
