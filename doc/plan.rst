@@ -733,6 +733,62 @@ so a rerun starts at the step whose inputs changed.
   Liberty for each corner, and a ``[frozen]`` table on the frozen DEF that keeps ports, logic, pins, pin order,
   outline, clock tree and the met5 straps with their vias.
 
+Results on the frozen layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the ECO on a copy of the frozen final layout of run r07 (run r10). The first two columns
+are the ECO stage's own timing (``make eco-timing``, each mode alone, raised rules), the last is the sign-off
+command's timing group on the ECO with the updated kit. SRAM paths at ss are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen, updated kit
+     - ECO
+     - ECO, sign-off
+   * - setup, func, ss
+     - +0.699 ns
+     - +0.527 ns
+     - +0.562 ns
+   * - setup, shift, ss
+     - +8.564 ns
+     - +8.561 ns
+     - +8.505 ns
+   * - hold, func and shift, ss
+     - +0.362 ns
+     - +0.483 ns
+     - +0.409 ns
+   * - hold, func and shift, ff
+     - +0.080 ns
+     - +0.112 ns
+     - +0.079 ns
+   * - banned instances
+     - 183
+     - 0
+     -
+   * - edits (added, removed, resized)
+     -
+     - 1,349 of 3,398 (3.2%)
+     -
+   * - standard cells without fill, taps and decaps
+     - 42,477
+     - 43,586
+     -
+   * - router markers, antenna violations
+     - 0, 0
+     - 0, 0
+     -
+
+- Replacing the delay cells in place took hold at ff to -0.135 ns (func, 38 endpoints). Hold repair with plain
+  buffers added 627 buffers in func and 170 in shift, the latter only to reach the 0.05 ns margin.
+- Of the edits, 1,109 are added cells (815 ``buf_1``, 76 ``buf_2``, 31 ``buf_4``, 124 antenna diodes, 63
+  inverters of antenna repair) and 240 resized cells, 183 of them the banned cells. 12 cells moved.
+- The route of the ECO's 1,494 changed nets took 52 minutes on 4 threads and left 7 markers at the south-east
+  corner of the bitmap RAM. Routing the 65 nets within 3 um of them again cleared them in 5 minutes.
+- Sign-off's timing group passes every slack item but fails slew at ss on one pin (``_28172_/A``, 1.517 ns against
+  1.5), a 440 um net driven by ``rebuffer1483``. It was under the limit at the kit's capacitance.
+
 Verification
 ------------
 
