@@ -788,6 +788,7 @@ command's timing group on the ECO with the updated kit. SRAM paths at ss are est
   corner of the bitmap RAM. Routing the 65 nets within 3 um of them again cleared them in 5 minutes.
 - Sign-off's timing group passes every slack item but fails slew at ss on one pin (``_28172_/A``, 1.517 ns against
   1.5), a 440 um net driven by ``rebuffer1483``. It was under the limit at the kit's capacitance.
+- The logic and layout groups pass but for rtl, because the copied layout has 32 sessions and the RTL now has 30.
 
 Verification
 ------------

@@ -104,8 +104,15 @@ six pins over the limit after routing, so it was not kept.
 
 The logic and layout groups on the same ECO (``--only logic,layout``) passed size, structure, grid, placement,
 macros, crossings, equiv, antenna, frozen (8 of 8 items: ports, logic, pins, pin order, outline, clock tree, via4
-and met5), routing (6 of 6, no router marker, open or short), power and ir. The rtl check, which compares the
-netlist with the RTL over random cycles where the proof is incomplete, had not ended after 40 minutes and is
-unchecked here.
+and met5), routing (6 of 6, no router marker, open or short), power (123.6 mW, of it 101.7 mW SRAMs, an estimate)
+and ir (0.05%), in 26 minutes. Its frozen figures are 985 cells added, 240 resized, none removed, 12 moved (the
+count above also holds the 124 diodes). The rtl check failed::
+
+    fail registers: 282 of 9146 registers' next states differ from the RTL: u_apb_regs.response_data[1], ...
+    note: 270 registers of the final netlist have no partner: u_buffer_manager.u_lists.disable_pending[30], ...
+
+The copied frozen layout was built at 32 sessions, and the RTL has since gone to 30 (commit 1a48333), so sessions 30
+and 31 have no partner in the RTL. equiv, which compares the ECO's netlist with the frozen layout's own synthesized
+netlist, passes. The rtl check needs the ECO on a frozen layout rebuilt from the present RTL.
 
 Not run: the function, decks and project groups (no whole sign-off run), and the ECO on a rebuilt frozen layout.
