@@ -117,7 +117,7 @@ eco-trial: $(ECO_TRIAL_OUT)/eco_trial.txt
 # and ff with the raised rules, changed nets routed again, antennas, fill and the GDS. Each step
 # saves its database, so that a rerun starts from the step whose inputs changed.
 ECO_FROZEN ?= $(FLOW_OUT)/6_final
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_MACRO_LEFS ?= $(MACRO_LEFS)
 ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl $(KIT_BANNED)
 ECO_ENV = env ECO_OUT=$(ECO_OUT) ECO_SLOW_LIB=$(ECO_SLOW_LIB) ECO_FAST_LIB=$(ECO_FAST_LIB) \
