@@ -39,19 +39,25 @@ coverage:
 # The whole sign-off run on the final layout, then the project's own checks on the same layout.
 # Each own check runs even when an earlier one failed, and the target fails if any did.
 FINAL_NETLIST := $(FLOW_OUT)/6_final.v
-OWN_CHECKS := check-layout scan-flush scan-flush-case reset-sim reset-sim-case eco-trial power-sources-check correlation
+OWN_CHECKS := check-layout scan-flush scan-flush-case reset-sim reset-sim-case eco-trial power-sources-check correlation \
+  eco-count
 
 own-checks: $(FLOW_OUT)/6_final.gds
 	NETLIST=$(FINAL_NETLIST) LAYOUT_DEF=$(FLOW_OUT)/6_final.def scripts/ci.sh $(OWN_CHECKS)
 
+# The ECO level follows: the kit update's ECO on the final database, and its own sign-off run.
+ECO_CONFIG := signoff/ack_proxy_eco.toml
+
 signoff: $(FLOW_OUT)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ack_proxy; status=$$?; \
+	  $(MAKE) --no-print-directory eco || status=1; \
+	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ack_proxy_eco || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CI
 CI_CHECKS := bench coverage mutants ci-flow equiv-place signoff-early check-layout check-layout-case gds-case \
   scan-flush scan-flush-case reset-sim reset-sim-case eco-rules-case cut-lines-case handoff-pins-case \
-  power-sources-case correlation-case
+  power-sources-case correlation-case kit-update-case eco-count-case
 
 ci:
 	scripts/ci.sh $(CI_CHECKS)

@@ -1,4 +1,4 @@
-include = "signoff/ack_proxy.limits.toml"
+include = ["signoff/ack_proxy.limits.toml", "signoff/ack_proxy_power.toml"]
 design = "design.json"
 
 # The ECO of the frozen final layout under the updated kit. A run on other copies of the frozen
