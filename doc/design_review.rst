@@ -301,6 +301,16 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
        argued below.
      - every bench run, ``+test=reset_core``, ``+test=emulator``, mutation run (28 of 30 and 19 of 20 caught)
      - fixed
+   * - F8
+     - The ECO plan banned only ``dlygate4sd*``, ``clkbuf_1`` and ``mux4_*``, and the trial would swap each delay gate
+       for a ``clkdlybuf4s``, itself a delay cell. Read strictly, every delay cell of the frozen design stays banned
+       (183 in the r07 layout), and plain buffers in their place cost 1,072 edits, not the 167 counted.
+     - serious
+     - Every delay cell (``dlygate4sd*``, ``dlymetal6s*``, ``clkdlybuf4s*``), ``clkbuf_1`` and ``mux4_*`` is banned, and
+       hold is repaired with ``buf_*`` alone; ``scripts/kit_banned.txt`` gives each pattern's edits to the layout
+       check, the trial extraction and the ECO.
+     - ``check-layout`` banned cells, ``make eco-count`` and its failing case, run r10
+     - fixed
 
 Surviving mutants
 -----------------
