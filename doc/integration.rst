@@ -242,81 +242,76 @@ Checks
 Frozen views
 ~~~~~~~~~~~~
 
-We made the frozen views from the final database of run r07 (commit bcc3d2f) on two threads, twice from scratch,
-in 2 minutes 43 s and 3 minutes 3 s, with identical files. Each corner took 26 to 34 s, about 17 s of it
-extraction, and the twelve testbench runs took about 60 s together.
+We made the frozen views from the final database of run r09 (flow at commit 108d876) on two threads. Each corner took
+12 to 34 s, and the twelve testbench runs took 60 s together. The same targets made the views of the r07 layout
+twice from scratch with identical files.
 
-.. list-table:: Views of run r07
+.. list-table:: Views of run r09
    :header-rows: 1
 
    * - file
      - size (MB)
    * - ``ack_proxy.gds``
-     - 112.6
+     - 110.6
    * - ``ack_proxy.lef``
-     - 0.13
+     - 0.14
    * - ``ack_proxy.v``, ``ack_proxy_physical.v``
-     - 7.4, 18.6
+     - 7.2, 17.0
    * - ``ack_proxy_func.sdc``, ``ack_proxy_shift.sdc``
-     - 0.29 each
+     - 0.30 each
    * - ``ack_proxy_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
      - 0.70, 0.81, 0.82
    * - ``ack_proxy_ss_100C_1v60.spef``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 117.5, 114.1, 109.0
+     - 117.3, 113.8, 108.5
    * - ``ack_proxy_pins.txt``
      - 0.02
 
-.. list-table:: Checks of the views of run r07
+.. list-table:: Checks of the views of run r09
    :header-rows: 1
 
    * - view
      - result
    * - abstract
-     - 1,583.32 x 2,374.56 um, 309 signal pins, supplies ``VDD`` and ``VSS``
+     - 1,566.30 x 2,350.08 um, 309 signal pins, supplies ``VDD`` and ``VSS``
    * - models, each corner
      - 309 pins, 143 setup and 140 hold checks (none for hold at the three resets), 272 clock-to-output arcs, and
        period, pulse width and tree delay for each clock
    * - SPEF, each corner
-     - 42,662 drivers with loads, all annotated, and 514 drivers without a load (unused SRAM read ports, tie cells,
+     - 41,831 drivers with loads, all annotated, and 490 drivers without a load (unused SRAM read ports, tie cells,
        antenna loads), unannotated
    * - pin order
-     - 105 pins on the north edge (met2), 70 on the east and 134 on the west (met3), none on the south, at the
-       positions of the floorplan's own list
+     - 105 pins on the north edge (met2), 70 on the east and 134 on the west (met3), none on the south
    * - reply latency on ``ack_proxy.v``
      - 12 of 12 runs pass, worst 12 cycles (``+test=latency`` and ``+test=random``, immediate BAR), 6 in the other
        runs, against the limit of 16
 
-.. list-table:: Timing in the model sessions, run r07 (estimates: the SRAMs have typical views only)
+.. list-table:: Timing in the model sessions, run r09 (estimates: the SRAMs have typical views only)
    :header-rows: 1
 
    * - corner
      - setup WNS (ns)
      - hold WNS (ns)
-     - latest output after ``clk_core`` (ns)
    * - ``ss_100C_1v60``
-     - +1.265
-     - +0.321
-     - 9.161
+     - +1.285
+     - +0.244
    * - ``tt_025C_1v80``
-     - +3.376
-     - +0.154
-     - 4.831
+     - +3.292
+     - +0.086
    * - ``ff_n40C_1v95``
-     - +4.138
-     - +0.076
-     - 3.069
+     - +4.091
+     - +0.030
 
-The slacks are read on the hand-off's own SPEF with the functional constraints less the port drivers. The output
-arrival is taken at an unloaded output and counts the clock tree, which is about 4.6 ns deep at ss. The sign-off
-figures are given in Animas-ACK acknowledgment proxy, section Status.
+The slacks are read on the hand-off's own SPEF, from the router's extraction, with the functional constraints less
+the port drivers, so they differ a little from sign-off's (+1.288 and +0.047 ns). The sign-off figures are given in
+Animas-ACK acknowledgment proxy, section Status.
 
 Not made yet
 ~~~~~~~~~~~~
 
-- The ECO level's views, with the reply latency on its netlist, because the ECO database (``7_eco``) does not exist
-  yet. ``make handoff HANDOFF_LEVEL=eco`` makes them from it once it does.
+- The ECO level's views, with the reply latency on its netlist. ``make handoff HANDOFF_LEVEL=eco`` makes them from
+  the ECO database (``build/eco/7_eco``); they were not made for this release of the notes.
 - Timing models of the ``shift`` mode.
-- The frozen views are of the r07 layout, which is not signed off (Animas-ACK acknowledgment proxy, section Status).
+- The frozen views are of the r09 layout, which is not signed off (Animas-ACK acknowledgment proxy, section Status).
 
 Reply latency
 -------------

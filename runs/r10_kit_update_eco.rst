@@ -116,3 +116,18 @@ and 31 have no partner in the RTL. equiv, which compares the ECO's netlist with 
 netlist, passes. The rtl check needs the ECO on a frozen layout rebuilt from the present RTL.
 
 Not run: the function, decks and project groups (no whole sign-off run), and the ECO on a rebuilt frozen layout.
+
+ECO of the present frozen layout
+--------------------------------
+
+``make eco`` then ran on 8 threads on the frozen layout of run r09 (30 sessions, 42%, 41,604 cells). It swapped the
+175 delay cells for ``buf_1`` and repaired each mode at ss and ff on the raised rules::
+
+    before repair   func  ff  hold  -0.086 ns, total -2.158 ns, 51 endpoints
+    after repair    func  ff  hold  +0.072 ns;  ss setup +0.472 ns
+    after repair    shift ff  hold  +0.062 ns;  ss setup +8.175 ns
+
+The route of the 2,394 changed nets took 47 minutes and left 61, 23, 22 and 17 markers after its rounds, and the
+antenna rounds 63, 2 and 1 violations. The clean-up step, which routes the nets near the markers again, had not
+finished when the session's runs ended, so this ECO has no database, count or sign-off run yet. The figures in the
+table above are those of the ECO of the r07 copy.
