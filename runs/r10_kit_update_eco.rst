@@ -128,6 +128,11 @@ ECO of the present frozen layout
     after repair    shift ff  hold  +0.062 ns;  ss setup +8.175 ns
 
 The route of the 2,394 changed nets took 47 minutes and left 61, 23, 22 and 17 markers after its rounds, and the
-antenna rounds 63, 2 and 1 violations. The clean-up step, which routes the nets near the markers again, had not
-finished when the session's runs ended, so this ECO has no database, count or sign-off run yet. The figures in the
-table above are those of the ECO of the r07 copy.
+antenna rounds 63, 2 and 1 violations. The clean-up step, which routes the nets near the markers again, ran 33
+minutes and still left shorts, so the next step stopped on its extraction::
+
+    [ERROR RCX-0577] 35 faults of the layout; no parasitics are kept.
+
+This ECO therefore has no database, count or sign-off run. At 42% the ECO's hold buffers crowd the same RAM corners
+as the frozen route, and the clean-up step needs a wider reach or fewer rerouted nets. The figures in the table above
+are those of the ECO of the r07 copy.

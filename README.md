@@ -53,9 +53,9 @@ flow at commit 108d876 made (runs/r09_next_floors.rst, runs/signoff.csv); the EC
   for. A patch on the routed database is the next fix. Listed in signoff/pending.
 - ECO level: the figures in the table come from the ECO of a copy of the r07 layout (32 sessions, 40%), run r10, with
   `--only timing` and `--only logic,layout` of the sign-off command. The ECO of the present frozen layout replaced its
-  175 delay cells and met hold at both modes in its own timing, but its route of 2,394 changed nets still had 17
-  markers and one antenna violation after the route rounds, and its clean-up step had not finished; it has no sign-off
-  run (runs/r10_kit_update_eco.rst). Open too: one slew pin at ss on the copy, and the ECO's hand-off views and reply
+  175 delay cells and met hold at both modes in its own timing, but its route of 2,394 changed nets left 17
+  markers, and the clean-up step after it left shorts (35 faults, so extraction stopped); it has no database or
+  sign-off run (runs/r10_kit_update_eco.rst). Open too: one slew pin at ss on the copy, and the ECO's hand-off views and reply
   latency.
 - Clock trees: `clk_core` reaches its registers 4.72 ns after its pin at ss with 0.60 ns of skew; the aim of 2.5 ns
   is not reached (doc/plan.rst, Clock trees, says why).
