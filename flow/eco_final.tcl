@@ -4,6 +4,10 @@ source flow/eco.tcl
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+source flow/metal_holes.tcl
+fill_metal_holes $out 7_eco
+
 detailed_route -check_only -output_drc $out/7_eco_drc.rpt
 check_antennas -report_file $out/7_eco_antennas.rpt
 write_db $out/7_eco.odb

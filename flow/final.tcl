@@ -14,6 +14,9 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+source flow/metal_holes.tcl
+fill_metal_holes $::env(FLOW_OUT) 6_final
+
 # CHECKS
 detailed_route -check_only -output_drc $out/6_final_drc.rpt
 check_antennas -report_file $out/6_final_antennas.rpt

@@ -163,13 +163,14 @@ $(FLOW_OUT)/5_3_repair.odb: $(FLOW_OUT)/5_3_repair.sha
 repair: $(FLOW_OUT)/5_3_repair.odb
 
 # FILL AND FINAL DATABASE
-FINAL_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/final.tcl flow/clock_report.tcl
+FINAL_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/final.tcl flow/clock_report.tcl \
+  flow/metal_holes.tcl scripts/metal_holes.py
 
 $(FLOW_OUT)/6_final.sha: FORCE $(FLOW_OUT)/5_3_repair.odb
 	$(call stamp,$(FLOW_OUT)/5_3_repair.odb $(SDC_FILES) $(FINAL_SCRIPTS),$(PNR) $(THREADS))
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.sha
-	$(call timed,final,$(PNR_RUN) flow/final.tcl,$(FLOW_OUT)/6_final.log)
+	$(call timed,final,env HOLE_FINDER="$(HOLE_FINDER)" $(PNR_RUN) flow/final.tcl,$(FLOW_OUT)/6_final.log)
 
 final: $(FLOW_OUT)/6_final.odb
 

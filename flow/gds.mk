@@ -8,7 +8,11 @@ STREAM_LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_
 STREAM = TMPDIR=/tmp $(PYTHON_EXE) flow/stream_gds.py
 STREAM_OPTIONS = --top $(DESIGN) --tech $(STREAM_TECH) --lef $(STREAM_LEFS) --gds $(STREAM_LAYOUTS)
 
-.PHONY: gds gds-case
+.PHONY: gds gds-case metal-holes-case
+
+# Holes in routing metal under the kit's minimum enclosed area, filled by the final stage
+HOLE_FINDER = $(PYTHON_EXE) scripts/metal_holes.py --tech $(STREAM_TECH) --lef $(STREAM_LEFS)
+HOLE_CASE := tests/cases/metal_holes.def
 
 # Every stage writes its DEF together with its database
 $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb ;
@@ -29,3 +33,16 @@ gds-case: $(MACRO_LEFS)
 	  for fault in $$(sed -n 's/^# expect: //p' tests/cases/bad_stream.def); do \
 	    grep -q "FAIL $$fault:" $(FLOW_OUT)/stream_case.log || { echo "the stream missed $$fault"; exit 1; }; \
 	  done; echo "the stream refused the bad layout as expected"
+
+# The hole finder must name the net of a one-net hole, refuse a hole between two nets and write no patch
+metal-holes-case:
+	@mkdir -p $(FLOW_OUT)
+	@rm -f $(FLOW_OUT)/metal_holes_case.tcl
+	@$(PYTHON_EXE) scripts/metal_holes.py --tech $(STREAM_TECH) --lef $(TECH_LEF) --def $(HOLE_CASE) \
+	  --out $(FLOW_OUT)/metal_holes_case.tcl > $(FLOW_OUT)/metal_holes_case.log 2>&1; \
+	  status=$$?; cat $(FLOW_OUT)/metal_holes_case.log; \
+	  if [ $$status -eq 0 ]; then echo "the hole finder passed a hole between two nets"; exit 1; fi; \
+	  if [ -e $(FLOW_OUT)/metal_holes_case.tcl ]; then echo "the hole finder wrote a patch for a bad layout"; exit 1; fi; \
+	  sed -n 's/^# expect: //p' $(HOLE_CASE) | while IFS= read -r line; do \
+	    grep -qF "$$line" $(FLOW_OUT)/metal_holes_case.log || { echo "the hole finder missed: $$line"; exit 1; }; \
+	  done && echo "the hole finder refused the bad layout as expected"

@@ -184,12 +184,14 @@ $(ECO_OUT)/7_6_limits.odb: $(ECO_OUT)/7_6_limits.sha
 
 # FILL, DATABASE, NETLISTS AND GDS
 $(ECO_OUT)/7_eco.sha: FORCE $(ECO_OUT)/7_6_limits.odb
-	$(call stamp,$(ECO_OUT)/7_6_limits.odb $(ECO_SCRIPTS) flow/eco_final.tcl,$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_6_limits.odb $(ECO_SCRIPTS) flow/eco_final.tcl flow/metal_holes.tcl scripts/metal_holes.py,$(PNR) $(ECO_THREADS))
 
 $(ECO_OUT)/7_eco.odb: $(ECO_OUT)/7_eco.sha
-	$(call eco_timed,eco-final,$(ECO_ENV) ECO_INPUT=$(ECO_OUT)/7_6_limits.odb $(ECO_PNR) flow/eco_final.tcl,$(ECO_OUT)/7_eco.log)
+	$(call eco_timed,eco-final,$(ECO_ENV) HOLE_FINDER="$(ECO_HOLE_FINDER)" ECO_INPUT=$(ECO_OUT)/7_6_limits.odb $(ECO_PNR) flow/eco_final.tcl,$(ECO_OUT)/7_eco.log)
 
 $(ECO_OUT)/7_eco.def $(ECO_OUT)/7_eco.v $(ECO_OUT)/7_eco_logic.v: $(ECO_OUT)/7_eco.odb ;
+
+ECO_HOLE_FINDER = $(PYTHON_EXE) scripts/metal_holes.py --tech $(STREAM_TECH) --lef $(ECO_TECH_LEF) $(CELL_LEF) $(ECO_MACRO_LEFS)
 
 ECO_STREAM_OPTIONS = --top $(DESIGN) --tech $(STREAM_TECH) --lef $(ECO_TECH_LEF) $(CELL_LEF) $(ECO_MACRO_LEFS) \
   --gds $(STREAM_LAYOUTS)
