@@ -23,12 +23,38 @@ global_route -end_incremental
 puts "eco route: [dict size $touched] nets routed again"
 detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -droute_time_limit $route_round_limit
-for {set round 1} {$round <= $route_rounds} {incr round} {
-  set left [finish_route]
-  puts "eco route round $round: $left markers left"
-  if {$left == 0 || $round == $route_rounds} break
+set left [finish_route]
+puts "eco route: $left markers left after the incremental route"
+
+# FULL ROUTE
+# At 42% the nets routed again crowd past the corners of the bitmap and link RAMs, where the frozen
+# route has no spare tracks, and rounds on the nets near the markers did not close them (run r10).
+# Every signal net then loses its wires and is routed again on a new global route. The clock nets
+# keep theirs, so the trees' insertion and skew stay as frozen.
+if {$left > 0} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $out/7_4_congestion.rpt
+  puts "eco route: $freed signal nets routed again in full"
   detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_time_limit $route_round_limit
+    -droute_time_limit $route_time_limit
+  for {set round 1} {$round <= $route_rounds} {incr round} {
+    set left [finish_route]
+    puts "eco route round $round: $left markers left"
+    if {$left == 0 || $round == $route_rounds} break
+    detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+      -droute_time_limit $route_round_limit
+  }
 }
 
 # ANTENNAS
