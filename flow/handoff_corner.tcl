@@ -20,16 +20,13 @@ foreach lib $macro_libs {
 read_db $::env(HANDOFF_DATABASE)
 
 # PARASITICS
-set rules $::env(HANDOFF_RULES)
-if {![file exists $rules]} {
-  error "no extraction rules $rules for $corner"
-}
-extract_parasitics -ext_model_file $rules
-write_spef $out/${design}_$corner.spef
-with_output_to_variable text {read_spef $out/${design}_$corner.spef}
+# The corner's SPEF comes from OpenROAD's extraction of the level's DEF, as sign-off extracts. The
+# router's own extraction read long nets up to 13% lighter.
+set spef $::env(HANDOFF_SPEF)
+with_output_to_variable text {read_spef $spef}
 if {[regexp {WARNING|ERROR} $text]} {
   puts $text
-  error "${design}_$corner.spef does not read back cleanly"
+  error "[file tail $spef] does not read cleanly"
 }
 
 # CONSTRAINTS

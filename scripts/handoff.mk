@@ -89,10 +89,15 @@ $(HANDOFF_EXPORT) &: $(HANDOFF_WORK)/inputs.sha flow/handoff_export.tcl $(HANDOF
 $(HANDOFF_OUT)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/inputs.sha flow/handoff_sdc.tcl $(HANDOFF_MACRO_LEFS) $(HANDOFF_MACRO_LIBS)
 	$(call handoff_step,sdc_$*,$(HANDOFF_ENV) HANDOFF_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl)
 
-# Each corner in a session of its own, from the functional constraints
-$(HANDOFF_OUT)/$(DESIGN)_%.lib $(HANDOFF_OUT)/$(DESIGN)_%.spef: $(HANDOFF_OUT)/$(DESIGN)_func.sdc flow/handoff_corner.tcl
+# Parasitics by OpenROAD's extraction, and the timing model from them, each corner in a session of
+# its own, from the functional constraints
+$(HANDOFF_OUT)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/inputs.sha flow/extract.tcl $(HANDOFF_MACRO_LEFS)
+	$(call handoff_step,extract_$*,env DEF=$(HANDOFF_DEF) RULES=$(HANDOFF_$(HANDOFF_KEY)_RULES_$*) SPEF=$@ \
+	  KIT_TECH_LEF=$(KIT_TECH_LEF) MACRO_LEFS="$(HANDOFF_MACRO_LEFS)" $(OPENROAD) -no_splash -exit flow/extract.tcl)
+
+$(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_OUT)/$(DESIGN)_%.spef $(HANDOFF_OUT)/$(DESIGN)_func.sdc flow/handoff_corner.tcl
 	$(call handoff_step,corner_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIB=$(HANDOFF_LIB_$*) \
-	  HANDOFF_RULES=$(HANDOFF_$(HANDOFF_KEY)_RULES_$*) HANDOFF_SDC=$< $(PNR_RUN) flow/handoff_corner.tcl)
+	  HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN)_func.sdc $(PNR_RUN) flow/handoff_corner.tcl)
 
 $(HANDOFF_PINS): $(HANDOFF_WORK)/inputs.sha scripts/pin_order.py
 	$(call handoff_step,pins,python3 scripts/pin_order.py $(HANDOFF_DEF) $@)
