@@ -6,13 +6,16 @@ set frozen_cells $out/frozen_cells.tsv
 set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__decap_*}
 
 # UPDATED KIT
-# Liberty copies with the banned cells marked, timed at ss and ff. The SRAMs keep their typical view.
-define_corners slow fast
+# Liberty copies with the banned cells marked, timed at ss and ff, and at tt for the clock slew
+# limit. The SRAMs keep their typical view.
+define_corners slow fast typical
 read_liberty -corner slow $::env(ECO_SLOW_LIB)
 read_liberty -corner fast $::env(ECO_FAST_LIB)
+read_liberty -corner typical $::env(ECO_TYPICAL_LIB)
 foreach lib $macro_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast $lib
+  foreach corner {slow fast typical} {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
@@ -83,14 +86,15 @@ proc place_only {cells} {
   }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM} && ![dict exists $movable $inst]} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked $inst $status
     }
   }
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
   }
   check_placement -verbose
 }
@@ -102,7 +106,8 @@ proc save_eco {name} {
 
 # TIMING OF ONE MODE
 # The mode's own constraints at ss with the raised maximum rules and at ff with the raised minimum
-# rules, each extracted and handed to the timer through SPEF, as sign-off times them. Nets that a
+# rules, and at tt with the raised nominal rules, each extracted and handed to the timer through SPEF, as
+# sign-off times them. Nets that a
 # repair changes later are estimated from their places with the raised layer settings. Before the
 # ECO's route the changed nets are open, so the repair steps extract with the faults kept.
 proc time_mode {mode {extract_options {}}} {
@@ -115,11 +120,11 @@ proc time_mode {mode {extract_options {}}} {
   set_propagated_clock [all_clocks]
   source $::env(ECO_RC_SETTINGS)
   estimate_parasitics -placement
-  foreach corner {slow fast} rules [list $::env(ECO_RCX_MAX) $::env(ECO_RCX_MIN)] {
+  foreach corner {slow fast typical} rules [list $::env(ECO_RCX_MAX) $::env(ECO_RCX_MIN) $::env(ECO_RCX_NOM)] {
     extract_parasitics -ext_model_file $rules {*}$extract_options
     write_spef $::out/${mode}_$corner.spef
   }
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     read_spef -corner $corner $::out/${mode}_$corner.spef
   }
 }
@@ -134,4 +139,47 @@ proc mode_summary {mode} {
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] [llength $hold]]
   }
   return $lines
+}
+
+# CLOCK NETWORK
+# Every net and cell from the clock ports through buffers, inverters and clock gates to the clock
+# pins. Gated clocks keep the net names and signal type that synthesis gave them, so the signal
+# type alone misses them, and repair then buffered one gated clock (run r11).
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set cells [dict create]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      lappend queue [[$block findBTerm [get_full_name $port]] getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ni {A CLK}} continue
+      set inst [$iterm getInst]
+      if {![regexp {__(clkbuf|clkinv|buf|inv|dlclkp|sdlclkp)_} [[$inst getMaster] getName]]} continue
+      dict set cells [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list [dict values $nets] [dict values $cells]]
+}
+
+# Repairs leave the clock network alone: its nets and cells are marked dont-touch while they run
+proc protect_clock_network {protect} {
+  lassign [clock_network] nets cells
+  foreach object [concat $nets $cells] {
+    $object setDoNotTouch $protect
+  }
+  return [llength $nets]
 }

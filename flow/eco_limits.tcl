@@ -9,7 +9,52 @@ time_mode func
 with_output_to_variable before {report_check_types -max_slew -max_capacitance -violators}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental -allow_congestion
+
+# ANTENNA DIODES
+# The full route can take SRAM write-data nets over sign-off's met4 ratio of 400, which the router's
+# check allows (five page RAM inputs at ratios up to 451 in the first ECO sign-off). Each net that
+# OpenROAD's check names gets a diode beside every SRAM input on it, in the channel that the pin faces.
+set stream [open $::env(ECO_ANTENNA_NETS)]
+set antenna_nets [string trim [read $stream]]
+close $stream
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes {}
+foreach name $antenna_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "antenna net $name is not in the design"
+  }
+  foreach iterm [$net getITerms] {
+    set macro [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$macro getMaster] isBlock]} continue
+    set pin [$iterm getBBox]
+    set outline [$macro getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] <= [$outline yMin]} {
+      set y [expr {[$outline yMin] - [dbu [expr {3 * $row_height}]]}]
+    } else {
+      set y [expr {[$outline yMax] + [dbu [expr {2 * $row_height}]]}]
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_[llength $diodes]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    lappend diodes $diode
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+if {[llength $diodes]} {
+  place_only $diodes
+  global_connect
+}
+puts "eco limits: [llength $diodes] diodes on [llength $antenna_nets] nets over sign-off's antenna rules"
+
+protect_clock_network 1
 repair_design -slew_margin 10 -cap_margin 10
+protect_clock_network 0
 place_only [changed_cells]
 global_route -end_incremental
 detailed_route -output_drc $out/7_6_limits_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \

@@ -29,12 +29,17 @@ puts "eco route: $left markers left after the incremental route"
 # FULL ROUTE
 # At 42% the nets routed again crowd past the corners of the bitmap and link RAMs, where the frozen
 # route has no spare tracks, and rounds on the nets near the markers did not close them (run r10).
-# Every signal net then loses its wires and is routed again on a new global route. The clock nets
-# keep theirs, so the trees' insertion and skew stay as frozen.
+# Every signal net then loses its wires and is routed again on a new global route. The clock
+# network keeps its wires, so the trees' insertion and skew stay as frozen.
 if {$left > 0} {
+  with_output_to_variable text {read_sdc constraints/func.sdc}
+  set clock_nets [dict create]
+  foreach net [lindex [clock_network] 0] {
+    dict set clock_nets [$net getName] 1
+  }
   set freed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {[$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -20,11 +20,13 @@ KIT_LIBS := $(foreach corner,$(KIT_LIB_CORNERS),$(KIT_LIB_DIR)/sky130_fd_sc_hd__
 ECO_RCX := $(addprefix $(KIT_OUT)/,$(notdir $(KIT_RCX)))
 ECO_RCX_MIN := $(KIT_OUT)/$(notdir $(KIT_RCX_MIN))
 ECO_RCX_MAX := $(KIT_OUT)/$(notdir $(KIT_RCX_MAX))
+ECO_RCX_NOM := $(KIT_OUT)/$(notdir $(KIT_RCX_NOM))
 ECO_TECH_LEF := $(KIT_OUT)/$(notdir $(TECH_LEF))
 ECO_RC_SETTINGS := $(KIT_OUT)/setRC.tcl
 ECO_BANNED_LIST := $(KIT_OUT)/banned_cells.txt
 ECO_LIBS := $(addprefix $(KIT_OUT)/,$(notdir $(KIT_LIBS)))
 ECO_SLOW_LIB := $(KIT_OUT)/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_TYPICAL_LIB := $(KIT_OUT)/sky130_fd_sc_hd__tt_025C_1v80.lib
 ECO_FAST_LIB := $(KIT_OUT)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 ECO_KIT := $(ECO_RCX) $(ECO_TECH_LEF) $(ECO_RC_SETTINGS) $(ECO_BANNED_LIST) $(ECO_LIBS)
 
@@ -121,7 +123,8 @@ ECO_THREADS ?= 8
 ECO_MACRO_LEFS ?= $(MACRO_LEFS)
 ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl $(KIT_BANNED)
 ECO_ENV = env ECO_OUT=$(ECO_OUT) ECO_SLOW_LIB=$(ECO_SLOW_LIB) ECO_FAST_LIB=$(ECO_FAST_LIB) \
-  ECO_RC_SETTINGS=$(ECO_RC_SETTINGS) ECO_RCX_MAX=$(ECO_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN) \
+  ECO_TYPICAL_LIB=$(ECO_TYPICAL_LIB) ECO_RC_SETTINGS=$(ECO_RC_SETTINGS) ECO_RCX_MAX=$(ECO_RCX_MAX) \
+  ECO_RCX_NOM=$(ECO_RCX_NOM) ECO_RCX_MIN=$(ECO_RCX_MIN) \
   ECO_BANNED_LIST=$(ECO_BANNED_LIST) ECO_BANNED_RULES=$(KIT_BANNED)
 ECO_PNR = $(call PNR_THREADS_RUN,$(ECO_THREADS))
 
@@ -174,12 +177,25 @@ $(ECO_OUT)/7_5_clean.odb: $(ECO_OUT)/7_5_clean.sha
 	$(call eco_timed,eco-clean,$(ECO_ENV) ECO_INPUT=$(ECO_OUT)/7_4_route.odb $(ECO_PNR) flow/eco_clean.tcl,$(ECO_OUT)/7_5_clean.log)
 	@grep -E '^eco clean' $(ECO_OUT)/7_5_clean.log
 
-# SLEW AND LOAD ON THE ROUTED ECO
-$(ECO_OUT)/7_6_limits.sha: FORCE $(ECO_OUT)/7_5_clean.odb
-	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_SCRIPTS) flow/eco_limits.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+# ANTENNAS AS SIGN-OFF READS THEM
+# The router's check is laxer than sign-off's on SRAM inputs, so OpenROAD checks the cleaned route
+# and the next step puts diodes on the nets that it names, as the frozen flow's repair stage does
+ECO_ANTENNA_NETS := $(ECO_OUT)/antenna/7_5_clean.nets
+
+$(ECO_OUT)/antenna/7_5_clean.sha: FORCE $(ECO_OUT)/7_5_clean.odb
+	$(call stamp,$(ECO_OUT)/7_5_clean.def flow/antenna_check.tcl $(MACRO_LEFS),$(OPENROAD))
+
+$(ECO_ANTENNA_NETS): $(ECO_OUT)/antenna/7_5_clean.sha
+	$(call eco_timed,eco-antenna-check,env DEF=$(ECO_OUT)/7_5_clean.def REPORT=$(ECO_OUT)/antenna/7_5_clean.rpt NETS=$@ \
+	  $(OPENROAD) -no_splash -exit flow/antenna_check.tcl,$(ECO_OUT)/antenna/7_5_clean.log)
+	@tail -n 1 $(ECO_OUT)/antenna/7_5_clean.log
+
+# SLEW, LOAD AND ANTENNA DIODES ON THE ROUTED ECO
+$(ECO_OUT)/7_6_limits.sha: FORCE $(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS)
+	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
 
 $(ECO_OUT)/7_6_limits.odb: $(ECO_OUT)/7_6_limits.sha
-	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
+	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_ANTENNA_NETS=$(ECO_ANTENNA_NETS) ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
 	@grep -E '^eco limits' $(ECO_OUT)/7_6_limits.log
 
 # FILL, DATABASE, NETLISTS AND GDS
