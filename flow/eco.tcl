@@ -77,9 +77,31 @@ proc changed_cells {} {
   return $changed
 }
 
+# Repairs legalize as they go and shifted unchanged clock cells by a site or two (run r11). Every
+# cell that keeps its frozen master goes back to its frozen place before the new ones are legalized.
+proc restore_frozen_places {} {
+  set frozen [read_frozen]
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen $name]} continue
+    lassign [dict get $frozen $name] master x y
+    if {[[$inst getMaster] getName] ne $master} continue
+    lassign [$inst getOrigin] now_x now_y
+    if {$now_x != $x || $now_y != $y} {
+      $inst setOrigin $x $y
+      incr restored
+    }
+  }
+  if {$restored} {
+    puts "frozen places: $restored cells moved back"
+  }
+}
+
 # Only the given cells are legalized: every other placed cell is locked around detailed_placement,
 # so that a full row pushes its new cell to the nearest free sites instead of shifting neighbours.
 proc place_only {cells} {
+  restore_frozen_places
   set movable [dict create]
   foreach inst $cells {
     dict set movable $inst 1

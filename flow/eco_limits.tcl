@@ -1,14 +1,19 @@
 source flow/eco.tcl
 
-# SLEW AND LOAD ON THE ROUTED ECO
-# Routing and the antenna repair's load gates leave a few drivers just over the slew limit at ss.
-# The repair sizes or buffers them on the extraction with the raised rules, and only the nets it
-# changes are routed again. A margin of 20% buffered long nets into a setup path (ss slack fell
-# from 0.53 to 0.04 ns) and left more pins over the limit after routing than 10% did.
-time_mode func
-with_output_to_variable before {report_check_types -max_slew -max_capacitance -violators}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental -allow_congestion
+
+proc route_changed {report} {
+  global route_rounds route_round_limit
+  detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_time_limit $route_round_limit
+  for {set round 1} {$round <= $route_rounds} {incr round} {
+    set left [finish_route]
+    puts "eco limits: $left markers left"
+    if {$left == 0 || $round == $route_rounds} break
+    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 \
+      -droute_time_limit $route_round_limit
+  }
+}
 
 # ANTENNA DIODES
 # The full route can take SRAM write-data nets over sign-off's met4 ratio of 400, which the router's
@@ -19,6 +24,7 @@ set antenna_nets [string trim [read $stream]]
 close $stream
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes {}
+global_route -start_incremental -allow_congestion
 foreach name $antenna_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -50,22 +56,43 @@ if {[llength $diodes]} {
   place_only $diodes
   global_connect
 }
-puts "eco limits: [llength $diodes] diodes on [llength $antenna_nets] nets over sign-off's antenna rules"
-
-protect_clock_network 1
-repair_design -slew_margin 10 -cap_margin 10
-protect_clock_network 0
-place_only [changed_cells]
 global_route -end_incremental
-detailed_route -output_drc $out/7_6_limits_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-  -droute_time_limit $route_round_limit
-for {set round 1} {$round <= $route_rounds} {incr round} {
-  set left [finish_route]
-  puts "eco limits round $round: $left markers left"
-  if {$left == 0 || $round == $route_rounds} break
-  detailed_route -output_drc $out/7_6_limits_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_time_limit $route_round_limit
+puts "eco limits: [llength $diodes] diodes on [llength $antenna_nets] nets over sign-off's antenna rules"
+if {[llength $diodes]} {
+  route_changed $out/7_6_limits_drc.rpt
 }
-puts "eco limits: [regexp -all {VIOLATED} $before] pins over their limits before the repair"
+
+# SLEW AND LOAD ON THE ROUTED ECO
+# The router's extraction reads long nets up to 13% light, and a buffer that the repair adds takes
+# the nearest free site, which can be far from where the repair meant it. So each round reads the
+# routed layout at ss through OpenROAD's extraction with the raised rules, as sign-off does, and
+# repairs and routes again until no pin is over its limit. A margin of 20% instead of 10% buffered
+# long nets into a setup path on an earlier layout (ss slack from 0.53 to 0.04 ns).
+time_mode func
+proc signoff_slow {} {
+  set def $::out/7_6_limits_round.def
+  set spef $::out/7_6_limits_slow.spef
+  write_def $def
+  exec env DEF=$def RULES=$::env(ECO_RCX_MAX) SPEF=$spef {*}$::env(ECO_EXTRACT) >@ stdout 2>@ stderr
+  read_spef -corner slow $spef
+  file delete $def
+}
+proc violators {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  return [regexp -all -line {VIOLATED} $text]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  signoff_slow
+  set count [violators]
+  puts "eco limits round $round: $count pins over their limits at ss"
+  if {$count == 0 || $round == 3} break
+  global_route -start_incremental -allow_congestion
+  protect_clock_network 1
+  repair_design -slew_margin 10 -cap_margin 10
+  protect_clock_network 0
+  place_only [changed_cells]
+  global_route -end_incremental
+  route_changed $out/7_6_limits_drc.rpt
+}
 puts "eco limits: [check_antennas -report_file $out/7_6_antennas.rpt] antenna violations"
 save_eco 7_6_limits

@@ -191,11 +191,14 @@ $(ECO_ANTENNA_NETS): $(ECO_OUT)/antenna/7_5_clean.sha
 	@tail -n 1 $(ECO_OUT)/antenna/7_5_clean.log
 
 # SLEW, LOAD AND ANTENNA DIODES ON THE ROUTED ECO
+# Each round reads the layout at ss through OpenROAD's extraction, as the flow's timing report does
+ECO_EXTRACT = env KIT_TECH_LEF=$(KIT_TECH_LEF) $(OPENROAD) -no_splash -exit flow/extract.tcl
+
 $(ECO_OUT)/7_6_limits.sha: FORCE $(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS)
-	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl flow/extract.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
 
 $(ECO_OUT)/7_6_limits.odb: $(ECO_OUT)/7_6_limits.sha
-	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_ANTENNA_NETS=$(ECO_ANTENNA_NETS) ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
+	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_ANTENNA_NETS=$(ECO_ANTENNA_NETS) ECO_EXTRACT="$(ECO_EXTRACT)" ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
 	@grep -E '^eco limits' $(ECO_OUT)/7_6_limits.log
 
 # FILL, DATABASE, NETLISTS AND GDS
