@@ -77,8 +77,9 @@ proc changed_cells {} {
   return $changed
 }
 
-# Repairs legalize as they go and shifted unchanged clock cells by a site or two (run r11). Every
-# cell that keeps its frozen master goes back to its frozen place before the new ones are legalized.
+# Repairs legalize as they go and shifted 43 unchanged cells by up to 8 um, four clock cells among
+# them (run r11). Every cell that keeps its frozen master goes back to its frozen place and stays
+# there, and only new and resized cells are legalized around it.
 proc restore_frozen_places {} {
   set frozen [read_frozen]
   set restored 0
@@ -102,8 +103,11 @@ proc restore_frozen_places {} {
 # so that a full row pushes its new cell to the nearest free sites instead of shifting neighbours.
 proc place_only {cells} {
   restore_frozen_places
+  set frozen [read_frozen]
   set movable [dict create]
   foreach inst $cells {
+    set name [$inst getName]
+    if {[dict exists $frozen $name] && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]} continue
     dict set movable $inst 1
   }
   set locked {}
