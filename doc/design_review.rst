@@ -309,7 +309,8 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - Every delay cell (``dlygate4sd*``, ``dlymetal6s*``, ``clkdlybuf4s*``), ``clkbuf_1`` and ``mux4_*`` is banned, and
        hold is repaired with ``buf_*`` alone; ``scripts/kit_banned.txt`` gives each pattern's edits to the layout
        check, the trial extraction and the ECO.
-     - ``check-layout`` banned cells, ``make eco-count`` and its failing case, run r10
+     - ``check-layout`` banned cells, ``make eco-count`` and its failing case, runs r10 and r11 (no banned instance in
+       the ECO, 175 delay cells replaced, sign-off's banned goal passes)
      - fixed
 
 Surviving mutants

@@ -239,79 +239,118 @@ Checks
 - Every testbench run is simulated on ``ack_proxy.v`` with the kit's functional cell models, in four states. The
   target fails if a run fails, if no run reports ``reply_latency_cycles``, or if the worst exceeds 16 cycles.
 
-Frozen views
-~~~~~~~~~~~~
+Views of both levels
+~~~~~~~~~~~~~~~~~~~~
 
-We made the frozen views from the final database of run r09 (flow at commit 108d876) on two threads. Each corner took
-12 to 34 s, and the twelve testbench runs took 60 s together. The same targets made the views of the r07 layout
-twice from scratch with identical files.
+We made the views of both levels from the layouts of run r11 (flow at commit aa123b7) on four threads: the frozen
+final database, and the ECO database made from it under the updated kit. Each corner took under 30 s to extract and
+3 s to model, and the twelve testbench runs took under 30 s together.
 
-.. list-table:: Views of run r09
+.. list-table:: Views of run r11, size in MB
    :header-rows: 1
 
    * - file
-     - size (MB)
+     - frozen
+     - ECO
    * - ``ack_proxy.gds``
      - 110.6
+     - 109.8
    * - ``ack_proxy.lef``
      - 0.14
+     - 0.15
    * - ``ack_proxy.v``, ``ack_proxy_physical.v``
      - 7.2, 17.0
+     - 7.3, 17.2
    * - ``ack_proxy_func.sdc``, ``ack_proxy_shift.sdc``
      - 0.30 each
+     - 0.30 each
    * - ``ack_proxy_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
+     - 0.70, 0.81, 0.83
      - 0.70, 0.81, 0.82
    * - ``ack_proxy_ss_100C_1v60.spef``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 117.3, 113.8, 108.5
+     - 86.1, 84.6, 83.5
+     - 86.0, 84.4, 83.3
    * - ``ack_proxy_pins.txt``
      - 0.02
+     - 0.02
 
-.. list-table:: Checks of the views of run r09
+.. list-table:: Checks of the views of run r11
    :header-rows: 1
 
    * - view
-     - result
+     - frozen
+     - ECO
    * - abstract
      - 1,566.30 x 2,350.08 um, 309 signal pins, supplies ``VDD`` and ``VSS``
+     - the same
    * - models, each corner
      - 309 pins, 143 setup and 140 hold checks (none for hold at the three resets), 272 clock-to-output arcs, and
        period, pulse width and tree delay for each clock
+     - the same arcs
+   * - latest output at ss, tt and ff (ns)
+     - ``clk_core`` 8.704, 4.649, 2.943
+     - ``clk_core`` 9.267, 4.943, 3.115
    * - SPEF, each corner
-     - 41,831 drivers with loads, all annotated, and 490 drivers without a load (unused SRAM read ports, tie cells,
+     - 41,833 drivers with loads, all annotated; 507 drivers without a load (unused SRAM read ports, tie cells,
        antenna loads), unannotated
+     - 43,230 drivers with loads, all annotated; 553 without a load
    * - pin order
      - 105 pins on the north edge (met2), 70 on the east and 134 on the west (met3), none on the south
+     - identical file
    * - reply latency on ``ack_proxy.v``
      - 12 of 12 runs pass, worst 12 cycles (``+test=latency`` and ``+test=random``, immediate BAR), 6 in the other
        runs, against the limit of 16
+     - the same
 
-.. list-table:: Timing in the model sessions, run r09 (estimates: the SRAMs have typical views only)
+.. list-table:: Timing in the model sessions, run r11 (estimates: the SRAMs have typical views only)
    :header-rows: 1
 
    * - corner
-     - setup WNS (ns)
-     - hold WNS (ns)
+     - frozen setup WNS (ns)
+     - frozen hold WNS (ns)
+     - ECO setup WNS (ns)
+     - ECO hold WNS (ns)
    * - ``ss_100C_1v60``
-     - +1.285
-     - +0.244
+     - +1.289
+     - +0.236
+     - +0.330
+     - +0.305
    * - ``tt_025C_1v80``
-     - +3.292
-     - +0.086
+     - +3.188
+     - +0.082
+     - +2.764
+     - +0.120
    * - ``ff_n40C_1v95``
-     - +4.091
-     - +0.030
+     - +4.018
+     - +0.028
+     - +3.739
+     - +0.053
 
-The slacks are read on the hand-off's own SPEF, from the router's extraction, with the functional constraints less
-the port drivers, so they differ a little from sign-off's (+1.288 and +0.047 ns). The sign-off figures are given in
-Animas-ACK acknowledgment proxy, section Status.
+The slacks are read on the hand-off's SPEF, from OpenROAD's extraction as in sign-off, with the functional
+constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.047 ns frozen and +0.058 ns ECO
+at ff), whose constraints keep the drivers. The sign-off figures are given in Animas-ACK acknowledgment proxy,
+section Status.
 
-Not made yet
-~~~~~~~~~~~~
+Changes from the frozen level to the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The ECO level's views, with the reply latency on its netlist. ``make handoff HANDOFF_LEVEL=eco`` makes them from
-  the ECO database (``build/eco/7_eco``); they were not made for this release of the notes.
+- Outline, pins, pin order, macros and the met4 and met5 supply grid are the same, so the abstract's pins and
+  obstructions match and the chip's floorplan need not change.
+- The ECO's parasitics and models come from the updated kit, with met1 to met4 capacitance 12% higher. The ECO
+  stage's own timing of the frozen layout under the updated kit reads +0.60 ns of setup at ss, against +1.29 ns in
+  sign-off at the kit's capacitance.
+- No delay cell, ``clkbuf_1`` or ``mux4`` remains. 175 delay cells became ``buf_1``, and hold was repaired with
+  1,321 plain buffers. 25 clock leaf drivers went from ``clkbuf_8`` to ``clkbuf_16`` to hold the clock slew limit at
+  tt, which moves the clock arrival at the registers. ``clk_core`` reaches its registers 0.32 ns later at ss (5.03
+  against 4.72 ns), and the latest outputs move by up to 0.96 ns at ss.
+- Every signal net was routed again, so the SPEF of the two levels differs everywhere but on the clock network.
+- The logical netlist differs only by buffers and cell sizes. The ECO's sign-off run proves it equivalent to the
+  synthesized netlist and checks it against the RTL.
+
+Not made
+~~~~~~~~
+
 - Timing models of the ``shift`` mode.
-- The frozen views are of the r09 layout, which is not signed off (Animas-ACK acknowledgment proxy, section Status).
 
 Reply latency
 -------------

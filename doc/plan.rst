@@ -685,8 +685,10 @@ and the layout check and the trial count with it.
      - 4
      - 0
 
-The frozen layout holds 183 banned cells, 1,072 edits by this table against a budget of 3,398 (8% of 42,477
-standard cells without fill, taps and decaps). The budget must also carry the repair at the raised capacitance and
+The counts in the last column are those of the r07 layout, which held 183 banned cells, 1,072 edits by this table
+against a budget of 3,398 (8% of 42,477 standard cells without fill, taps and decaps). The 42% layout of run r11
+holds 175 (41 ``dlygate4sd1_1``, 22 ``dlygate4sd2_1``, 87 ``dlygate4sd3_1``, 4 ``clkdlybuf4s25_1`` and 21
+``clkdlybuf4s50_1``) against a budget of 3,328 (8% of 41,607). The budget must also carry the repair at the raised capacitance and
 the antenna cells of the new routes, so the table is a planning figure and the ECO's own count is the one that binds.
 
 ECO stage
@@ -710,20 +712,29 @@ so a rerun starts at the step whose inputs changed.
        sizing only, hold by plain buffers with a 0.05 ns margin
    * - route
      - ``7_4_route``
-     - every net on a new, resized or moved cell routed again, antenna rounds
+     - every net on a new, resized or moved cell routed again; if markers remain, every signal net outside the
+       clock network routed again on a new global route; antenna rounds
    * - clean
      - ``7_5_clean``
      - every net with wire within 3, 6 and then 10 um of a marker that the route left is routed again
    * - limits
      - ``7_6_limits``
-     - slew and load repaired on the routed design at ss, changed nets routed again
+     - diodes at SRAM inputs that OpenROAD's antenna check names; then up to three rounds that extract the routed
+       design at ss with the raised rules, repair slew and load, and route the changed nets
    * - final
      - ``7_eco``
      - fill, DEF, netlist, netlist without physical cells, GDS
 
 - Rows are full around the logic, so only new and resized cells may move. Every other cell is locked around
   ``detailed_placement``, and a new cell takes the nearest free site, most often a former fill site beside its
-  endpoint.
+  endpoint. The repairs legalize as they go and can shift unchanged cells, so every cell that keeps its frozen
+  master is put back at its frozen place before each legalization.
+- The clock network is dont-touch during every repair. It is found by a walk from the clock ports through buffers,
+  inverters and clock gates, since gated clock nets keep the signal type that synthesis gave them. In the full route
+  the clock nets keep their wires, so insertion and skew stay as frozen.
+- At 12% more wire capacitance some clock leaves pass the 150 ps clock slew limit at tt. Before hold repair, every
+  clock driver whose register pins pass 140 ps at tt goes one size up. Those drivers are listed as exceptions of the
+  frozen clock tree in the ECO's sign-off configuration.
 - Macros, pins and the supply grid are never touched. ``scripts/eco_count.py`` compares the frozen and ECO DEFs:
   cells added, removed or resized within 8%, no banned instance, and macros, pins, supply wiring and outline
   unchanged. ``make eco-count-case`` shows it failing a bad ECO.
@@ -736,9 +747,9 @@ so a rerun starts at the step whose inputs changed.
 Results on the frozen layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran the ECO on a copy of the frozen final layout of run r07 (run r10). The first two columns
-are the ECO stage's own timing (``make eco-timing``, each mode alone, raised rules), the last is the sign-off
-command's timing group on the ECO with the updated kit. SRAM paths at ss are estimates.
+The ECO ran on the frozen layout of the flow at commit aa123b7 (run r11). The first two columns are the ECO stage's
+own timing (``make eco-timing``, each mode alone, raised rules), the last is the whole sign-off command on the ECO
+with the updated kit. SRAM paths at ss are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -748,47 +759,54 @@ command's timing group on the ECO with the updated kit. SRAM paths at ss are est
      - ECO
      - ECO, sign-off
    * - setup, func, ss
-     - +0.699 ns
-     - +0.527 ns
-     - +0.562 ns
+     - +0.601 ns
+     - +0.143 ns
+     - +0.330 ns
    * - setup, shift, ss
-     - +8.564 ns
-     - +8.561 ns
-     - +8.505 ns
+     - +8.169 ns
+     - +8.349 ns
+     - +8.284 ns
    * - hold, func and shift, ss
-     - +0.362 ns
-     - +0.483 ns
-     - +0.409 ns
+     - +0.329 ns
+     - +0.346 ns
+     - +0.317 ns
    * - hold, func and shift, ff
-     - +0.080 ns
-     - +0.112 ns
-     - +0.079 ns
-   * - banned instances
-     - 183
+     - +0.057 ns
+     - +0.065 ns
+     - +0.058 ns
+   * - pins over their slew or load limit
+     - 10
      - 0
-     -
+     - 0
+   * - banned instances
+     - 175
+     - 0
+     - 0
    * - edits (added, removed, resized)
      -
-     - 1,349 of 3,398 (3.2%)
+     - 1,903 of 3,328 (4.6%)
      -
    * - standard cells without fill, taps and decaps
-     - 42,477
-     - 43,586
+     - 41,607
+     - 43,220
      -
    * - router markers, antenna violations
      - 0, 0
      - 0, 0
-     -
+     - 0, 0
 
-- Replacing the delay cells in place took hold at ff to -0.135 ns (func, 38 endpoints). Hold repair with plain
-  buffers added 627 buffers in func and 170 in shift, the latter only to reach the 0.05 ns margin.
-- Of the edits, 1,109 are added cells (815 ``buf_1``, 76 ``buf_2``, 31 ``buf_4``, 124 antenna diodes, 63
-  inverters of antenna repair) and 240 resized cells, 183 of them the banned cells. 12 cells moved.
-- The route of the ECO's 1,494 changed nets took 52 minutes on 4 threads and left 7 markers at the south-east
-  corner of the bitmap RAM. Routing the 65 nets within 3 um of them again cleared them in 5 minutes.
-- Sign-off's timing group passes every slack item but fails slew at ss on one pin (``_28172_/A``, 1.517 ns against
-  1.5), a 440 um net driven by ``rebuffer1483``. It was under the limit at the kit's capacitance.
-- The logic and layout groups pass but for rtl, because the copied layout has 32 sessions and the RTL now has 30.
+- Replacing the 175 delay cells by ``buf_1`` in place took hold at ff to -0.086 ns (func, 51 endpoints). Hold repair
+  with plain buffers added 906 buffers in func and 415 in shift, most of the latter to reach the 0.05 ns margin.
+- Of the edits, 1,613 are added cells and 290 resized, 175 of them the banned cells and 25 of them clock leaf
+  drivers. No cell was removed. 74 resized cells moved when they were legalized.
+- The route of the 2,428 changed nets left 98 markers, so the full route followed: 31 minutes on 8 threads in all,
+  and the clean-up step cleared the last 5 markers.
+- The limits step found 47 pins over their slew or load limit at ss on OpenROAD's extraction of the routed ECO, 4
+  after its first repair round and none after the second. The stage's own extraction had read them under the limits.
+- The stage's own timing reads ss setup 0.19 ns worse than sign-off on the same layout. It is used only to steer the
+  repairs, and the sign-off figures are the ones reported.
+- The ECO of a copy of the r07 layout (32 sessions, 40%, run r10) gave +0.562 ns setup at ss and +0.079 ns hold at
+  ff in sign-off's timing group.
 
 Verification
 ------------

@@ -25,3 +25,5 @@ r09_t42_s30,8aaa7f6,detailed route,-0.238,-0.238,0.295,18865,0,459378,36623
 r09_t45_s30,8aaa7f6,detailed route,-0.974,-4.126,0.296,39086,147436,458806,36719
 r09_signoff,108d876,sign-off,1.288,0.000,0.047,18865,1,516962,41604
 r10_eco_r09,a52b9fb,ECO route,,,0.072,,35,,
+r11_signoff,14375c3,sign-off,1.288,0.000,0.047,,0,516972,41607
+r11_eco,aa123b7,sign-off,0.330,0.000,0.058,,0,522451,43220
