@@ -397,12 +397,17 @@ A window update is not bounded by the window. Its SN becomes the release pointer
 pointer, however far past ``WinStart + WinSize`` it lies. If updates carry the pointer 2,048 or more SNs past
 ``WinStart``, the SNs of the window compare as later than the pointer again. MPDUs accepted there are then kept, and
 they wait until a window move or a further update takes the pointer to them. They are then released in SN order.
-The emulator should therefore keep its updates within ``WinStart + WinSize``.
+The emulator should keep its updates within ``WinStart + WinSize`` and must keep every update less than 2,048 SNs
+past ``WinStart``. Beyond that, an MPDU of the window is kept in the place of its SN plus 4,096, and the release of
+the later MPDU with the same 12-bit SN is not defined.
 
 A window move or update also never strands an MPDU that it makes due. The block keeps, for each list, the oldest SN
 that it has not released, and releases the listed MPDUs from that SN up to the pointer in SN order, ahead of every
 MPDU appended later. This holds however long the send queue keeps them waiting and however far the window moves, as
-long as the pointer stays less than 4,096 SNs past the oldest of them.
+long as the pointer and every listed MPDU stay less than 4,096 SNs past the oldest SN that the list has not
+released. That SN can lie up to 2,047 SNs before the oldest listed MPDU, and an ahead MPDU is listed up to 2,047 SNs
+past the pointer, so while the peer may send ahead MPDUs the pointer must stay less than 2,048 SNs past it. In the
+protocol model the pointer ran that far only while the emulator held the release link.
 
 Release link
 ------------

@@ -16,9 +16,9 @@ buffer manager RTL. There are two models:
 Each model is written from the interface specification and Unit interfaces, with only the stalls and bypasses that
 they state. Where they leave a choice open, the model takes one, and the choices are listed below. Rules that the
 models showed to be wrong are kept as rule variants (constants at the top of each model), so that the failing trace
-can be reproduced. The values in the files are the rules we propose and one assumption (PM-3), and the models pass
-with them. For PM-2 and PM-3 the interface specification has since taken the block's own behaviour as its rule, which
-differs from the proposal and the assumption (see the findings below).
+can be reproduced. The values in the files are the rules that the models pass with. For the release these are the
+interface specification's own rules, with two assumptions that the specification does not state in this form
+(findings PM-2 and PM-3).
 
 Message model
 -------------
@@ -31,58 +31,74 @@ The model is a set of atomic steps, one for each message or event:
 - The scoreboard keeps ``WinStart``, the circular bitmap and the pause flag per session, classifies each MPDU as new,
   duplicate, ahead or behind, moves the window on an ahead SN or a BAR, and fixes the PPDU's session by the first
   MPDU that passes its FCS.
-- The buffer manager keeps the release pointer and the arrival-order list per session and the page pool with the
-  reserve. It keeps an accepted MPDU unless it is behind the pointer, and releases the earliest MPDU that is not later
-  than the pointer, moving the pointer past an MPDU released at it.
+- The buffer manager keeps the release pointer, the oldest SN not yet released and the arrival-order list per
+  session, and the page pool with the reserve. It keeps an accepted MPDU unless it is behind the pointer, and carries
+  out an MPDU's verdict before the window move that the MPDU causes. A walk of a list takes the MPDU of the smallest
+  SN counted from the oldest unreleased SN, first in arrival order, and releases it when it lies between that SN and
+  the pointer or at the pointer, moving the pointer past an MPDU released at it. A walk that finds nothing due moves
+  the oldest unreleased SN up to the pointer. A walk can be delayed for any time, as it is while the send queue is
+  full.
 - The release link carries each MPDU as a descriptor and a data word. The core frees an MPDU's pages once it sees
   the emulator's read pointer past its last word.
-- The emulator takes words, sends window updates, pause and resume on a one-message state link, and can be reset
-  at any step. The reset empties the state link, clears every pause and makes the core send every MPDU that it has
-  not seen taken whole again, oldest first.
+- The emulator takes words, sends window updates to any SN later than the pointer, pause and resume on a
+  one-message state link, and can be reset at any step. The reset empties the state link, clears every pause and
+  makes the core send every MPDU that it has not seen taken whole again, oldest first.
 
 It checks the following.
 
 - Ownership: free pages and the pages of listed and released MPDUs add up to the pool, and no page is freed twice.
-- Data: no MPDU is accepted while a copy is still listed or on the link, an accepted MPDU behind the pointer is
-  dropped only when a window update passed its SN first, and the emulator never receives an MPDU that it already
-  holds whole.
-- Order: an MPDU is listed and released only later than every MPDU of its session on the release link, and the
-  pointer stays within ``WinSize`` of ``WinStart``.
+- Data: no MPDU is listed at the SN and place of one still waiting, an accepted MPDU behind the pointer is dropped
+  only when a window update passed its SN first, and the emulator never receives an MPDU that it already holds
+  whole.
+- Order: every release is of the listed MPDU that comes first in SN order, and it is due. The model keeps a flag on
+  each listed MPDU that the pointer has passed, so it counts SN order from the pointer across the wrap of the SN
+  space, as the specification means it. Every MPDU that the pointer has passed is also due for the release engine.
 - Deadlock: from every state, the buffer drains when the peer only retries the SN at each release pointer at the
   largest size (or sends a BAR for what it already gave up) and the emulator takes every word and resumes every
-  session. The drain is a mode of the model that any state can enter. A drain that stops short leaves a state whose
-  every step returns to itself, which the checker reports as a deadlock. We use this instead of the checker's
-  liveness property, which did not finish the two-session run in five minutes.
+  session. Where the peer cannot retry at the pointer, the emulator updates the pointer to the next listed MPDU, as
+  the specification expects for MPDUs that wait later than the pointer. The drain is a mode of the model that any
+  state can enter. A drain that stops short leaves a state whose every step returns to itself, which the checker
+  reports as a deadlock. We use this instead of the checker's liveness property, which did not finish the
+  two-session run in five minutes.
 - Unexpected messages: the scoreboard receiving an SN of the peer's window that is behind ``WinStart``, and the
   emulator receiving an MPDU it already holds, are errors.
 
 Sizes. SNs are 3 bits and compare over half the space (4), ``WinSize`` and the bitmap are 2 SNs, so in window, ahead
 and behind all occur and wrap. The pool has 4 pages with a reserve of 2, and an MPDU takes 1 or 2 pages. A window
-update moves the pointer 1 or 2 SNs on. Requests of the emulator meet within one session, and sessions meet only at
-the page pool and the A-MPDU's session rule, so the model runs twice:
+update moves the pointer 1 to 3 SNs on, which is any later SN. The model compares SNs only by their offsets, so every
+rule that can move a window ends by renumbering the session's SNs from ``WinStart``. This merges states that differ
+only by a rotation of the SN space, and the traces in the logs show SNs counted from ``WinStart``. Requests of the
+emulator meet within one session, and sessions meet only at the page pool and the A-MPDU's session rule, so the model
+runs twice:
 
 - one session with every request (window updates, pause and resume, emulator resets, give-ups and BARs, A-MPDUs);
 - two sessions with A-MPDUs, FCS errors, lost replies and the page pool, without give-ups, window updates, pauses
-  or resets. With all requests the two-session space did not finish in five minutes.
+  or resets. With all requests, or with give-ups and window updates alone, the two-session space did not finish in
+  five minutes.
 
 Decisions we had to make:
 
 - The ahead class is taken as an SN less than half the space after ``WinStart`` and past the window end. The
   specification's "later than the window end, by less than 2048" overlaps "behind ``WinStart``" (finding PM-7).
 - An accepted MPDU behind the pointer must be stored whole, so the reserve rule applies to it (finding PM-8).
-- A window update later than ``WinStart + WinSize`` takes the pointer to ``WinStart + WinSize`` (finding PM-2). The
-  specification has no such bound, so this choice is the model's alone.
+- A window update is not bounded by the window, but the emulator keeps it less than half the SN space past
+  ``WinStart`` (finding PM-2).
+- The core takes a window update before the next PPDU or BAR. At full size the state FIFO is read within a few
+  cycles, so no update waits while the window moves half the SN space past it, as a message of the model otherwise
+  could.
 - The emulator starts an MPDU only once the core has seen the end of the one before. A real MPDU is at least nine
   words on the link and the read pointer crosses in three core cycles, so at most one MPDU is taken whole and not yet
   seen when a reset comes.
 - Without a BAR the peer keeps its window within half the SN space of ``WinStart``, as an originator that sends a BAR
-  after it discards does. The peer also never takes the pointer half the space past an MPDU still waiting to be
-  released (finding PM-3). The specification now covers this case, but the model keeps the assumption.
+  after it discards does. With BARs and window moves it may take the pointer any distance past an MPDU still waiting
+  to be released, as long as the pointer and every listed MPDU stay less than the SN space past the list's oldest
+  unreleased SN (finding PM-3). A step beyond that is not explored.
 
 What it leaves out: the default queue and group frames, QoS Null, ack policies other than normal, enabling and
 disabling sessions (DR-1 is in the cycle model), ``rst_core_n`` and ``rst_apb_n``, the time at which pages are taken
-while an MPDU arrives, the depth of the release and state FIFOs, BARs inside A-MPDUs, a ``WinSize`` shorter than
-the bitmap, and the old class, which a peer that keeps to its window never reaches.
+while an MPDU arrives, the depth of the release and state FIFOs and of the send queue (walks are delayed for any
+time instead), BARs inside A-MPDUs, a ``WinSize`` shorter than the bitmap, and the old class, which a peer that keeps to
+its window never reaches.
 
 Cycle model: scoreboard pipeline
 --------------------------------
@@ -147,8 +163,9 @@ page RAMs, the in-flight queue, and the release of a whole list when a session i
 Results
 -------
 
-Run by ``make model`` with rumur 2025.02.02 (Debian package ``rumur``), its C compiled by GCC 12.4 with
-``-O2 -mcx16``, two threads, on the shared 15-core machine. The whole target took 4 min 51 s with compilation.
+Run by ``make model`` and ``make model-counterexamples`` with rumur 2025.02.02 (Debian package ``rumur``), its C
+compiled by GCC 12.4 with ``-O2 -mcx16``, two threads, on the shared 15-core machine while other jobs ran on it.
+``make model`` took 3 min 9 s with compilation and ``make model-counterexamples`` 1 min 33 s.
 
 .. list-table:: Runs that must pass
    :header-rows: 1
@@ -161,38 +178,45 @@ Run by ``make model`` with rumur 2025.02.02 (Debian package ``rumur``), its C co
      - result
    * - ``release_one_session``
      - 1 session, every request
-     - 700,528
-     - 7,123,328
-     - 21
-     - no error, 4 covers hit
+     - 2,281,592
+     - 27,807,224
+     - 77
+     - no error, 6 covers hit
    * - ``release_two_sessions``
      - 2 sessions, pages and A-MPDUs
-     - 1,195,828
-     - 37,113,392
-     - 153
-     - no error, 4 covers hit
+     - 9,882
+     - 351,279
+     - 1
+     - no error, 6 covers hit
    * - ``scoreboard_pipeline``
      - 2 sessions, 3 MPDUs a PPDU
      - 3,430,358
      - 4,848,144
-     - 48
+     - 47
      - no error, 5 covers hit
    * - ``link_walk``
      - 3 pages, one list
      - 7,964,422
      - 28,858,250
-     - 54
+     - 53
      - no error, 4 covers hit
+
+The message model runs larger than before in one session, because the peer and the emulator may now take the pointer
+far past waiting MPDUs, and far smaller in two sessions, because of the renumbering from ``WinStart``.
 
 The covers are scenarios that a run must reach, or it fails: a window move past a listed MPDU (DR-3), the late retry
 of an SN that a window update skipped, acknowledged and not kept (DR-4), an emulator reset with two MPDUs on the
-release link (DR-6), fewer free pages than the reserve (DR-2), two accepts held during a load, a load for a later MPDU
-of a PPDU with no fixed session (R2-3), an MPDU of the session held in the working register, a reply request at
-E + 12 (DR-10), the write-back of a fresh session (DR-1), an append in the cycle that reads the tail's word and one
-while the found MPDU waits to be removed (R2-2), a walk past the head, and three listed MPDUs.
+release link (DR-6), fewer free pages than the reserve (DR-2), the pointer half the SN space past a listed MPDU
+(PM-3), the pointer more than ``WinSize`` past ``WinStart`` with an MPDU listed (PM-2), two accepts held during a
+load, a load for a later MPDU of a PPDU with no fixed session (R2-3), an MPDU of the session held in the working
+register, a reply request at E + 12 (DR-10), the write-back of a fresh session (DR-1), an append in the cycle that
+reads the tail's word and one while the found MPDU waits to be removed (R2-2), a walk past the head, and three listed
+MPDUs. The run without window updates counts their covers as hit.
 
 ``make model-counterexamples`` runs each rule variant and passes only when the verifier fails with the expected
-message.
+message. Three of them run the interface specification's own rules beyond the model's assumptions and keep the
+failures of findings PM-2 and PM-3. Steps are the rules in the trace, which can differ from run to run with two
+threads.
 
 .. list-table:: Rule variants that must fail
    :header-rows: 1
@@ -201,34 +225,68 @@ message.
      - variant
      - verifier's message
      - steps
+     - states
+     - seconds
    * - ``repeat_unflagged``
      - no flag on an MPDU sent again after an emulator reset
      - the emulator received an MPDU that it already holds
-     - 7
+     - 8
+     - 6,455
+     - 0
    * - ``no_reserve``
      - no page reserve, two sessions
      - deadlock
      - 3
-   * - ``update_unlimited``
-     - window updates take the pointer any distance
-     - invariant "release pointer within WinSize of WinStart" failed
-     - 4
-   * - ``far_moves``
-     - the peer moves the window half the space past a waiting MPDU
-     - MPDU listed behind one already released
-     - 8
+     - 2,564
+     - 0
+   * - ``updates_past_half``
+     - window updates may take the pointer half the SN space past ``WinStart`` (PM-2, the specification's rule)
+     - MPDU listed at the SN of one still waiting
+     - 11
+     - 2,341,457
+     - 49
+   * - ``far_moves_from_pointer``
+     - the old release back from the pointer, with far moves by the peer and no window updates (PM-3)
+     - MPDU released out of SN order
+     - 7
+     - 5,662
+     - 0
+   * - ``reach_from_listed``
+     - the pointer's limit counted from the oldest listed MPDU (PM-3, the specification's first wording)
+     - invariant "every MPDU that the pointer passed is due for the release engine" failed
+     - 7
+     - 47,042
+     - 1
+   * - ``reach_without_listing``
+     - the limit held by the pointer only, not by every MPDU listed (PM-3)
+     - MPDU released before it is due
+     - 12
+     - 253,869
+     - 7
    * - ``fresh_clear_at_load``
      - a session stops being fresh when its first load is done
      - bitmap RAM read before it holds the last write-back
      - 31
+     - 82,671
+     - 1
    * - ``stale_read_cycle``
      - an append in the read's own cycle does not force a read again
      - an MPDU dropped off the list
-     - 22
+     - 28
+     - 2,545
+     - 0
    * - ``stale_use_cycle``
      - an append in the cycle that removes the tail does not force a read again
      - an MPDU dropped off the list
-     - 13
+     - 12
+     - 860
+     - 0
+
+Two variants of the earlier table are gone, because what they tried is now the rule that the default runs pass
+with. ``update_unlimited`` let window updates take the pointer past ``WinStart + WinSize`` and failed only on the
+model's own bound, which the specification does not have. ``far_moves`` let the peer take the pointer half the SN
+space past a waiting MPDU and failed with the old release back from the pointer. ``updates_past_half`` and
+``far_moves_from_pointer`` take their places and show where each rule stops.
 
 Findings for the specification
 ------------------------------
@@ -249,24 +307,36 @@ flagged MPDU equal (queue, SN, length) to the last one it received whole. The de
 flag needs either a new port or ``emu_rel_last`` together with ``emu_rel_first`` on the descriptor, which no MPDU uses
 otherwise. The model passes with the flag.
 
-PM-2, a window update far past the window. The specification moves the pointer to any SN of a window update that is
-later than the pointer. In the model, after MPDU 0 is kept and released, a window update takes the pointer to 3 with
-``WinStart`` at 0 and ``WinSize`` 2. Without a bound, two or more updates can carry the pointer 2,048 or more past
-``WinStart`` at full size. MPDUs of the window then compare as later than the pointer and are held until it wraps,
-and an MPDU listed before the updates is stranded. With the pointer invariant taken out, the same variant ended in a
-deadlock of that kind: MPDU 0 listed, a BAR and two updates taking the pointer to 5, and MPDU 0 never due
-again. We proposed that a window update later than ``WinStart + WinSize`` moves the pointer to
-``WinStart + WinSize``.
+PM-2, a window update far past the window. The specification moves the pointer to the SN of any window update that is
+later than the pointer. The first model bounded updates at ``WinStart + WinSize``, because with the release back from
+the pointer an update far past the window stranded an MPDU listed before it: MPDU 0 listed, a BAR and two updates
+taking the pointer to 5, and MPDU 0 never due again.
 
-The rule now stands in the interface specification, section Buffering, and it is the block's own: an update is not
-bounded by the window. MPDUs of the window that compare as later than the pointer are kept and wait for the next
-window move or update, which releases them in SN order. The block releases from the oldest SN of each list that it
-has not released, so the MPDU listed before the updates is not stranded. The message model still runs with the
-bound, and its variant ``update_unlimited`` still fails on the model's own invariant that keeps the pointer within
-``WinSize`` of ``WinStart``.
+The interface specification, section Buffering, now takes the block's own behaviour as the rule. An update is not
+bounded by the window, and the block releases from the oldest unreleased SN of each list (PM-3), so the MPDU listed
+before the updates is not stranded. The message model runs with this rule, and the emulator may send an update to
+any later SN. It passes (``release_one_session``) as long as each update stays less than half the SN space past
+``WinStart``, and it reaches the pointer more than ``WinSize`` past ``WinStart`` with an MPDU listed. Past half the
+space the rule fails (``updates_past_half``):
 
-PM-3, the window moved half the SN space past a waiting MPDU. SN compares in the buffer manager hold only
-while every listed MPDU of a session is within 2,047 SNs of the pointer.
+#. A session's list is empty and ``WinStart`` is at W. Window updates take the pointer to W + 2,048 or more (W + 5
+   in the model).
+#. The peer sends MPDU W. It compares as later than the pointer, so the block keeps it, acknowledged, in the place of
+   SN W + 4,096. The peer's next MPDUs compare as behind the pointer and are acknowledged and dropped, as the rule
+   says.
+#. The peer moves on, and a further update takes the pointer to W + 4,096.
+#. The peer sends its MPDU W + 4,096, which has the same 12-bit SN. The scoreboard takes it as ahead, and the block
+   lists it beside MPDU W at the same place in SN order.
+
+The release engine takes the one that arrived first, so the emulator receives MPDU W in the place of W + 4,096. With
+the listing check taken out by hand, the same search ended with MPDU W released there and MPDU W + 4,096 acknowledged
+and then dropped behind the pointer, so it is lost. The specification says only that the emulator should keep its
+updates within ``WinStart + WinSize``. The specification now also says that it must keep every update less than
+2,048 SNs past ``WinStart``, and that the release beyond that is not defined.
+
+PM-3, the window moved half the SN space past a waiting MPDU. The first model released the earliest MPDU that is not
+later than the pointer, and such SN compares hold only while every listed MPDU of a session is within 2,047 SNs of the
+pointer.
 
 #. MPDU X of a session is due, but the emulator holds ``emu_rel_ready`` low, so X stays listed (or on the link).
 #. The peer discards the MPDUs after X and sends BARs, for example two that each move ``WinStart`` 1,500 on.
@@ -274,15 +344,37 @@ while every listed MPDU of a session is within 2,047 SNs of the pointer.
    until the pointer comes round, out of order, and a new MPDU with X's SN can be listed beside it.
 
 The page pool and ``WinSize`` keep acknowledged progress to a few hundred SNs, so only discards with BARs (or window
-updates) get this far, and the emulator must stall for about that long, which an emulator can. The specification
-needs a rule here. Holding the move breaks the replies, so we see two ways: release every due MPDU listed at the time
-of a move before any MPDU appended after it (a flush mark per list entry, set by walking at the move), or discard and
-count an MPDU that the pointer passes by 2,048 - ``WinSize`` while it waits. The model assumes that the peer never
-does this.
+updates) get this far, and the emulator must stall for about that long, which an emulator can.
 
-The rule now stands in the interface specification, section Buffering. The block keeps, for each list, the oldest SN
-that it has not released and releases from there up to the pointer in SN order, so X leaves ahead of every MPDU
-appended after the moves. The rule holds while the pointer stays less than 4,096 SNs past the oldest listed MPDU.
+The interface specification, section Buffering, now takes the block's own behaviour as the rule. The block keeps, for
+each list, the oldest SN that it has not released, and releases from there up to the pointer in SN order, ahead of
+every MPDU appended later. The specification says that this holds while the pointer stays less than 4,096 SNs past
+the oldest listed MPDU. The message model runs with this release, and the peer may take the pointer any distance
+past waiting MPDUs. X then leaves first, and the run reaches the pointer half the SN space past a listed MPDU. The old
+release fails as in the trace above (``far_moves_from_pointer``).
+
+The condition as worded is not enough. The oldest unreleased SN is where the pointer stood when the list was last
+empty, or the SN after the last MPDU released, and it can lie up to 2,047 SNs before the oldest listed MPDU. The
+trace of ``reach_from_listed``:
+
+#. A session's list is empty, and the pointer and the oldest unreleased SN are at P. The peer gives up P and sends a
+   later MPDU, which is listed. The oldest unreleased SN stays at P.
+#. The emulator holds ``emu_rel_ready`` low with eight MPDUs in the send queue, so no walk starts.
+#. BARs, window moves and an update take the pointer to P + 4,096, which is less than 4,096 past the oldest listed
+   MPDU and inside the condition.
+#. The next walk finds nothing from P up to the pointer, which is P again. The listed MPDUs are due, but they compare
+   as later than the pointer, and each leaves only when the pointer reaches its SN again, 4,096 SNs later, in the
+   place of the MPDU of that SN.
+
+The limit must also hold for every MPDU listed, not only for the pointer. An MPDU is listed up to 2,047 SNs past the
+pointer, and one listed 4,096 or more past the oldest unreleased SN is taken for an early SN and released before it
+is due, ahead of the MPDUs that the pointer has passed (``reach_without_listing``).
+
+The default runs assume that the pointer and every listed MPDU stay less than the SN space past the list's oldest
+unreleased SN, and they pass. The specification, section Buffering, now states its limit that way: less than 4,096
+SNs past the oldest SN that the list has not released, for the pointer and for every MPDU listed. Because an ahead MPDU is
+listed up to 2,047 SNs past the pointer, the pointer itself must then stay within 2,048 SNs of that SN while the peer
+may send ahead MPDUs.
 
 PM-4, a fresh session cleared by a provisional load. Unit interfaces says that ``fresh_clear_valid`` means the fresh
 session's first load has been done. With provisional loads (R2-3) that is too early.
@@ -376,6 +468,11 @@ Bench cases
        cycles after the BAR, one PPDU for each offset.
      - B is released after A for every offset, and the list is empty at the end.
      - ``+test=window``
+
+The PM-2 case above takes updates 3,000 SNs past ``WinStart``, beyond the specification's limit of 2,048, and checks
+only what the specification still defines there. It ends before the peer reaches the next lap, where
+``updates_past_half`` fails. The traces of ``updates_past_half``, ``reach_from_listed`` and ``reach_without_listing``
+lie outside the specification's limits and have no bench case.
 
 Running the models
 ------------------

@@ -23,8 +23,8 @@ link_walk_MODEL := link_walk
 link_walk_SET :=
 
 # RULE VARIANTS THAT MUST FAIL, WITH THE VERIFIER'S MESSAGE
-MODEL_COUNTEREXAMPLES := repeat_unflagged no_reserve update_unlimited far_moves fresh_clear_at_load \
-  stale_read_cycle stale_use_cycle
+MODEL_COUNTEREXAMPLES := repeat_unflagged no_reserve updates_past_half far_moves_from_pointer \
+  reach_from_listed reach_without_listing fresh_clear_at_load stale_read_cycle stale_use_cycle
 
 repeat_unflagged_MODEL := release_protocol
 repeat_unflagged_SET := REPEAT_FLAG=false
@@ -34,13 +34,21 @@ no_reserve_MODEL := release_protocol
 no_reserve_SET := $(release_two_sessions_SET) RESERVE_RULE=false
 no_reserve_EXPECT := deadlock
 
-update_unlimited_MODEL := release_protocol
-update_unlimited_SET := UPDATE_LIMIT=false
-update_unlimited_EXPECT := invariant "release pointer within WinSize of WinStart" failed
+updates_past_half_MODEL := release_protocol
+updates_past_half_SET := UPDATES_PAST_HALF=true
+updates_past_half_EXPECT := MPDU listed at the SN of one still waiting
 
-far_moves_MODEL := release_protocol
-far_moves_SET := FAR_MOVES=true
-far_moves_EXPECT := MPDU listed behind one already released
+far_moves_from_pointer_MODEL := release_protocol
+far_moves_from_pointer_SET := RELEASE_FROM_OLDEST=false WINDOW_UPDATES=false
+far_moves_from_pointer_EXPECT := MPDU released out of SN order
+
+reach_from_listed_MODEL := release_protocol
+reach_from_listed_SET := REACH_FROM_LISTED=true
+reach_from_listed_EXPECT := invariant "every MPDU that the pointer passed is due for the release engine" failed
+
+reach_without_listing_MODEL := release_protocol
+reach_without_listing_SET := LISTING_REACH=false
+reach_without_listing_EXPECT := MPDU released before it is due
 
 fresh_clear_at_load_MODEL := scoreboard_pipeline
 fresh_clear_at_load_SET := FRESH_CLEAR_AT_WRITE_BACK=false

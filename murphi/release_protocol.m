@@ -7,7 +7,7 @@ const
   RESERVE : 2;
   LARGEST : 2;                -- pages of the longest MPDU
   MPDU_WORDS : 2;             -- descriptor and one data word on the release link
-  UPDATE_REACH : 2;           -- a window update moves the pointer by at most this many SNs
+  UPDATE_REACH : 3;           -- a window update may name any SN later than the pointer
 
   -- Requests that the run includes
   WINDOW_UPDATES : true;
@@ -19,13 +19,16 @@ const
   -- Rule variants. The values below are the rules that the model passes with.
   REPEAT_FLAG : true;         -- a descriptor sent again after an emulator reset is flagged
   RESERVE_RULE : true;        -- an MPDU that cannot be released at once leaves RESERVE pages
-  UPDATE_LIMIT : true;        -- a window update takes the pointer no further than WinStart + WinSize
-  FAR_MOVES : false;          -- the peer may take the pointer half the SN space past a waiting MPDU
+  RELEASE_FROM_OLDEST : true; -- a list releases from its oldest unreleased SN, not back from the pointer
+  REACH_FROM_LISTED : false;  -- the pointer's limit counts from the oldest listed MPDU
+  LISTING_REACH : true;       -- every MPDU listed keeps within the limit too
+  UPDATES_PAST_HALF : false;  -- a window update may take the pointer half the SN space past WinStart
 
 type
   session_t : scalarset(SESSIONS);
   sn_t : 0..SN_SPACE-1;
   distance_t : 0..SN_SPACE-1;
+  position_t : 1-SN_SPACE..HALF-1;
   slot_t : 0..WINDOW-1;
   size_t : 1..LARGEST;
   free_t : 0..PAGES;
@@ -33,14 +36,14 @@ type
   list_index_t : 0..PAGES-1;
   list_length_t : 0..PAGES;
 
-  mpdu_t : record
+  entry_t : record
     sn : sn_t;
     size : size_t;            -- pages
+    passed : boolean;         -- the pointer has moved past it, for checking only
   end;
 
   flight_t : record
-    session : session_t;
-    mpdu : mpdu_t;
+    size : size_t;
     taken : word_t;           -- words the emulator took
     repeat : boolean;         -- sent again after an emulator reset
     held : boolean;           -- the emulator already holds it whole
@@ -70,8 +73,9 @@ var
 
   -- BUFFER MANAGER
   release_pointer : array[session_t] of sn_t;
+  oldest_unreleased : array[session_t] of sn_t; -- oldest SN not released, up to the pointer
   list_length : array[session_t] of list_length_t;
-  list : array[session_t] of array[list_index_t] of mpdu_t;
+  list : array[session_t] of array[list_index_t] of entry_t;
   free : free_t;                              -- free pages
   flight_length : list_length_t;
   flight : array[list_index_t] of flight_t;
@@ -111,23 +115,62 @@ begin
   return offset(n, peer_start[s]) < WINDOW;
 end;
 
--- At full size the page pool and WinSize bound what the peer can have acknowledged while an MPDU waits
--- for the release link to a few hundred SNs, far less than half the SN space. The small model keeps that
--- bound by letting the peer take the pointer no further than this past an MPDU still to be released.
-function near(n : sn_t; waiting : sn_t) : boolean;
+function accepted(s : session_t; n : sn_t) : boolean;
 begin
-  return offset(n, waiting) < HALF | offset(waiting, n) < WINDOW;
+  return offset(n, win_start[s]) < WINDOW & bitmap[s][n % WINDOW];
 end;
 
-function near_waiting(s : session_t; n : sn_t) : boolean;
+-- The core takes a window update within a few cycles, far sooner than the next PPDU can arrive. Rules
+-- that move a window wait for it, so that no update is taken after the window has moved half the SN
+-- space past its SN.
+function update_pending() : boolean;
 begin
-  return FAR_MOVES
-    | ((forall i : list_index_t do
-          i < list_length[s] -> near(n, list[s][i].sn)
-        endforall)
-       & (forall i : list_index_t do
-            (i < flight_length & flight[i].session = s) -> near(n, flight[i].mpdu.sn)
-          endforall));
+  return message_valid & message.kind = WINDOW_UPDATE;
+end;
+
+-- RELEASE POINTER
+
+-- The pointer passes every listed MPDU that it moves beyond. An empty list keeps its oldest unreleased
+-- SN at the pointer.
+procedure advance_pointer(s : session_t; target : sn_t);
+var d : distance_t;
+begin
+  d := offset(target, release_pointer[s]);
+  for i : list_index_t do
+    if i < list_length[s] then
+      if !list[s][i].passed & offset(list[s][i].sn, release_pointer[s]) < d then
+        list[s][i].passed := true;
+      end;
+    end;
+  end;
+  release_pointer[s] := target;
+  if list_length[s] = 0 then
+    oldest_unreleased[s] := target;
+  end;
+end;
+
+-- A window move or update. The block's release holds while the pointer and every listed MPDU stay less
+-- than SN_SPACE past the list's oldest unreleased SN, so the model does not explore a step beyond that.
+-- REACH_FROM_LISTED counts the pointer's limit from the oldest listed MPDU instead, as the specification
+-- words it, and so does the old release back from the pointer, which keeps no oldest unreleased SN.
+procedure move_pointer(s : session_t; target : sn_t);
+var d : distance_t;
+begin
+  d := offset(target, release_pointer[s]);
+  if REACH_FROM_LISTED | !RELEASE_FROM_OLDEST then
+    for i : list_index_t do
+      if i < list_length[s] then
+        if list[s][i].passed then
+          assume "pointer less than SN_SPACE past every listed MPDU"
+            offset(release_pointer[s], list[s][i].sn) + d < SN_SPACE;
+        end;
+      end;
+    end;
+  elsif list_length[s] > 0 then
+    assume "pointer less than SN_SPACE past the oldest unreleased SN"
+      offset(release_pointer[s], oldest_unreleased[s]) + d < SN_SPACE;
+  end;
+  advance_pointer(s, target);
 end;
 
 -- SCOREBOARD WINDOW
@@ -142,7 +185,7 @@ begin
   end;
   win_start[s] := start;
   if later(start, release_pointer[s]) then
-    release_pointer[s] := start;
+    move_pointer(s, start);
   end;
 end;
 
@@ -166,14 +209,6 @@ begin
   end;
 end;
 
-function waiting(s : session_t; n : sn_t) : boolean;
-begin
-  return (exists i : list_index_t do i < list_length[s] & list[s][i].sn = n endexists)
-    | (exists i : list_index_t do
-         i < flight_length & flight[i].session = s & flight[i].mpdu.sn = n & !flight[i].held
-       endexists);
-end;
-
 procedure block_ack(s : session_t);
 var n : sn_t;
 begin
@@ -188,22 +223,32 @@ end;
 
 -- ORDER
 
--- The release pointer only moves forward and an MPDU behind it is never kept. Checking each MPDU against
--- those on the release link as it is listed and as it is released then gives release in SN order.
-function later_than_released(s : session_t; n : sn_t) : boolean;
+-- Place of a listed MPDU counted from the pointer, negative once the pointer has passed it. This is the
+-- SN order that the release must keep, free of the wrap of the SN space.
+function position(e : entry_t; pointer : sn_t) : position_t;
 begin
-  return forall i : list_index_t do
-      (i < flight_length & flight[i].session = s) -> later(n, flight[i].mpdu.sn)
-    endforall;
+  if e.passed then
+    return 0 - offset(pointer, e.sn);
+  end;
+  return offset(e.sn, pointer);
+end;
+
+-- A second MPDU of one SN at the same place in SN order, a copy or one a lap later
+function listed_ahead(s : session_t; n : sn_t) : boolean;
+begin
+  return exists i : list_index_t do
+      i < list_length[s] & list[s][i].sn = n & !list[s][i].passed
+    endexists;
 end;
 
 -- RECEPTION OF ONE MPDU THAT PASSED ITS FCS
 
--- Returns whether the MPDU is acknowledged: accepted, or a duplicate.
+-- Returns whether the MPDU is acknowledged: accepted, or a duplicate. The verdict is carried out before
+-- the window move that an ahead MPDU causes, as in the buffer manager.
 function receive(s : session_t; n : sn_t; size : size_t) : boolean;
 var d : distance_t;
 var room : free_t;
-var m : mpdu_t;
+var e : entry_t;
 begin
   d := offset(n, win_start[s]);
   if d < WINDOW & bitmap[s][n % WINDOW] then
@@ -228,27 +273,32 @@ begin
     return false;
   end;
 
-  if waiting(s, n) then
-    error "MPDU accepted twice";
+  if listed_ahead(s, n) then
+    error "MPDU listed at the SN of one still waiting";
   end;
-  if d >= WINDOW then
-    move_window(s, add(n, SN_SPACE - WINDOW + 1));
-  end;
-  bitmap[s][n % WINDOW] := true;
   if behind(n, release_pointer[s]) then
     if !waived[s][n] then
       error "acknowledged MPDU dropped without a window update";
     end;
   else
-    m.sn := n;
-    m.size := size;
-    free := free - size;
-    if !later_than_released(s, n) then
-      error "MPDU listed behind one already released";
+    if RELEASE_FROM_OLDEST & !REACH_FROM_LISTED & LISTING_REACH & list_length[s] > 0 then
+      assume "listed MPDU less than SN_SPACE past the oldest unreleased SN"
+        offset(release_pointer[s], oldest_unreleased[s]) + offset(n, release_pointer[s]) < SN_SPACE;
     end;
-    list[s][list_length[s]] := m;
+    e.sn := n;
+    e.size := size;
+    e.passed := false;
+    free := free - size;
+    list[s][list_length[s]] := e;
     list_length[s] := list_length[s] + 1;
   end;
+  cover "late retry of an SN that a window update skipped, acknowledged and not kept"
+    !WINDOW_UPDATES | behind(n, release_pointer[s]);
+
+  if d >= WINDOW then
+    move_window(s, add(n, SN_SPACE - WINDOW + 1));
+  end;
+  bitmap[s][n % WINDOW] := true;
   return true;
 end;
 
@@ -288,6 +338,7 @@ begin
     win_start[s] := 0;
     paused[s] := false;
     release_pointer[s] := 0;
+    oldest_unreleased[s] := 0;
     list_length[s] := 0;
     undefine list[s];
     for n : sn_t do
@@ -304,14 +355,47 @@ begin
   draining := false;
 end;
 
+-- SYMMETRY
+
+-- A rule that may move a window ends by turning the session's SNs round so that WinStart is 0. The model
+-- compares SNs only by their offsets, so this merges states that differ by a rotation of the SN space.
+procedure rotate(s : session_t);
+var r : distance_t;
+var acked : array[slot_t] of boolean;
+var bits : array[slot_t] of boolean;
+var skipped : array[sn_t] of boolean;
+begin
+  r := win_start[s];
+  if r != 0 then
+    peer_start[s] := offset(peer_start[s], r);
+    win_start[s] := 0;
+    release_pointer[s] := offset(release_pointer[s], r);
+    oldest_unreleased[s] := offset(oldest_unreleased[s], r);
+    for i : list_index_t do
+      if i < list_length[s] then
+        list[s][i].sn := offset(list[s][i].sn, r);
+      end;
+    end;
+    for k : slot_t do
+      acked[k] := peer_acked[s][(k + r) % WINDOW];
+      bits[k] := bitmap[s][(k + r) % WINDOW];
+    end;
+    peer_acked[s] := acked;
+    bitmap[s] := bits;
+    for n : sn_t do
+      skipped[n] := waived[s][add(n, r)];
+    end;
+    waived[s] := skipped;
+  end;
+end;
+
 -- PEER TRANSMITS
 
 ruleset s : session_t; k : slot_t; fcs_ok : boolean; size : size_t; delivered : boolean do
   rule "MPDU alone"
-    !draining
+    !draining & !update_pending()
     & (fcs_ok | size = 1)
     & !peer_acked[s][add(peer_start[s], k) % WINDOW]
-    & near_waiting(s, add(peer_start[s], k + 1))
   ==>
   var n : sn_t;
   begin
@@ -322,6 +406,7 @@ ruleset s : session_t; k : slot_t; fcs_ok : boolean; size : size_t; delivered : 
         peer_advance(s);
       end;
     end;
+    rotate(s);
   end;
 end;
 
@@ -329,13 +414,11 @@ end;
 ruleset first : session_t; first_k : slot_t; fcs_ok : boolean; size : size_t;
         second : session_t; second_k : slot_t; delivered : boolean do
   rule "A-MPDU of two"
-    AMPDUS & !draining
+    AMPDUS & !draining & !update_pending()
     & (fcs_ok | size = 1)
     & !(first = second & first_k = second_k)
     & !peer_acked[first][add(peer_start[first], first_k) % WINDOW]
     & !peer_acked[second][add(peer_start[second], second_k) % WINDOW]
-    & near_waiting(first, add(peer_start[first], first_k + 1))
-    & near_waiting(second, add(peer_start[second], second_k + 1))
   ==>
   begin
     receive_in_ampdu(first, add(peer_start[first], first_k), fcs_ok, size);
@@ -345,12 +428,14 @@ ruleset first : session_t; first_k : slot_t; fcs_ok : boolean; size : size_t;
     end;
     undefine ampdu_session;
     ampdu_block_ack := false;
+    rotate(first);
+    rotate(second);
   end;
 end;
 
 ruleset s : session_t; delivered : boolean do
   rule "BAR"
-    GIVE_UPS & !draining & near_waiting(s, add(peer_start[s], WINDOW))
+    GIVE_UPS & !draining & !update_pending()
   ==>
   begin
     if later(peer_start[s], win_start[s]) then
@@ -359,6 +444,7 @@ ruleset s : session_t; delivered : boolean do
     if delivered then
       block_ack(s);
     end;
+    rotate(s);
   end;
 end;
 
@@ -380,19 +466,21 @@ end;
 
 -- RELEASE ENGINE
 
-ruleset s : session_t do
-  rule "release"
-    exists i : list_index_t do
-      i < list_length[s] & !later(list[s][i].sn, release_pointer[s])
-    endexists
-  ==>
-  var pick : list_index_t;
-  var found : boolean;
-  var f : flight_t;
-  begin
-    found := false;
-    for i : list_index_t do
-      if i < list_length[s] & !later(list[s][i].sn, release_pointer[s]) then
+-- A walk picks the first listed MPDU, in arrival order, of the smallest SN counted from the list's oldest
+-- unreleased SN. By the old rule it picks the earliest MPDU that is not later than the pointer.
+function walk_pick(s : session_t) : list_index_t;
+var pick : list_index_t;
+var found : boolean;
+begin
+  pick := 0;
+  found := false;
+  for i : list_index_t do
+    if i < list_length[s] then
+      if RELEASE_FROM_OLDEST then
+        if offset(list[s][i].sn, oldest_unreleased[s]) < offset(list[s][pick].sn, oldest_unreleased[s]) then
+          pick := i;
+        end;
+      elsif !later(list[s][i].sn, release_pointer[s]) then
         if !found then
           pick := i;
           found := true;
@@ -401,14 +489,44 @@ ruleset s : session_t do
         end;
       end;
     end;
-    if !later_than_released(s, list[s][pick].sn) then
-      error "MPDU released out of SN order";
+  end;
+  return pick;
+end;
+
+-- The block releases the picked MPDU when it lies from the oldest unreleased SN up to the pointer.
+function walk_releases(s : session_t) : boolean;
+var n : sn_t;
+begin
+  n := list[s][walk_pick(s)].sn;
+  if RELEASE_FROM_OLDEST then
+    return offset(n, oldest_unreleased[s]) < offset(release_pointer[s], oldest_unreleased[s])
+      | n = release_pointer[s];
+  end;
+  return !later(n, release_pointer[s]);
+end;
+
+ruleset s : session_t do
+  rule "release"
+    list_length[s] > 0 & walk_releases(s)
+  ==>
+  var pick : list_index_t;
+  var e : entry_t;
+  var f : flight_t;
+  begin
+    pick := walk_pick(s);
+    e := list[s][pick];
+    if !e.passed & e.sn != release_pointer[s] then
+      error "MPDU released before it is due";
     end;
-    if list[s][pick].sn = release_pointer[s] then
-      release_pointer[s] := add(release_pointer[s], 1);
+    for i : list_index_t do
+      if i < list_length[s] & i != pick then
+        if position(list[s][i], release_pointer[s]) < position(e, release_pointer[s]) then
+          error "MPDU released out of SN order";
+        end;
+      end;
     end;
-    f.session := s;
-    f.mpdu := list[s][pick];
+
+    f.size := e.size;
     f.taken := 0;
     f.repeat := false;
     f.held := false;
@@ -421,6 +539,23 @@ ruleset s : session_t do
     end;
     list_length[s] := list_length[s] - 1;
     undefine list[s][list_length[s]];
+
+    if e.sn = release_pointer[s] then
+      advance_pointer(s, add(e.sn, 1));
+    end;
+    if list_length[s] = 0 then
+      oldest_unreleased[s] := release_pointer[s];
+    else
+      oldest_unreleased[s] := add(e.sn, 1);
+    end;
+  end;
+
+  rule "walk finds nothing due"
+    RELEASE_FROM_OLDEST & list_length[s] > 0 & !walk_releases(s)
+    & oldest_unreleased[s] != release_pointer[s]
+  ==>
+  begin
+    oldest_unreleased[s] := release_pointer[s];
   end;
 end;
 
@@ -458,7 +593,7 @@ rule "core sees the read pointer"
   flight_length > 0 & flight[0].taken = MPDU_WORDS
 ==>
 begin
-  free := free + flight[0].mpdu.size;
+  free := free + flight[0].size;
   for i : list_index_t do
     if i + 1 < flight_length then
       flight[i] := flight[i + 1];
@@ -470,9 +605,11 @@ end;
 
 -- STATE LINK
 
+-- The emulator keeps an update less than half the SN space past WinStart, unless UPDATES_PAST_HALF
 ruleset s : session_t; k : 1..UPDATE_REACH do
   rule "emulator sends a window update"
     WINDOW_UPDATES & !draining & !message_valid
+    & (UPDATES_PAST_HALF | offset(add(release_pointer[s], k), win_start[s]) < HALF)
   ==>
   begin
     message_valid := true;
@@ -499,24 +636,21 @@ rule "core takes a state message"
 ==>
 var s : session_t;
 var n : sn_t;
-var target : sn_t;
 begin
   s := message.session;
   switch message.kind
     case WINDOW_UPDATE:
-      target := message.sn;
-      if UPDATE_LIMIT & later(target, add(win_start[s], WINDOW)) then
-        target := add(win_start[s], WINDOW);
-      end;
-      if later(target, release_pointer[s]) then
+      if later(message.sn, release_pointer[s]) then
         n := release_pointer[s];
-        while n != target do
-          if !waiting(s, n) & !behind(n, peer_start[s]) then
+        -- An SN behind the peer's window is one that the peer is done with, unless updates may run
+        -- half the SN space ahead of the peer.
+        while n != message.sn do
+          if !accepted(s, n) & (UPDATES_PAST_HALF | !behind(n, peer_start[s])) then
             waived[s][n] := true;
           end;
           n := add(n, 1);
         end;
-        release_pointer[s] := target;
+        move_pointer(s, message.sn);
       end;
     case PAUSE:
       paused[s] := true;
@@ -550,9 +684,10 @@ end;
 -- DRAINING
 
 -- From any state the buffer must drain when the peer only retries the SN at each release pointer, at the
--- largest size, or sends a BAR for what it gave up, and the emulator takes every word and resumes every
--- session. A drain that stops short leaves a state whose every rule returns to it, which the checker
--- reports as a deadlock.
+-- largest size, or sends a BAR for what it gave up, and the emulator takes every word, resumes every
+-- session and, where the peer cannot retry at the pointer, updates the pointer to the next listed MPDU.
+-- A drain that stops short leaves a state whose every rule returns to it, which the checker reports as
+-- a deadlock.
 rule "start draining"
   !draining
 ==>
@@ -560,11 +695,34 @@ begin
   draining := true;
 end;
 
+function retry_at_pointer(s : session_t) : boolean;
+begin
+  return list_length[s] > 0 & !paused[s]
+    & in_peer_window(s, release_pointer[s]) & !peer_acked[s][release_pointer[s] % WINDOW];
+end;
+
+-- Index of the listed MPDU that is nearest after the pointer
+function next_waiting(s : session_t) : list_index_t;
+var pick : list_index_t;
+var found : boolean;
+begin
+  found := false;
+  for i : list_index_t do
+    if i < list_length[s] & !list[s][i].passed & list[s][i].sn != release_pointer[s] then
+      if !found then
+        pick := i;
+        found := true;
+      elsif offset(list[s][i].sn, release_pointer[s]) < offset(list[s][pick].sn, release_pointer[s]) then
+        pick := i;
+      end;
+    end;
+  end;
+  return pick;
+end;
+
 ruleset s : session_t do
   rule "retry at the release pointer"
-    draining & list_length[s] > 0 & !paused[s]
-    & in_peer_window(s, release_pointer[s]) & !peer_acked[s][release_pointer[s] % WINDOW]
-    & near_waiting(s, add(release_pointer[s], 1))
+    draining & !update_pending() & retry_at_pointer(s)
   ==>
   var n : sn_t;
   begin
@@ -573,15 +731,16 @@ ruleset s : session_t do
       peer_acknowledged(s, n);
       peer_advance(s);
     end;
+    rotate(s);
   end;
 
   rule "BAR for what the peer gave up"
-    draining & list_length[s] > 0 & later(peer_start[s], win_start[s])
-    & near_waiting(s, add(peer_start[s], WINDOW))
+    draining & !update_pending() & list_length[s] > 0 & later(peer_start[s], win_start[s])
   ==>
   begin
     move_window(s, peer_start[s]);
     block_ack(s);
+    rotate(s);
   end;
 
   rule "resume"
@@ -592,6 +751,19 @@ ruleset s : session_t do
     message.kind := RESUME;
     message.session := s;
     message.sn := 0;
+  end;
+
+  rule "window update to the next listed MPDU"
+    draining & WINDOW_UPDATES & !message_valid & !paused[s] & !retry_at_pointer(s)
+    & exists i : list_index_t do
+        i < list_length[s] & !list[s][i].passed & list[s][i].sn != release_pointer[s]
+      endexists
+  ==>
+  begin
+    message_valid := true;
+    message.kind := WINDOW_UPDATE;
+    message.session := s;
+    message.sn := list[s][next_waiting(s)].sn;
   end;
 end;
 
@@ -617,7 +789,7 @@ begin
   end;
   for i : list_index_t do
     if i < flight_length then
-      count := count + flight[i].mpdu.size;
+      count := count + flight[i].size;
     end;
   end;
   return count;
@@ -626,23 +798,19 @@ end;
 invariant "every page free or held by one MPDU"
   free + held_pages() = PAGES;
 
-invariant "release pointer within WinSize of WinStart"
-  forall s : session_t do
-    offset(release_pointer[s], win_start[s]) <= WINDOW
+invariant "every MPDU that the pointer passed is due for the release engine"
+  RELEASE_FROM_OLDEST -> forall s : session_t do
+    forall i : list_index_t do
+      (i < list_length[s] & list[s][i].passed)
+      -> offset(list[s][i].sn, oldest_unreleased[s]) < offset(release_pointer[s], oldest_unreleased[s])
+    endforall
   endforall;
 
 -- SCENARIOS THAT THE RUN MUST REACH
 
 cover "window moved past an MPDU still listed"
   exists s : session_t do
-    exists i : list_index_t do i < list_length[s] & behind(list[s][i].sn, release_pointer[s]) endexists
-  endexists;
-
-cover "late retry of an SN that a window update skipped, acknowledged and not kept"
-  WINDOW_UPDATES -> exists s : session_t do
-    exists k : slot_t do
-      bitmap[s][add(win_start[s], k) % WINDOW] & waived[s][add(win_start[s], k)]
-    endexists
+    exists i : list_index_t do i < list_length[s] & list[s][i].passed endexists
   endexists;
 
 cover "emulator reset with two MPDUs on the release link"
@@ -650,3 +818,15 @@ cover "emulator reset with two MPDUs on the release link"
 
 cover "fewer free pages than the reserve"
   free < RESERVE;
+
+cover "pointer half the SN space past a listed MPDU"
+  WINDOW_UPDATES -> exists s : session_t do
+    exists i : list_index_t do
+      i < list_length[s] & list[s][i].passed & offset(release_pointer[s], list[s][i].sn) >= HALF
+    endexists
+  endexists;
+
+cover "pointer more than WinSize past WinStart with an MPDU listed"
+  WINDOW_UPDATES -> exists s : session_t do
+    offset(release_pointer[s], win_start[s]) > WINDOW & list_length[s] > 0
+  endexists;

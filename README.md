@@ -55,6 +55,11 @@ since commit 3be6b13.
   budgets; a bounded proof of one found no counterexample but did not finish.
 - The ECO stage's own timing reads ss setup 0.19 ns below sign-off's on the ECO (+0.143 against +0.330 ns); it only
   steers the repairs.
+- The protocol model now runs the specification's release rules and found two limits that the specification did
+  not state: window updates must stay under 2,048 SNs past `WinStart`, and the pointer and every listed MPDU under
+  4,096 past the list's oldest unreleased SN. The interface specification now states both, and the release beyond
+  them is not defined; the bench has no case there (doc/protocol_models.rst). The model's two-session run still
+  leaves out give-ups, window updates, pauses and resets, which take it past its five-minute limit.
 - Timing models of the `shift` mode are not made.
 - The locked limits give a planned size of 72,000 cells, twice the 36,000 of the specification; that bar is looser
   than the specification, not tighter.
