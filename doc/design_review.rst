@@ -298,8 +298,11 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - The interface specification gives the TX port's reset values, the rules of PM-2 and PM-3 as the block behaves,
        and the release timing (7 + 2n cycles a walk of n MPDUs, then 12 cycles to an idle release port). The model
        and bench use exactly those bounds. The reset check catches the vector mutant. The last three survivors are
-       argued below.
-     - every bench run, ``+test=reset_core``, ``+test=emulator``, mutation run (28 of 30 and 19 of 20 caught)
+       argued below. The protocol model, run on the PM-2 and PM-3 rules as the block behaves, found the limits under
+       which they hold (updates under 2,048 SNs past ``WinStart``, pointer and listed MPDUs under 4,096 past the
+       oldest unreleased SN), and the specification now states them.
+     - every bench run, ``+test=reset_core``, ``+test=emulator``, mutation run (28 of 30 and 19 of 20 caught),
+       ``make model`` and ``make model-counterexamples``
      - fixed
    * - F8
      - The ECO plan banned only ``dlygate4sd*``, ``clkbuf_1`` and ``mux4_*``, and the trial would swap each delay gate
