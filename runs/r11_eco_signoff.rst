@@ -135,6 +135,21 @@ ss, from the r07 copy), which was removed, and on the record, which had no row f
      - 3.145, 708
      - 3.160, 800
 
+The worst setup path is the same on both levels, from the link-data registers to the link RAM's port-1 chip select
+through an ``or4_2`` that drives the select's long net (estimate: an SRAM path). In the ECO its arrival is 1.28 ns
+later, from the raised wire capacitance and the slew buffers of the limits step on the register's output::
+
+    Startpoint: u_buffer_manager.link_data[18]$_DFF_P_ (clk_core)
+    Endpoint: u_link_ram.u_sram (falling edge-triggered flip-flop clocked by clk_core)
+         2   89.8347    0.4105    1.0466    6.5864 ^ u_buffer_manager.link_data[18]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_4)
+         1  120.1684    0.9141    1.0842    8.5035 ^ load_slew18781/X (sky130_fd_sc_hd__buf_2)
+         2  158.6640    0.9277    2.5106   12.3491 v _23432_/X (sky130_fd_sc_hd__or4_2)
+         1  173.0353    1.2321    1.2758   15.8580 ^ rebuffer4735/Y (sky130_fd_sc_hd__inv_2)
+                        0.2520    0.0010   16.6110 ^ u_link_ram.u_sram/csb1 (sky130_sram_1kbyte_1rw1r_32x256_8)
+                                            0.3304   slack (MET)
+
+On the frozen layout the same path starts at ``link_data[27]`` and arrives at 15.33 ns, with 1.288 ns of slack.
+
 The ECO's frozen check passes its nine items, with the 25 larger clock leaf drivers as the clock tree's listed
 exceptions. The hand-off views of both levels were made from these layouts (integration notes, section Views of
 both levels), and the reply latency on the ECO's netlist is 12 cycles worst, as on the frozen one.
