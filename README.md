@@ -30,7 +30,7 @@ change, the session count (30, commit 1a48333, reason in its message and in the 
 | slew, load, fanout | Liberty and SDC limits | met | met | r11 |
 | static IR drop, fed at the met5 straps' ends | 3% per rail, 6 mW per SRAM | 0.12% on the worst rail (2.08 mV), estimate | 0.12% (2.09 mV), estimate | r11 |
 | DRC, LVS, antennas, router markers | clean | clean | clean | r11 |
-| outline | 3:2 at 48% starting utilization (die at most 3,581,000 um2) | 3:2 at 42%, die 1,566.30 x 2,350.08 um, 3,680,930 um2 (pending) | as frozen (pending) | r08, r09 |
+| outline | 3:2 at 48% starting utilization (die at most 3,581,000 um2) | 3:2 at 42%, die 1,566.30 x 2,350.08 um, 3,680,930 um2 (pending) | as frozen (pending) | r08, r09, r12 |
 | size | about 36,000 cells | 31,200 synthesized, 36,623 placed before the clock tree, 41,607 routed without fill or taps | 43,220 routed without fill or taps | r09, r11 |
 | banned cells and edits | none banned, at most 8% edited | 175 delay cells (the frozen kit allows them) | no banned cell; 1,903 edits against 3,328 (8% of 41,607) | r11 |
 | layers | signals met1 to met4, power met4 and met5 | as specified | as specified, grid unchanged | r11 |
@@ -47,8 +47,9 @@ since commit 3be6b13.
 ## Open
 
 - Outline: 42% utilization, not 48%. About 570 nets must cross each page row through the spine, which offers 549
-  tracks at 48%; three kinds of floorplan were tried at 48% (run r08), and 45% left 147,436 markers after three
-  detailed rounds (run r09). Listed in signoff/pending with the die area, for both levels.
+  tracks at 48%; three kinds of floorplan were tried at 48% (run r08). The best of them, routed in detail at 48%,
+  left 214,562 markers after four rounds (run r12), and 45% left 147,436 after three (run r09). Listed in
+  signoff/pending with the die area, for both levels.
 - Clock trees: `clk_core` reaches its registers 4.72 ns after its pin at ss with 0.60 ns of skew (5.03 ns and 0.79 ns
   in the ECO); the aim of 2.5 ns is not reached (doc/plan.rst, Clock trees, says why).
 - Mutants: three survive, each argued in doc/design_review.rst to show nothing at the ports for inputs within their
