@@ -243,9 +243,10 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
        were tried at 48%: the columns with a placement region for the session table and APB registers (refused by the
        placer for lack of rows), page RAMs turned into side columns with a centre stack (1,059 nets on 600 tracks
        across the stack, 67,089 tracks short), and a landscape outline (the macros do not fit). The columns as built
-       read 1.04 nets a track at 48% and 0.88 at 40%, where they route. The next floors were routed in detail: 42%
-       closed and is now the outline, 45% did not. The outline miss stays listed with the 42% figure.
-     - runs r08 and r09, ``make cut-lines``
+       read 1.04 nets a track at 48% and 0.88 at 40%, where they route. The best of the three, the columns as built,
+       was routed in detail at 48% and left 214,562 markers after four rounds. The next floors were routed in detail:
+       42% closed and is now the outline, 45% did not. The outline miss stays listed with the 42% figure.
+     - runs r08, r09 and r12, ``make cut-lines``
      - open, listed
    * - F2
      - The session count was set to 32 because the bench failed at 30, which proved to be a simulator fault, though 30

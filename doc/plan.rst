@@ -476,8 +476,9 @@ third of the cells. At 40% the spine offers 667 tracks and the design routed at 
 - a landscape outline of the same area: the ten macros do not fit unturned (a row of two page RAMs and both small
   RAMs is 2,325.8 um wide against 2,317.4 um).
 
-The next floors were then routed in detail at 30 sessions (run r09). 42% routed with no marker left after three
-rounds, and 45% did not close. The floorplan is therefore sized at 42%, a die 2.8% larger in area than the
+The column floorplan as built was then routed in detail at 48% and 30 sessions (run r12): 1.05 and 1.17 nets a
+track at page rows 2 and 4, and 214,562 markers after four rounds. The next floors were routed in detail too (run
+r09). 42% routed with no marker left after three rounds, and 45% did not close. The floorplan is therefore sized at 42%, a die 2.8% larger in area than the
 3,581,000 um2 of the specification's 48% outline, and the miss stands in the sign-off pending list with these runs as its reason.
 
 Routability-driven placement swells the cells where the routes crowd, which are the corners of the bitmap and link
