@@ -86,11 +86,22 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # Placed cells include port buffers and repair, so the band above the target is the repair allowance.
+# The clock trees and the repairs after routing add about six points more (run r11: 45.3% placed,
+# 49.6% with the trees, 50.9% routed), so a routed layout is allowed two points more.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set allowance [expr {$routed ? 10.0 : 8.0}]
 set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set placed_utilization [expr {100.0 * $cell_area / $free}]
 set target [expr {100.0 * $utilization}]
-verdict utilization [expr {$placed_utilization >= $target - 1.0 && $placed_utilization <= $target + 8.0}] \
-  [format "%.1f%% of the core less macros, target %.0f%% at synthesis" $placed_utilization $target]
+verdict utilization [expr {$placed_utilization >= $target - 1.0 && $placed_utilization <= $target + $allowance}] \
+  [format "%.1f%% of the core less macros, %s, target %.0f%% at synthesis and up to %.0f points more" \
+    $placed_utilization [expr {$routed ? "routed" : "placed"}] $target $allowance]
 
 # MACROS
 set orient_faults {}
