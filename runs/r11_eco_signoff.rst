@@ -154,4 +154,16 @@ The ECO's frozen check passes its nine items, with the 25 larger clock leaf driv
 exceptions. The hand-off views of both levels were made from these layouts (integration notes, section Views of
 both levels), and the reply latency on the ECO's netlist is 12 cycles worst, as on the frozen one.
 
-Not run: a whole ``make signoff`` from a clean checkout at this commit, which the release run does.
+Clean checkout
+--------------
+
+``make signoff`` then ran from a clean checkout of commit 0e214ef in 95 minutes on 8 threads. The ECO's route took
+the same rounds and markers, and both sign-off runs gave the same figures and verdicts (28 and 29 passed there, since
+the lock check is not applicable outside the working tree). Of the own checks, the layout check failed::
+
+    FAIL utilization: 50.9% of the core less macros, target 42% at synthesis
+
+Its band of 8 points above the target was set for the placed design (45.3%). The clock trees bring it to 49.6% and
+the routed repairs to 50.9%, so a routed layout now has 10 points. At commit de2c234 the same build folder ran
+``make signoff`` again, every stage up to date, and the own checks passed 9 of 9. The bad layout case still fails
+utilization.

@@ -41,8 +41,9 @@ change, the session count (30, commit 1a48333, reason in its message and in the 
 
 Slow-corner figures on SRAM paths, and the power and IR drop, are estimates, because the SRAMs have typical-only
 views (timed with a 10% derate). The figures of run r11 come from the whole sign-off runs on the layouts that the
-flow and the ECO at commit aa123b7 made (runs/r11_eco_signoff.rst, runs/signoff.csv); the frozen stages are unchanged
-since commit 3be6b13.
+flow and the ECO at commit aa123b7 made (runs/r11_eco_signoff.rst, runs/signoff.csv). `make signoff` from a clean
+checkout of commit 0e214ef and again at commit de2c234, tagged 1.0, gave the same figures and verdicts, and its own
+checks passed at de2c234 (runs/release_1.0.rst).
 
 ## Open
 
