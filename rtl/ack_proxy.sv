@@ -130,8 +130,9 @@ module ack_proxy
   logic [255:0]                        bitmap;
   logic                                reply_busy;
 
-  logic [SESSIONS-1:0]                 list_nonempty;
-  logic [SESSIONS-1:0][SN_BITS-1:0]    release_pointer;
+  session_t                            access_session;
+  sn_t                                 access_pointer;
+  logic                                access_nonempty;
   logic [8:0]                          free_pages;
 
   logic                                rel_valid;
@@ -242,8 +243,9 @@ module ack_proxy
     .session_start_sn        (session_start_sn),
     .session_disable_valid   (session_disable_valid),
     .session_disable         (session_disable),
-    .list_nonempty           (list_nonempty),
-    .release_pointer         (release_pointer),
+    .access_session          (access_session),
+    .access_pointer          (access_pointer),
+    .access_nonempty         (access_nonempty),
     .reg_session_request     (reg_session_request),
     .reg_session_write       (reg_session_write),
     .reg_session_address     (reg_session_address),
@@ -355,8 +357,9 @@ module ack_proxy
     .link_read_data        (link_read_data),
     .reserve_pages         (reserve_pages),
     .free_pages            (free_pages),
-    .list_nonempty         (list_nonempty),
-    .release_pointer       (release_pointer),
+    .access_session        (access_session),
+    .access_pointer        (access_pointer),
+    .access_nonempty       (access_nonempty),
     .count_no_buffer       (count_no_buffer),
     .count_released        (count_released)
   );

@@ -23,8 +23,11 @@ module buffer_lists
   input  logic                             state_valid,
   input  logic [31:0]                      state_data,
 
-  output logic [SESSIONS-1:0]              list_nonempty,
-  output logic [SESSIONS-1:0][SN_BITS-1:0] release_pointer,
+  input  session_t                         access_session,      // session of a session register access
+  output sn_t                              access_pointer,
+  output logic                             access_nonempty,
+  input  session_t                         lookup_session,
+  output sn_t                              lookup_pointer,
 
   input  logic                             link_port_soon,      // a page link may take port 0 of the link RAM next cycle
   output logic                             link_write_valid,    // bytes 1 to 3 of the link word
@@ -263,8 +266,14 @@ module buffer_lists
     assign draining[s] = entry_draining;
   end
 
-  assign list_nonempty = nonempty | disable_pending;
-  assign release_pointer = pointer;
+  // SELECTED ENTRIES
+  // Only the selected values leave the unit, so no per-session vector runs to the session banks.
+  logic [SESSIONS-1:0] access_select;
+
+  assign access_select = decode(access_session);
+  assign access_pointer = select_sn(pointer, access_select);
+  assign access_nonempty = select_bit(nonempty | disable_pending, access_select);
+  assign lookup_pointer = select_sn(pointer, decode(lookup_session));
 
   // VERDICT QUEUE
   // An entry is pushed at every MPDU end and takes its verdict in order. The verdict pointer counts

@@ -58,8 +58,9 @@ module buffer_manager
   // CONFIGURATION AND STATUS
   input  logic [8:0]                       reserve_pages,
   output logic [8:0]                       free_pages,
-  output logic [SESSIONS-1:0]              list_nonempty,
-  output logic [SESSIONS-1:0][SN_BITS-1:0] release_pointer,
+  input  session_t                         access_session,
+  output sn_t                              access_pointer,
+  output logic                             access_nonempty,
   output logic                             count_no_buffer,
   output logic                             count_released
 );
@@ -95,6 +96,7 @@ module buffer_manager
   page_t      entry_page;
   logic [8:0] entry_pages;
   logic       entry_stored;
+  sn_t        lookup_pointer;
 
   assign store_done_valid = mpdu_end_valid;
 
@@ -110,7 +112,7 @@ module buffer_manager
     .store_ok           (store_ok),
     .reserve_pages      (reserve_pages),
     .free_pages         (free_pages),
-    .release_pointer    (release_pointer),
+    .lookup_pointer     (lookup_pointer),
     .next_valid         (next_valid),
     .next_page          (next_page),
     .allocate           (allocate),
@@ -214,8 +216,11 @@ module buffer_manager
     .session_disable       (session_disable),
     .state_valid           (state_valid),
     .state_data            (state_data),
-    .list_nonempty         (list_nonempty),
-    .release_pointer       (release_pointer),
+    .access_session        (access_session),
+    .access_pointer        (access_pointer),
+    .access_nonempty       (access_nonempty),
+    .lookup_session        (lookup.session),
+    .lookup_pointer        (lookup_pointer),
     .link_port_soon        (chain_write_soon),
     .link_write_valid      (list_write_valid),
     .link_write_page       (list_write_page),

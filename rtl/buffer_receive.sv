@@ -15,7 +15,7 @@ module buffer_receive
 
   input  logic [8:0]                       reserve_pages,
   input  logic [8:0]                       free_pages,
-  input  logic [SESSIONS-1:0][SN_BITS-1:0] release_pointer,
+  input  sn_t                              lookup_pointer,      // release pointer of lookup.session
   input  logic                             next_valid,
   input  page_t                            next_page,
   output logic                             allocate,
@@ -51,16 +51,6 @@ module buffer_receive
   function automatic logic kept_class(input frame_class_t class_code);
     return (class_code == CLASS_GROUP) || (class_code == CLASS_QOS_DATA) || (class_code == CLASS_PLAIN);
   endfunction
-
-  // RELEASE POINTER OF THE LOOKUP
-  sn_t lookup_pointer;
-
-  always_comb begin
-    lookup_pointer = '0;
-    for (int s = 0; s < SESSIONS; s++) begin
-      lookup_pointer = lookup_pointer | (release_pointer[s] & {SN_BITS{lookup.session == session_t'(s)}});
-    end
-  end
 
   // LOOKUP
   logic lookup_now;

@@ -28,8 +28,9 @@ module session_table
   output sn_t                              session_start_sn,
   output logic                             session_disable_valid,
   output session_t                         session_disable,
-  input  logic [SESSIONS-1:0]              list_nonempty,
-  input  logic [SESSIONS-1:0][SN_BITS-1:0] release_pointer,
+  output session_t                         access_session,
+  input  sn_t                              access_pointer,      // release pointer of access_session
+  input  logic                             access_nonempty,     // MPDUs of access_session are buffered
   input  logic                             reg_session_request,
   input  logic                             reg_session_write,
   input  logic [11:0]                      reg_session_address,
@@ -63,7 +64,6 @@ module session_table
   logic                  write_waiting;
   logic                  write_now;
   logic                  read_now;
-  session_t              access_session;
   logic [INDEX_BITS-1:0] access_index;
   logic [1:0]            access_offset;
   logic                  access_mapped;
@@ -112,7 +112,7 @@ module session_table
         OFFSET_CTRL: begin
           if (!enable_bit) begin
             do_fields = 1'b1;
-          end else if (list_nonempty[access_index]) begin
+          end else if (access_nonempty) begin
             write_error = 1'b1;
           end else begin
             do_enable = 1'b1;
@@ -302,8 +302,8 @@ module session_table
         OFFSET_TA_HI: read_data[15:0] = entry_ta_high[access_index];
         OFFSET_SN: begin
           read_data[11:0] = entry_win_start[access_index];
-          read_data[27:16] = release_pointer[access_index];
-          read_data[30] = list_nonempty[access_index];
+          read_data[27:16] = access_pointer;
+          read_data[30] = access_nonempty;
           read_data[31] = entry_paused[access_index];
         end
       endcase
