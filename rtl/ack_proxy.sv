@@ -87,7 +87,7 @@ module ack_proxy
   logic [47:0]                         own_address;
   logic [7:0]                          sifs;
   logic [8:0]                          reserve_pages;
-  logic [RATE_ENTRIES-1:0][31:0]       rate_table;
+  logic [31:0]                         rate_entry;
 
   logic                                ppdu_start;
   ppdu_info_t                          ppdu_info;
@@ -302,7 +302,7 @@ module ack_proxy
     .bitmap              (bitmap),
     .own_address         (own_address),
     .sifs                (sifs),
-    .rate_table          (rate_table),
+    .rate_entry          (rate_entry),
     .reply_busy          (reply_busy),
     .phy_tx_valid        (phy_tx_valid),
     .phy_tx_ready        (phy_tx_ready),
@@ -407,7 +407,8 @@ module ack_proxy
     .own_address            (own_address),
     .sifs                   (sifs),
     .reserve_pages          (reserve_pages),
-    .rate_table             (rate_table),
+    .reply_rate_index       (reply_request.rate_index),
+    .reply_rate_entry       (rate_entry),
     .reg_session_request    (reg_session_request),
     .reg_session_write      (reg_session_write),
     .reg_session_address    (reg_session_address),

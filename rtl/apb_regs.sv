@@ -23,7 +23,8 @@ module apb_regs
   output logic [47:0]                   own_address,
   output logic [7:0]                    sifs,
   output logic [8:0]                    reserve_pages,
-  output logic [RATE_ENTRIES-1:0][31:0] rate_table,
+  input  logic [3:0]                    reply_rate_index,
+  output logic [31:0]                   reply_rate_entry,   // RATE[reply_rate_index]
 
   // SESSION REGISTERS
   output logic                          reg_session_request,
@@ -572,6 +573,8 @@ module apb_regs
 
   // RATE TABLE
   // Bits 7:4 of each entry are reserved, read as zero and are not stored
+  logic [RATE_ENTRIES-1:0][31:0] rate_table;
+
   for (genvar entry = 0; entry < RATE_ENTRIES; entry++) begin : g_rate
     logic        rate_clk;
     logic [3:0]  rate_index;
@@ -596,6 +599,9 @@ module apb_regs
 
     assign rate_table[entry] = {airtime, 4'd0, rate_index};
   end
+
+  // The reply's entry is selected here, so only the one entry runs to the reply builder.
+  assign reply_rate_entry = rate_table[reply_rate_index];
 
   // ASSERTIONS
   pready_in_access : assert property (@(posedge clk_apb) disable iff (!apb_rst_n)

@@ -11,7 +11,7 @@ module reply_builder
   input  logic [255:0]                  bitmap,
   input  logic [47:0]                   own_address,
   input  logic [7:0]                    sifs,
-  input  logic [RATE_ENTRIES-1:0][31:0] rate_table,
+  input  logic [31:0]                   rate_entry,         // RATE[reply_request.rate_index]
   output logic                          reply_busy,
 
   output logic                          phy_tx_valid,
@@ -54,12 +54,9 @@ module reply_builder
   // REPLY GAPS
   // The rate index holds for the whole PPDU, so SIFS plus each airtime is registered ahead of
   // the request, which then only subtracts the received duration.
-  logic [31:0] rate_entry;
   logic [8:0]  gap_ack;
   logic [8:0]  gap_ba64;
   logic [8:0]  gap_ba256;
-
-  assign rate_entry = rate_table[reply_request.rate_index];
 
   always_ff @(posedge clk) begin
     gap_ack   <= {1'b0, sifs} + {1'b0, rate_entry[15:8]};
