@@ -10,6 +10,7 @@
     "rtl/ram_256x32.sv",
     "rtl/ram_512x32.sv",
     "rtl/rx_parser.sv",
+    "rtl/session_bank.sv",
     "rtl/session_table.sv",
     "rtl/scoreboard.sv",
     "rtl/reply_builder.sv",

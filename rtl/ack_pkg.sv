@@ -75,6 +75,17 @@ package ack_pkg;
     logic         paused;
   } lookup_t;
 
+  // BANK RESULT, SESSION BANK TO THE BANK CHOICE OF THE SESSION TABLE
+  typedef struct packed {
+    logic       hit;                            // an enabled entry of the bank matched TA and TID
+    session_t   session;                        // the lowest such entry, 0 on a miss
+    logic       bitmap_256;
+    logic [8:0] win_size;
+    sn_t        win_start;
+    logic       fresh;
+    logic       paused;
+  } bank_result_t;
+
   // END OF AN MPDU, PARSER TO SCOREBOARD AND BUFFER MANAGER
   typedef struct packed {
     logic                   fcs_ok;             // FCS passed and the MPDU was not truncated

@@ -95,8 +95,10 @@ module ack_proxy
   logic                                rx_active;
   logic                                word_valid;
   mpdu_word_t                          word;
-  logic                                ta_valid;
-  logic [47:0]                         ta;
+  logic                                key_ta_valid;
+  logic [47:0]                         key_ta;
+  logic                                key_tid_valid;
+  logic [3:0]                          key_tid;
   logic                                header_valid;
   mpdu_header_t                        header;
   logic                                mpdu_end_valid;
@@ -203,8 +205,10 @@ module ack_proxy
     .rx_active             (rx_active),
     .word_valid            (word_valid),
     .word                  (word),
-    .ta_valid              (ta_valid),
-    .ta                    (ta),
+    .key_ta_valid          (key_ta_valid),
+    .key_ta                (key_ta),
+    .key_tid_valid         (key_tid_valid),
+    .key_tid               (key_tid),
     .header_valid          (header_valid),
     .header                (header),
     .mpdu_end_valid        (mpdu_end_valid),
@@ -220,8 +224,10 @@ module ack_proxy
     .clk                     (clk_core),
     .rst_n                   (core_rst_n),
     .test_enable             (scan_en),
-    .ta_valid                (ta_valid),
-    .ta                      (ta),
+    .key_ta_valid            (key_ta_valid),
+    .key_ta                  (key_ta),
+    .key_tid_valid           (key_tid_valid),
+    .key_tid                 (key_tid),
     .header_valid            (header_valid),
     .header                  (header),
     .lookup_valid            (lookup_valid),

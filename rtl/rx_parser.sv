@@ -19,8 +19,10 @@ module rx_parser
   output logic         rx_active,
   output logic         word_valid,
   output mpdu_word_t   word,
-  output logic         ta_valid,
-  output logic [47:0]  ta,
+  output logic         key_ta_valid,            // MPDU word 3 in the input register
+  output logic [47:0]  key_ta,
+  output logic         key_tid_valid,           // the classifying word in the input register
+  output logic [3:0]   key_tid,
   output logic         header_valid,
   output mpdu_header_t header,
   output logic         mpdu_end_valid,
@@ -290,6 +292,7 @@ module rx_parser
   logic [31:0] receiver_low;                    // RA bytes 0 to 3
   logic        receiver_own;
   logic [15:0] transmitter_low;                 // TA bytes 0 and 1
+  logic [47:0] ta;
   sn_t         sequence_number;
   logic        bar_frame;                       // control type, subtype 8
 
@@ -349,9 +352,16 @@ module rx_parser
     transmitter_low <= input_data[31:16];
   end
 
+  // LOOKUP KEY
+  // The key is taken from the input register, a cycle ahead of the header registers, so the
+  // session banks register their result in the cycle in which the header is registered and the
+  // lookup keeps its latency with a third stage.
+  assign key_ta_valid = capture_3;
+  assign key_ta = {input_data, transmitter_low};
+
   // The TA holds until the next MPDU's word 3.
   always_ff @(posedge capture_3_clk) begin
-    ta <= {input_data, transmitter_low};
+    ta <= key_ta;
   end
 
   always_ff @(posedge capture_sn_clk) begin
@@ -377,6 +387,8 @@ module rx_parser
   logic [1:0]   header_ack_policy;
 
   assign header_point = mpdu_word && (word_index_now == (bar_frame ? 3'd4 : 3'd6));
+  assign key_tid_valid = header_point;
+  assign key_tid = bar_frame ? input_data[15:12] : input_data[3:0];
 
   assign version_ok = frame_control[1:0] == 2'b00;
   assign both_ds = frame_control[8] && frame_control[9];
@@ -424,7 +436,7 @@ module rx_parser
       header_ack_policy <= '0;
     end else begin
       header_class <= class_now;
-      header_tid <= bar_frame ? input_data[15:12] : input_data[3:0];
+      header_tid <= key_tid;
       header_ack_policy <= bar_frame ? {1'b0, input_data[0]} : input_data[6:5];
     end
   end
@@ -458,7 +470,6 @@ module rx_parser
       word_first <= 1'b0;
       word_last <= 1'b0;
       truncated <= 1'b0;
-      ta_valid <= 1'b0;
       header_valid <= 1'b0;
       ppdu_start <= 1'b0;
       count_rx_ignored <= 1'b0;
@@ -468,7 +479,6 @@ module rx_parser
       word_first <= capture_0;
       word_last <= mpdu_word && mpdu_last;
       truncated <= !mpdu_whole;
-      ta_valid <= capture_3;
       header_valid <= header_point;
       ppdu_start <= start_accept;
       count_rx_ignored <= start_ignore;
