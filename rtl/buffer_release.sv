@@ -133,7 +133,7 @@ module buffer_release
   assign done_pages = flight_pages[flight_head[FLIGHT_BITS-1:0]];
 
   // READ PIPELINE
-  // A read issued in a cycle lands in the merge register at the end of the next one and enters the
+  // A read issued in a cycle lands in a merge register at the end of the next one and enters the
   // output queue a cycle later, so at most three words are on their way.
   logic       read_issue;
   page_t      read_page;
@@ -147,6 +147,8 @@ module buffer_release
   logic       merged_valid;
   logic       merged_first;
   logic       merged_last;
+  logic       merged_north;
+  logic       merged_south;
   logic [31:0] merged_data;
   logic [OUTPUT_BITS:0] output_count;
   logic       credit;
@@ -180,17 +182,78 @@ module buffer_release
     end
   end
 
-  logic merge_clk;
+  // READ MERGE BY POSITION
+  // Each register merges the RAMs that stand together: 0 and 4 in the north band, 3 and 7 in the
+  // south band, the rest beside the middle channels. Only the selection among the three follows
+  // the registers, so the read still lands one cycle after its issue.
+  logic        issued_north;
+  logic        issued_south;
+  logic        north_clk;
+  logic        south_clk;
+  logic        middle_clk;
+  logic [31:0] read_north;
+  logic [31:0] read_south;
+  logic [31:0] read_middle;
 
-  clock_gate u_merge_gate (
+  assign issued_north = issued_ram[1:0] == 2'd0;
+  assign issued_south = issued_ram[1:0] == 2'd3;
+
+  clock_gate u_north_gate (
     .clk         (clk),
-    .enable      (issued_valid),
+    .enable      (issued_valid && issued_north),
     .test_enable (test_enable),
-    .gated_clk   (merge_clk)
+    .gated_clk   (north_clk)
   );
 
-  always_ff @(posedge merge_clk) begin
-    merged_data <= page_read_data[issued_ram];
+  clock_gate u_south_gate (
+    .clk         (clk),
+    .enable      (issued_valid && issued_south),
+    .test_enable (test_enable),
+    .gated_clk   (south_clk)
+  );
+
+  clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (issued_valid && !issued_north && !issued_south),
+    .test_enable (test_enable),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge north_clk) begin
+    read_north <= issued_ram[2] ? page_read_data[4] : page_read_data[0];
+  end
+
+  always_ff @(posedge south_clk) begin
+    read_south <= issued_ram[2] ? page_read_data[7] : page_read_data[3];
+  end
+
+  always_ff @(posedge middle_clk) begin
+    case (issued_ram)
+      3'd1:    read_middle <= page_read_data[1];
+      3'd2:    read_middle <= page_read_data[2];
+      3'd5:    read_middle <= page_read_data[5];
+      default: read_middle <= page_read_data[6];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merged_north <= 1'b0;
+      merged_south <= 1'b0;
+    end else if (issued_valid) begin
+      merged_north <= issued_north;
+      merged_south <= issued_south;
+    end
+  end
+
+  always_comb begin
+    if (merged_north) begin
+      merged_data = read_north;
+    end else if (merged_south) begin
+      merged_data = read_south;
+    end else begin
+      merged_data = read_middle;
+    end
   end
 
   // DESCRIPTOR
