@@ -296,7 +296,6 @@ module rx_parser
   sn_t         sequence_number;
   logic        bar_frame;                       // control type, subtype 8
 
-  assign bar_frame = (frame_control[3:2] == 2'b01) && (frame_control[7:4] == 4'd8);
   assign capture_0 = mpdu_word && (word_index_now == 3'd0);
   assign capture_1 = mpdu_word && (word_index_now == 3'd1);
   assign capture_2 = mpdu_word && (word_index_now == 3'd2);
@@ -338,8 +337,11 @@ module rx_parser
     .gated_clk   (capture_sn_clk)
   );
 
+  // The BAR flag is decoded as it is captured, because it selects the TID of the lookup key on
+  // the way to the far session bank.
   always_ff @(posedge capture_0_clk) begin
     frame_control <= input_data[9:0];
+    bar_frame <= (input_data[3:2] == 2'b01) && (input_data[7:4] == 4'd8);
     duration <= input_data[31:16];
   end
 
