@@ -406,6 +406,7 @@ module apb_regs
   end
 
   // REGISTER DECODE
+  logic [RATE_ENTRIES-1:0][31:0] rate_table;
   logic        rate_selected;
   logic        counter_selected;
   logic        register_mapped;
@@ -573,8 +574,6 @@ module apb_regs
 
   // RATE TABLE
   // Bits 7:4 of each entry are reserved, read as zero and are not stored
-  logic [RATE_ENTRIES-1:0][31:0] rate_table;
-
   for (genvar entry = 0; entry < RATE_ENTRIES; entry++) begin : g_rate
     logic        rate_clk;
     logic [3:0]  rate_index;
