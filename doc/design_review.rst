@@ -320,9 +320,11 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
 Surviving mutants
 -----------------
 
-The last mutation run leaves three mutants uncaught. For each, no input within the port budgets shows a difference at
-the ports, for the reason below. A bounded proof of the second (32 frames, 25 minutes) found no counterexample but did
-not finish, so the arguments stand as written and not as proofs.
+The mutation run on the RTL of the 48% outline (``make mutants``, plan section RTL change for the 48% outline) leaves
+five mutants uncaught. For the first three below, and for the fifth, no input within the port budgets and the reset
+rules shows a difference at the ports, for the reason given. A bounded proof of the second (32 frames, 25 minutes)
+found no counterexample but did not finish, so the arguments stand as written and not as proofs. The fourth is a gap
+in the bench.
 
 - The clock pin of the state FIFO's entry-1 clock gate inverted: the entry loads ``emu_st_data`` at the falling edge
   of ``clk_emu`` instead of the next rising one. Its enable and data arrive within the 10 ns input budget, so at the
@@ -335,3 +337,11 @@ not finish, so the arguments stand as written and not as proofs.
 - ``rx_active`` cleared whenever ``ppdu_end`` is low: its only reader is the session table's write, which also needs
   ``scoreboard_busy`` low. The mutant differs only from the second cycle after the start of a PPDU, and from then on
   ``scoreboard_busy`` is high until at least two cycles after its end, so no session write moves.
+- The resume term of session 25 (``u_session_table.u_bank_1.g_entry[10].state_here`` held low): a resume message
+  would leave that session paused. The bench sends resume messages only for sessions 0 and 2, both in ``u_bank_0``,
+  so it does not see this. It is a real fault, and the bench is locked, so a pause and resume of a session in
+  ``u_bank_1`` waits for the next bench release.
+- ``request_lost`` of the APB slave not set in ``CORE_ACCESS`` when the synchronized request is already low. The
+  request stays low for at least the length of an APB reset (80 ns, six core cycles), so ``CORE_SESSION`` sets the
+  flag one cycle later, and the session table's acknowledge, which is registered from a request that is itself
+  registered in ``CORE_ACCESS``, comes no earlier than the cycle after that.

@@ -34,8 +34,9 @@ Units and data flow
        last word of 1 to 4 bytes, header decode and frame class
    * - ``session_table`` (``u_session_table``)
      - core
-     - ``SESSIONS`` entries in flops (30 in this design), TA and TID compared against every entry in two registered
-       stages
+     - ``SESSIONS`` entries in flops (30 in this design) in two banks, ``u_bank_0`` and ``u_bank_1``; TA and TID
+       compared against every entry in two registered stages in each bank, then the bank choice registered in the
+       middle
    * - ``scoreboard`` (``u_scoreboard``)
      - core
      - bitmap RAM, a 256-bit working register for the PPDU's session, SN classification, window moves, write-back
@@ -144,9 +145,9 @@ samples ``phy_rx_end``, as in Unit interfaces.
    * - E - 1
      - TID word on the pins
    * - E
-     - TID word in the input register
+     - TID word in the input register, TID compared in both session banks
    * - E + 1
-     - ``header_valid``
+     - ``header_valid``, bank choice
    * - E + 2
      - ``lookup_valid``, first bitmap read issued
    * - E + 3
@@ -522,11 +523,12 @@ OCV.
      - 12.5 - 6.25 - 1.1 x 0.529 - 0.375
      - 5.3 ns, about 5 after setup and OCV
      - wire from the macro pin and the page-RAM merge
-   * - address compare, two stages
+   * - address compare, three stages
      - one ``clk_core`` stage each
      - about 11.5 ns each
-     - TA against all 16 entries with fan-out buffered, then TID, enable, lowest match and the entry's attributes,
-       the hit vector registered
+     - in each bank the key's wire from the parser's input register, TA against the bank's entries, then TID, enable,
+       lowest match and the entry's attributes, registered in the bank; then the wire from the far bank and the bank
+       choice, registered beside the scoreboard
    * - emulator ports
      - 20 - 10 - 0.6
      - 9.4 ns
@@ -858,3 +860,82 @@ The RTL is frozen at commit 028a458, the first whose bench passes every run with
 rule, and at which lines and branches are covered at 98.8% and 97.8% with no exclusion. From there CI runs coverage
 and mutants at every landing. A later RTL change needs a reason from a report, a review or a failing test, named in its
 commit. The kit update's ECO leaves the frozen RTL as it is and carries any RTL change as a patch in ``eco/``.
+
+RTL change for the 48% outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reason for this change is the cut-line count of the 48% placement at 30 sessions (run r12). The line through
+page row 2 has 592 nets on 505 spine tracks and the line through page row 4 has 554 on 530. Only about 120 of each
+are SRAM pin nets. The rest join logic that the placer put beside the page rows to logic in the middle, and part of
+it is wide vectors drawn between units and read through one narrow selection. We changed the RTL so that the logic
+beside the page rows can be chosen and its interfaces are narrow:
+
+- Selections move to the unit that holds the registers, and only the selected value crosses. ``buffer_lists``
+  returns the release pointer and list flag of the session register access, 13 bits where the session table took
+  390, and the release pointer of the looked-up session to ``buffer_receive``. ``apb_regs`` returns the rate table
+  entry at the reply's rate index, where the reply builder took the whole table.
+- The session table stands in two banks of ``session_bank``. ``u_bank_0`` holds the lower ceil(``SESSIONS`` / 2)
+  sessions and ``u_bank_1`` the rest, for any ``SESSIONS`` from 8 to 32. Each bank has its entries, TA and TID
+  compare, lowest-hit encode, field selection, its own clock gates and a registered result, and exchanges about 200
+  nets with the middle: the lookup key, the register access and its answer, the session events and the result. The
+  bank choice is registered in the middle, beside the scoreboard whose bitmap RAM address it drives, so the far
+  bank's wire has a stage of its own.
+- The key leaves the parser from its input register, a cycle ahead of the header registers, so the third stage costs
+  no cycle. The immediate BAR's reply still leaves after 12 cycles, and every bound of the interface specification
+  holds as released. With the key a cycle later, the lookup of a QoS MPDU of 26 to 28 bytes, or of a BAR of 20,
+  would have come after its MPDU end. The BAR flag is registered with frame control, so the key's TID select is one
+  mux from flops.
+- The page read merge is split by position into ``read_north`` (page RAMs 0 and 4), ``read_south`` (3 and 7) and
+  ``read_middle`` (1, 2, 5 and 6), each with its own clock gate, and the selection follows the registers. A read
+  lands in the same cycle as before, so the release queue's credit is unchanged.
+
+Results on the changed RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 RTL
+     - changed RTL
+   * - bench runs passed (``make bench``)
+     - 12 of 12
+     - 12 of 12
+   * - ``reply_latency_cycles``, largest
+     - 12
+     - 12
+   * - ``rx_gbps``
+     - 2.56
+     - 2.56
+   * - lines and branches covered (``make coverage``)
+     - 98.8%, 97.8%
+     - 98.8%, 97.9%
+   * - mutants caught, all and control logic (``make mutants``)
+     - 28 of 30, 19 of 20 (run r11)
+     - 27 of 30, 18 of 20
+   * - synthesized cells, registers (``make synth``)
+     - 31,210, 9,146
+     - 31,587, 9,349
+   * - standard-cell area before the scan flops (``make synth``)
+     - 368,532 um2
+     - 375,185 um2
+   * - registers and clock gates of ``u_bank_0``, ``u_bank_1`` and the middle
+     - 2,631 in one table
+     - 1,308, 1,308 and 156
+   * - synthesized netlist against the RTL (``make equiv-synth``)
+     -
+     - equivalent
+
+The registers and clock gates of each bank take about 32,440 um2 of the 375,185. In the netlist the bank registers
+are named ``u_session_table.u_bank_0.*`` and ``u_session_table.u_bank_1.*``, the outer read merges
+``u_buffer_manager.u_release.read_north[*]`` and ``u_buffer_manager.u_release.read_south[*]``, and their clock gates
+``u_buffer_manager.u_release.u_north_gate.u_cell`` and ``u_buffer_manager.u_release.u_south_gate.u_cell``.
+
+The changed column is the RTL at commit 2a9e4cd. The release 1.0 column is ``make bench``, ``make coverage`` and
+``make synth`` on commit a932a19, except the mutants, which are run r11's. On copies with ``SESSIONS`` set to 8, 16
+and 32 the bench passes all 12 runs too, with the same latency and throughput. The draw of mutants follows the RTL, so the two runs did not try the same mutants. Of the five
+survivors, the resume term of a ``u_bank_1`` session is a gap in the bench, which sends resume messages to bank 0
+sessions alone. The review table's section Surviving mutants lists all five. The bench also has no pair of
+agreements with the same TA and TID in both banks, so it does not test that bank 0 wins. Both tests wait for the next
+bench release, since the bench is locked.
+
+Not run on this RTL: placement, the cut-line count, routing and placed timing at 48%.

@@ -38,10 +38,15 @@ Top-level signals
      - ``rx_parser``
      - ``buffer_manager``
      - MPDU words of accepted PPDUs, FCS included, no delimiters or padding words
-   * - ``ta_valid``, ``ta``
+   * - ``key_ta_valid``, ``key_ta``
      - ``rx_parser``
      - ``session_table``
-     - pulse in the cycle in which MPDU word 3 is on ``word``
+     - from the input register, not registered: pulse in the cycle in which MPDU word 3 is in the input register,
+       one cycle before it is on ``word``
+   * - ``key_tid_valid``, ``key_tid``
+     - ``rx_parser``
+     - ``session_table``
+     - from the input register, not registered: pulse in the cycle before ``header_valid``, with the TID
    * - ``header_valid``, ``header``
      - ``rx_parser``
      - ``session_table``
@@ -90,10 +95,15 @@ Top-level signals
      - ``session_table``
      - ``buffer_manager``
      - a session was disabled; drain its list in SN order
-   * - ``list_nonempty[SESSIONS]``, ``release_pointer[SESSIONS]``
+   * - ``access_session``
+     - ``session_table``
+     - ``buffer_manager``
+     - the session of a session register access, bits 8:4 of its address
+   * - ``access_pointer``, ``access_nonempty``
      - ``buffer_manager``
      - ``session_table``
-     - for the enable check and ``SESSION_SN`` reads
+     - release pointer and list flag of ``access_session``, in the same cycle, for the enable check and
+       ``SESSION_SN`` reads
    * - ``reply_request_valid``, ``reply_request``, ``bitmap[255:0]``
      - ``scoreboard``
      - ``reply_builder``
@@ -118,10 +128,14 @@ Top-level signals
      - ``emu_link``
      - ``session_table``, ``buffer_manager``
      - level in ``clk_core``: the link is being reset after ``rst_emu_n``
-   * - ``rx_enable``, ``own_address``, ``sifs``, ``reserve_pages``, ``rate_table``
+   * - ``rx_enable``, ``own_address``, ``sifs``, ``reserve_pages``
      - ``apb_regs``
      - units
      - core-domain configuration registers
+   * - ``reply_request.rate_index``, ``rate_entry``
+     - ``scoreboard``, ``apb_regs``
+     - ``apb_regs``, ``reply_builder``
+     - ``RATE[rate_index]``, selected in ``apb_regs`` in the same cycle
    * - ``reg_session_*``
      - ``apb_regs``
      - ``session_table``
@@ -140,18 +154,50 @@ Parser
 
 Stage A is the input register of the PHY RX pins. Stage B registers the word stream with its flags, and the header
 fields are captured from stage A into flops in parallel with stage B, so ``header_valid`` rises in the cycle in which
-the classifying word is on ``word``. The FCS is checked on the CRC register's next value in the cycle of the last
-word, so ``mpdu_end`` follows one cycle later. The parser ignores a ``phy_rx_start`` while ``rx_enable`` is clear,
-while ``scoreboard_busy`` is high, or less than ``RX_GAP_CYCLES`` cycles after the previous ``phy_rx_end``, and counts
-it in ``count_rx_ignored``.
+the classifying word is on ``word``. The lookup key (TA and TID) leaves from stage A, in the cycle before. The FCS
+is checked on the CRC register's next value in the cycle of the last word, so ``mpdu_end`` follows one cycle later.
+The parser ignores a ``phy_rx_start`` while ``rx_enable`` is clear, while ``scoreboard_busy`` is high, or less than
+``RX_GAP_CYCLES`` cycles after the previous ``phy_rx_end``, and counts it in ``count_rx_ignored``.
 
 Session table
 -------------
 
-The TA is compared against every entry at ``ta_valid`` and the per-entry match is registered. At ``header_valid`` the
-TID and the enable bits are compared, the lowest matching entry is encoded, and ``lookup`` is registered with the
-entry's attributes. ``hit`` is set only for classes QoS data, QoS Null and BAR. Session register writes wait for
-``!rx_active && !scoreboard_busy`` and are then carried out in one cycle.
+The entries stand in two ``session_bank`` instances. ``u_bank_0`` holds sessions 0 to ceil(``SESSIONS`` / 2) - 1 and
+``u_bank_1`` the rest, so that each bank can be placed on its own side of the page rows. A bank gets only the lookup
+key, never the header. The lookup has three registered stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - registered at
+     - work
+   * - 1
+     - each bank
+     - ``key_ta_valid``
+     - TA against every entry of the bank
+   * - 2
+     - each bank
+     - ``key_tid_valid``
+     - TID and enable, the bank's lowest matching entry and its attributes (the bank result)
+   * - 3
+     - middle
+     - ``header_valid``
+     - bank choice, bank 0 winning where both hit, with the header; this register is ``lookup``
+
+Because the key comes from the parser's input register, stage 2 is registered in the same cycle as the header, and
+``lookup_valid`` follows ``header_valid`` by one cycle. The banks sample their entries at ``key_tid_valid``. The
+scoreboard writes back ``WinStart`` and clears a fresh flag only after its PPDU's last lookup, and a PPDU starts only
+while the scoreboard is idle, so neither lands while a bank result is in flight. An assertion in the session table
+states this. A pause or resume message that arrives in the cycle of ``key_tid_valid`` counts from the next lookup.
+``hit`` is set only for classes QoS data, QoS Null and BAR.
+
+Session register writes wait for ``!rx_active && !scoreboard_busy`` and are then carried out in one cycle. Every
+access, every enable and disable, the scoreboard's write-backs and fresh clears, and pause and resume messages go to
+both banks, and the bank that holds the session acts. Each bank registers its own answer. ``u_bank_1`` also answers an
+unmapped session, with the error. The middle registers the release pointer and list flag of a ``SESSION_SN`` read and
+ORs the three answers.
 
 Scoreboard and reply latency
 ----------------------------
@@ -171,9 +217,9 @@ not depend on the bitmap, is registered in parallel with it.
    * - E - 1
      - TID word (word 4) on the pins
    * - E
-     - TID word in stage A
+     - TID word in stage A, ``key_tid_valid``; bank results registered at the end of the cycle
    * - E + 1
-     - ``header_valid``, TID word on ``word``
+     - ``header_valid``, TID word on ``word``; bank choice
    * - E + 2
      - ``lookup_valid``; first bitmap read issued
    * - E + 3
@@ -223,6 +269,29 @@ released. A walk reads the link RAM on port 1 at two cycles a link. One list ope
 pointer move) is carried out a cycle. A walk never reads the tail's link word, and an append writes only the tail's
 word, so a walk never uses a word that changed after it was read; an entry that was the tail when the walk visited it
 and has had an append since is read again before it is unlinked.
+
+The lists hand out only selected values: the release pointer and list flag of ``access_session`` to the session table,
+and the release pointer of ``lookup.session`` to the receive side.
+
+The release unit registers the page RAMs' port-1 data by where the RAMs stand, with no logic ahead of the registers
+but the merge of two or four RAMs. The band flags registered with the read select among the three registers, so a
+read lands one cycle after its issue, as with one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - page RAMs
+     - place
+   * - ``u_buffer_manager.u_release.read_north``
+     - 0 and 4
+     - north band
+   * - ``u_buffer_manager.u_release.read_south``
+     - 3 and 7
+     - south band
+   * - ``u_buffer_manager.u_release.read_middle``
+     - 1, 2, 5 and 6
+     - middle channels
 
 Emulator link
 -------------
