@@ -938,4 +938,31 @@ sessions alone. The review table's section Surviving mutants lists all five. The
 agreements with the same TA and TID in both banks, so it does not test that bank 0 wins. Both tests wait for the next
 bench release, since the bench is locked.
 
-Not run on this RTL: placement, the cut-line count, routing and placed timing at 48%.
+We placed this RTL at 48% with run r12's trial settings and no placement regions (``make place cut-lines`` with
+``FLOW_TRIAL=flow/trials/t48.tcl``), and the release 1.0 RTL by the same commands, which gave run r12's count again.
+The cut-line script numbers rows from the south, so its row 4 is page row 2 here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - release 1.0 RTL
+     - changed RTL
+   * - page row 2
+     - 592 nets on 505 tracks (1.17)
+     - 455 nets on 542 tracks (0.84)
+   * - page row 4
+     - 554 nets on 530 tracks (1.05)
+     - 407 nets on 542 tracks (0.75)
+   * - the middle of row 3
+     - 1,114 nets on 1,773 tracks
+     - 862 nets on 1,680 tracks
+   * - die
+     - 1,539.16 x 2,309.28 um
+     - 1,542.84 x 2,314.72 um (3,571,262 um2)
+
+Without regions the placer put ``read_north`` and ``read_south`` in their bands and most of ``u_bank_0`` north of
+page row 2 (median 1,937 um from the south edge, cut at 1,642 um), but ``u_bank_1`` stayed in the middle (median
+1,322 um), so the south cut does not yet have the bank that the floorplan plans for it. Both cuts pass the screen of
+0.85 nets a track. This is a placement only: the global and detailed routes, the regions and placed timing at 48%
+were not run on this RTL.
