@@ -99,6 +99,7 @@ command `signoff`, which is the project's sign-off. Only its verdict SIGNOFF PAS
   LEF, Liberty at ss, tt and ff, netlists, SPEF per corner, SDC per mode, the pin order table and the reply latency
   measured on the final netlist (doc/integration.rst).
 - `make timing-report` and `make correlation` time each mode at each corner on sign-off's extraction and set it
-  against the last sign-off run; `make cut-lines` gives the cut-line budget of a placed floorplan.
+  against the last sign-off run; `make cut-lines` gives the cut-line budget of a placed floorplan by unit, with the
+  cell density between the cuts.
 - `make final`, `make gds`, `make eco`, `make picture`, `make model`, `make mutants`, `make coverage` run single
   stages. A stage is redone when the content of its inputs or its thread count changes.
