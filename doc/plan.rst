@@ -464,11 +464,12 @@ We made three changes, in this order, each measured by a global route of the pla
 
 Floorplans of other kinds were then tried at 48% (run r08) and judged by a cut-line budget (``make cut-lines``),
 which counts the nets with pins on both sides of a line through a macro row or column against the tracks in the gaps
-along it. Across a page row about 570 nets must cross at any outline, because the wide spine beside row 3 holds only a
+along it. It also counts the nets at each cut by the units that they join, and gives the cell density between the
+cuts. Across a page row about 570 nets must cross at any outline, because the wide spine beside row 3 holds only a
 third of the cells. At 40% the spine offers 667 tracks and the design routed at 0.88 nets a track. At 48% it offers
 549 and every cut is over 1.0:
 
-- the column floorplan as built: 1.04 nets a track at page row 2, 9,083 tracks short in the global route;
+- the column floorplan as built: 1.04 nets a track at page row 4, 9,083 tracks short in the global route;
 - the session table and APB registers held north of page row 2 by a placement region: their cells exceed the rows
   there, and the placer refuses it;
 - page RAMs turned a quarter into west and east columns with a stack in the centre, every page RAM on port 0: the
@@ -476,7 +477,7 @@ third of the cells. At 40% the spine offers 667 tracks and the design routed at 
 - a landscape outline of the same area: the ten macros do not fit unturned (a row of two page RAMs and both small
   RAMs is 2,325.8 um wide against 2,317.4 um).
 
-The column floorplan as built was then routed in detail at 48% and 30 sessions (run r12): 1.05 and 1.17 nets a
+The column floorplan as built was then routed in detail at 48% and 30 sessions (run r12): 1.17 and 1.05 nets a
 track at page rows 2 and 4, and 214,562 markers after four rounds. The next floors were routed in detail too (run
 r09). 42% routed with no marker left after three rounds, and 45% did not close. The floorplan is therefore sized at 42%, a die 2.8% larger in area than the
 3,581,000 um2 of the specification's 48% outline, and the miss stands in the sign-off pending list with these runs as its reason.
