@@ -1,5 +1,5 @@
 r12: the 48% outline routed in detail at 30 sessions
-===================================================
+====================================================
 
 Run r08 judged three kinds of floorplan at 48% by cut lines and global route, and routed none of them in detail.
 This run takes the best of them, the two macro columns of five rows as built, at 30 sessions and the specification's
@@ -18,7 +18,41 @@ Cut lines
     row 4       1634.83  whole line               172.96    351    154     58    505    592       1.17
     row 5       2076.43  whole line               172.96    376    154     33    530    421       0.79
 
-Page rows 2 and 4 stand at 1.05 and 1.17 nets a track, against 0.88 at the 40% outline that first routed.
+Page rows 2 and 4 stand at 1.05 and 1.17 nets a track, against 0.88 at the 40% outline that first routed. The
+script then numbered the macro rows from the south, so its rows 2 and 4 are page rows 4 and 2 of the plan.
+
+Nets by unit
+------------
+
+The same placement, with rows numbered north to south, the nets at each cut by unit and the cell density between the
+cuts, is in ``runs/cut_tables/r12_t48_place.txt``, with CSV files beside it. Nets are counted through repair
+buffers, from the driver's unit to the units of the loads beyond the cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets on tracks
+     - SRAM pin nets
+     - largest unit pairs
+     - spine density north and south of the cut
+   * - page row 2 (north)
+     - 592 on 505
+     - 130
+     - session table to itself 277, APB registers 76, page RAM 0 and 4 read data 64, write data and address to page
+       RAMs 0, 1, 4 and 5 41, parser to session table 34
+     - 0.57, 0.67
+   * - page row 4 (south)
+     - 554 on 530
+     - 142
+     - buffer lists to themselves 183, page RAM 3 and 7 read data 64, write data to page RAMs 2, 3, 6 and 7 32,
+       release to itself 30, release FIFO to itself 28
+     - 0.59, 0.78
+
+The session table drives, or loads beyond the cut, 388 of the 592 nets at the north cut, because the placer put its
+cells on both sides. The buffer manager does so for 460 of the 554 at the south cut, most of them inside its lists.
+The SRAM pin nets are the shared write data and address, the read addresses and enables, and the outer RAMs' read
+data.
 
 Routes
 ------
