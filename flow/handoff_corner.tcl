@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_OUT)
 set work $::env(HANDOFF_WORK)
 
@@ -30,8 +31,8 @@ if {[regexp {WARNING|ERROR} $text]} {
 }
 
 # CONSTRAINTS
-# The functional constraints as written after the tree, less the port drivers. The model would
-# count a driving cell into every arc of its port, and the chip brings its own drivers.
+# The mode's constraints as written after the tree, less the port drivers. The model would count
+# a driving cell into every arc of its port, and the chip brings its own drivers.
 set sdc [open $::env(HANDOFF_SDC)]
 set lines [split [read $sdc] \n]
 close $sdc
@@ -39,7 +40,7 @@ set kept [lsearch -all -inline -not -glob $lines {set_driving_cell *}]
 if {[llength $kept] == [llength $lines]} {
   error "$::env(HANDOFF_SDC) has no port drivers to take out"
 }
-set model_sdc $work/model_$corner.sdc
+set model_sdc $work/model_${mode}_$corner.sdc
 set sdc [open $model_sdc w]
 puts $sdc [join $kept \n]
 close $sdc
@@ -50,11 +51,14 @@ if {[regexp {WARNING|ERROR} $text]} {
 }
 
 # TIMING MODEL
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+# The functional model keeps the plain name, and the shift model's library is named apart, so
+# that a chip can load both
+set model [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -library_name $model -cell_name $design $out/$model.lib
 
-set report [open $work/timing_$corner.txt w]
+set report [open $work/timing_${mode}_$corner.txt w]
 foreach check {max min} name {setup hold} {
-  puts $report [format "%s %-5s worst slack %.3f ns, total %.3f ns" $corner $name \
+  puts $report [format "%s %s %-5s worst slack %.3f ns, total %.3f ns" $mode $corner $name \
     [worst_slack -$check] [total_negative_slack -$check]]
 }
 close $report

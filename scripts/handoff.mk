@@ -51,11 +51,12 @@ HANDOFF_NETLIST := $(HANDOFF_OUT)/$(DESIGN).v
 HANDOFF_EXPORT := $(HANDOFF_NETLIST) $(HANDOFF_OUT)/$(DESIGN)_physical.v $(HANDOFF_OUT)/$(DESIGN).lef
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(DESIGN)_$(mode).sdc)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(corner).lib)
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_shift_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(corner).spef)
 HANDOFF_PINS := $(HANDOFF_OUT)/$(DESIGN)_pins.txt
 HANDOFF_LATENCY := $(HANDOFF_OUT)/reply_latency.txt
-HANDOFF_VIEWS := $(HANDOFF_OUT)/$(DESIGN).gds $(HANDOFF_EXPORT) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
-  $(HANDOFF_PINS) $(HANDOFF_LATENCY)
+HANDOFF_VIEWS := $(HANDOFF_OUT)/$(DESIGN).gds $(HANDOFF_EXPORT) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) \
+  $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_LATENCY)
 HANDOFF_CHECKS := $(HANDOFF_WORK)/check_views.txt $(HANDOFF_WORK)/check_netlist.txt
 
 HANDOFF_ENV = env HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) \
@@ -89,15 +90,23 @@ $(HANDOFF_EXPORT) &: $(HANDOFF_WORK)/inputs.sha flow/handoff_export.tcl $(HANDOF
 $(HANDOFF_OUT)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/inputs.sha flow/handoff_sdc.tcl $(HANDOFF_MACRO_LEFS) $(HANDOFF_MACRO_LIBS)
 	$(call handoff_step,sdc_$*,$(HANDOFF_ENV) HANDOFF_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl)
 
-# Parasitics by OpenROAD's extraction, and the timing model from them, each corner in a session of
-# its own, from the functional constraints
-$(HANDOFF_OUT)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/inputs.sha flow/extract.tcl $(HANDOFF_MACRO_LEFS)
+# Parasitics by OpenROAD's extraction, and the timing models from them, each corner and mode in a
+# session of its own
+$(HANDOFF_SPEFS): $(HANDOFF_OUT)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/inputs.sha flow/extract.tcl $(HANDOFF_MACRO_LEFS)
 	$(call handoff_step,extract_$*,env DEF=$(HANDOFF_DEF) RULES=$(HANDOFF_$(HANDOFF_KEY)_RULES_$*) SPEF=$@ \
 	  KIT_TECH_LEF=$(KIT_TECH_LEF) MACRO_LEFS="$(HANDOFF_MACRO_LEFS)" $(OPENROAD) -no_splash -exit flow/extract.tcl)
 
-$(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_OUT)/$(DESIGN)_%.spef $(HANDOFF_OUT)/$(DESIGN)_func.sdc flow/handoff_corner.tcl
-	$(call handoff_step,corner_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIB=$(HANDOFF_LIB_$*) \
-	  HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN)_func.sdc $(PNR_RUN) flow/handoff_corner.tcl)
+# $(call handoff_model,STEP,CORNER,MODE) writes the model of one corner and mode
+handoff_model = $(call handoff_step,$(1),$(HANDOFF_ENV) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) HANDOFF_LIB=$(HANDOFF_LIB_$(2)) \
+  HANDOFF_SPEF=$(HANDOFF_OUT)/$(DESIGN)_$(2).spef HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN)_$(3).sdc $(PNR_RUN) flow/handoff_corner.tcl)
+
+$(HANDOFF_LIBS): $(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_OUT)/$(DESIGN)_%.spef $(HANDOFF_OUT)/$(DESIGN)_func.sdc \
+  flow/handoff_corner.tcl
+	$(call handoff_model,corner_$*,$*,func)
+
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_OUT)/$(DESIGN)_shift_%.lib: $(HANDOFF_OUT)/$(DESIGN)_%.spef $(HANDOFF_OUT)/$(DESIGN)_shift.sdc \
+  flow/handoff_corner.tcl
+	$(call handoff_model,corner_shift_$*,$*,shift)
 
 $(HANDOFF_PINS): $(HANDOFF_WORK)/inputs.sha scripts/pin_order.py
 	$(call handoff_step,pins,python3 scripts/pin_order.py $(HANDOFF_DEF) $@)
