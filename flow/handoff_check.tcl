@@ -1,5 +1,6 @@
 source flow/settings.tcl
 
+set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_OUT)
 set work $::env(HANDOFF_WORK)
 set corners $::env(HANDOFF_CORNERS)
@@ -51,20 +52,27 @@ if {[lsort $table_pins] ne $lef_pins} {
 }
 
 # TIMING MODELS
-# Every corner must describe the same cell, pins and arcs as the others
+# Every corner of the mode must describe the same cell, pins and arcs as the others. The library
+# names carry the mode, except the functional one's, so that a chip can load both modes.
+set models [dict create]
+foreach corner $corners {
+  dict set models $corner [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+}
 define_corners {*}$corners
 foreach corner $corners {
-  with_output_to_variable text {read_liberty -corner $corner $out/${design}_$corner.lib}
+  set model [dict get $models $corner]
+  with_output_to_variable text {read_liberty -corner $corner $out/$model.lib}
   if {[regexp {ERROR} $text]} {
     puts $text
-    fail "${design}_$corner.lib does not read back"
+    fail "$model.lib does not read back"
   }
 }
 set reference_arcs {}
 foreach corner $corners {
-  set cell [get_lib_cells -quiet ${design}_$corner/$design]
+  set model [dict get $models $corner]
+  set cell [get_lib_cells -quiet $model/$design]
   if {$cell eq ""} {
-    error "${design}_$corner.lib holds no cell $design"
+    error "$model.lib holds no library $model with a cell $design"
   }
   set model_pins {}
   set ports [$cell liberty_port_iterator]
@@ -83,7 +91,7 @@ foreach corner $corners {
   }
   $ports finish
   if {[lsort $model_pins] ne $lef_pins} {
-    fail "${design}_$corner.lib has [llength $model_pins] pins, the abstract [llength $lef_pins]"
+    fail "$model.lib has [llength $model_pins] pins, the abstract [llength $lef_pins]"
   }
   set arcs {}
   set roles [dict create]
@@ -96,12 +104,13 @@ foreach corner $corners {
   if {$reference_arcs eq ""} {
     set reference_arcs $arcs
   } elseif {$arcs ne $reference_arcs} {
-    fail "${design}_$corner.lib has other arcs than ${design}_[lindex $corners 0].lib"
+    fail "$model.lib has other arcs than [dict get $models [lindex $corners 0]].lib"
   }
-  lappend lines "model $corner: [llength $model_pins] pins, [join [lmap {role count} $roles {format "%d %s" $count $role}] {, }]"
+  lappend lines "model $model: [llength $model_pins] pins, [join [lmap {role count} $roles {format "%d %s" $count $role}] {, }]"
 }
 
-# Every functional output has a clock-to-output arc. Scan ports are timed in shift only.
+# Every output has a clock-to-output arc, but for the scan outputs in the functional mode, which
+# hold them low
 set output_clocks [dict create]
 foreach arc $reference_arcs {
   lassign $arc from to role
@@ -110,7 +119,8 @@ foreach arc $reference_arcs {
   }
 }
 foreach pin $lef_pins {
-  if {[dict get $directions $pin] eq "OUTPUT" && ![string match scan_* $pin] && ![dict exists $output_clocks $pin]} {
+  if {[dict get $directions $pin] ne "OUTPUT" || [dict exists $output_clocks $pin]} continue
+  if {$mode ne "func" || ![string match scan_out* $pin]} {
     fail "output $pin has no clock-to-output arc"
   }
 }
@@ -139,10 +149,26 @@ close $wrapper
 read_verilog $work/handoff_top.v
 link_design handoff_top
 
-foreach clock [lsort -unique [dict values $output_clocks]] {
-  create_clock -name $clock -period 10 [get_ports $clock]
-  set_propagated_clock [get_clocks $clock]
+# The wrapper takes the mode's clocks and output loads, and its derates of every cell and wire. The
+# models' check arcs already hold the derates, but their clock-to-output arcs do not, so the chip
+# derates the block's delay arcs as its own.
+set sdc [open $out/${design}_$mode.sdc]
+set kept [lsearch -all -inline -regexp [split [read $sdc] \n] \
+  {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load) |^set_timing_derate -(early|late) [0-9.]+$}]
+close $sdc
+if {[llength [lsearch -all $kept set_timing_derate*]] != 2} {
+  error "${design}_$mode.sdc has no early and late derate of every cell and wire"
 }
+set wrapper_sdc $work/handoff_top_$mode.sdc
+set sdc [open $wrapper_sdc w]
+puts $sdc [join $kept \n]
+close $sdc
+with_output_to_variable text {read_sdc $wrapper_sdc}
+if {[regexp {WARNING|ERROR} $text]} {
+  puts $text
+  error "$wrapper_sdc does not read cleanly on the wrapper"
+}
+
 dict for {pin clock} $output_clocks {
   set_output_delay 0 -clock [get_clocks $clock] [get_ports $pin]
 }
@@ -173,8 +199,40 @@ dict for {clock by_corner} $worst {
   lappend lines [format "%-20s %s" $clock [join [lmap corner $corners {format "%14.3f" [dict get $by_corner $corner]}] ""]]
 }
 
+# FIGURES OF THE FLAT COMPARISON
+# The paths of each corner's flat figures, timed through the models with the same delay of zero at
+# the ports. The comparison itself is a step of its own.
+foreach corner $corners {
+  set flat [open $work/paths_flat_${mode}_$corner.txt]
+  set figures [lrange [split [string trim [read $flat]] \n] 1 end]
+  close $flat
+  set report [open $work/paths_model_${mode}_$corner.txt w]
+  puts $report "# model $mode $corner"
+  foreach figure $figures {
+    lassign $figure port kind clock
+    set value none
+    set timed none
+    if {$kind in {setup hold}} {
+      set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+      set path [find_timing_paths -from [get_ports $port] -corner $corner -path_delay [expr {$kind eq "setup" ? "max" : "min"}]]
+      if {$path ne ""} {
+        set timed [get_name [get_property $path endpoint_clock]]
+        set value [format %.4f [get_property $path slack]]
+      }
+    } else {
+      set path [find_timing_paths -to [get_ports $port] -corner $corner -unconstrained -path_delay $kind]
+      if {$path ne ""} {
+        set timed [get_name [get_property $path startpoint_clock]]
+        set value [format %.4f [get_property $path arrival]]
+      }
+    }
+    puts $report [format "%-20s %-5s %-8s %s" $port $kind $timed $value]
+  }
+  close $report
+}
+
 lappend lines "" [expr {[llength $failures] ? "FAIL [llength $failures] faults in the abstract and models" : "PASS abstract and models read back"}]
-set report [open $work/check_views.txt w]
+set report [open $work/check_views_$mode.txt w]
 puts $report [join [concat $lines $failures] \n]
 close $report
 puts [join $lines \n]

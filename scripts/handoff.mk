@@ -57,13 +57,16 @@ HANDOFF_PINS := $(HANDOFF_OUT)/$(DESIGN)_pins.txt
 HANDOFF_LATENCY := $(HANDOFF_OUT)/reply_latency.txt
 HANDOFF_VIEWS := $(HANDOFF_OUT)/$(DESIGN).gds $(HANDOFF_EXPORT) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) \
   $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_LATENCY)
-HANDOFF_CHECKS := $(HANDOFF_WORK)/check_views.txt $(HANDOFF_WORK)/check_netlist.txt
+HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/paths_flat_$(mode)_$(corner).txt))
+HANDOFF_CHECK_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_views_$(mode).txt)
+HANDOFF_COMPARE := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/compare_$(mode).txt)
+HANDOFF_CHECKS := $(HANDOFF_CHECK_VIEWS) $(HANDOFF_COMPARE) $(HANDOFF_WORK)/check_netlist.txt
 
 HANDOFF_ENV = env HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) \
   HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_PINS=$(HANDOFF_PINS) \
   MACRO_LEFS="$(HANDOFF_MACRO_LEFS)" MACRO_LIBS="$(HANDOFF_MACRO_LIBS)"
 
-.PHONY: handoff handoff-views handoff-check handoff-latency handoff-pins-case
+.PHONY: handoff handoff-views handoff-check handoff-latency handoff-pins-case handoff-compare-case
 
 # Every step runs on the hand-off's own thread count, which its inputs' stages do not inherit
 $(HANDOFF_OUT)/%: private THREADS := $(HANDOFF_THREADS)
@@ -135,11 +138,32 @@ $(HANDOFF_LATENCY): $(HANDOFF_NETLIST) $(HANDOFF_BENCH_FILES) design.json script
 	  --runs $(HANDOFF_WORK)/bench/runs.txt --out $@
 
 # READ-BACK CHECKS
-# The abstract and the models in a fresh session, and each SPEF and SDC against the physical netlist
-$(HANDOFF_WORK)/check_views.txt: flow/handoff_check.tcl $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_PINS)
-	$(call handoff_step,check_views,$(HANDOFF_ENV) $(PNR_RUN) flow/handoff_check.tcl)
+# The flat timing of the hand-off's netlist, SPEF and SDC, one corner and mode a session. $* is
+# the mode and the corner, as in shift_ss_100C_1v60.
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
+
+$(HANDOFF_FLAT): $(HANDOFF_WORK)/paths_flat_%.txt: flow/handoff_flat.tcl $(HANDOFF_OUT)/$(DESIGN)_physical.v $(HANDOFF_SPEFS) \
+  $(HANDOFF_SDC) $(HANDOFF_MACRO_LEFS) $(HANDOFF_MACRO_LIBS)
+	$(call handoff_step,flat_$*,$(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_LIB=$(HANDOFF_LIB_$(call handoff_corner,$*)) HANDOFF_FIGURES=$@ $(PNR_RUN) flow/handoff_flat.tcl)
+
+# The abstract and each mode's models in a fresh session, and the same paths through the models
+$(HANDOFF_CHECK_VIEWS): $(HANDOFF_WORK)/check_views_%.txt: flow/handoff_check.tcl $(HANDOFF_OUT)/$(DESIGN).lef \
+  $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_PINS) $(HANDOFF_SDC) $(HANDOFF_FLAT)
+	$(call handoff_step,check_views_$*,$(HANDOFF_ENV) HANDOFF_MODE=$* $(PNR_RUN) flow/handoff_check.tcl)
 	@cat $@
 
+# Every model figure within the tolerance of the flat one. The model tables interpolate between
+# load points, and 20 ps stays well inside the 50 ps of hold uncertainty.
+HANDOFF_MODEL_TOLERANCE := 0.02
+
+$(HANDOFF_COMPARE): $(HANDOFF_WORK)/compare_%.txt: $(HANDOFF_WORK)/check_views_%.txt scripts/model_compare.py
+	$(call handoff_step,compare_$*,python3 scripts/model_compare.py --tolerance $(HANDOFF_MODEL_TOLERANCE) --out $@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/paths_flat_$*_$(corner).txt $(HANDOFF_WORK)/paths_model_$*_$(corner).txt))
+	@cat $@
+
+# Each SPEF and SDC against the physical netlist
 $(HANDOFF_WORK)/check_netlist.txt: flow/handoff_netlist.tcl $(HANDOFF_OUT)/$(DESIGN)_physical.v $(HANDOFF_SPEFS) $(HANDOFF_SDC) \
   $(HANDOFF_MACRO_LEFS) $(HANDOFF_MACRO_LIBS)
 	$(call handoff_step,check_netlist,$(HANDOFF_ENV) $(PNR_RUN) flow/handoff_netlist.tcl)
@@ -171,3 +195,18 @@ handoff-pins-case:
 	  done; \
 	  if [ -e $$out/pins.txt ]; then echo "pin_order.py wrote a table for a faulty DEF"; exit 1; fi; \
 	  echo "pin_order.py failed the faulty pins as expected"
+
+# The comparison must refuse the bad case, name each planted fault and write no report
+HANDOFF_COMPARE_CASE := tests/cases/model_figures_flat.txt tests/cases/bad_model_figures.txt
+
+handoff-compare-case:
+	@out=$(HANDOFF_ROOT)/compare_case; rm -rf $$out; mkdir -p $$out; \
+	  python3 scripts/model_compare.py --tolerance $(HANDOFF_MODEL_TOLERANCE) --out $$out/compare.txt \
+	    $(HANDOFF_COMPARE_CASE) > $$out/check.log 2>&1; status=$$?; \
+	  cat $$out/check.log; \
+	  if [ $$status -eq 0 ]; then echo "model_compare.py passed models that differ from the flat timing"; exit 1; fi; \
+	  for fault in $$(sed -n 's/^# expect: //p' $(HANDOFF_COMPARE_CASE)); do \
+	    grep -q "^FAIL $$fault:" $$out/check.log || { echo "model_compare.py missed $$fault"; exit 1; }; \
+	  done; \
+	  if [ -e $$out/compare.txt ]; then echo "model_compare.py wrote a report for faulty models"; exit 1; fi; \
+	  echo "model_compare.py failed the faulty models as expected"
