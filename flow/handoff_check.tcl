@@ -213,11 +213,23 @@ foreach corner $corners {
     set value none
     set timed none
     if {$kind in {setup hold}} {
-      set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
-      set path [find_timing_paths -from [get_ports $port] -corner $corner -path_delay [expr {$kind eq "setup" ? "max" : "min"}]]
-      if {$path ne ""} {
-        set timed [get_name [get_property $path endpoint_clock]]
-        set value [format %.4f [get_property $path slack]]
+      # An input that the flat design does not time must have no check arc either
+      if {$clock eq "none"} {
+        foreach arc $reference_arcs {
+          lassign $arc from to role
+          if {$to eq $port && $role eq $kind} {
+            set clock $from
+          }
+        }
+      }
+      if {$clock ne "none"} {
+        set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+        set check [expr {$kind eq "setup" ? "max" : "min"}]
+        set path [find_timing_paths -from [get_ports $port] -corner $corner -path_delay $check]
+        if {$path ne ""} {
+          set timed [get_name [get_property $path endpoint_clock]]
+          set value [format %.4f [get_property $path slack]]
+        }
       }
     } else {
       set path [find_timing_paths -to [get_ports $port] -corner $corner -unconstrained -path_delay $kind]

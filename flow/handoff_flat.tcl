@@ -33,6 +33,15 @@ if {[regexp {WARNING|ERROR} $text]} {
 set sdc [open $out/${design}_$mode.sdc]
 set lines [split [read $sdc] \n]
 close $sdc
+set input_clocks [dict create]
+foreach line [lsearch -all -inline -glob $lines {set_input_delay *}] {
+  if {![regexp {\-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{([^\}]+)\}\]$} $line -> clock ports]} {
+    error "input delay not understood: $line"
+  }
+  foreach port $ports {
+    dict set input_clocks $port $clock
+  }
+}
 set kept [lsearch -all -inline -not -regexp $lines {^set_(driving_cell|input_delay|output_delay) }]
 set flat_sdc $::env(HANDOFF_WORK)/flat_${mode}_$corner.sdc
 set sdc [open $flat_sdc w]
@@ -81,6 +90,25 @@ dict for {clock chains} $scan_clocks {
   }
 }
 
+# OTHER INPUTS
+# Every other data input against the clock that the mode's constraints give it. An input that no
+# register reads has no figure.
+dict for {port clock} $input_clocks {
+  if {[string match scan_in* $port]} continue
+  set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+}
+foreach port [lsort [dict keys $input_clocks]] {
+  if {[string match scan_in* $port]} continue
+  foreach kind {setup hold} check {max min} {
+    set path [find_timing_paths -from [get_ports $port] -path_delay $check]
+    if {$path eq ""} {
+      lappend figures [list $port $kind none none]
+    } else {
+      lappend figures [list $port $kind [get_name [get_property $path endpoint_clock]] [get_property $path slack]]
+    }
+  }
+}
+
 # OUTPUTS
 # Every output's latest and earliest arrival from its launching clock, clock tree included. An
 # output that no register drives in this mode has no figure.
@@ -112,13 +140,14 @@ dict for {clock chains} $scan_clocks {
   }
 }
 
+if {[llength $failures]} {
+  error "[llength $failures] faults in the flat timing"
+}
 set report [open $::env(HANDOFF_FIGURES) w]
 puts $report "# flat $mode $corner chains [lsort -integer [concat {*}[dict values $scan_clocks]]]"
 foreach figure $figures {
   lassign $figure port kind clock value
-  puts $report [format "%-20s %-5s %-8s %s" $port $kind $clock [expr {$value eq "none" ? "none" : [format %.4f $value]}]]
+  set value [expr {$value eq "none" ? "none" : [format %.4f $value]}]
+  puts $report [format "%-20s %-5s %-8s %s" $port $kind $clock $value]
 }
 close $report
-if {[llength $failures]} {
-  error "[llength $failures] faults in the flat timing of the scan chains"
-}

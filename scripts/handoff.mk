@@ -71,12 +71,14 @@ HANDOFF_ENV = env HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_OUT=$(HANDOFF_OUT
 # Every step runs on the hand-off's own thread count, which its inputs' stages do not inherit
 $(HANDOFF_OUT)/%: private THREADS := $(HANDOFF_THREADS)
 
-# $(call handoff_step,NAME,COMMAND) runs COMMAND into the step's log and adds its run time to times.txt
+# $(call handoff_step,NAME,COMMAND) runs COMMAND into the step's log and adds its run time to times.txt.
+# A failed step removes its target, so that the next run does not take a failed check's report as done.
 define handoff_step
 	@mkdir -p $(HANDOFF_WORK)
 	@start=$$(date +%s); status=0; $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || status=$$?; \
 	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(HANDOFF_OUT)/times.txt; \
-	  if [ $$status -ne 0 ]; then tail -n 30 $(HANDOFF_WORK)/$(1).log; echo "$(1) failed, see $(HANDOFF_WORK)/$(1).log"; exit $$status; fi
+	  if [ $$status -ne 0 ]; then rm -f $@; tail -n 30 $(HANDOFF_WORK)/$(1).log; \
+	    echo "$(1) failed, see $(HANDOFF_WORK)/$(1).log"; exit $$status; fi
 endef
 
 # A view is made again when the content of the level's database, GDS, DEF or constraints changes,
