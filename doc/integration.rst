@@ -98,8 +98,8 @@ The budget is the part of the period that the chip may use outside the block, co
 the block's port registers. The sign-off holds the skew of those registers about the mean, so the chip can time
 against the mean arrival from the Liberty views. The least outside delay is 0.0 ns in both directions, so an input may
 change right at the clock edge and an output needs no hold time at the chip. The scan ports are timed in ``shift``
-against their chain's clock, as the shift constraints of the hand-off set give. No path runs combinationally from an
-input port to an output port.
+against their chain's clock, as the shift constraints and the shift models of the hand-off set give. No path runs
+combinationally from an input port to an output port.
 
 The block is timed with every data input driven by ``sky130_fd_sc_hd__buf_2``, every clock input by
 ``sky130_fd_sc_hd__clkbuf_4`` and every output loaded with 15 fF, in both modes. A weaker driver or a larger load
@@ -173,7 +173,10 @@ levels. The views are build products and are not kept in the repository.
      - the constraints of each mode as the timer holds them after the clock tree, with propagated clocks and the port
        delays referred to the register that stands for the mean clock arrival
    * - ``ack_proxy_CORNER.lib``
-     - timing model of the ``func`` mode
+     - timing model of the ``func`` mode, library ``ack_proxy_CORNER``
+   * - ``ack_proxy_shift_CORNER.lib``
+     - timing model of the ``shift`` mode, library ``ack_proxy_shift_CORNER``, so that a chip can load it beside the
+       functional one
    * - ``ack_proxy_CORNER.spef``
      - parasitics of every routed net
    * - ``ack_proxy_pins.txt``
@@ -207,17 +210,55 @@ capacitance is 12% higher.
 How the models are made
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- Each corner is extracted and modelled in a session of its own. With several corners loaded, the fast model would
-  take the slow corner's clock-to-output delays and hide hold misses at the chip.
-- The models are written from ``ack_proxy_func.sdc`` less its ``set_driving_cell`` lines, because a driving cell
-  would be counted into every arc of its port, and the chip brings its own drivers. Output arcs are tables over the
-  load, so the 15 fF of the constraints does not enter them either.
-- The models keep the derates of the constraints, 5% on cells and wires and 10% on the SRAMs, so the chip must not
-  derate the block's arcs a second time.
+- Each corner is extracted once, and each corner and mode is modelled in a session of its own. With several corners
+  loaded, the fast model would take the slow corner's clock-to-output delays and hide hold misses at the chip.
+- The models of each mode are written from that mode's SDC of the hand-off set less its ``set_driving_cell`` lines,
+  because a driving cell would be counted into every arc of its port, and the chip brings its own drivers. Output
+  arcs are tables over the load, so the 15 fF of the constraints does not enter them either.
+- The setup and hold arcs of the inputs hold the derates of the constraints, as the comparison with flat timing
+  shows. The clock-to-output arcs hold none, because the model writer leaves the derates out of them. The chip must
+  therefore derate the block's delay arcs by 5% early and late, as it derates its own cells
+  (``set_timing_derate -early 0.95`` and ``-late 1.05``), and must not derate the check arcs. Without the derate the
+  models read every output about 5% early for setup and late for hold, up to 0.44 ns at ss on the frozen level.
 - The model writer leaves out path exceptions that name a ``-to`` or ``-through`` point. In these constraints only
   the crossings between registers inside the block have such exceptions, and no port arc passes them.
-- Only the ``func`` mode has models. The scan ports, ``scan_en`` and ``test_mode`` have no arcs in them, since the mode
-  holds the scan enable low. The chip times scan shift from ``ack_proxy_shift.sdc`` with the netlist and SPEF.
+- The functional models also hold setup and hold arcs at ``scan_in``, because the scan flops keep their checks on
+  the scan data pin while ``scan_en`` is low. They hold no arc at ``scan_out``, ``scan_en`` and ``test_mode``.
+
+Shift models
+~~~~~~~~~~~~
+
+The ``shift`` models describe the block while the chains shift, with every clock at 50 ns and ``scan_en``,
+``test_mode`` and the three resets held high, as ``ack_proxy_shift.sdc`` sets them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - arcs in the shift models
+   * - ``scan_in[i]``
+     - setup and hold against the clock of chain ``i``
+   * - ``scan_out[i]``
+     - clock-to-output from the clock of chain ``i``
+   * - PHY, emulator and APB inputs
+     - setup and hold against their clock, as in the functional models, but for the 17 inputs that no logic reads
+       (``apb_paddr[1:0]``, 11 bits of ``emu_st_data`` and ``phy_rx_vector[31:28]``), which have no arc in either mode
+   * - PHY, emulator and APB outputs
+     - clock-to-output, since the outputs follow their registers while the chains shift
+   * - ``clk_core``, ``clk_emu``, ``clk_apb``
+     - period, pulse width and clock tree delay
+   * - ``scan_en``, ``test_mode``, the resets
+     - none
+
+The shift models do not cover:
+
+- the change of ``scan_en`` between shift and capture, and the capture cycle itself, with ``test_mode`` high and
+  ``scan_en`` low. The chip times ``scan_en`` and the capture with ``ack_proxy_shift.sdc`` and
+  ``ack_proxy_func.sdc`` on the netlist and SPEF, or as a static signal, as its test plan decides.
+- the paths between registers inside the block. The sign-off times them in both modes, and the models hold only
+  what is seen at the ports.
+- the budgets of the port delays. The SDC counts them from the mean clock arrival at the port registers, and the
+  models' arcs count from the block's clock pins.
 
 Checks
 ~~~~~~
@@ -226,10 +267,25 @@ Checks
 
 - The abstract, read in a fresh session, is of class ``BLOCK``, has the supplies ``VDD`` and ``VSS``, and holds
   exactly the signal pins of the pin order table.
-- Every model reads back with the abstract's pins and the same arcs as the other corners, and every functional
-  output has a clock-to-output arc. A wrapper instantiates the abstract with the three models, as the chip does, and
-  the latest arrival at every output must fall from ss to tt to ff. A fast model copied from the tt one fails this
-  on all 136 functional outputs.
+- Every model of each mode reads back with the abstract's pins, its own library name and the same arcs as the
+  other corners of that mode. Every output has a clock-to-output arc, but for ``scan_out`` in the functional
+  models. A wrapper instantiates the abstract with the three models of a mode, as the chip does, with the mode's
+  clocks, the 15 fF loads and the 5% derate of the delay arcs. The latest arrival at every output must fall from ss
+  to tt to ff. A fast functional model copied from the tt one fails this on all 136 functional outputs, and a fast
+  shift model copied from the ss one on all 144 outputs. The comparison with the flat timing fails the two copies
+  on 287 and 304 figures.
+- The models are held against the flat timing of the hand-off's own physical netlist, SPEF and SDC, each corner
+  and mode in a session of its own. Flat, every ``scan_in[i]`` must reach exactly one register, at its scan data
+  pin and on the clock of chain ``i``, and every ``scan_out[i]`` in the shift mode must be launched on that clock.
+  The setup and hold slack from each ``scan_in`` to the first register of its chain, and from every other data input
+  against the clock that its constraints give it, and the latest and earliest arrival at each ``scan_out`` from the
+  last register and at every other output, are then timed through the models in the wrapper with the same delay of
+  zero at the ports. Every figure must be on the same clock and within 20 ps of the flat one. An input that no logic
+  reads must have no arc. The output arcs are tables over the load, and the model interpolates between their points
+  at 15 fF. We allow 20 ps, well inside the 50 ps of hold uncertainty, and the largest difference in run r13 is
+  12 ps. A path in one and not the other fails, as does a file that can't be read. ``make handoff-compare-case``
+  runs the comparison on ``tests/cases/model_figures_flat.txt`` and ``tests/cases/bad_model_figures.txt``, which
+  hold one fault of each kind, and expects all of them.
 - Each SPEF is read on the physical netlist. It must name no net or pin that the netlist lacks, and every driver with
   a load must have its parasitics.
 - Both SDC files read on the physical netlist without a warning.
@@ -244,9 +300,12 @@ Views of both levels
 
 We made the views of both levels from the layouts of run r11 (flow at commit aa123b7) on four threads: the frozen
 final database, and the ECO database made from it under the updated kit. Each corner took under 30 s to extract and
-3 s to model, and the twelve testbench runs took under 30 s together.
+3 s to model, and the twelve testbench runs took under 30 s together. Run r13 made the views again from the same two
+databases on two threads, with the shift models and the comparison with flat timing. Every view of r11 came out the
+same, byte for byte but for the date in the SPEF headers. Each shift model and each flat timing session took 2 to
+5 s.
 
-.. list-table:: Views of run r11, size in MB
+.. list-table:: Views of runs r11 and r13, size in MB
    :header-rows: 1
 
    * - file
@@ -267,6 +326,9 @@ final database, and the ECO database made from it under the updated kit. Each co
    * - ``ack_proxy_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
      - 0.70, 0.81, 0.83
      - 0.70, 0.81, 0.82
+   * - ``ack_proxy_shift_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
+     - 0.71, 0.83, 0.84
+     - 0.71, 0.82, 0.84
    * - ``ack_proxy_ss_100C_1v60.spef``, ``tt_025C_1v80``, ``ff_n40C_1v95``
      - 86.1, 84.6, 83.5
      - 86.0, 84.4, 83.3
@@ -274,7 +336,7 @@ final database, and the ECO database made from it under the updated kit. Each co
      - 0.02
      - 0.02
 
-.. list-table:: Checks of the views of run r11
+.. list-table:: Checks of the views of run r13
    :header-rows: 1
 
    * - view
@@ -283,13 +345,17 @@ final database, and the ECO database made from it under the updated kit. Each co
    * - abstract
      - 1,566.30 x 2,350.08 um, 309 signal pins, supplies ``VDD`` and ``VSS``
      - the same
-   * - models, each corner
-     - 309 pins, 143 setup and 140 hold checks (none for hold at the three resets), 272 clock-to-output arcs, and
-       period, pulse width and tree delay for each clock
+   * - functional models, each corner
+     - 309 pins, 143 setup and 140 hold checks (none for hold at the three resets), 272 clock-to-output arcs (early
+       and late for each of 136 outputs), and period, pulse width and tree delay for each clock
      - the same arcs
-   * - latest output at ss, tt and ff (ns)
-     - ``clk_core`` 8.704, 4.649, 2.943
-     - ``clk_core`` 9.267, 4.943, 3.115
+   * - shift models, each corner
+     - 309 pins, 140 setup and 140 hold checks, 288 clock-to-output arcs (144 outputs), and period, pulse width and
+       tree delay for each clock
+     - the same arcs
+   * - latest output at ss, tt and ff with 15 fF and the 5% derate (ns)
+     - ``clk_core`` 9.343, 5.007, 3.183 in both modes; ``clk_emu`` 8.678, 4.648, 2.971 in ``shift`` (``scan_out[6]``)
+     - ``clk_core`` 9.933, 5.315, 3.363 (``func``) and 9.939, 5.371, 3.389 (``shift``)
    * - SPEF, each corner
      - 41,833 drivers with loads, all annotated; 507 drivers without a load (unused SRAM read ports, tie cells,
        antenna loads), unannotated
@@ -329,7 +395,57 @@ final database, and the ECO database made from it under the updated kit. Each co
 The slacks are read on the hand-off's SPEF, from OpenROAD's extraction as in sign-off, with the functional
 constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.047 ns frozen and +0.058 ns ECO
 at ff), whose constraints keep the drivers. The sign-off figures are given in Animas-ACK acknowledgment proxy,
-section Status.
+section Status. The shift model sessions of run r13 read setup WNS of +8.408, +10.488 and +11.290 ns at ss, tt and ff
+on the frozen level and +8.285, +10.395 and +11.250 ns on the ECO, and the same hold WNS as the functional ones.
+
+The comparison of the models with the flat timing passed on both levels at every corner. The slacks below count
+from a delay of zero at the port against the clock at the block's clock pin, so they are figures for the comparison
+and not the block's budgets. Hold from ``scan_in[0]`` reads -3.3 ns because the 4.4 ns of clock tree is not in that
+delay, while ``ack_proxy_shift.sdc`` counts the budgets from the mean clock arrival.
+
+.. list-table:: Shift models against flat timing at ss, run r13 (ns)
+   :header-rows: 1
+
+   * - path
+     - frozen, flat and model
+     - ECO, flat and model
+   * - ``scan_in[0]`` to the first register of chain 0, setup slack
+     - 50.6502, 50.6502
+     - 51.2125, 51.2125
+   * - the same, hold slack
+     - -3.3262, -3.3262
+     - -3.8060, -3.8060
+   * - last register of chain 0 to ``scan_out[0]``, latest arrival
+     - 8.0557, 8.0618
+     - 8.5005, 8.5057
+   * - the same, earliest arrival
+     - 7.2022, 7.2014
+     - 7.6505, 7.6465
+   * - ``phy_tx_valid``, latest and earliest arrival
+     - 9.3376, 9.3427 and 7.7817, 7.7760
+     - 9.9286, 9.9334 and 8.2362, 8.2303
+
+.. list-table:: Largest difference, model less flat, over the three corners, run r13 (ns)
+   :header-rows: 1
+
+   * - figures
+     - frozen
+     - ECO
+   * - setup and hold slack of the 8 scan inputs, both modes
+     - 0.0001 either way
+     - 0.0001 either way
+   * - setup and hold slack of the 132 other inputs that logic reads, both modes
+     - 0.0001 either way
+     - 0.0001 either way
+   * - arrival at the 8 scan outputs, ``shift``
+     - +0.0095 (``scan_out[6]``, latest, ss)
+     - +0.0093 (``scan_out[6]``, latest, ss)
+   * - arrival at the 136 other outputs, both modes
+     - +0.0115 (``emu_rel_data[25]``, latest, ss)
+     - +0.0116 (``emu_rel_data[25]``, latest, ss)
+   * - figures compared, three corners
+     - 1,656 ``func``, 1,704 ``shift``
+     - the same
 
 Changes from the frozen level to the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,11 +462,6 @@ Changes from the frozen level to the ECO
 - Every signal net was routed again, so the SPEF of the two levels differs everywhere but on the clock network.
 - The logical netlist differs only by buffers and cell sizes. The ECO's sign-off run proves it equivalent to the
   synthesized netlist and checks it against the RTL.
-
-Not made
-~~~~~~~~
-
-- Timing models of the ``shift`` mode.
 
 Reply latency
 -------------

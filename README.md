@@ -62,7 +62,8 @@ checks passed at de2c234 (runs/release_1.0.rst).
   4,096 past the list's oldest unreleased SN. The interface specification now states both, and the release beyond
   them is not defined; the bench has no case there (doc/protocol_models.rst). The model's two-session run still
   leaves out give-ups, window updates, pauses and resets, which take it past its five-minute limit.
-- Timing models of the `shift` mode are not made.
+- The timing models' clock-to-output arcs carry no derate, so the chip must derate the block's delay arcs by 5%
+  as its own cells (doc/integration.rst, How the models are made); their check arcs already hold it.
 - The locked limits give a planned size of 72,000 cells, twice the 36,000 of the specification; that bar is looser
   than the specification, not tighter.
 
@@ -96,8 +97,9 @@ command `signoff`, which is the project's sign-off. Only its verdict SIGNOFF PAS
   four-state reset, ECO trial extraction and edit count, IR feed points, correlation of the flow's timing with
   sign-off). The layout takes about 25 minutes on 8 threads, the ECO about 40 and each sign-off run about 15.
 - `make handoff` builds the hand-off views of the frozen design (`HANDOFF_LEVEL=eco` for the ECO's): GDS, abstract
-  LEF, Liberty at ss, tt and ff, netlists, SPEF per corner, SDC per mode, the pin order table and the reply latency
-  measured on the final netlist (doc/integration.rst).
+  LEF, Liberty of the `func` and `shift` modes at ss, tt and ff, netlists, SPEF per corner, SDC per mode, the pin
+  order table and the reply latency measured on the final netlist, and holds the models against the flat timing
+  (doc/integration.rst).
 - `make timing-report` and `make correlation` time each mode at each corner on sign-off's extraction and set it
   against the last sign-off run; `make cut-lines` gives the cut-line budget of a placed floorplan.
 - `make final`, `make gds`, `make eco`, `make picture`, `make model`, `make mutants`, `make coverage` run single
