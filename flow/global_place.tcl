@@ -39,16 +39,30 @@ foreach gap [lmap index $outer_gaps {lindex $gaps $index}] {
 }
 
 # PLACEMENT REGIONS
-# Only registers keep their unit's name, so a cell joins a unit when every load of its outputs is
-# in that unit, which takes in the logic ahead of the unit's registers.
-proc unit_cells {units} {
+# A region takes the registers whose names match its patterns, then every cell whose loads all lie
+# in that region, found backwards from the registers, so the logic ahead of them goes along. Only
+# registers keep their unit's name after flat synthesis. A register joins the first region that
+# names it; cells that feed several regions, buffers and ports stay free.
+proc claim_cells {regions} {
+  set block [ord::get_db_block]
   set owner [dict create]
   set work {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
-    if {[regexp {^(u_\w+)[.]} [plain_name $inst] -> unit] && $unit in $units} {
-      dict set owner [$inst getId] $unit
-      lappend work $inst
+    set name [plain_name $inst]
+    foreach {region patterns} $regions {
+      set named 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set named 1
+          break
+        }
+      }
+      if {$named} {
+        dict set owner [$inst getId] $region
+        lappend work $inst
+        break
+      }
     }
   }
   while {[llength $work]} {
@@ -62,21 +76,21 @@ proc unit_cells {units} {
           if {![$driver isOutputSignal]} continue
           set candidate [$driver getInst]
           if {[dict exists $owner [$candidate getId]] || [[$candidate getMaster] isBlock]} continue
-          set units_seen {}
+          set seen {}
           foreach output [$candidate getITerms] {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
             if {[llength [[$output getNet] getBTerms]]} {
-              lappend units_seen port
+              lappend seen port
             }
             foreach load [[$output getNet] getITerms] {
               if {![$load isInputSignal]} continue
               set id [[$load getInst] getId]
-              lappend units_seen [expr {[dict exists $owner $id] ? [dict get $owner $id] : "free"}]
+              lappend seen [expr {[dict exists $owner $id] ? [dict get $owner $id] : "free"}]
             }
           }
-          set units_seen [lsort -unique $units_seen]
-          if {[llength $units_seen] == 1 && $units_seen ne "free" && $units_seen ne "port"} {
-            dict set owner [$candidate getId] $units_seen
+          set seen [lsort -unique $seen]
+          if {[llength $seen] == 1 && $seen ni {free port}} {
+            dict set owner [$candidate getId] $seen
             lappend next $candidate
           }
         }
@@ -84,39 +98,106 @@ proc unit_cells {units} {
     }
     set work $next
   }
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set members [dict create]
+  foreach inst [$block getInsts] {
     if {[dict exists $owner [$inst getId]]} {
-      lappend cells $inst
+      dict lappend members [dict get $owner [$inst getId]] $inst
     }
   }
-  return $cells
+  return $members
 }
 
-foreach {name units macro edge} $placement_regions {
-  set box [[find_macro $macro] getBBox]
-  if {$edge eq "north"} {
-    set bottom [$box yMin]
-    set top [$core yMax]
-  } else {
-    set bottom [$core yMin]
-    set top [$box yMax]
+# Row edges from the plan's macro rows, numbered north to south
+proc macro_row_box {row} {
+  foreach {number west west_orient east east_orient} $::macro_rows {
+    if {$number == $row} {
+      return [[find_macro $west] getBBox]
+    }
   }
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [$core xMin] $bottom [$core xMax] $top
-  set group [odb::dbGroup_create $region $name]
-  set members [unit_cells $units]
+  error "no macro row $row"
+}
+
+# A region's box: the spine north or south of the cut through a macro row, the part of the core
+# between two such cuts, or a band between the outer macro row and the core edge.
+proc region_box {kind args} {
+  global core spine_west spine_east
+  switch $kind {
+    spine {
+      lassign $args side row
+      set box [macro_row_box $row]
+      set cut [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$side eq "north"} {
+        return [list $spine_west $cut $spine_east [$core yMax]]
+      }
+      return [list $spine_west [$core yMin] $spine_east $cut]
+    }
+    between {
+      lassign $args north_row south_row
+      set north [macro_row_box $north_row]
+      set south [macro_row_box $south_row]
+      return [list [$core xMin] [expr {([$south yMin] + [$south yMax]) / 2}] \
+        [$core xMax] [expr {([$north yMin] + [$north yMax]) / 2}]]
+    }
+    band {
+      lassign $args side
+      if {$side eq "north"} {
+        return [list [$core xMin] [[macro_row_box 1] yMax] [$core xMax] [$core yMax]]
+      }
+      return [list [$core xMin] [$core yMin] [$core xMax] [[macro_row_box 5] yMin]]
+    }
+  }
+  error "unknown region kind $kind"
+}
+
+# Row area inside a box, in um2
+proc row_area {box} {
+  lassign $box x0 y0 x1 y1
   set area 0.0
-  foreach inst $members {
+  foreach row [[ord::get_db_block] getRows] {
+    set bounds [$row getBBox]
+    set width [expr {min($x1, [$bounds xMax]) - max($x0, [$bounds xMin])}]
+    set height [expr {min($y1, [$bounds yMax]) - max($y0, [$bounds yMin])}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area + [microns $width] * [microns $height]}]
+    }
+  }
+  return $area
+}
+
+set claims {}
+foreach {name kind box_args patterns} $placement_regions {
+  lappend claims $name $patterns
+}
+set members [claim_cells $claims]
+foreach {name kind box_args patterns} $placement_regions {
+  set box [region_box $kind {*}$box_args]
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  # Bands hold nothing else; the rest bound their own cells and leave room for buffers
+  if {$kind eq "band"} {
+    $region setRegionType EXCLUSIVE
+  }
+  set group [odb::dbGroup_create $region $name]
+  set cells [expr {[dict exists $members $name] ? [dict get $members $name] : {}}]
+  if {![llength $cells]} {
+    error "region $name claims no cells of $patterns"
+  }
+  set area 0.0
+  foreach inst $cells {
     $group addInst $inst
     set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
   }
-  puts [format "region %s: %d cells of %s, %.0f um2, from %.1f to %.1f um" $name [llength $members] $units \
-    $area [microns $bottom] [microns $top]]
-  # The region's gaps are no longer kept free
+  set rows [row_area $box]
+  puts [format "region %s: %d cells, %.0f um2 in %.0f um2 of rows, density %.2f, x %.1f to %.1f, y %.1f to %.1f um" \
+    $name [llength $cells] $area $rows [expr {$area / $rows}] [microns $x0] [microns $x1] [microns $y0] [microns $y1]]
+  if {$area > $region_density_limit * $rows} {
+    error "region $name is fuller than $region_density_limit"
+  }
+  # The soft blockages inside the region no longer keep it free
   foreach blockage [$block getBlockages] {
     set blocked [$blockage getBBox]
-    if {[$blocked yMin] >= $bottom && [$blocked yMax] <= $top} {
+    if {[$blocked xMin] >= $x0 && [$blocked xMax] <= $x1 && [$blocked yMin] >= $y0 && [$blocked yMax] <= $y1} {
       odb::dbBlockage_destroy $blockage
     }
   }
@@ -126,6 +207,16 @@ foreach {name units macro edge} $placement_regions {
 # Routability-driven placement swells cells where the routes crowd, at the macro corners by the spine
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The regions steer global placement only. The router closes a region to every other cell, so the
+# clock tree, port and repair buffers of a region's registers would have to stand outside it.
+# Dropping the regions leaves the cells where they are and opens the rows around them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

@@ -116,6 +116,7 @@ set outer_gaps {0 1 4 5}                ;# south band, channel 4, channel 1, nor
 # Units placed in one part of the core: name, units, the macro row that bounds the part, and the
 # core edge it runs to. The units' registers and every cell that feeds only them go there.
 set placement_regions {}
+set region_density_limit 0.80         ;# cell area over row area in a region before global placement
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
 set max_fanout 24
