@@ -169,9 +169,11 @@ foreach {name kind box_args patterns} $placement_regions {
   lappend claims $name $patterns
 }
 set members [claim_cells $claims]
+set region_boxes [dict create]
 foreach {name kind box_args patterns} $placement_regions {
   set box [region_box $kind {*}$box_args]
   lassign $box x0 y0 x1 y1
+  dict set region_boxes $name [list $kind $box_args $box]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   # Bands hold nothing else; the rest bound their own cells and leave room for buffers
@@ -203,6 +205,56 @@ foreach {name kind box_args patterns} $placement_regions {
   }
 }
 
+# HIGH-FANOUT NETS BY REGION
+# The scan enable and the resets reach every register. Left to the placer's buffering, their trees
+# crossed a bank's cut dozens of times (58 scan enable nets at the north cut of the first 48% trial).
+# A net that reaches a spine region and the rest of the core gets one buffer of the region for the
+# region's loads, at its cut, so that a tree is built on each side and the net crosses the cut once.
+set member_region [dict create]
+dict for {name cells} $members {
+  foreach inst $cells {
+    dict set member_region [$inst getId] $name
+  }
+}
+set clock_pins {CLK clk0 clk1}
+set split_count 0
+set split_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads [dict create]
+  set load_count 0
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] in $clock_pins} {
+      set clocked 1
+      break
+    }
+    incr load_count
+    set id [[$iterm getInst] getId]
+    if {[dict exists $member_region $id]} {
+      dict lappend loads [dict get $member_region $id] $iterm
+    }
+  }
+  if {$clocked || $load_count < $split_fanout} continue
+  dict for {name inside} $loads {
+    lassign [dict get $region_boxes $name] kind box_args box
+    if {$kind ne "spine" || [llength $inside] < $split_least || [llength $inside] == $load_count} continue
+    lassign $box x0 y0 x1 y1
+    set cut_y [expr {[lindex $box_args 0] eq "north" ? $y0 + [dbu $split_inset] : $y1 - [dbu $split_inset]}]
+    set location [list [microns [expr {($x0 + $x1) / 2}]] [microns $cut_y]]
+    set buffer [insert_buffer -buffer_cell $split_buffer -load_pins [lmap iterm $inside {sta::db_to_sta_pin $iterm}] \
+      -location $location -buffer_name ${name}_split -net_name ${name}_split]
+    [$block findGroup $name] addInst [sta::sta_to_db_inst $buffer]
+    # Kept through the placer's own buffering, which starts by removing buffers
+    set_dont_touch $buffer
+    lappend split_buffers $buffer
+    incr split_count
+    puts [format "split %s: %d of %d loads in %s" [$net getName] [llength $inside] $load_count $name]
+  }
+}
+puts "split $split_count nets at the region cuts"
+
 # GLOBAL PLACEMENT
 # Routability-driven placement swells cells where the routes crowd, at the macro corners by the spine
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -225,8 +277,12 @@ source flow/scan_stitch.tcl
 # Every port that switches gets a buffer; repair then builds the scan enable tree.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+
 set_max_fanout $max_fanout [current_design]
 repair_design
+foreach buffer $split_buffers {
+  unset_dont_touch $buffer
+}
 global_connect
 
 # CHECKS

@@ -117,6 +117,10 @@ set outer_gaps {0 1 4 5}                ;# south band, channel 4, channel 1, nor
 # core edge it runs to. The units' registers and every cell that feeds only them go there.
 set placement_regions {}
 set region_density_limit 0.80         ;# cell area over row area in a region before global placement
+set split_fanout 64                     ;# nets with this many loads get a buffer at each spine region's cut
+set split_least 16                      ;# loads in the region that earn it
+set split_buffer sky130_fd_sc_hd__buf_8
+set split_inset 10.0                    ;# um inside the region from its cut
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
 set max_fanout 24
