@@ -8,6 +8,7 @@ include flow/gds.mk
 -include scripts/checks.mk
 -include scripts/eco.mk
 -include scripts/handoff.mk
+-include formal/formal.mk
 
 CONFIG := signoff/ack_proxy.toml
 SIGNOFF_JOBS ?= 8
@@ -18,6 +19,7 @@ help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make bench       design.json and the testbench on the RTL"
 	@echo "make mutants     the mutation check of the testbench"
+	@echo "make proofs      the proofs of the surviving mutants and their failing cases"
 	@echo "make place       synthesis, floorplan, scan and placement"
 	@echo "make final       clock trees, routing, fill and the final database"
 	@echo "make gds         the GDS of the final database"
@@ -57,7 +59,8 @@ signoff: $(FLOW_OUT)/6_final.gds
 # CI
 CI_CHECKS := bench coverage mutants ci-flow equiv-place signoff-early check-layout check-layout-case gds-case metal-holes-case \
   scan-flush scan-flush-case reset-sim reset-sim-case eco-rules-case cut-lines-case handoff-pins-case \
-  power-sources-case correlation-case kit-update-case eco-count-case
+  power-sources-case correlation-case kit-update-case eco-count-case proof-next-page proof-next-page-case \
+  proof-rx-active proof-rx-active-case
 
 ci:
 	scripts/ci.sh $(CI_CHECKS)
