@@ -8,7 +8,7 @@ case.
 The findings DR-1 to DR-16 come from that review, R2-1 to R2-5 from a second review held the same way, and R3-1 to
 R3-7 from a review of the floorplan change that the first routes called for (run r06), held the same way on the
 requirements and the plan alone. F1 to F8 come from a reading of the routed and signed-off design at commit b7d69a5
-against the requirements. Every fix
+against the requirements, and G4 from a reading of release 1.0 at commit a932a19. Every fix
 below is in the implementation plan or the interface specification, except where the row says it is open. The status
 is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16 and of the flow runs in runs/.
 
@@ -299,7 +299,7 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - The interface specification gives the TX port's reset values, the rules of PM-2 and PM-3 as the block behaves,
        and the release timing (7 + 2n cycles a walk of n MPDUs, then 12 cycles to an idle release port). The model
        and bench use exactly those bounds. The reset check catches the vector mutant. The last three survivors are
-       argued below. The protocol model, run on the PM-2 and PM-3 rules as the block behaves, found the limits under
+       taken up in row G4. The protocol model, run on the PM-2 and PM-3 rules as the block behaves, found the limits under
        which they hold (updates under 2,048 SNs past ``WinStart``, pointer and listed MPDUs under 4,096 past the
        oldest unreleased SN), and the specification now states them.
      - every bench run, ``+test=reset_core``, ``+test=emulator``, mutation run (28 of 30 and 19 of 20 caught),
@@ -316,22 +316,111 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - ``check-layout`` banned cells, ``make eco-count`` and its failing case, runs r10 and r11 (no banned instance in
        the ECO, 175 delay cells replaced, sign-off's banned goal passes)
      - fixed
+   * - G4
+     - Three mutants survive the mutation run on written arguments, and a bounded proof of one of them did not
+       finish.
+     - minor
+     - Each argument is stated as invariants and proved by k-induction on a miter of the RTL and the mutant:
+       mutant 26 is equal to the RTL at the ports of ``buffer_release``, mutant 90 at the block's ports. Mutant 12
+       is not equal: timed on the final netlist it misses its falling-edge capture when the emulator's inputs use
+       their whole 10 ns budget, so it stays a survivor, and the bench case that would catch it waits for the next
+       bench release. See the section below.
+     - ``make proof-next-page``, ``make proof-rx-active`` and their failing cases in CI, ``make proof-clock-gate``
+       (run r14)
+     - 26 and 90 proved; 12 open, listed
 
 Surviving mutants
 -----------------
 
-The last mutation run leaves three mutants uncaught. For each, no input within the port budgets shows a difference at
-the ports, for the reason below. A bounded proof of the second (32 frames, 25 minutes) found no counterexample but did
-not finish, so the arguments stand as written and not as proofs.
+The mutation run of the sign-off command on the RTL of release 1.0 leaves three mutants uncaught. Two of them are
+proved equal to the RTL at the ports, by k-induction on a miter of the RTL and the mutant with the invariants that
+their arguments use. The third is not equal: it changes the state messages when the emulator's inputs arrive late
+in their budget. The runs are recorded in run r14.
 
-- The clock pin of the state FIFO's entry-1 clock gate inverted: the entry loads ``emu_st_data`` at the falling edge
-  of ``clk_emu`` instead of the next rising one. Its enable and data arrive within the 10 ns input budget, so at the
-  SDC's 50% duty cycle they have settled by the falling edge and hold to the rising one, and the word is the same. The
-  core reads the entry only after the write pointer has crossed, and the writer overwrites it only after the read
-  pointer shows the old word taken.
-- ``next_page[1]`` cleared when a chain read is granted: ``next_page`` is used only at a page change, which needs
-  ``next_valid``. That flag is low from every chain request until the chain data reloads all eight bits, and no read
-  is issued while it is low.
-- ``rx_active`` cleared whenever ``ppdu_end`` is low: its only reader is the session table's write, which also needs
-  ``scoreboard_busy`` low. The mutant differs only from the second cycle after the start of a PPDU, and from then on
-  ``scoreboard_busy`` is high until at least two cycles after its end, so no session write moves.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 30 28
+
+   * - mutant
+     - change
+     - result
+     - command, run time
+   * - 26
+     - ``buffer_release``: ``next_page[1]`` cleared where a chain read is granted
+     - proved equal at the ports of ``buffer_release``
+     - ``make proof-next-page``, 3 s
+   * - 90
+     - ``rx_parser``: ``rx_active`` cleared while ``ppdu_end`` is low, instead of while it is high
+     - proved equal at the block's ports
+     - ``make proof-rx-active``, 30 s
+   * - 12
+     - ``emu_link``: the clock pin of the clock gate of the state FIFO's entry 1 inverted, so the entry loads at
+       the falling edge of ``clk_emu``
+     - not equal: setup misses by 2.419 ns (data) and 3.093 ns (gate enable) at ss with the inputs at 10 ns
+     - ``make proof-clock-gate``, 7 s, on the final netlist
+
+Proofs
+~~~~~~
+
+``formal/miter.py`` reads the RTL files by name from ``design.json``, writes the mutant into a copy of the mutated
+module (and of every module above it up to the proved unit), and builds a miter of both copies with every input
+shared and every output compared. Each register of the mutant copy is compared with its twin in every step, except
+the registers that the mutant may change, which the proof's invariants bound. The invariants stand in
+``formal/next_page.sv`` and ``formal/rx_active.sv``. The SRAM macros return any read data, the same in both copies,
+and their input pins are compared. The RTL's own concurrent assertions are left out, as in the mutation run. An
+undecided induction step or a time-out fails the target.
+
+The environment is only what the interface specification and the neighbouring units guarantee:
+
+- every input of the proved unit takes any value in every cycle of its clock, changing just after the rising edge;
+- ``buffer_release``'s reset is asserted at any time and released at a rising edge of ``clk``, as the core's reset
+  synchronizer releases it;
+- at the block, the three clocks run in any relation to one another, the PHY, emulator and APB ports are sampled on
+  their own clocks, and the three resets are asserted and released at any time;
+- ``scan_en`` and ``test_mode`` (``test_enable`` of the unit) are low, as in functional operation;
+- both copies start from the same state, and every reset is low until the first clock edge.
+
+No other rule of the specification is assumed: descriptor lengths, chain grants and data, the read pointer and
+back-pressure of ``buffer_release`` are free, and at the block the PHY gap, APB and emulator protocols are free too.
+
+Mutant 26 is proved at the ports of ``buffer_release``, which holds all it touches. Its invariants:
+
+- the stream state and chain state hold legal codes;
+- a chain read is out (chain state not idle) only in the data state, with ``next_valid`` low and a page change
+  ahead, that is, more words left than reads to the end of the page;
+- ``next_valid`` high means the data state, no chain read out, and a page change ahead;
+- ``next_page`` of the mutant differs from the RTL's only in bit 1, and only while ``next_valid`` is low;
+- the registered RAM select ``issued_ram`` differs only when no read was issued.
+
+Mutant 90 needs the parser and the scoreboard, whose ``scoreboard_busy`` holds back the session table's write,
+so it is proved at the block's ports. Its invariants, on the RTL's parser and scoreboard:
+
+- ``gap_done`` is high exactly when the gap count has reached ``RX_GAP_CYCLES``, and the two cycles after a PPDU's
+  last word lie inside the gap, so ``ppdu_end`` never meets the start pulse of the next PPDU;
+- ``ppdu_start`` implies ``rx_active``;
+- while ``rx_active`` is high and ``ppdu_end`` low, the scoreboard is started or active;
+- while ``rx_active`` is high after the start pulse, the scoreboard has not seen the end of the PPDU;
+- the mutant's ``rx_active`` is high only in the start cycle, and wherever the two differ ``scoreboard_busy`` is
+  high, so no session write moves in either copy.
+
+Each proof is seen to fail on a bad input in CI: a mutant that clears ``next_page[1]`` as the chain data loads it
+(``tests/cases/next_page_on_data.mutant``) fails in the base case at step 13, and the false invariant that the
+scoreboard is busy through ignored PPDUs too (``tests/cases/rx_active_ignored_busy.sv``) fails at step 8. Without
+the invariants, both inductions fail.
+
+Clock gate of the state FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The argument was that the entry's enable and data settle within the 10 ns input budget and so by the falling edge.
+They do not: the budget ends at the falling edge itself, and the input buffer, the hold delay cell and the setup
+time lie beyond it. The final netlist was timed at ss on sign-off's extraction with the functional constraints, as
+it is and with an inverter at the gate's clock pin. Entry 1 meets timing in the RTL's netlist (setup +7.669 ns, hold
++0.329 ns) and misses it in the mutant's: data setup -2.419 ns, gate enable -3.093 ns. The mutant is safe only while
+the emulator's data settles within 7.6 ns and its valid within 6.9 ns. With a later input, entry 1 keeps its old
+word, or loads the word of the cycle before, while the write pointer moves on, so the core acts on a wrong state
+message, which moves a release pointer or a pause and shows at the ports.
+
+The bench drives the state link 2 ns after each rising edge of ``clk_emu``, so the RTL cannot show the difference.
+A bench case that changes ``emu_st_valid`` and ``emu_st_data`` at the falling edge of ``clk_emu`` (with a
+nonblocking update, the end of the budget) would catch the mutant in RTL simulation. The bench is locked, so that
+case waits for the next bench release, and mutant 12 stays a surviving mutant until then.

@@ -53,8 +53,12 @@ checks passed at de2c234 (runs/release_1.0.rst).
   signoff/pending with the die area, for both levels.
 - Clock trees: `clk_core` reaches its registers 4.72 ns after its pin at ss with 0.60 ns of skew (5.03 ns and 0.79 ns
   in the ECO); the aim of 2.5 ns is not reached (doc/plan.rst, Clock trees, says why).
-- Mutants: three survive, each argued in doc/design_review.rst to show nothing at the ports for inputs within their
-  budgets; a bounded proof of one found no counterexample but did not finish.
+- Mutants: three survive the mutation run. Two are proved equal to the RTL at the ports by k-induction (mutant 26 in
+  `buffer_release`, mutant 90 in `rx_parser`, `make proofs`, run r14). Mutant 12, the inverted clock pin of the
+  state FIFO's entry-1 clock gate, is not equal: on the final netlist it misses its falling-edge capture by
+  2.419 ns at ss when the emulator's inputs use their whole 10 ns budget (`make proof-clock-gate`), so it stays a
+  surviving mutant. The bench drives the state link early in the cycle; a case that drives it at the end of the
+  budget waits for the next bench release (doc/design_review.rst, Surviving mutants).
 - The ECO stage's own timing reads ss setup 0.19 ns below sign-off's on the ECO (+0.143 against +0.330 ns); it only
   steers the repairs.
 - The protocol model now runs the specification's release rules and found two limits that the specification did
@@ -73,6 +77,7 @@ checks passed at de2c234 (runs/release_1.0.rst).
 | rtl/ | SystemVerilog RTL, one module per file; `ack_pkg.sv` holds `SESSIONS` |
 | tb/, model/ | the self-checking testbench `ack_proxy_tb` and the reference model |
 | murphi/ | protocol models, run by `make model` outside CI |
+| formal/ | proofs of the surviving mutants: the miter writer, the invariants, and the timing of the clock-gate mutant |
 | constraints/ | `func.sdc`, `shift.sdc` and the interfaces they share |
 | flow/ | the layout stages from floorplan to the final database, the ECO and hand-off stages, the GDS stream, and `flow.mk` |
 | scripts/ | own checks and make includes: layout targets, cut lines, scan shift and reset simulations, IR feed points, correlation, the kit update and ECO count, hand-off views, `ci.sh` |
@@ -89,7 +94,8 @@ command `signoff`, which is the project's sign-off. Only its verdict SIGNOFF PAS
 
 - `make ci` is the test command: the bench, coverage and mutants through `signoff`, synthesis and the flow to detailed
   placement, the equivalence proof of the placed netlist against the RTL, `signoff --early` on the placed DEF, the
-  layout check, the scan shift and reset simulations of the placed netlist, and the bad-input case of every own check.
+  layout check, the scan shift and reset simulations of the placed netlist, the proofs of two surviving mutants,
+  and the bad-input case of every own check and proof.
   It closes with a line `N passed, N failed`.
 - `make signoff` rebuilds everything from the RTL to GDS, runs the whole sign-off command, then the kit update's ECO
   on the final database and the sign-off command on the ECO level, and then the own checks (layout targets, scan shift,
@@ -100,5 +106,6 @@ command `signoff`, which is the project's sign-off. Only its verdict SIGNOFF PAS
   measured on the final netlist (doc/integration.rst).
 - `make timing-report` and `make correlation` time each mode at each corner on sign-off's extraction and set it
   against the last sign-off run; `make cut-lines` gives the cut-line budget of a placed floorplan.
-- `make final`, `make gds`, `make eco`, `make picture`, `make model`, `make mutants`, `make coverage` run single
-  stages. A stage is redone when the content of its inputs or its thread count changes.
+- `make final`, `make gds`, `make eco`, `make picture`, `make model`, `make mutants`, `make coverage`, `make proofs`
+  run single stages. `make proof-clock-gate` times the clock-gate mutant on the final netlist and sign-off's
+  extraction; it fails while that mutant misses timing. A stage is redone when the content of its inputs or its thread count changes.
