@@ -345,3 +345,10 @@ in the bench.
   request stays low for at least the length of an APB reset (80 ns, six core cycles), so ``CORE_SESSION`` sets the
   flag one cycle later, and the session table's acknowledge, which is registered from a request that is itself
   registered in ``CORE_ACCESS``, comes no earlier than the cycle after that.
+- The run after the banks took their own register access (plan section Register access decoded in each bank) drew
+  two more survivors there. The ``WinStart`` write-back compare of session 21 (``u_session_table.u_bank_1``
+  entry 6) held low would leave that session's entry at its old ``WinStart``, which the next load after another
+  session's PPDU would read. It is a real fault that the bench does not reach, like the resume term above, and waits
+  for the next bench release. ``u_session_table.u_bank_1.bank_block`` held at 1 is equivalent: the APB slave raises
+  ``reg_session_request`` only for an address in the session block, and holds that address until the acknowledge, so
+  the registered flag is 1 whenever a strobe is. The resume term was not drawn in that run.

@@ -967,3 +967,75 @@ page row 2 (median 1,937 um from the south edge, cut at 1,642 um), but ``u_bank_
 1,322 um), so the south cut does not yet have the bank that the floorplan plans for it. Both cuts pass the screen of
 0.85 nets a track. This is a placement only: the global and detailed routes, the regions and placed timing at 48%
 were not run on this RTL.
+
+Register access decoded in each bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 48% placement with the banks in placement regions (trial ``t48_banks``) put 655 nets across the north page-row
+cut on 542 tracks, above the screen of 0.85 a track. We traced the crossing nets back through buffers to their
+sources. Flat synthesis had shared the register-access decode between the banks:
+
+- partial decodes of the access address (``u_apb_regs.capture_word`` with ``capture_write`` and
+  ``reg_session_request``) were built once in the middle, and their per-entry selects crossed the cut, about 80 nets
+- decodes of the scoreboard's write-back session (``u_scoreboard.tag_session``) and of the state link's session
+  (``u_emu_link.u_state_fifo.read_data``) added about 20
+- the write data (``capture_data``) reached 15 x 32 TA flops in each bank from a tree rooted in the middle and
+  crossed twice, 61 nets for 32 bits
+
+Each bank now registers what reaches it at its own boundary and decodes it from those registers only: the read and
+write strobes, session, offset, block flag, write data and list flag of the access, the write-back and fresh clear
+with their session, pause and resume with their session, and ``link_reset``. The registers are named
+``u_session_table.u_bank_N.bank_*``. Every one of these inputs is acted on a cycle later than before and in the same
+order, so a session register access takes two ``clk_core`` cycles from ``reg_session_request`` to
+``reg_session_ack`` instead of one. The unit interfaces, section Session table, give the cycle table and why no
+lookup can read an entry between a write's decision and its landing, or between a write-back and its landing. Every
+bound of the interface specification holds: the APB transfer has no stated length, and the bench and model are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (commit b567527)
+     - after
+   * - bench runs passed (``make bench``)
+     - 12 of 12
+     - 12 of 12
+   * - ``reply_latency_cycles``, largest, and ``rx_gbps``
+     - 12, 2.56
+     - 12, 2.56
+   * - request to acknowledge of a session register access
+     - 1 cycle
+     - 2 cycles
+   * - lines and branches covered (``make coverage``)
+     - 98.8%, 97.9%
+     - 98.98%, 98.05%
+   * - mutants caught, all and control logic (``make mutants``)
+     - 27 of 30, 18 of 20
+     - 28 of 30, 16 of 20
+   * - synthesized cells, registers (``make synth``)
+     - 31,587, 9,349
+     - 33,076, 9,501
+   * - standard-cell area before the scan flops (``make synth``)
+     - 375,185 um2
+     - 382,811 um2
+   * - synthesized netlist against the RTL (``make equiv-synth``)
+     - equivalent
+     - equivalent
+
+The before column is the previous table's, whose RTL is the same, and its synthesis was run again on a copy of
+b567527 with the same figures. The bench with assertions on passed all 12 runs with no assertion message, and so did
+copies with ``SESSIONS`` at 8, 16 and 32 (``make bench``, and the assertion build at 8 and 32). A synthesis that
+keeps the banks as modules gives 55,239 and 55,814 um2 for ``u_bank_0`` and ``u_bank_1``, against 53,192 and
+53,101 um2 before, so the regions' sizes stand. In that synthesis the banks gain 500 cells and the rest of the
+design about 1,090, with no change to its RTL, because the synthesis trades the period differently. The latest path
+of the synthesis estimate ran from ``u_apb_regs.capture_word`` to a bank's answer register before, and runs from
+``u_session_table.lookup_session`` into the buffer manager now.
+
+The mutant draw follows the RTL, so this run tried other mutants than the last. Two of its survivors lie in the new
+bank boundary: the write-back session compare of session 21 is a gap of the bench, and ``bank_block`` held at 1 in
+``u_bank_1`` is equivalent, because the APB slave raises ``reg_session_request`` only for the session block. The
+review table's section Surviving mutants lists them.
+
+The placement with regions was not run again on this RTL, so the cut count after the change is still to be
+measured.

@@ -102,8 +102,8 @@ Top-level signals
    * - ``access_pointer``, ``access_nonempty``
      - ``buffer_manager``
      - ``session_table``
-     - release pointer and list flag of ``access_session``, in the same cycle, for the enable check and
-       ``SESSION_SN`` reads
+     - release pointer and list flag of ``access_session``, in the same cycle; the banks register the flag with
+       the access for the enable check, and the middle takes both for ``SESSION_SN`` reads
    * - ``reply_request_valid``, ``reply_request``, ``bitmap[255:0]``
      - ``scoreboard``
      - ``reply_builder``
@@ -187,17 +187,52 @@ key, never the header. The lookup has three registered stages:
      - bank choice, bank 0 winning where both hit, with the header; this register is ``lookup``
 
 Because the key comes from the parser's input register, stage 2 is registered in the same cycle as the header, and
-``lookup_valid`` follows ``header_valid`` by one cycle. The banks sample their entries at ``key_tid_valid``. The
-scoreboard writes back ``WinStart`` and clears a fresh flag only after its PPDU's last lookup, and a PPDU starts only
-while the scoreboard is idle, so neither lands while a bank result is in flight. An assertion in the session table
-states this. A pause or resume message that arrives in the cycle of ``key_tid_valid`` counts from the next lookup.
+``lookup_valid`` follows ``header_valid`` by one cycle. The banks sample their entries at ``key_tid_valid``.
 ``hit`` is set only for classes QoS data, QoS Null and BAR.
 
-Session register writes wait for ``!rx_active && !scoreboard_busy`` and are then carried out in one cycle. Every
-access, every enable and disable, the scoreboard's write-backs and fresh clears, and pause and resume messages go to
-both banks, and the bank that holds the session acts. Each bank registers its own answer. ``u_bank_1`` also answers an
-unmapped session, with the error. The middle registers the release pointer and list flag of a ``SESSION_SN`` read and
-ORs the three answers.
+Register accesses and session events reach both banks, and the bank that holds the session acts. Each bank registers
+them at its boundary and decodes them from those registers alone, so the banks share no decode and the write data
+tree starts inside each bank. The registered inputs are:
+
+- the read and write strobes, session, offset, block flag, write data and the list flag of the access
+- the scoreboard's ``WinStart`` write-back and fresh clear, each with its session
+- pause and resume with their session, and ``link_reset``
+
+Every input is therefore acted on one ``clk_core`` cycle after it arrives, in the order in which it arrived. Session
+register writes wait in the middle for ``!rx_active && !scoreboard_busy``. A read is taken in the cycle of its
+request.
+
+.. list-table:: Session register access, from the cycle n in which the middle takes it
+   :header-rows: 1
+
+   * - cycle
+     - read
+     - write
+   * - n
+     - ``reg_session_request``
+     - ``reg_session_request``, or a later cycle once the PPDU work is done
+   * - n + 1
+     - both banks hold the access; the middle takes the release pointer and list flag of ``SESSION_SN``
+     - both banks hold the access; the holding bank writes the entry at the end of the cycle
+   * - n + 2
+     - ``reg_session_ack`` with the data and error
+     - ``reg_session_ack`` with the error; enable or disable event to the scoreboard and the buffer lists
+
+Each bank registers its own answer. ``u_bank_1`` also answers an unmapped session, with the error. The middle ORs the
+three answers.
+
+A write taken in cycle n lands at the end of n + 1. ``rx_active`` is high from the cycle after a PPDU's start word
+until after its last word, so the next PPDU is accepted in n at the earliest, and its first lookup
+(``key_ta_valid``, MPDU word 3 in stage A) comes in n + 3. So no lookup reads an entry between the decision and the write, and the PPDU sees the new
+state. An assertion in each bank checks that a registered write never meets ``key_ta_valid`` or ``key_tid_valid``.
+The enable or disable event then reaches the scoreboard at the latest in the PPDU's first active cycle, still ahead
+of its first ``lookup_valid``, and the scoreboard's assertion allows that one cycle.
+
+The scoreboard writes back ``WinStart`` and clears a fresh flag after its PPDU's last lookup, in a cycle e in which it
+is busy. The banks act in e + 1, while ``scoreboard_busy`` is still high, so the next PPDU starts in e + 2 at the
+earliest and its first lookup comes in e + 5. Assertions in the session table and in each bank check that neither a
+write-back nor its registered copy meets a lookup. A pause or resume message that arrives in the cycle of
+``key_tid_valid`` or in the cycle before counts from the next lookup.
 
 Scoreboard and reply latency
 ----------------------------

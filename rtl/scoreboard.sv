@@ -694,8 +694,10 @@ module scoreboard
     !(end_valid && session_mpdu && !fixed && !own_session));
   start_while_busy: assert property (@(posedge clk) disable iff (!rst_n)
     !(ppdu_start && scoreboard_busy));
+  // A session write decided in the cycle in which the parser accepts a start reaches the
+  // scoreboard in the PPDU's first active cycle, still ahead of its first lookup.
   change_during_ppdu: assert property (@(posedge clk) disable iff (!rst_n)
-    !(session_changed_valid && ppdu_active));
+    !(session_changed_valid && ppdu_active && !$past(ppdu_start)));
   lone_after_update: assert property (@(posedge clk) disable iff (!rst_n)
     !(apply_data && head.ack_request && update_valid));
   update_during_load: assert property (@(posedge clk) disable iff (!rst_n)

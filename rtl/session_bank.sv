@@ -65,6 +65,87 @@ module session_bank
   logic [COUNT-1:0]              entry_fresh;
   logic [COUNT-1:0]              entry_paused;
 
+  // REGISTERS AT THE BANK BOUNDARY
+  // The access and the session events are registered as they enter the bank and decoded from
+  // these registers alone, so the other bank shares no decode and the write data tree starts
+  // here. Everything lands one cycle later than its strobe, and in the same order.
+  logic        bank_write;
+  logic        bank_read;
+  logic        bank_block;
+  session_t    bank_session;
+  logic [1:0]  bank_offset;
+  logic [31:0] bank_data;
+  logic        bank_nonempty;
+  logic        access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (write_now || read_now),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write <= 1'b0;
+      bank_read <= 1'b0;
+    end else begin
+      bank_write <= write_now;
+      bank_read <= read_now;
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_block <= 1'b0;
+      bank_session <= '0;
+      bank_offset <= '0;
+      bank_nonempty <= 1'b0;
+    end else begin
+      bank_block <= access_block;
+      bank_session <= access_session;
+      bank_offset <= access_offset;
+      bank_nonempty <= access_nonempty;
+    end
+  end
+
+  always_ff @(posedge access_clk) begin
+    bank_data <= write_data;
+  end
+
+  logic     bank_fresh_clear_valid;
+  session_t bank_fresh_clear_session;
+  logic     bank_win_start_valid;
+  session_t bank_win_start_session;
+  sn_t      bank_win_start;
+  logic     bank_pause;
+  logic     bank_resume;
+  session_t bank_state_session;
+  logic     bank_link_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_fresh_clear_valid <= 1'b0;
+      bank_win_start_valid <= 1'b0;
+      bank_pause <= 1'b0;
+      bank_resume <= 1'b0;
+      bank_link_reset <= 1'b0;
+    end else begin
+      bank_fresh_clear_valid <= fresh_clear_valid;
+      bank_win_start_valid <= win_start_write_valid;
+      bank_pause <= pause_valid;
+      bank_resume <= resume_valid;
+      bank_link_reset <= link_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_fresh_clear_session <= fresh_clear_session;
+    bank_win_start_session <= win_start_write_session;
+    bank_win_start <= win_start_write;
+    bank_state_session <= state_session;
+  end
+
   // REGISTER ACCESS DECODE
   logic [COUNT-1:0] access_hit;                 // one-hot, the accessed entry if it is in this bank
   logic             in_bank;
@@ -82,14 +163,14 @@ module session_bank
 
   always_comb begin
     for (int e = 0; e < COUNT; e++) begin
-      access_hit[e] = access_block && (access_session == session_t'(FIRST + e));
+      access_hit[e] = bank_block && (bank_session == session_t'(FIRST + e));
     end
   end
 
   assign in_bank = access_hit != '0;
-  assign answers = OPEN_END ? !(access_block && (int'(access_session) < FIRST)) : in_bank;
+  assign answers = OPEN_END ? !(bank_block && (int'(bank_session) < FIRST)) : in_bank;
   assign access_enabled = (access_hit & entry_enable) != '0;
-  assign enable_bit = write_data[0];
+  assign enable_bit = bank_data[0];
 
   // Enabled: only a disable is taken. Disabled: every write is taken but an enable while
   // the session still has buffered MPDUs.
@@ -104,17 +185,17 @@ module session_bank
     if (!in_bank) begin
       write_error = 1'b1;
     end else if (access_enabled) begin
-      if (access_offset == OFFSET_CTRL && !enable_bit) begin
+      if (bank_offset == OFFSET_CTRL && !enable_bit) begin
         do_disable = 1'b1;
       end else begin
         write_error = 1'b1;
       end
     end else begin
-      case (access_offset)
+      case (bank_offset)
         OFFSET_CTRL: begin
           if (!enable_bit) begin
             do_fields = 1'b1;
-          end else if (access_nonempty) begin
+          end else if (bank_nonempty) begin
             write_error = 1'b1;
           end else begin
             do_enable = 1'b1;
@@ -130,14 +211,14 @@ module session_bank
 
   // Buffer size 0 reads as 1 and is limited to the bitmap length
   always_comb begin
-    if (write_data[24:16] == 9'd0) begin
+    if (bank_data[24:16] == 9'd0) begin
       buffer_size = 9'd1;
-    end else if (!write_data[1] && write_data[24:16] > 9'd64) begin
+    end else if (!bank_data[1] && bank_data[24:16] > 9'd64) begin
       buffer_size = 9'd64;
-    end else if (write_data[24:16] > 9'd256) begin
+    end else if (bank_data[24:16] > 9'd256) begin
       buffer_size = 9'd256;
     end else begin
-      buffer_size = write_data[24:16];
+      buffer_size = bank_data[24:16];
     end
   end
 
@@ -162,11 +243,11 @@ module session_bank
     logic [8:0]  win_size;
     sn_t         win_start;
 
-    assign selected = write_now && access_hit[e];
+    assign selected = bank_write && access_hit[e];
     assign ta_lo_write = selected && do_ta_lo;
     assign ta_hi_write = selected && do_ta_hi;
     assign fields_write = selected && do_fields;
-    assign win_start_from_scoreboard = win_start_write_valid && (win_start_write_session == INDEX);
+    assign win_start_from_scoreboard = bank_win_start_valid && (bank_win_start_session == INDEX);
     assign win_start_load = (selected && do_sn) || win_start_from_scoreboard;
 
     clock_gate u_ta_lo_gate (
@@ -201,7 +282,7 @@ module session_bank
       if (!rst_n) begin
         ta_low <= '0;
       end else begin
-        ta_low <= write_data;
+        ta_low <= bank_data;
       end
     end
 
@@ -209,7 +290,7 @@ module session_bank
       if (!rst_n) begin
         ta_high <= '0;
       end else begin
-        ta_high <= write_data[15:0];
+        ta_high <= bank_data[15:0];
       end
     end
 
@@ -219,8 +300,8 @@ module session_bank
         bitmap_256 <= 1'b0;
         win_size <= '0;
       end else begin
-        tid <= write_data[7:4];
-        bitmap_256 <= write_data[1];
+        tid <= bank_data[7:4];
+        bitmap_256 <= bank_data[1];
         win_size <= buffer_size;
       end
     end
@@ -230,9 +311,9 @@ module session_bank
       if (!rst_n) begin
         win_start <= '0;
       end else if (win_start_from_scoreboard) begin
-        win_start <= win_start_write;
+        win_start <= bank_win_start;
       end else begin
-        win_start <= write_data[SN_BITS-1:0];
+        win_start <= bank_data[SN_BITS-1:0];
       end
     end
 
@@ -248,9 +329,9 @@ module session_bank
     logic pause_request;
     logic resume_request;
 
-    assign state_here = (state_session == INDEX) && entry_enable[e];
-    assign pause_request = state_here && pause_valid;
-    assign resume_request = state_here && resume_valid;
+    assign state_here = (bank_state_session == INDEX) && entry_enable[e];
+    assign pause_request = state_here && bank_pause;
+    assign resume_request = state_here && bank_resume;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -266,11 +347,11 @@ module session_bank
 
         if (selected && do_enable) begin
           entry_fresh[e] <= 1'b1;
-        end else if (fresh_clear_valid && (fresh_clear_session == INDEX)) begin
+        end else if (bank_fresh_clear_valid && (bank_fresh_clear_session == INDEX)) begin
           entry_fresh[e] <= 1'b0;
         end
 
-        if (link_reset || (selected && (do_enable || do_disable))) begin
+        if (bank_link_reset || (selected && (do_enable || do_disable))) begin
           entry_paused[e] <= 1'b0;
         end else if (pause_request) begin
           entry_paused[e] <= 1'b1;
@@ -289,7 +370,7 @@ module session_bank
     read_data = '0;
     for (int e = 0; e < COUNT; e++) begin
       if (access_hit[e]) begin
-        case (access_offset)
+        case (bank_offset)
           OFFSET_CTRL: begin
             read_data[0] = entry_enable[e];
             read_data[1] = entry_bitmap_256[e];
@@ -312,8 +393,8 @@ module session_bank
       answer_error <= 1'b0;
       answer_data <= '0;
     end else begin
-      answer_error <= answers && ((read_now && !in_bank) || (write_now && write_error));
-      answer_data <= read_now ? read_data : '0;
+      answer_error <= answers && ((bank_read && !in_bank) || (bank_write && write_error));
+      answer_data <= bank_read ? read_data : '0;
     end
   end
 
@@ -322,7 +403,7 @@ module session_bank
   logic change_clk;
   sn_t  access_win_start;
 
-  assign change_now = write_now && (do_enable || do_disable);
+  assign change_now = bank_write && (do_enable || do_disable);
 
   always_comb begin
     access_win_start = '0;
@@ -351,8 +432,8 @@ module session_bank
       enable_event <= 1'b0;
       disable_event <= 1'b0;
     end else begin
-      enable_event <= write_now && do_enable;
-      disable_event <= write_now && do_disable;
+      enable_event <= bank_write && do_enable;
+      disable_event <= bank_write && do_disable;
     end
   end
 
@@ -446,5 +527,15 @@ module session_bank
     result.fresh = result_fresh;
     result.paused = result_paused;
   end
+
+  // ASSERTIONS
+  // The middle decides a write only while no PPDU is in work, and the scoreboard writes back
+  // only while busy, so neither lands in the bank while a lookup reads the entries.
+  write_in_lookup: assert property (@(posedge clk) disable iff (!rst_n)
+    !(bank_write && (key_ta_valid || key_tid_valid)));
+  event_in_lookup: assert property (@(posedge clk) disable iff (!rst_n)
+    !(key_tid_valid && (bank_win_start_valid || bank_fresh_clear_valid)));
+  write_meets_writeback: assert property (@(posedge clk) disable iff (!rst_n)
+    !(bank_write && bank_win_start_valid));
 
 endmodule

@@ -166,18 +166,25 @@ module session_table
   );
 
   // REGISTER RESPONSE
-  // The banks answer their own sessions. The buffer lists' fields of SESSION_SN are registered
-  // here, beside the buffer manager.
+  // The banks register the access as it arrives and answer a cycle later, so the acknowledge
+  // and the buffer lists' fields of SESSION_SN follow them. The address is held until the
+  // acknowledge, and the list fields are taken in the cycle in which the banks act.
+  logic        access_taken;
+  logic        read_taken;
   logic [31:0] list_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      access_taken <= 1'b0;
+      read_taken <= 1'b0;
       reg_session_ack <= 1'b0;
       list_data <= '0;
     end else begin
-      reg_session_ack <= read_now || write_now;
+      access_taken <= read_now || write_now;
+      read_taken <= read_now;
+      reg_session_ack <= access_taken;
       list_data <= '0;
-      if (read_now && access_mapped && (access_offset == OFFSET_SN)) begin
+      if (read_taken && access_mapped && (access_offset == OFFSET_SN)) begin
         list_data[27:16] <= access_pointer;
         list_data[30] <= access_nonempty;
       end
@@ -284,9 +291,12 @@ module session_table
   // ASSERTIONS
   // The banks sample their entries at key_tid_valid and the result is chosen a cycle later. The
   // scoreboard writes back only after its PPDU's last lookup, and the parser starts a PPDU only
-  // while the scoreboard is idle, so no write-back lands while a bank result is in flight.
+  // while the scoreboard is idle, so no write-back lands while a bank result is in flight. The
+  // banks take a write-back a cycle late, and the next lookup is at least five cycles away.
   writeback_in_lookup: assert property (@(posedge clk) disable iff (!rst_n)
     !((key_tid_valid || header_valid) && (win_start_write_valid || fresh_clear_valid)));
+  writeback_before_lookup: assert property (@(posedge clk) disable iff (!rst_n)
+    (win_start_write_valid || fresh_clear_valid) |=> !key_ta_valid && !key_tid_valid);
   one_answer: assert property (@(posedge clk) disable iff (!rst_n)
     !(lower_error && upper_error) && ((lower_data & upper_data) == '0));
 
