@@ -26,6 +26,12 @@ SIM_CHECK_THREADS ?= 2
 SIM_NETLIST_RUN = $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps \
   --threads $(SIM_CHECK_THREADS) --build-threads $(SIM_CHECK_THREADS) --seed 1 --top $(1) $(if $(3),-f $(3)) $(2)
 
+# SIMULATOR ON RTL
+# $(call SIM_RTL_RUN,TOP,FILES,DEFINES) compiles and runs a bench on RTL in four states, with the
+# kit's functional cell models for the wrapped cells. The seed and thread count are pinned.
+SIM_RTL_RUN = $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(3)) --timescale 1ns/1ps \
+  --threads 1 --build-threads $(SIM_CHECK_THREADS) --seed 1 --top $(1) $(2)
+
 # EQUIVALENCE CHECKER
 EQUIV ?= eqcheck
 EQUIV_RUN = THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh
