@@ -57,7 +57,8 @@ signoff: $(FLOW_OUT)/6_final.gds
 # CI
 CI_CHECKS := bench coverage mutants ci-flow equiv-place signoff-early check-layout check-layout-case gds-case metal-holes-case \
   scan-flush scan-flush-case reset-sim reset-sim-case eco-rules-case cut-lines-case cut-units-case handoff-pins-case \
-  handoff-compare-case power-sources-case correlation-case kit-update-case eco-count-case
+  handoff-compare-case power-sources-case correlation-case kit-update-case eco-count-case \
+  session-hazard-case
 
 ci:
 	scripts/ci.sh $(CI_CHECKS)

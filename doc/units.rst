@@ -231,7 +231,9 @@ of its first ``lookup_valid``, and the scoreboard's assertion allows that one cy
 The scoreboard writes back ``WinStart`` and clears a fresh flag after its PPDU's last lookup, in a cycle e in which it
 is busy. The banks act in e + 1, while ``scoreboard_busy`` is still high, so the next PPDU starts in e + 2 at the
 earliest and its first lookup comes in e + 5. Assertions in the session table and in each bank check that neither a
-write-back nor its registered copy meets a lookup. A pause or resume message that arrives in the cycle of
+write-back nor its registered copy meets a lookup. The CI check ``make session-hazard-case`` drives the session table alone
+into a write and a write-back followed by a lookup in the next cycle, and passes only when these assertions fail in
+both banks. A pause or resume message that arrives in the cycle of
 ``key_tid_valid`` or in the cycle before counts from the next lookup.
 
 Scoreboard and reply latency

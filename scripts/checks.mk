@@ -60,6 +60,29 @@ reset-sim-case: $(NETLIST)
 	  grep -q '^FAIL $(RESET_CASE_PORT):' $$out/check.log || { echo "reset-sim did not name $(RESET_CASE_PORT)"; exit 1; }; \
 	  echo "reset-sim failed on $(RESET_CASE_PORT) without its reset as expected"
 
+# SESSION TABLE HAZARDS
+# The plain run must pass, and each case must fail on the named assertion.
+HAZARD_FILES := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v rtl/ack_pkg.sv rtl/clock_gate.sv \
+  rtl/session_bank.sv rtl/session_table.sv tests/cases/session_hazard_tb.sv
+HAZARD_CASES := write:u_bank_0.write_in_lookup write:u_bank_1.write_in_lookup writeback:u_bank_0.event_in_lookup \
+  writeback:u_bank_1.event_in_lookup writeback:dut.writeback_before_lookup
+
+.PHONY: session-hazard-case
+
+session-hazard-case:
+	@out=$(CHECKS_OUT)/session-hazard; mkdir -p $$out; \
+	  if ! $(call SIM_RTL_RUN,session_hazard_tb,$(HAZARD_FILES),) > $$out/plain.log 2>&1; then \
+	    cat $$out/plain.log; echo "session-hazard failed without a hazard"; exit 1; \
+	  fi; \
+	  for case in $(HAZARD_CASES); do \
+	    name=$${case%%:*}; assertion=$${case#*:}; log=$$out/$$name.log; \
+	    if $(call SIM_RTL_RUN,session_hazard_tb,$(HAZARD_FILES),HAZARD_$$name) > $$log 2>&1; then \
+	      cat $$log; echo "session-hazard passed the $$name case"; exit 1; \
+	    fi; \
+	    grep -q "$$assertion" $$log || { cat $$log; echo "the $$name case did not fail on $$assertion"; exit 1; }; \
+	    echo "the $$name case failed on $$assertion as expected"; \
+	  done
+
 # CUT LINES
 # Nets against routing tracks across every row and column of macros, the nets by unit, and the cell
 # density between the cuts. The DEF and the SRAM views are copied first, because the flow rewrites
