@@ -125,6 +125,17 @@ proc place_only {cells} {
   check_placement -verbose
 }
 
+# DETAILED ROUTE
+# Every detailed route of the ECO ends on its iteration count, never on wall time. A time limit
+# stops a route, and leaves late nets alone in its last quarter, at a point that follows the
+# machine's speed and load, so one database could route differently from run to run.
+set route_iterations 64
+
+proc route_eco {report} {
+  detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_end_iter $::route_iterations
+}
+
 proc save_eco {name} {
   write_db $::out/$name.odb
   write_def $::out/$name.def

@@ -51,8 +51,7 @@ foreach round {1 2 3} reach {3 6 10} {
   }
   global_route -end_incremental
   puts "eco clean round $round: [dict size $freed] nets within $reach um routed again"
-  detailed_route -output_drc $out/7_5_clean_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_time_limit $route_round_limit
+  route_eco $out/7_5_clean_drc.rpt
   puts "eco clean round $round: [finish_route] markers left"
 }
 
@@ -62,7 +61,6 @@ puts "eco clean: $violations antenna violations"
 if {$violations} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
   place_only [changed_cells]
-  detailed_route -output_drc $out/7_5_clean_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_time_limit $route_round_limit
+  route_eco $out/7_5_clean_drc.rpt
 }
 save_eco 7_5_clean

@@ -3,15 +3,13 @@ source flow/eco.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc route_changed {report} {
-  global route_rounds route_round_limit
-  detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_time_limit $route_round_limit
+  global route_rounds
+  route_eco $report
   for {set round 1} {$round <= $route_rounds} {incr round} {
     set left [finish_route]
     puts "eco limits: $left markers left"
     if {$left == 0 || $round == $route_rounds} break
-    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 \
-      -droute_time_limit $route_round_limit
+    route_eco $report
   }
 }
 

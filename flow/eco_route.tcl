@@ -21,8 +21,7 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 puts "eco route: [dict size $touched] nets routed again"
-detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-  -droute_time_limit $route_round_limit
+route_eco $out/7_4_route_drc.rpt
 set left [finish_route]
 puts "eco route: $left markers left after the incremental route"
 
@@ -51,14 +50,12 @@ if {$left > 0} {
   }
   global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $out/7_4_congestion.rpt
   puts "eco route: $freed signal nets routed again in full"
-  detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_time_limit $route_time_limit
+  route_eco $out/7_4_route_drc.rpt
   for {set round 1} {$round <= $route_rounds} {incr round} {
     set left [finish_route]
     puts "eco route round $round: $left markers left"
     if {$left == 0 || $round == $route_rounds} break
-    detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-      -droute_time_limit $route_round_limit
+    route_eco $out/7_4_route_drc.rpt
   }
 }
 
@@ -71,7 +68,6 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$violations == 0} break
   repair_antennas $diode_cell -ratio_margin $antenna_margin
   place_only [changed_cells]
-  detailed_route -output_drc $out/7_4_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_time_limit $route_round_limit
+  route_eco $out/7_4_route_drc.rpt
 }
 save_eco 7_4_route

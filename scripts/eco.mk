@@ -121,7 +121,12 @@ eco-trial: $(ECO_TRIAL_OUT)/eco_trial.txt
 ECO_FROZEN ?= $(FLOW_OUT)/6_final
 ECO_THREADS ?= 8
 ECO_MACRO_LEFS ?= $(MACRO_LEFS)
-ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl $(KIT_BANNED)
+# Every file that a step reads is in its stamp, the SRAM views and the constraints' helper included
+ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl $(KIT_BANNED) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS)
+ECO_SDC := $(SDC_FILES) /opt/signoff/sdc.tcl
+# OpenROAD runs on one thread, so that its checks and extractions repeat
+ECO_OPENROAD_THREADS := 1
+ECO_OPENROAD = $(OPENROAD) -threads $(ECO_OPENROAD_THREADS) -no_splash -exit
 ECO_ENV = env ECO_OUT=$(ECO_OUT) ECO_SLOW_LIB=$(ECO_SLOW_LIB) ECO_FAST_LIB=$(ECO_FAST_LIB) \
   ECO_TYPICAL_LIB=$(ECO_TYPICAL_LIB) ECO_RC_SETTINGS=$(ECO_RC_SETTINGS) ECO_RCX_MAX=$(ECO_RCX_MAX) \
   ECO_RCX_NOM=$(ECO_RCX_NOM) ECO_RCX_MIN=$(ECO_RCX_MIN) \
@@ -148,14 +153,14 @@ $(ECO_OUT)/7_1_swap.odb: $(ECO_OUT)/7_1_swap.sha
 
 # FUNCTIONAL MODE, THEN SHIFT MODE
 $(ECO_OUT)/7_2_func.sha: FORCE $(ECO_OUT)/7_1_swap.odb
-	$(call stamp,$(ECO_OUT)/7_1_swap.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_1_swap.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS))
 
 $(ECO_OUT)/7_2_func.odb: $(ECO_OUT)/7_2_func.sha
 	$(call eco_timed,eco-func,$(ECO_ENV) ECO_MODE=func ECO_INPUT=$(ECO_OUT)/7_1_swap.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_2_func.log)
 	@cat $(ECO_OUT)/7_2_func.txt
 
 $(ECO_OUT)/7_3_shift.sha: FORCE $(ECO_OUT)/7_2_func.odb
-	$(call stamp,$(ECO_OUT)/7_2_func.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_2_func.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS))
 
 $(ECO_OUT)/7_3_shift.odb: $(ECO_OUT)/7_3_shift.sha
 	$(call eco_timed,eco-shift,$(ECO_ENV) ECO_MODE=shift ECO_INPUT=$(ECO_OUT)/7_2_func.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_3_shift.log)
@@ -183,19 +188,19 @@ $(ECO_OUT)/7_5_clean.odb: $(ECO_OUT)/7_5_clean.sha
 ECO_ANTENNA_NETS := $(ECO_OUT)/antenna/7_5_clean.nets
 
 $(ECO_OUT)/antenna/7_5_clean.sha: FORCE $(ECO_OUT)/7_5_clean.odb
-	$(call stamp,$(ECO_OUT)/7_5_clean.def flow/antenna_check.tcl $(MACRO_LEFS),$(OPENROAD))
+	$(call stamp,$(ECO_OUT)/7_5_clean.def flow/antenna_check.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(ECO_OPENROAD))
 
 $(ECO_ANTENNA_NETS): $(ECO_OUT)/antenna/7_5_clean.sha
 	$(call eco_timed,eco-antenna-check,env DEF=$(ECO_OUT)/7_5_clean.def REPORT=$(ECO_OUT)/antenna/7_5_clean.rpt NETS=$@ \
-	  $(OPENROAD) -no_splash -exit flow/antenna_check.tcl,$(ECO_OUT)/antenna/7_5_clean.log)
+	  $(ECO_OPENROAD) flow/antenna_check.tcl,$(ECO_OUT)/antenna/7_5_clean.log)
 	@tail -n 1 $(ECO_OUT)/antenna/7_5_clean.log
 
 # SLEW, LOAD AND ANTENNA DIODES ON THE ROUTED ECO
 # Each round reads the layout at ss through OpenROAD's extraction, as the flow's timing report does
-ECO_EXTRACT = env KIT_TECH_LEF=$(KIT_TECH_LEF) $(OPENROAD) -no_splash -exit flow/extract.tcl
+ECO_EXTRACT = env KIT_TECH_LEF=$(KIT_TECH_LEF) $(ECO_OPENROAD) flow/extract.tcl
 
 $(ECO_OUT)/7_6_limits.sha: FORCE $(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS)
-	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl flow/extract.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl flow/extract.tcl $(KIT_TECH_LEF) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
 
 $(ECO_OUT)/7_6_limits.odb: $(ECO_OUT)/7_6_limits.sha
 	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_ANTENNA_NETS=$(ECO_ANTENNA_NETS) ECO_EXTRACT="$(ECO_EXTRACT)" ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
