@@ -142,28 +142,44 @@ proc save_eco {name} {
 }
 
 # TIMING OF ONE MODE
-# The mode's own constraints at ss with the raised maximum rules and at ff with the raised minimum
-# rules, and at tt with the raised nominal rules, each extracted and handed to the timer through SPEF, as
-# sign-off times them. Nets that a
-# repair changes later are estimated from their places with the raised layer settings. Before the
-# ECO's route the changed nets are open, so the repair steps extract with the faults kept.
-proc time_mode {mode {extract_options {}}} {
+# The mode's own constraints at ss with the raised maximum rules, at ff with the raised minimum
+# rules and at tt with the raised nominal rules. The parasitics come from OpenROAD's extraction of
+# the step's DEF, as sign-off extracts, one corner a session. The router's own extraction read
+# data nets of the routed ECO 4% heavier and clock nets lighter than sign-off's, and setup at ss
+# 0.19 ns below it. The constraints are read after the parasitics, since their port delays count
+# from the register nearest the mean clock arrival. Nets without wire, before the ECO's route,
+# keep their estimates from placement with the raised layer settings.
+proc extract_corners {name corners} {
+  set rules [dict create slow $::env(ECO_RCX_MAX) fast $::env(ECO_RCX_MIN) typical $::env(ECO_RCX_NOM)]
+  set def $::out/${name}_extract.def
+  write_def $def
+  foreach corner $corners {
+    set spef $::out/${name}_$corner.spef
+    exec env DEF=$def RULES=[dict get $rules $corner] SPEF=$spef {*}$::env(ECO_EXTRACT) >@ stdout 2>@ stderr
+    read_spef -corner $corner $spef
+  }
+  file delete $def
+}
+
+proc time_mode {mode} {
   set ::clock_tree_built 1
+  source $::env(ECO_RC_SETTINGS)
+  estimate_parasitics -placement
+  extract_corners $mode {slow fast typical}
   with_output_to_variable text {read_sdc constraints/$mode.sdc}
-  if {[regexp {WARNING|ERROR} $text]} {
+  # The port delays time the design first, and the timer then tells of loads that the extraction
+  # left unjoined to their drivers. Before the ECO's route these are loads on nets that a repair
+  # changed, and they are only reported.
+  set faults [lsearch -all -inline -regexp [split $text \n] {WARNING|ERROR}]
+  set unjoined [lsearch -all -inline $faults {*STA-3192*}]
+  if {[llength $unjoined]} {
+    puts [join $unjoined \n]
+  }
+  if {[llength $faults] > [llength $unjoined]} {
     puts $text
     error "constraints/$mode.sdc does not read cleanly"
   }
   set_propagated_clock [all_clocks]
-  source $::env(ECO_RC_SETTINGS)
-  estimate_parasitics -placement
-  foreach corner {slow fast typical} rules [list $::env(ECO_RCX_MAX) $::env(ECO_RCX_MIN) $::env(ECO_RCX_NOM)] {
-    extract_parasitics -ext_model_file $rules {*}$extract_options
-    write_spef $::out/${mode}_$corner.spef
-  }
-  foreach corner {slow fast typical} {
-    read_spef -corner $corner $::out/${mode}_$corner.spef
-  }
 }
 
 proc mode_summary {mode} {

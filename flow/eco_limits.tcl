@@ -67,20 +67,11 @@ if {[llength $diodes]} {
 # repairs and routes again until no pin is over its limit. A margin of 20% instead of 10% buffered
 # long nets into a setup path on an earlier layout (ss slack from 0.53 to 0.04 ns).
 time_mode func
-proc signoff_slow {} {
-  set def $::out/7_6_limits_round.def
-  set spef $::out/7_6_limits_slow.spef
-  write_def $def
-  exec env DEF=$def RULES=$::env(ECO_RCX_MAX) SPEF=$spef {*}$::env(ECO_EXTRACT) >@ stdout 2>@ stderr
-  read_spef -corner slow $spef
-  file delete $def
-}
 proc violators {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   return [regexp -all -line {VIOLATED} $text]
 }
 for {set round 1} {$round <= 3} {incr round} {
-  signoff_slow
   set count [violators]
   puts "eco limits round $round: $count pins over their limits at ss"
   if {$count == 0 || $round == 3} break
@@ -91,6 +82,7 @@ for {set round 1} {$round <= 3} {incr round} {
   place_only [changed_cells]
   global_route -end_incremental
   route_changed $out/7_6_limits_drc.rpt
+  extract_corners 7_6_limits slow
 }
 puts "eco limits: [check_antennas -report_file $out/7_6_antennas.rpt] antenna violations"
 save_eco 7_6_limits

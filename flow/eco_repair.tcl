@@ -3,7 +3,7 @@ source flow/eco.tcl
 # REPAIR OF ONE MODE
 set mode $::env(ECO_MODE)
 set number [expr {$mode eq "func" ? 2 : 3}]
-time_mode $mode -allow_connection_faults
+time_mode $mode
 set before [mode_summary $mode]
 puts [join $before \n]
 

@@ -127,10 +127,13 @@ ECO_SDC := $(SDC_FILES) /opt/signoff/sdc.tcl
 # OpenROAD runs on one thread, so that its checks and extractions repeat
 ECO_OPENROAD_THREADS := 1
 ECO_OPENROAD = $(OPENROAD) -threads $(ECO_OPENROAD_THREADS) -no_splash -exit
+# Every timing of the ECO reads OpenROAD's extraction of the step's DEF, as sign-off does
+ECO_EXTRACT = env KIT_TECH_LEF=$(KIT_TECH_LEF) $(ECO_OPENROAD) flow/extract.tcl
+ECO_TIMING := flow/extract.tcl $(KIT_TECH_LEF) $(TECH_LEF)
 ECO_ENV = env ECO_OUT=$(ECO_OUT) ECO_SLOW_LIB=$(ECO_SLOW_LIB) ECO_FAST_LIB=$(ECO_FAST_LIB) \
   ECO_TYPICAL_LIB=$(ECO_TYPICAL_LIB) ECO_RC_SETTINGS=$(ECO_RC_SETTINGS) ECO_RCX_MAX=$(ECO_RCX_MAX) \
   ECO_RCX_NOM=$(ECO_RCX_NOM) ECO_RCX_MIN=$(ECO_RCX_MIN) \
-  ECO_BANNED_LIST=$(ECO_BANNED_LIST) ECO_BANNED_RULES=$(KIT_BANNED)
+  ECO_BANNED_LIST=$(ECO_BANNED_LIST) ECO_BANNED_RULES=$(KIT_BANNED) ECO_EXTRACT="$(ECO_EXTRACT)"
 ECO_PNR = $(call PNR_THREADS_RUN,$(ECO_THREADS))
 
 # $(call eco_timed,NAME,COMMAND,LOG) runs COMMAND into LOG and adds its run time to the ECO's times.txt
@@ -141,7 +144,7 @@ define eco_timed
 	  if [ $$status -ne 0 ]; then tail -n 40 $(3); echo "$(1) failed, see $(3)"; exit $$status; fi
 endef
 
-.PHONY: eco eco-timing eco-count eco-count-case
+.PHONY: eco eco-timing eco-correlation eco-count eco-count-case
 
 # BANNED CELLS REPLACED
 $(ECO_OUT)/7_1_swap.sha: FORCE $(ECO_FROZEN).odb $(ECO_KIT)
@@ -153,14 +156,14 @@ $(ECO_OUT)/7_1_swap.odb: $(ECO_OUT)/7_1_swap.sha
 
 # FUNCTIONAL MODE, THEN SHIFT MODE
 $(ECO_OUT)/7_2_func.sha: FORCE $(ECO_OUT)/7_1_swap.odb
-	$(call stamp,$(ECO_OUT)/7_1_swap.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_1_swap.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
 
 $(ECO_OUT)/7_2_func.odb: $(ECO_OUT)/7_2_func.sha
 	$(call eco_timed,eco-func,$(ECO_ENV) ECO_MODE=func ECO_INPUT=$(ECO_OUT)/7_1_swap.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_2_func.log)
 	@cat $(ECO_OUT)/7_2_func.txt
 
 $(ECO_OUT)/7_3_shift.sha: FORCE $(ECO_OUT)/7_2_func.odb
-	$(call stamp,$(ECO_OUT)/7_2_func.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_2_func.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
 
 $(ECO_OUT)/7_3_shift.odb: $(ECO_OUT)/7_3_shift.sha
 	$(call eco_timed,eco-shift,$(ECO_ENV) ECO_MODE=shift ECO_INPUT=$(ECO_OUT)/7_2_func.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_3_shift.log)
@@ -196,14 +199,12 @@ $(ECO_ANTENNA_NETS): $(ECO_OUT)/antenna/7_5_clean.sha
 	@tail -n 1 $(ECO_OUT)/antenna/7_5_clean.log
 
 # SLEW, LOAD AND ANTENNA DIODES ON THE ROUTED ECO
-# Each round reads the layout at ss through OpenROAD's extraction, as the flow's timing report does
-ECO_EXTRACT = env KIT_TECH_LEF=$(KIT_TECH_LEF) $(ECO_OPENROAD) flow/extract.tcl
-
+# Each round reads the layout at ss through OpenROAD's extraction, as every timing of the ECO does
 $(ECO_OUT)/7_6_limits.sha: FORCE $(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS)
-	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl flow/extract.tcl $(KIT_TECH_LEF) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
+	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
 
 $(ECO_OUT)/7_6_limits.odb: $(ECO_OUT)/7_6_limits.sha
-	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_ANTENNA_NETS=$(ECO_ANTENNA_NETS) ECO_EXTRACT="$(ECO_EXTRACT)" ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
+	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_ANTENNA_NETS=$(ECO_ANTENNA_NETS) ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
 	@grep -E '^eco limits' $(ECO_OUT)/7_6_limits.log
 
 # FILL, DATABASE, NETLISTS AND GDS
