@@ -40,7 +40,7 @@ coverage:
 # Each own check runs even when an earlier one failed, and the target fails if any did.
 FINAL_NETLIST := $(FLOW_OUT)/6_final.v
 OWN_CHECKS := check-layout scan-flush scan-flush-case reset-sim reset-sim-case eco-trial power-sources-check correlation \
-  eco-count
+  eco-count eco-correlation
 
 own-checks: $(FLOW_OUT)/6_final.gds
 	NETLIST=$(FINAL_NETLIST) LAYOUT_DEF=$(FLOW_OUT)/6_final.def scripts/ci.sh $(OWN_CHECKS)

@@ -14,3 +14,12 @@ puts [join $lines \n]
 set report [open $out/timing_$::env(ECO_LABEL)_$mode.txt w]
 puts $report [join $lines \n]
 close $report
+
+# Worst slack of each corner, one file each, in the summary form that the correlation with
+# sign-off reads
+foreach corner {slow fast} {
+  set summary [open $out/timing_$::env(ECO_LABEL)_${mode}_$corner.txt w]
+  puts $summary [format "%-6s %-5s %-9s setup %8.3f hold %8.3f" $mode $corner all \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  close $summary
+}

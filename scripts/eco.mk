@@ -255,12 +255,25 @@ eco-count-case:
 
 # TIMING BEFORE AND AFTER
 # Each mode in its own session at ss and ff with the raised rules, on the frozen and the ECO database
-eco-timing: $(ECO_RESULT).odb
-	@for label in frozen eco; do \
-	  database=$$([ $$label = frozen ] && echo $(ECO_FROZEN).odb || echo $(ECO_RESULT).odb); \
-	  for mode in func shift; do \
-	    $(ECO_ENV) ECO_MODE=$$mode ECO_LABEL=$$label ECO_INPUT=$$database $(ECO_PNR) flow/eco_timing.tcl \
-	      > $(ECO_OUT)/timing_$${label}_$$mode.log 2>&1 || { tail -n 30 $(ECO_OUT)/timing_$${label}_$$mode.log; exit 1; }; \
-	  done; \
-	done; \
-	for label in frozen eco; do echo "$$label"; cat $(ECO_OUT)/timing_$${label}_func.txt $(ECO_OUT)/timing_$${label}_shift.txt; done
+# $(call eco_time,LABEL,MODE,DATABASE) writes $(ECO_OUT)/timing_LABEL_MODE.txt and a summary of each corner
+define eco_time
+	@$(ECO_ENV) ECO_MODE=$(2) ECO_LABEL=$(1) ECO_INPUT=$(3) $(ECO_PNR) flow/eco_timing.tcl \
+	  > $(ECO_OUT)/timing_$(1)_$(2).log 2>&1 || { tail -n 30 $(ECO_OUT)/timing_$(1)_$(2).log; exit 1; }
+endef
+
+$(ECO_OUT)/timing_frozen_%.txt: FORCE $(ECO_FROZEN).odb
+	$(call eco_time,frozen,$*,$(ECO_FROZEN).odb)
+
+$(ECO_OUT)/timing_eco_%.txt: FORCE $(ECO_RESULT).odb
+	$(call eco_time,eco,$*,$(ECO_RESULT).odb)
+
+eco-timing: $(foreach label,frozen eco,$(foreach mode,func shift,$(ECO_OUT)/timing_$(label)_$(mode).txt))
+	@for label in frozen eco; do echo "$$label"; cat $(ECO_OUT)/timing_$${label}_func.txt $(ECO_OUT)/timing_$${label}_shift.txt; done
+
+# CORRELATION
+# The ECO's own worst slack by mode and corner against the ECO level's last sign-off run, within 50 ps
+ECO_CORRELATION_REPORT ?= $(BUILD)/signoff/ack_proxy_eco/report.json
+
+eco-correlation: $(ECO_OUT)/timing_eco_func.txt $(ECO_OUT)/timing_eco_shift.txt
+	python3 scripts/correlation.py $(ECO_CORRELATION_REPORT) \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_OUT)/timing_eco_$(mode)_$(corner).txt))
