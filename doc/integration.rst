@@ -246,6 +246,9 @@ We made the views of both levels from the layouts of run r11 (flow at commit aa1
 final database, and the ECO database made from it under the updated kit. Each corner took under 30 s to extract and
 3 s to model, and the twelve testbench runs took under 30 s together.
 
+The ECO of run r13 (43,033 cells, setup at ss +0.060 ns in sign-off) replaces that of run r11, and its views have not
+been made yet. Until they are, the ECO's figures below are those of run r11.
+
 .. list-table:: Views of run r11, size in MB
    :header-rows: 1
 

@@ -739,8 +739,12 @@ so a rerun starts at the step whose inputs changed.
 - Macros, pins and the supply grid are never touched. ``scripts/eco_count.py`` compares the frozen and ECO DEFs:
   cells added, removed or resized within 8%, no banned instance, and macros, pins, supply wiring and outline
   unchanged. ``make eco-count-case`` shows it failing a bad ECO.
-- ``make eco-timing`` times each mode in its own session at ss and ff on the raised rules, on the frozen and the ECO
-  database.
+- Each timing of the ECO extracts the step's DEF with OpenROAD at ss, ff and tt on the raised rules, as sign-off
+  does, and reads the SPEF before the constraints. ``make eco-timing`` times each mode in its own session on the
+  frozen and the ECO database, and ``make eco-correlation`` holds the ECO's figures within 50 ps of the ECO level's
+  sign-off run.
+- Detailed routes end on their iteration count and have no time limit, and OpenROAD runs on one thread, so that the
+  ECO of one frozen database is the same on any machine and at any load.
 - The ECO's sign-off configuration is ``signoff/ack_proxy_eco.toml``: the same limits, the updated LEF, rules and
   Liberty for each corner, and a ``[frozen]`` table on the frozen DEF that keeps ports, logic, pins, pin order,
   outline, clock tree and the met5 straps with their vias.
@@ -748,9 +752,9 @@ so a rerun starts at the step whose inputs changed.
 Results on the frozen layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO ran on the frozen layout of the flow at commit aa123b7 (run r11). The first two columns are the ECO stage's
-own timing (``make eco-timing``, each mode alone, raised rules), the last is the whole sign-off command on the ECO
-with the updated kit. SRAM paths at ss are estimates.
+The ECO ran on the frozen layout of the flow at commit aa123b7 (run r11), with the scripts of run r13. The first two
+columns are the ECO stage's own timing (``make eco-timing``, each mode alone, raised rules), the last is the whole
+sign-off command on the ECO with the updated kit. SRAM paths at ss are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -760,23 +764,23 @@ with the updated kit. SRAM paths at ss are estimates.
      - ECO
      - ECO, sign-off
    * - setup, func, ss
-     - +0.601 ns
-     - +0.143 ns
-     - +0.330 ns
+     - +0.605 ns
+     - +0.060 ns
+     - +0.060 ns
    * - setup, shift, ss
-     - +8.169 ns
-     - +8.349 ns
-     - +8.284 ns
+     - +8.135 ns
+     - +8.288 ns
+     - +8.288 ns
    * - hold, func and shift, ss
-     - +0.329 ns
-     - +0.346 ns
-     - +0.317 ns
+     - +0.305 ns
+     - +0.332 ns
+     - +0.332 ns
    * - hold, func and shift, ff
-     - +0.057 ns
-     - +0.065 ns
-     - +0.058 ns
+     - +0.052 ns
+     - +0.063 ns
+     - +0.062 ns
    * - pins over their slew or load limit
-     - 10
+     - 8
      - 0
      - 0
    * - banned instances
@@ -785,27 +789,30 @@ with the updated kit. SRAM paths at ss are estimates.
      - 0
    * - edits (added, removed, resized)
      -
-     - 1,903 of 3,328 (4.6%)
+     - 1,687 of 3,328 (4.1%)
      -
    * - standard cells without fill, taps and decaps
      - 41,607
-     - 43,220
+     - 43,033
      -
    * - router markers, antenna violations
      - 0, 0
      - 0, 0
      - 0, 0
 
-- Replacing the 175 delay cells by ``buf_1`` in place took hold at ff to -0.086 ns (func, 51 endpoints). Hold repair
-  with plain buffers added 906 buffers in func and 415 in shift, most of the latter to reach the 0.05 ns margin.
-- Of the edits, 1,613 are added cells and 290 resized, 175 of them the banned cells and 25 of them clock leaf
-  drivers. No cell was removed. 74 resized cells moved when they were legalized.
-- The route of the 2,428 changed nets left 98 markers, so the full route followed: 31 minutes on 8 threads in all,
-  and the clean-up step cleared the last 5 markers.
-- The limits step found 47 pins over their slew or load limit at ss on OpenROAD's extraction of the routed ECO, 4
-  after its first repair round and none after the second. The stage's own extraction had read them under the limits.
-- The stage's own timing reads ss setup 0.19 ns worse than sign-off on the same layout. It is used only to steer the
-  repairs, and the sign-off figures are the ones reported.
+- Every timing of the ECO reads OpenROAD's extraction of the step's DEF, as sign-off does, and agrees with sign-off
+  within 1 ps at every mode and corner (``make eco-correlation``). The router's own extraction, used until run r11,
+  read setup at ss 0.19 ns below sign-off.
+- Replacing the 175 delay cells by ``buf_1`` in place took hold at ff to -0.087 ns (func, 58 endpoints). Hold repair
+  with plain buffers added 1,146 buffers in func and 113 in shift.
+- Of the edits, 1,426 are added cells and 261 resized, 175 of them the banned cells and 11 of them clock leaf
+  drivers. No cell was removed.
+- The route of the 2,431 changed nets left 30 markers, so the full route followed, and its second round left no
+  marker. The ECO's detailed routes end on their iteration count, never on wall time, so two runs from one frozen
+  database give the same files (run r13, 25 and 28 minutes on 8 threads).
+- The limits step found 23 pins over their slew or load limit at ss, 4 after its first repair round and none after
+  the second. Its buffers take no account of slack: two of them on one APB read path leave the ECO's worst setup at
+  +0.060 ns, against +0.641 ns on that path in run r11.
 - The ECO of a copy of the r07 layout (32 sessions, 40%, run r10) gave +0.562 ns setup at ss and +0.079 ns hold at
   ff in sign-off's timing group.
 

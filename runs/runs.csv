@@ -28,3 +28,4 @@ r10_eco_r09,a52b9fb,ECO route,,,0.072,,35,,
 r11_signoff,14375c3,sign-off,1.288,0.000,0.047,,0,516972,41607
 r11_eco,aa123b7,sign-off,0.330,0.000,0.058,,0,522451,43220
 r12_t48_s30,b2b4401,detailed route,,,,28943,214562,,
+r13_eco,e17e08a,sign-off,0.060,0.000,0.062,,0,521634,43033

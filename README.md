@@ -22,28 +22,30 @@ change, the session count (30, commit 1a48333, reason in its message and in the 
 
 | target | specification | frozen design | ECO at the updated kit | run |
 |---|---|---|---|---|
-| setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.288 ns (func), +8.407 ns (shift) | +0.330 ns (func), +8.284 ns (shift) | r11 |
-| hold, ss and ff | met | +0.293 ns at ss, +0.047 ns at ff | +0.317 ns at ss, +0.058 ns at ff | r11 |
+| setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.288 ns (func), +8.407 ns (shift) | +0.060 ns (func), +8.288 ns (shift) | r11, r13 |
+| hold, ss and ff | met | +0.293 ns at ss, +0.047 ns at ff | +0.332 ns at ss, +0.062 ns at ff | r11, r13 |
 | reply latency | at most 16 cycles | 12 (immediate BAR), 6 for other replies, on the RTL and the final netlist | 12 and 6 on the ECO netlist | bench, r11 hand-off |
 | RX throughput | at least 2.56 Gb/s | 2.560 Gb/s | as frozen (same function) | bench |
-| port budgets, skew at port registers | within 3% or 500 ps | port skew 0.237 ns, clock skew 0.602 ns | port skew 0.253 ns, clock skew 0.787 ns | r11 |
-| slew, load, fanout | Liberty and SDC limits | met | met | r11 |
-| static IR drop, fed at the met5 straps' ends | 3% per rail, 6 mW per SRAM | 0.12% on the worst rail (2.08 mV), estimate | 0.12% (2.09 mV), estimate | r11 |
-| DRC, LVS, antennas, router markers | clean | clean | clean | r11 |
+| port budgets, skew at port registers | within 3% or 500 ps | port skew 0.237 ns, clock skew 0.602 ns | port skew 0.242 ns, clock skew 0.691 ns | r11, r13 |
+| slew, load, fanout | Liberty and SDC limits | met | met | r11, r13 |
+| static IR drop, fed at the met5 straps' ends | 3% per rail, 6 mW per SRAM | 0.12% on the worst rail (2.08 mV), estimate | 0.12% (2.09 mV), estimate | r11, r13 |
+| DRC, LVS, antennas, router markers | clean | clean | clean | r11, r13 |
 | outline | 3:2 at 48% starting utilization (die at most 3,581,000 um2) | 3:2 at 42%, die 1,566.30 x 2,350.08 um, 3,680,930 um2 (pending) | as frozen (pending) | r08, r09, r12 |
-| size | about 36,000 cells | 31,200 synthesized, 36,623 placed before the clock tree, 41,607 routed without fill or taps | 43,220 routed without fill or taps | r09, r11 |
-| banned cells and edits | none banned, at most 8% edited | 175 delay cells (the frozen kit allows them) | no banned cell; 1,903 edits against 3,328 (8% of 41,607) | r11 |
-| layers | signals met1 to met4, power met4 and met5 | as specified | as specified, grid unchanged | r11 |
-| equivalence, crossings, structure, frozen layout | proved, listed, kept | pass | pass | r11 |
-| bench on RTL and netlists, coverage, mutants | all pass, 90% | 12 of 12 runs; lines 98.8%, branches 97.8%; 28 of 30 and 19 of 20 caught | as frozen | r11 |
-| power on the workload | reported | 125.4 mW, of it 101.7 mW SRAMs (estimate) | 126.6 mW (estimate) | r11 |
-| flow timing against sign-off | within 50 ps | within 1 ps at every mode and corner | | r09 |
+| size | about 36,000 cells | 31,200 synthesized, 36,623 placed before the clock tree, 41,607 routed without fill or taps | 43,033 routed without fill or taps | r09, r13 |
+| banned cells and edits | none banned, at most 8% edited | 175 delay cells (the frozen kit allows them) | no banned cell; 1,687 edits against 3,328 (8% of 41,607) | r11, r13 |
+| layers | signals met1 to met4, power met4 and met5 | as specified | as specified, grid unchanged | r11, r13 |
+| equivalence, crossings, structure, frozen layout | proved, listed, kept | pass | pass | r11, r13 |
+| bench on RTL and netlists, coverage, mutants | all pass, 90% | 12 of 12 runs; lines 98.8%, branches 97.8%; 28 of 30 and 19 of 20 caught | as frozen | r11, r13 |
+| power on the workload | reported | 125.4 mW, of it 101.7 mW SRAMs (estimate) | 126.5 mW (estimate) | r11, r13 |
+| flow timing against sign-off | within 50 ps | within 1 ps at every mode and corner | within 1 ps at every mode and corner | r09, r13 |
 
 Slow-corner figures on SRAM paths, and the power and IR drop, are estimates, because the SRAMs have typical-only
 views (timed with a 10% derate). The figures of run r11 come from the whole sign-off runs on the layouts that the
 flow and the ECO at commit aa123b7 made (runs/r11_eco_signoff.rst, runs/signoff.csv). `make signoff` from a clean
 checkout of commit 0e214ef and again at commit de2c234, tagged 1.0, gave the same figures and verdicts, and its own
-checks passed at de2c234 (runs/release_1.0.rst).
+checks passed at de2c234 (runs/release_1.0.rst). The ECO's figures come from run r13 (runs/r13_eco_repeat.rst): the
+ECO now repeats byte for byte from one frozen database and times on sign-off's extraction, and two whole sign-off
+runs of its layout passed 29 checks each with the outline open. `make signoff` has not been run since.
 
 ## Open
 
@@ -51,12 +53,13 @@ checks passed at de2c234 (runs/release_1.0.rst).
   tracks at 48%; three kinds of floorplan were tried at 48% (run r08). The best of them, routed in detail at 48%,
   left 214,562 markers after four rounds (run r12), and 45% left 147,436 after three (run r09). Listed in
   signoff/pending with the die area, for both levels.
-- Clock trees: `clk_core` reaches its registers 4.72 ns after its pin at ss with 0.60 ns of skew (5.03 ns and 0.79 ns
+- Clock trees: `clk_core` reaches its registers 4.72 ns after its pin at ss with 0.60 ns of skew (5.04 ns and 0.69 ns
   in the ECO); the aim of 2.5 ns is not reached (doc/plan.rst, Clock trees, says why).
 - Mutants: three survive, each argued in doc/design_review.rst to show nothing at the ports for inputs within their
   budgets; a bounded proof of one found no counterexample but did not finish.
-- The ECO stage's own timing reads ss setup 0.19 ns below sign-off's on the ECO (+0.143 against +0.330 ns); it only
-  steers the repairs.
+- ECO setup at ss is +0.060 ns (r13). The limits step buffers nets over their slew limit without looking at their
+  slack, and two such buffers took 0.58 ns from one APB read path; a setup repair after that step is not tried.
+- The hand-off views of the ECO (doc/integration.rst) are still those of the r11 ECO.
 - The protocol model now runs the specification's release rules and found two limits that the specification did
   not state: window updates must stay under 2,048 SNs past `WinStart`, and the pointer and every listed MPDU under
   4,096 past the list's oldest unreleased SN. The interface specification now states both, and the release beyond
