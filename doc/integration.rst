@@ -305,6 +305,9 @@ databases on two threads, with the shift models and the comparison with flat tim
 same, byte for byte but for the date in the SPEF headers. Each shift model and each flat timing session took 2 to
 5 s.
 
+The ECO of run r15 (43,033 cells, setup at ss +0.060 ns in sign-off) replaces that of run r11, and its views have not
+been made yet. Until they are, the ECO's figures below are those of run r11.
+
 .. list-table:: Views of runs r11 and r13, size in MB
    :header-rows: 1
 

@@ -121,11 +121,19 @@ eco-trial: $(ECO_TRIAL_OUT)/eco_trial.txt
 ECO_FROZEN ?= $(FLOW_OUT)/6_final
 ECO_THREADS ?= 8
 ECO_MACRO_LEFS ?= $(MACRO_LEFS)
-ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl $(KIT_BANNED)
+# Every file that a step reads is in its stamp, the SRAM views and the constraints' helper included
+ECO_SCRIPTS := flow/settings.tcl flow/common.tcl flow/eco.tcl $(KIT_BANNED) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS)
+ECO_SDC := $(SDC_FILES) /opt/signoff/sdc.tcl
+# OpenROAD runs on one thread, so that its checks and extractions repeat
+ECO_OPENROAD_THREADS := 1
+ECO_OPENROAD = $(OPENROAD) -threads $(ECO_OPENROAD_THREADS) -no_splash -exit
+# Every timing of the ECO reads OpenROAD's extraction of the step's DEF, as sign-off does
+ECO_EXTRACT = env KIT_TECH_LEF=$(KIT_TECH_LEF) $(ECO_OPENROAD) flow/extract.tcl
+ECO_TIMING := flow/extract.tcl $(KIT_TECH_LEF) $(TECH_LEF)
 ECO_ENV = env ECO_OUT=$(ECO_OUT) ECO_SLOW_LIB=$(ECO_SLOW_LIB) ECO_FAST_LIB=$(ECO_FAST_LIB) \
   ECO_TYPICAL_LIB=$(ECO_TYPICAL_LIB) ECO_RC_SETTINGS=$(ECO_RC_SETTINGS) ECO_RCX_MAX=$(ECO_RCX_MAX) \
   ECO_RCX_NOM=$(ECO_RCX_NOM) ECO_RCX_MIN=$(ECO_RCX_MIN) \
-  ECO_BANNED_LIST=$(ECO_BANNED_LIST) ECO_BANNED_RULES=$(KIT_BANNED)
+  ECO_BANNED_LIST=$(ECO_BANNED_LIST) ECO_BANNED_RULES=$(KIT_BANNED) ECO_EXTRACT="$(ECO_EXTRACT)"
 ECO_PNR = $(call PNR_THREADS_RUN,$(ECO_THREADS))
 
 # $(call eco_timed,NAME,COMMAND,LOG) runs COMMAND into LOG and adds its run time to the ECO's times.txt
@@ -136,7 +144,7 @@ define eco_timed
 	  if [ $$status -ne 0 ]; then tail -n 40 $(3); echo "$(1) failed, see $(3)"; exit $$status; fi
 endef
 
-.PHONY: eco eco-timing eco-count eco-count-case
+.PHONY: eco eco-timing eco-correlation eco-count eco-count-case
 
 # BANNED CELLS REPLACED
 $(ECO_OUT)/7_1_swap.sha: FORCE $(ECO_FROZEN).odb $(ECO_KIT)
@@ -148,14 +156,14 @@ $(ECO_OUT)/7_1_swap.odb: $(ECO_OUT)/7_1_swap.sha
 
 # FUNCTIONAL MODE, THEN SHIFT MODE
 $(ECO_OUT)/7_2_func.sha: FORCE $(ECO_OUT)/7_1_swap.odb
-	$(call stamp,$(ECO_OUT)/7_1_swap.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_1_swap.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
 
 $(ECO_OUT)/7_2_func.odb: $(ECO_OUT)/7_2_func.sha
 	$(call eco_timed,eco-func,$(ECO_ENV) ECO_MODE=func ECO_INPUT=$(ECO_OUT)/7_1_swap.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_2_func.log)
 	@cat $(ECO_OUT)/7_2_func.txt
 
 $(ECO_OUT)/7_3_shift.sha: FORCE $(ECO_OUT)/7_2_func.odb
-	$(call stamp,$(ECO_OUT)/7_2_func.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_2_func.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
 
 $(ECO_OUT)/7_3_shift.odb: $(ECO_OUT)/7_3_shift.sha
 	$(call eco_timed,eco-shift,$(ECO_ENV) ECO_MODE=shift ECO_INPUT=$(ECO_OUT)/7_2_func.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_3_shift.log)
@@ -183,22 +191,20 @@ $(ECO_OUT)/7_5_clean.odb: $(ECO_OUT)/7_5_clean.sha
 ECO_ANTENNA_NETS := $(ECO_OUT)/antenna/7_5_clean.nets
 
 $(ECO_OUT)/antenna/7_5_clean.sha: FORCE $(ECO_OUT)/7_5_clean.odb
-	$(call stamp,$(ECO_OUT)/7_5_clean.def flow/antenna_check.tcl $(MACRO_LEFS),$(OPENROAD))
+	$(call stamp,$(ECO_OUT)/7_5_clean.def flow/antenna_check.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(ECO_OPENROAD))
 
 $(ECO_ANTENNA_NETS): $(ECO_OUT)/antenna/7_5_clean.sha
 	$(call eco_timed,eco-antenna-check,env DEF=$(ECO_OUT)/7_5_clean.def REPORT=$(ECO_OUT)/antenna/7_5_clean.rpt NETS=$@ \
-	  $(OPENROAD) -no_splash -exit flow/antenna_check.tcl,$(ECO_OUT)/antenna/7_5_clean.log)
+	  $(ECO_OPENROAD) flow/antenna_check.tcl,$(ECO_OUT)/antenna/7_5_clean.log)
 	@tail -n 1 $(ECO_OUT)/antenna/7_5_clean.log
 
 # SLEW, LOAD AND ANTENNA DIODES ON THE ROUTED ECO
-# Each round reads the layout at ss through OpenROAD's extraction, as the flow's timing report does
-ECO_EXTRACT = env KIT_TECH_LEF=$(KIT_TECH_LEF) $(OPENROAD) -no_splash -exit flow/extract.tcl
-
+# Each round reads the layout at ss through OpenROAD's extraction, as every timing of the ECO does
 $(ECO_OUT)/7_6_limits.sha: FORCE $(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS)
-	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl flow/extract.tcl $(ECO_KIT) $(SDC_FILES),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
 
 $(ECO_OUT)/7_6_limits.odb: $(ECO_OUT)/7_6_limits.sha
-	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_ANTENNA_NETS=$(ECO_ANTENNA_NETS) ECO_EXTRACT="$(ECO_EXTRACT)" ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
+	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_ANTENNA_NETS=$(ECO_ANTENNA_NETS) ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
 	@grep -E '^eco limits' $(ECO_OUT)/7_6_limits.log
 
 # FILL, DATABASE, NETLISTS AND GDS
@@ -249,12 +255,25 @@ eco-count-case:
 
 # TIMING BEFORE AND AFTER
 # Each mode in its own session at ss and ff with the raised rules, on the frozen and the ECO database
-eco-timing: $(ECO_RESULT).odb
-	@for label in frozen eco; do \
-	  database=$$([ $$label = frozen ] && echo $(ECO_FROZEN).odb || echo $(ECO_RESULT).odb); \
-	  for mode in func shift; do \
-	    $(ECO_ENV) ECO_MODE=$$mode ECO_LABEL=$$label ECO_INPUT=$$database $(ECO_PNR) flow/eco_timing.tcl \
-	      > $(ECO_OUT)/timing_$${label}_$$mode.log 2>&1 || { tail -n 30 $(ECO_OUT)/timing_$${label}_$$mode.log; exit 1; }; \
-	  done; \
-	done; \
-	for label in frozen eco; do echo "$$label"; cat $(ECO_OUT)/timing_$${label}_func.txt $(ECO_OUT)/timing_$${label}_shift.txt; done
+# $(call eco_time,LABEL,MODE,DATABASE) writes $(ECO_OUT)/timing_LABEL_MODE.txt and a summary of each corner
+define eco_time
+	@$(ECO_ENV) ECO_MODE=$(2) ECO_LABEL=$(1) ECO_INPUT=$(3) $(ECO_PNR) flow/eco_timing.tcl \
+	  > $(ECO_OUT)/timing_$(1)_$(2).log 2>&1 || { tail -n 30 $(ECO_OUT)/timing_$(1)_$(2).log; exit 1; }
+endef
+
+$(ECO_OUT)/timing_frozen_%.txt: FORCE $(ECO_FROZEN).odb
+	$(call eco_time,frozen,$*,$(ECO_FROZEN).odb)
+
+$(ECO_OUT)/timing_eco_%.txt: FORCE $(ECO_RESULT).odb
+	$(call eco_time,eco,$*,$(ECO_RESULT).odb)
+
+eco-timing: $(foreach label,frozen eco,$(foreach mode,func shift,$(ECO_OUT)/timing_$(label)_$(mode).txt))
+	@for label in frozen eco; do echo "$$label"; cat $(ECO_OUT)/timing_$${label}_func.txt $(ECO_OUT)/timing_$${label}_shift.txt; done
+
+# CORRELATION
+# The ECO's own worst slack by mode and corner against the ECO level's last sign-off run, within 50 ps
+ECO_CORRELATION_REPORT ?= $(BUILD)/signoff/ack_proxy_eco/report.json
+
+eco-correlation: $(ECO_OUT)/timing_eco_func.txt $(ECO_OUT)/timing_eco_shift.txt
+	python3 scripts/correlation.py $(ECO_CORRELATION_REPORT) \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_OUT)/timing_eco_$(mode)_$(corner).txt))
