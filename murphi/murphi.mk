@@ -8,13 +8,28 @@ MODEL_OUT := build/murphi
 .PHONY: model model-counterexamples
 
 # RUNS THAT MUST PASS
-MODEL_RUNS := release_one_session release_two_sessions scoreboard_pipeline link_walk
+MODEL_RUNS := release_one_session release_two_sessions release_two_sessions_give_ups \
+  release_two_sessions_updates release_two_sessions_state_link release_two_sessions_pauses \
+  scoreboard_pipeline link_walk
 
 release_one_session_MODEL := release_protocol
 release_one_session_SET :=
 
 release_two_sessions_MODEL := release_protocol
 release_two_sessions_SET := SESSIONS=2 GIVE_UPS=false WINDOW_UPDATES=false PAUSES=false EMULATOR_RESETS=false
+
+# Two sessions with the requests, on a pool of RESERVE + 1 pages (protocol models, section Sizes)
+release_two_sessions_give_ups_MODEL := release_protocol
+release_two_sessions_give_ups_SET := SESSIONS=2 PAGES=3 WINDOW_UPDATES=false PAUSES=false
+
+release_two_sessions_updates_MODEL := release_protocol
+release_two_sessions_updates_SET := SESSIONS=2 PAGES=3 GIVE_UPS=false PAUSES=false
+
+release_two_sessions_state_link_MODEL := release_protocol
+release_two_sessions_state_link_SET := SESSIONS=2 PAGES=3 GIVE_UPS=false LOST_REPLIES=false
+
+release_two_sessions_pauses_MODEL := release_protocol
+release_two_sessions_pauses_SET := SESSIONS=2 GIVE_UPS=false WINDOW_UPDATES=false
 
 scoreboard_pipeline_MODEL := scoreboard_pipeline
 scoreboard_pipeline_SET :=
@@ -23,7 +38,7 @@ link_walk_MODEL := link_walk
 link_walk_SET :=
 
 # RULE VARIANTS THAT MUST FAIL, WITH THE VERIFIER'S MESSAGE
-MODEL_COUNTEREXAMPLES := repeat_unflagged no_reserve updates_past_half far_moves_from_pointer \
+MODEL_COUNTEREXAMPLES := repeat_unflagged no_reserve no_reserve_three_pages updates_past_half far_moves_from_pointer \
   reach_from_listed reach_without_listing fresh_clear_at_load stale_read_cycle stale_use_cycle
 
 repeat_unflagged_MODEL := release_protocol
@@ -33,6 +48,10 @@ repeat_unflagged_EXPECT := the emulator received an MPDU that it already holds
 no_reserve_MODEL := release_protocol
 no_reserve_SET := $(release_two_sessions_SET) RESERVE_RULE=false
 no_reserve_EXPECT := deadlock
+
+no_reserve_three_pages_MODEL := release_protocol
+no_reserve_three_pages_SET := $(release_two_sessions_SET) PAGES=3 RESERVE_RULE=false
+no_reserve_three_pages_EXPECT := deadlock
 
 updates_past_half_MODEL := release_protocol
 updates_past_half_SET := UPDATES_PAST_HALF=true

@@ -15,6 +15,7 @@ const
   EMULATOR_RESETS : true;
   AMPDUS : true;
   GIVE_UPS : true;            -- the peer discards MPDUs and sends BARs
+  LOST_REPLIES : true;        -- a reply to the peer can be lost
 
   -- Rule variants. The values below are the rules that the model passes with.
   REPEAT_FLAG : true;         -- a descriptor sent again after an emulator reset is flagged
@@ -45,7 +46,7 @@ type
   flight_t : record
     size : size_t;
     taken : word_t;           -- words the emulator took
-    repeat : boolean;         -- sent again after an emulator reset
+    repeat : boolean;         -- sent again, flagged, while the emulator holds it whole
     held : boolean;           -- the emulator already holds it whole
   end;
 
@@ -393,7 +394,7 @@ end;
 
 ruleset s : session_t; k : slot_t; fcs_ok : boolean; size : size_t; delivered : boolean do
   rule "MPDU alone"
-    !draining & !update_pending()
+    (LOST_REPLIES | delivered) & !draining & !update_pending()
     & (fcs_ok | size = 1)
     & !peer_acked[s][add(peer_start[s], k) % WINDOW]
   ==>
@@ -414,7 +415,7 @@ end;
 ruleset first : session_t; first_k : slot_t; fcs_ok : boolean; size : size_t;
         second : session_t; second_k : slot_t; delivered : boolean do
   rule "A-MPDU of two"
-    AMPDUS & !draining & !update_pending()
+    (LOST_REPLIES | delivered) & AMPDUS & !draining & !update_pending()
     & (fcs_ok | size = 1)
     & !(first = second & first_k = second_k)
     & !peer_acked[first][add(peer_start[first], first_k) % WINDOW]
@@ -435,7 +436,7 @@ end;
 
 ruleset s : session_t; delivered : boolean do
   rule "BAR"
-    GIVE_UPS & !draining & !update_pending()
+    (LOST_REPLIES | delivered) & GIVE_UPS & !draining & !update_pending()
   ==>
   begin
     if later(peer_start[s], win_start[s]) then
@@ -668,10 +669,12 @@ rule "emulator reset"
   & (flight_length > 0 | message_valid | exists s : session_t do paused[s] endexists)
 ==>
 begin
+  -- Every MPDU sent again is flagged, but the flag decides something only where the emulator already
+  -- holds the MPDU whole, so the model keeps it only there to avoid splitting states on an idle bit.
   for i : list_index_t do
     if i < flight_length then
       flight[i].taken := 0;
-      flight[i].repeat := true;
+      flight[i].repeat := flight[i].held;
     end;
   end;
   message_valid := false;
@@ -813,8 +816,8 @@ cover "window moved past an MPDU still listed"
     exists i : list_index_t do i < list_length[s] & list[s][i].passed endexists
   endexists;
 
-cover "emulator reset with two MPDUs on the release link"
-  EMULATOR_RESETS -> (flight_length >= 2 & flight[1].repeat & flight[1].taken = 0);
+cover "emulator reset with an MPDU taken whole and a second one on the release link"
+  EMULATOR_RESETS -> (flight_length >= 2 & flight[0].repeat & flight[0].taken = 0 & flight[1].taken = 0);
 
 cover "fewer free pages than the reserve"
   free < RESERVE;
@@ -830,3 +833,21 @@ cover "pointer more than WinSize past WinStart with an MPDU listed"
   WINDOW_UPDATES -> exists s : session_t do
     offset(release_pointer[s], win_start[s]) > WINDOW & list_length[s] > 0
   endexists;
+
+-- A pool of RESERVE + 1 pages holds one waiting MPDU at most.
+cover "two sessions each hold an MPDU that waits for the pointer"
+  (SESSIONS > 1 & PAGES >= RESERVE + 2) -> exists s : session_t do
+    exists t : session_t do
+      s != t
+      & (exists i : list_index_t do
+          i < list_length[s] & !list[s][i].passed & list[s][i].sn != release_pointer[s]
+        endexists)
+      & (exists i : list_index_t do
+          i < list_length[t] & !list[t][i].passed & list[t][i].sn != release_pointer[t]
+        endexists)
+    endexists
+  endexists;
+
+cover "window update of one session while the other is paused"
+  (SESSIONS > 1 & WINDOW_UPDATES & PAUSES) -> (message_valid & message.kind = WINDOW_UPDATE
+    & exists s : session_t do s != message.session & paused[s] endexists);
