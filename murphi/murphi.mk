@@ -10,7 +10,7 @@ MODEL_OUT := build/murphi
 # RUNS THAT MUST PASS
 MODEL_RUNS := release_one_session release_two_sessions release_two_sessions_give_ups \
   release_two_sessions_updates release_two_sessions_state_link release_two_sessions_pauses \
-  scoreboard_pipeline link_walk
+  scoreboard_pipeline scoreboard_pipeline_two_stages link_walk
 
 release_one_session_MODEL := release_protocol
 release_one_session_SET :=
@@ -34,12 +34,16 @@ release_two_sessions_pauses_SET := SESSIONS=2 GIVE_UPS=false WINDOW_UPDATES=fals
 scoreboard_pipeline_MODEL := scoreboard_pipeline
 scoreboard_pipeline_SET :=
 
+scoreboard_pipeline_two_stages_MODEL := scoreboard_pipeline
+scoreboard_pipeline_two_stages_SET := LOOKUP_STAGES=2
+
 link_walk_MODEL := link_walk
 link_walk_SET :=
 
 # RULE VARIANTS THAT MUST FAIL, WITH THE VERIFIER'S MESSAGE
 MODEL_COUNTEREXAMPLES := repeat_unflagged no_reserve no_reserve_three_pages updates_past_half far_moves_from_pointer \
-  reach_from_listed reach_without_listing fresh_clear_at_load stale_read_cycle stale_use_cycle
+  reach_from_listed reach_without_listing fresh_clear_at_load session_write_in_ppdu no_win_start_write_back \
+  write_back_margin_plus_one stale_read_cycle stale_use_cycle
 
 repeat_unflagged_MODEL := release_protocol
 repeat_unflagged_SET := REPEAT_FLAG=false
@@ -72,6 +76,18 @@ reach_without_listing_EXPECT := MPDU released before it is due
 fresh_clear_at_load_MODEL := scoreboard_pipeline
 fresh_clear_at_load_SET := FRESH_CLEAR_AT_WRITE_BACK=false
 fresh_clear_at_load_EXPECT := bitmap RAM read before it holds the last write-back
+
+session_write_in_ppdu_MODEL := scoreboard_pipeline
+session_write_in_ppdu_SET := SESSION_WRITES_BETWEEN_PPDUS=false
+session_write_in_ppdu_EXPECT := load started from a lookup result that missed a write of its session
+
+no_win_start_write_back_MODEL := scoreboard_pipeline
+no_win_start_write_back_SET := WIN_START_WRITE_BACK=false
+no_win_start_write_back_EXPECT := load started from a WinStart that lacks the last write-back
+
+write_back_margin_plus_one_MODEL := scoreboard_pipeline
+write_back_margin_plus_one_SET := WRITE_BACK_MARGIN=18
+write_back_margin_plus_one_EXPECT := session entries sampled less than WRITE_BACK_MARGIN cycles after a write-back
 
 stale_read_cycle_MODEL := link_walk
 stale_read_cycle_SET := STALE_FROM_READ=false

@@ -10,11 +10,15 @@ const
   PAD : 2;                    -- padding delimiters after the last MPDU
   RX_GAP : 29;                -- ppdu_end to the next PPDU's first cycle (32 after phy_rx_end)
   TX_GAP : 4;                 -- last reply word to the next PPDU's first cycle
-  REPLY_LIMIT : 9;            -- ppdu_end to the reply request: E + 12 of the latency table
+  LOOKUP_STAGES : 3;          -- registered stages of the session table's lookup, 2 before the banks
+  WRITE_BACK_MARGIN : 17;     -- end of a write-back to the next sampling of the session entries, at least
+  REPLY_LIMIT : 7 + LOOKUP_STAGES; -- ppdu_end to the reply request: E + 12 with two stages, E + 13 with three
   READY_STALLS : 2;           -- cycles the PHY holds phy_tx_ready low in one reply
 
   -- Rule variants. The values below are the rules that the model passes with.
   FRESH_CLEAR_AT_WRITE_BACK : true; -- a session stops being fresh when its zeros are written back
+  WIN_START_WRITE_BACK : true; -- the write-back also writes WinStart into the session table
+  SESSION_WRITES_BETWEEN_PPDUS : true; -- a session write waits until the PPDU's work is done
 
 type
   session_t : scalarset(SESSIONS);
@@ -23,6 +27,7 @@ type
   held_count_t : 0..HELD;
   held_index_t : 0..HELD-1;
   countdown_t : 0..DATA_GAP+FIRST_EXTRA;
+  stage_t : 0..LOOKUP_STAGES-1;
 
   -- Bitmap content. Only the word that holds WinStart, read first, and the word read last carry a bit.
   -- The other words stay zero.
@@ -67,6 +72,13 @@ var
   -- BITMAP RAM AND SESSION TABLE
   ram : array[session_t] of bits_t;
   fresh : array[session_t] of boolean;
+  start_stale : array[session_t] of boolean;  -- the table's WinStart lacks an accepted window move
+
+  -- LOOKUP IN FLIGHT, SAMPLED FROM THE SESSION ENTRIES
+  stages_left : stage_t;                      -- cycles until the result reaches the scoreboard
+  lookup_fresh : boolean;
+  lookup_stale : boolean;
+  lookup_missed : boolean;                    -- a write of its session landed while in flight
 
   -- SCOREBOARD
   loaded : boolean;                           -- the working register holds a session
@@ -91,6 +103,7 @@ var
   reply_left : 0..REPLY_WORDS;
 
   -- CHECKING
+  since_write_back : 0..WRITE_BACK_MARGIN;
   reference : array[session_t] of bits_t;     -- the bitmap if every accept acted at once
 
 -- BITMAP OPERATIONS
@@ -133,6 +146,19 @@ begin
   return loaded & !loading;
 end;
 
+-- SESSION-TABLE WRITE: WINSTART WRITE-BACK OR FRESH CLEAR
+
+-- The lookup result carries the entry as it was sampled, with no bypass, so it misses a write of its
+-- session while it is in flight.
+procedure table_written(s : session_t);
+begin
+  if stages_left > 0 then
+    if mpdu.session = s then
+      lookup_missed := true;
+    end;
+  end;
+end;
+
 -- STARTSTATE: THE BITMAP RAM HOLDS ANYTHING AFTER POWER-UP, AND EVERY SESSION IS FRESH
 
 ruleset oldest_bit : boolean; newest_bit : boolean do
@@ -142,9 +168,15 @@ ruleset oldest_bit : boolean; newest_bit : boolean do
       ram[s].oldest := oldest_bit;
       ram[s].newest := newest_bit;
       fresh[s] := true;
+      start_stale[s] := false;
       reference[s].oldest := false;
       reference[s].newest := false;
     end;
+    stages_left := 0;
+    since_write_back := WRITE_BACK_MARGIN;
+    undefine lookup_fresh;
+    undefine lookup_stale;
+    undefine lookup_missed;
     phase := GAP;
     countdown := 0;
     mpdus := 0;
@@ -182,10 +214,12 @@ end;
 -- session, and the session is fresh.
 ruleset s : session_t do
   rule "session disabled and enabled again"
-    phase = GAP & !busy() & !fresh[s]
+    (!SESSION_WRITES_BETWEEN_PPDUS | (phase = GAP & !busy())) & !fresh[s]
   ==>
   begin
+    table_written(s);
     fresh[s] := true;
+    start_stale[s] := false;
     reference[s].oldest := false;
     reference[s].newest := false;
     if loaded & working_session = s then
@@ -233,8 +267,9 @@ ruleset s : session_t; bar : boolean; fcs_ok : boolean; accepted : boolean; op :
     mpdu.operation := op;
     mpdu.last := last;
     mpdu.padding := padding;
-    -- counted from the cycle after the PPDU's first cycle or after the previous MPDU's end
-    countdown := (bar ? BAR_GAP : DATA_GAP) - 1;
+    -- counted from the cycle after the PPDU's first cycle or after the previous MPDU's end, up to the
+    -- cycle in which the session entries are sampled, one before a two-stage result
+    countdown := (bar ? BAR_GAP : DATA_GAP) - 2;
     if mpdus = 0 then
       countdown := countdown + 1 + FIRST_EXTRA;
     end;
@@ -267,8 +302,18 @@ ruleset stretch : boolean; ready : boolean do
   var copied_last : boolean;
   var read : read_t;
   begin
-    -- parser events of this cycle
+    if since_write_back < WRITE_BACK_MARGIN then
+      since_write_back := since_write_back + 1;
+    end;
+
+    -- lookup result reaching the scoreboard
     lookup := false;
+    if stages_left > 0 then
+      stages_left := stages_left - 1;
+      lookup := stages_left = 0;
+    end;
+
+    -- parser events of this cycle
     ending := false;
     ppdu_end := false;
     switch phase
@@ -276,9 +321,15 @@ ruleset stretch : boolean; ready : boolean do
         if countdown > 0 then
           countdown := countdown - 1;
         elsif !stretch then
-          lookup := true;
+          if since_write_back < WRITE_BACK_MARGIN then
+            error "session entries sampled less than WRITE_BACK_MARGIN cycles after a write-back";
+          end;
+          stages_left := LOOKUP_STAGES - 1;
+          lookup_fresh := fresh[mpdu.session];
+          lookup_stale := start_stale[mpdu.session];
+          lookup_missed := false;
           phase := TAIL;
-          countdown := 0;
+          countdown := 1;
         end;
       case TAIL:
         if countdown > 0 then
@@ -301,22 +352,39 @@ ruleset stretch : boolean; ready : boolean do
           since_reply := since_reply + 1;
         end;
     end;
-    was_complete := load_complete();
 
     -- The PPDU's session is fixed by the first matching MPDU that passes its FCS. Until then a lookup
     -- of another session loads again. Once fixed, an MPDU of another session is dropped.
     start_load := lookup & !fixed & (!loaded | working_session != mpdu.session);
+    if start_load then
+      if lookup_missed then
+        error "load started from a lookup result that missed a write of its session";
+      end;
+      if lookup_stale then
+        error "load started from a WinStart that lacks the last write-back";
+      end;
+      if !lookup_fresh & ram[mpdu.session] != reference[mpdu.session] then
+        error "bitmap RAM read before it holds the last write-back";
+      end;
+    end;
+
+    -- With three stages a result can arrive in the cycle of its MPDU's end. The scoreboard takes the
+    -- end a cycle late, so the accept is held behind the load that starts here.
+    was_complete := load_complete() & !start_load;
 
     accept := false;
-    if ending & mpdu.fcs_ok & (!fixed | working_session = mpdu.session) then
+    if ending & mpdu.fcs_ok & (!fixed | working_session = mpdu.session | start_load) then
       if !fixed then
-        assert loaded & working_session = mpdu.session "MPDU ends with no bitmap for its session";
+        assert start_load | (loaded & working_session = mpdu.session) "MPDU ends with no bitmap for its session";
         fixed := true;
       end;
       if mpdu.accepted then
         accept := true;
         op := mpdu.operation;
         reference[mpdu.session] := apply(reference[mpdu.session], op);
+        if op = MOVE then
+          start_stale[mpdu.session] := true;
+        end;
       end;
     end;
 
@@ -339,15 +407,12 @@ ruleset stretch : boolean; ready : boolean do
     if start_load then
       generation := !generation;
       loading := true;
-      load_fresh := fresh[mpdu.session];
+      load_fresh := lookup_fresh;
       issued := 0;
       loaded := true;
       working_session := mpdu.session;
       dirty := true;
       copied_last := false;
-      if !load_fresh & ram[mpdu.session] != reference[mpdu.session] then
-        error "bitmap RAM read before it holds the last write-back";
-      end;
     end;
 
     if loading & issued < WORDS then
@@ -369,6 +434,7 @@ ruleset stretch : boolean; ready : boolean do
       loading := false;
       if load_fresh & !FRESH_CLEAR_AT_WRITE_BACK then
         fresh[working_session] := false;
+        table_written(working_session);
       end;
     end;
 
@@ -413,6 +479,11 @@ ruleset stretch : boolean; ready : boolean do
         if FRESH_CLEAR_AT_WRITE_BACK then
           fresh[write_session] := false;
         end;
+        if WIN_START_WRITE_BACK then
+          start_stale[write_session] := false;
+        end;
+        table_written(write_session);
+        since_write_back := 0;
         write_back := false;
         written := 0;
         undefine write_session;
@@ -451,6 +522,11 @@ ruleset stretch : boolean; ready : boolean do
     if phase = GAP | phase = CHOOSE then
       undefine mpdu;
     end;
+    if lookup then
+      undefine lookup_fresh;
+      undefine lookup_stale;
+      undefine lookup_missed;
+    end;
 
     -- reply decision in the cycle that applies the last accept, once ppdu_end is seen
     if ppdu_ended & !decided then
@@ -488,7 +564,7 @@ cover "load for a later MPDU of a PPDU whose session is not fixed"
   loading & mpdus > 1 & !fixed;
 
 cover "MPDU of the session held in the working register, no load"
-  phase = TAIL & mpdus = 1 & loaded & !loading & working_session = mpdu.session;
+  phase = TAIL & stages_left = 0 & mpdus = 1 & loaded & !loading & working_session = mpdu.session;
 
 cover "reply request at the limit of the latency table"
   decided & fixed & since_ppdu_end = REPLY_LIMIT;
