@@ -67,14 +67,84 @@ Sizes. SNs are 3 bits and compare over half the space (4), ``WinSize`` and the b
 and behind all occur and wrap. The pool has 4 pages with a reserve of 2, and an MPDU takes 1 or 2 pages. A window
 update moves the pointer 1 to 3 SNs on, which is any later SN. The model compares SNs only by their offsets, so every
 rule that can move a window ends by renumbering the session's SNs from ``WinStart``. This merges states that differ
-only by a rotation of the SN space, and the traces in the logs show SNs counted from ``WinStart``. Requests of the
-emulator meet within one session, and sessions meet only at the page pool and the A-MPDU's session rule, so the model
-runs twice:
+only by a rotation of the SN space, and the traces in the logs show SNs counted from ``WinStart``. Sessions are a
+scalarset, so the checker also merges states that differ only by an exchange of the two sessions.
 
-- one session with every request (window updates, pause and resume, emulator resets, give-ups and BARs, A-MPDUs);
-- two sessions with A-MPDUs, FCS errors, lost replies and the page pool, without give-ups, window updates, pauses
-  or resets. With all requests, or with give-ups and window updates alone, the two-session space did not finish in
-  five minutes.
+Every MPDU sent again after an emulator reset is flagged, but the flag decides something only where the emulator
+already holds the MPDU whole. The model keeps the flag only there, which took the one-session run from 2.28 to
+1.53 million states.
+
+Runs
+~~~~
+
+Sessions meet only at the page pool, the release link and its emulator reset, the one-message state link and the
+A-MPDU's session rule. Every request of one session is checked in the one-session run. The two-session runs take
+each request kind to the shared resources that it uses, in five runs that each stay well within five minutes. All
+of them have A-MPDUs of both sessions and FCS errors.
+
+.. list-table:: Message model runs
+   :header-rows: 1
+
+   * - run
+     - sessions
+     - pool
+     - requests
+     - lost replies
+   * - ``release_one_session``
+     - 1
+     - 4 pages
+     - window updates, pause and resume, emulator resets, give-ups and BARs
+     - yes
+   * - ``release_two_sessions``
+     - 2
+     - 4 pages
+     - none
+     - yes
+   * - ``release_two_sessions_give_ups``
+     - 2
+     - 3 pages
+     - give-ups and BARs, emulator resets
+     - yes
+   * - ``release_two_sessions_updates``
+     - 2
+     - 3 pages
+     - window updates, emulator resets
+     - yes
+   * - ``release_two_sessions_state_link``
+     - 2
+     - 3 pages
+     - window updates, pause and resume, emulator resets
+     - no
+   * - ``release_two_sessions_pauses``
+     - 2
+     - 4 pages
+     - pause and resume, emulator resets
+     - yes
+
+Why a pool of 3 pages is enough. The reserve rule compares the free pages with the reserve plus the MPDU's size, and
+a pool of one page above the reserve of 2 still allows each of its outcomes with MPDUs of 1 and 2 pages: a waiting
+MPDU taken above the reserve, a waiting MPDU refused at the reserve, an MPDU at the pointer that takes the reserve,
+one that does not fit while pages wait on the release link, and fewer free pages than the reserve. Without the
+reserve rule this pool deadlocks as the larger one does (``no_reserve_three_pages``). What it cannot hold is a
+waiting MPDU in each session at once, which needs the reserve plus two pages. That state is reached in the two runs
+on 4 pages (cover below). On 4 pages the runs with give-ups or window updates grow too far: give-ups with emulator
+resets took 2.6 million states and 294 s, and window updates with emulator resets did not finish in 300 s.
+
+Why ``release_two_sessions_state_link`` runs without lost replies. A lost reply acts only on the peer's view of its
+own session. The peer then retries an MPDU that the block holds, which is a duplicate, takes no page and lists
+nothing. The other session sees it only when the duplicate fixes an A-MPDU's session, which drops that session's
+MPDU just as an FCS error would. Lost replies are checked with window updates and with pauses in the runs above. With
+lost replies this run took 4.5 million states and 243 s, too near the limit.
+
+Not covered in two sessions, and why:
+
+- Give-ups together with window updates or with pauses. They meet in one session only. In two sessions, give-ups
+  and BARs move one session's window and release its MPDUs as an ahead MPDU does, and reach the other session only
+  through the pool and the release link, which the runs above check. On 3 pages and without lost replies, give-ups
+  with window updates (no pauses or resets) took 6.7 million states and 191 s, and give-ups with pauses and emulator
+  resets 4.2 million and 237 s, both too near the limit on a shared machine.
+- Lost replies together with both window updates and pauses, for the reason above.
+- Window updates and give-ups on the pool of 4 pages.
 
 Decisions we had to make:
 
@@ -104,22 +174,35 @@ Cycle model: scoreboard pipeline
 --------------------------------
 
 One step of this model is one ``clk_core`` cycle. The parser and session table are reduced to the cycles of their
-events: a lookup at least 8 cycles after the previous MPDU's end for QoS data and 6 for a BAR (one more for the
-first MPDU of a PPDU), the MPDU's end at least one cycle after its lookup, and ``ppdu_end`` with the last MPDU's end
-or after up to two padding cycles, taken as E + 3. The next PPDU starts no earlier than 32 cycles after E and 4 after
-the last reply word. The reply is the 14-word block ack, with up to two cycles of ``phy_tx_ready`` low.
+events: the session entries sampled at least 7 cycles after the previous MPDU's end for QoS data and 5 for a BAR
+(one more for the first MPDU of a PPDU), the MPDU's end at least two cycles after the sampling, and ``ppdu_end``
+with the last MPDU's end or after up to two padding cycles, taken as E + 3. The next PPDU starts no earlier than 32
+cycles after E and 4 after the last reply word. The reply is the 14-word block ack, with up to two cycles of
+``phy_tx_ready`` low.
+
+The number of registered lookup stages is a setting (``LOOKUP_STAGES``). The entries are sampled in the cycle of
+``header_valid``, and the result reaches the scoreboard one cycle later with the two stages of release 1.0, or two
+cycles later with the third stage of the 48% floorplan, in which each bank registers its result and the bank choice
+is registered beside the scoreboard. The result carries the entry's ``WinStart`` and fresh flag as they were
+sampled, with no bypass. With three stages the result of an immediate BAR reaches the scoreboard in the cycle of its
+``mpdu_end_valid``. The scoreboard takes an MPDU's end one cycle late, so the accept is held behind the load that
+the result starts.
 
 The scoreboard holds the working register with its session, the read pipeline (read issued, registered, copied
 into the working register), up to four held accepts, the write-back counter and the fresh flags, and the bitmap RAM
 holds any content after power-up. A lookup of a session that the PPDU has not fixed starts a load, unless the working
 register already holds that session. The first matching MPDU that passes its FCS fixes the session. An accept is a
 new SN in the first or last word read, or a window move that clears the bitmap. Between PPDUs a session can be
-disabled and enabled again, which makes it fresh and drops a bitmap held for it.
+disabled and enabled again, which makes it fresh and drops a bitmap held for it. The session table's ``WinStart``
+lacks a window move from its accept until the write-back that follows ends. The ``WinStart`` write and the fresh
+clear are made in the last cycle of the write-back.
 
 It checks that no more than four accepts are ever held, that the reply bitmap and every written-back bitmap equal
 the accepts applied in order, that no load reads a RAM word that lacks the last write-back of its session or a word
-being written, that the reply request comes no later than E + 12 of the latency table, and that a PPDU that keeps
-the gaps is never ignored because the scoreboard is still busy.
+being written, that no load starts from a lookup result that missed a write of its session while in flight or from
+a ``WinStart`` that lacks the last write-back, that the entries are never sampled less than ``WRITE_BACK_MARGIN``
+(17) cycles after a write-back ends, that the reply request comes no later than E + 12 with two stages and E + 13
+with three, and that a PPDU that keeps the gaps is never ignored because the scoreboard is still busy.
 
 Sizes: two sessions, eight bitmap words read one a cycle, of which the first and the last carry a bit, and up to
 three MPDUs in a PPDU.
@@ -133,8 +216,37 @@ Decisions we had to make:
   the cycle after the reply decision, which is taken in the cycle that applies the last held accept.
 - A session stops being fresh when the write-back of its bitmap ends (finding PM-4).
 
-What it leaves out: the reply builder's rotate and CRC, the ``WinStart`` write-back to the session table, the SN
-classification (done in the message model), other reply lengths, ``rst_core_n``, and the APB timing of session writes.
+What it leaves out: the reply builder's rotate and CRC, the SN classification (done in the message model), other
+reply lengths, ``rst_core_n``, the APB timing of session writes, and the pause flag of the lookup result. The third
+stage samples the pause flag in the same cycle as before, so it does not move a pause against an MPDU.
+
+Lookup result in flight
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL needs neither a bypass nor a stall for the lookup result in flight. Both runs pass with the result as it was
+sampled, and the third stage does not change that, for three reasons:
+
+- The scoreboard writes the session table (``WinStart`` and the fresh clear) only in the last cycle of a write-back,
+  after its PPDU. The latest write-back ends about ten cycles before the next PPDU can start, and the first sampling
+  of a PPDU comes seven cycles into it (an immediate BAR). The entries are therefore sampled at least 17 cycles
+  after a write-back ends with three stages and 18 with two, and the result is in flight for at most two cycles
+  after the sampling. The variant ``write_back_margin_plus_one`` asks for 18 cycles with three stages and fails, so
+  17 is reached.
+- A session write over APB waits until the PPDU's work is done, so it never lands while a result is in flight.
+  Without that wait the result misses it (``session_write_in_ppdu``, with two stages as with three): session 0 is
+  enabled again in the cycle after its entries were sampled for a BAR, the result still says that it is not fresh,
+  and the load would read the old agreement's bits, as in DR-1.
+- A lookup of the session that the working register holds starts no load, so its result is not used for a load.
+
+The rule for the RTL: each bank's result register and the bank choice register take ``WinStart``, the fresh flag and
+the pause flag as sampled, with no forwarding of a write. The write-back, with its ``WinStart`` write and fresh clear,
+stays inside ``scoreboard_busy``, and session writes keep waiting until RX and the scoreboard are idle. An assertion
+that no ``WinStart`` write or fresh clear names the session of a lookup result in flight guards the first condition.
+If a later change lets a write-back or a session write overlap the next PPDU, each of the two registered stages must
+take such a write of its session on the way.
+
+The variant ``no_win_start_write_back`` shows that the ``WinStart`` write-back is needed. Without it, a session whose
+window moved, then lost the working register to another session, loads again from the old ``WinStart``.
 
 Cycle model: link-RAM walk
 --------------------------
@@ -163,9 +275,10 @@ page RAMs, the in-flight queue, and the release of a whole list when a session i
 Results
 -------
 
-Run by ``make model`` and ``make model-counterexamples`` with rumur 2025.02.02 (Debian package ``rumur``), its C
-compiled by GCC 12.4 with ``-O2 -mcx16``, two threads, on the shared 15-core machine while other jobs ran on it.
-``make model`` took 3 min 9 s with compilation and ``make model-counterexamples`` 1 min 33 s.
+Run by ``make model MODEL_THREADS=3`` and ``make model-counterexamples MODEL_THREADS=3`` with rumur 2025.02.02
+(Debian package ``rumur``), its C compiled by GCC 12.4 with ``-O2 -mcx16``, three threads, on the shared 15-core
+machine while other jobs ran on it (load average 6 to 11). ``make model`` took 4 min 36 s with compilation and
+``make model-counterexamples`` 1 min 33 s. The seconds below are the verifier's own and vary with the load.
 
 .. list-table:: Runs that must pass
    :header-rows: 1
@@ -178,44 +291,74 @@ compiled by GCC 12.4 with ``-O2 -mcx16``, two threads, on the shared 15-core mac
      - result
    * - ``release_one_session``
      - 1 session, every request
-     - 2,281,592
-     - 27,807,224
-     - 77
-     - no error, 6 covers hit
+     - 1,534,816
+     - 18,510,719
+     - 32
+     - no error, 8 covers hit
    * - ``release_two_sessions``
-     - 2 sessions, pages and A-MPDUs
+     - 2 sessions, 4 pages, no requests
      - 9,882
      - 351,279
      - 1
-     - no error, 6 covers hit
+     - no error, 8 covers hit
+   * - ``release_two_sessions_give_ups``
+     - 2 sessions, 3 pages, give-ups, resets
+     - 320,476
+     - 16,743,254
+     - 31
+     - no error, 8 covers hit
+   * - ``release_two_sessions_updates``
+     - 2 sessions, 3 pages, updates, resets
+     - 475,570
+     - 7,198,425
+     - 16
+     - no error, 8 covers hit
+   * - ``release_two_sessions_state_link``
+     - 2 sessions, 3 pages, updates, pauses, resets, no lost replies
+     - 513,113
+     - 7,202,975
+     - 17
+     - no error, 8 covers hit
+   * - ``release_two_sessions_pauses``
+     - 2 sessions, 4 pages, pauses, resets
+     - 347,486
+     - 13,037,795
+     - 26
+     - no error, 8 covers hit
    * - ``scoreboard_pipeline``
-     - 2 sessions, 3 MPDUs a PPDU
-     - 3,430,358
-     - 4,848,144
-     - 47
+     - 3 lookup stages, 2 sessions, 3 MPDUs a PPDU
+     - 4,577,652
+     - 6,664,074
+     - 43
+     - no error, 5 covers hit
+   * - ``scoreboard_pipeline_two_stages``
+     - 2 lookup stages, otherwise the same
+     - 3,787,960
+     - 5,474,384
+     - 34
      - no error, 5 covers hit
    * - ``link_walk``
      - 3 pages, one list
      - 7,964,422
      - 28,858,250
-     - 53
+     - 36
      - no error, 4 covers hit
 
-The message model runs larger than before in one session, because the peer and the emulator may now take the pointer
-far past waiting MPDUs, and far smaller in two sessions, because of the renumbering from ``WinStart``.
-
 The covers are scenarios that a run must reach, or it fails: a window move past a listed MPDU (DR-3), the late retry
-of an SN that a window update skipped, acknowledged and not kept (DR-4), an emulator reset with two MPDUs on the
-release link (DR-6), fewer free pages than the reserve (DR-2), the pointer half the SN space past a listed MPDU
-(PM-3), the pointer more than ``WinSize`` past ``WinStart`` with an MPDU listed (PM-2), two accepts held during a
-load, a load for a later MPDU of a PPDU with no fixed session (R2-3), an MPDU of the session held in the working
-register, a reply request at E + 12 (DR-10), the write-back of a fresh session (DR-1), an append in the cycle that
-reads the tail's word and one while the found MPDU waits to be removed (R2-2), a walk past the head, and three listed
-MPDUs. The run without window updates counts their covers as hit.
+of an SN that a window update skipped, acknowledged and not kept (DR-4), an emulator reset with an MPDU taken whole
+and a second one on the release link (DR-6, PM-1), fewer free pages than the reserve (DR-2), the pointer half the SN
+space past a listed MPDU (PM-3), the pointer more than ``WinSize`` past ``WinStart`` with an MPDU listed (PM-2), a
+waiting MPDU in each of two sessions, a window update of one session while the other is paused, two accepts held
+during a load, a load for a later MPDU of a PPDU with no fixed session (R2-3), an MPDU of the session held in the
+working register, a reply request at the limit (E + 12 with two stages, E + 13 with three, DR-10), the write-back of
+a fresh session (DR-1), an append in the cycle that reads the tail's word and one while the found MPDU waits to be
+removed (R2-2), a walk past the head, and three listed MPDUs. A run without the requests or the pool that a cover
+needs counts it as hit: the run without window updates, the runs with one session or without pauses, and the runs on
+3 pages for the waiting MPDU in each session.
 
 ``make model-counterexamples`` runs each rule variant and passes only when the verifier fails with the expected
 message. Three of them run the interface specification's own rules beyond the model's assumptions and keep the
-failures of findings PM-2 and PM-3. Steps are the rules in the trace, which can differ from run to run with two
+failures of findings PM-2 and PM-3. Steps are the rules in the trace, which can differ from run to run with several
 threads.
 
 .. list-table:: Rule variants that must fail
@@ -230,56 +373,80 @@ threads.
    * - ``repeat_unflagged``
      - no flag on an MPDU sent again after an emulator reset
      - the emulator received an MPDU that it already holds
-     - 8
-     - 6,455
+     - 10
+     - 5,603
      - 0
    * - ``no_reserve``
      - no page reserve, two sessions
      - deadlock
      - 3
-     - 2,564
+     - 2,566
+     - 0
+   * - ``no_reserve_three_pages``
+     - no page reserve, two sessions, 3 pages
+     - deadlock
+     - 2
+     - 602
      - 0
    * - ``updates_past_half``
      - window updates may take the pointer half the SN space past ``WinStart`` (PM-2, the specification's rule)
      - MPDU listed at the SN of one still waiting
      - 11
-     - 2,341,457
-     - 49
+     - 2,114,618
+     - 30
    * - ``far_moves_from_pointer``
      - the old release back from the pointer, with far moves by the peer and no window updates (PM-3)
      - MPDU released out of SN order
-     - 7
-     - 5,662
+     - 16
+     - 7,510
      - 0
    * - ``reach_from_listed``
      - the pointer's limit counted from the oldest listed MPDU (PM-3, the specification's first wording)
      - invariant "every MPDU that the pointer passed is due for the release engine" failed
      - 7
-     - 47,042
+     - 52,477
      - 1
    * - ``reach_without_listing``
      - the limit held by the pointer only, not by every MPDU listed (PM-3)
      - MPDU released before it is due
-     - 12
-     - 253,869
-     - 7
+     - 11
+     - 356,547
+     - 6
    * - ``fresh_clear_at_load``
      - a session stops being fresh when its first load is done
      - bitmap RAM read before it holds the last write-back
-     - 31
-     - 82,671
+     - 32
+     - 84,027
+     - 1
+   * - ``session_write_in_ppdu``
+     - a session write may be carried out while a PPDU is in progress
+     - load started from a lookup result that missed a write of its session
+     - 51
+     - 143,775
+     - 1
+   * - ``no_win_start_write_back``
+     - the write-back does not write ``WinStart`` into the session table
+     - load started from a WinStart that lacks the last write-back
+     - 60
+     - 308,653
+     - 3
+   * - ``write_back_margin_plus_one``
+     - the entries must be sampled 18 cycles after a write-back
+     - session entries sampled less than WRITE_BACK_MARGIN cycles after a write-back
+     - 48
+     - 121,241
      - 1
    * - ``stale_read_cycle``
      - an append in the read's own cycle does not force a read again
      - an MPDU dropped off the list
-     - 28
-     - 2,545
+     - 18
+     - 597
      - 0
    * - ``stale_use_cycle``
      - an append in the cycle that removes the tail does not force a read again
      - an MPDU dropped off the list
      - 12
-     - 860
+     - 445
      - 0
 
 Two variants of the earlier table are gone, because what they tried is now the rule that the default runs pass
@@ -468,6 +635,19 @@ Bench cases
        cycles after the BAR, one PPDU for each offset.
      - B is released after A for every offset, and the list is empty at the end.
      - ``+test=window``
+   * - ``session_write_in_ppdu``
+     - Disable or enable a session over APB while a PPDU with an MPDU of that session is received.
+     - The write ends after the PPDU's reply and write-back, and the PPDU sees the old entry, the next one the new.
+     - ``+test=config``
+   * - ``no_win_start_write_back``
+     - A BAR of session 0 moves its window. In the next A-MPDU an MPDU of session 1 fails its FCS, then a BAR of
+       session 0 with the same SSN follows.
+     - The second BAR changes nothing, and its block ack starts at the moved ``WinStart``.
+     - none yet
+
+The ``no_win_start_write_back`` case is not in the bench, which stays as released with the third lookup stage. The
+``write_back_margin_plus_one`` variant shows a bound of the model, not a fault, and has no bench case. The bench's
+``reply_latency_cycles`` figure covers the extra cycle of the third stage against the limit of 16.
 
 The PM-2 case above takes updates 3,000 SNs past ``WinStart``, beyond the specification's limit of 2,048, and checks
 only what the specification still defines there. It ends before the peer reaches the next lap, where
@@ -481,4 +661,4 @@ Running the models
 and runs it for at most five minutes. It fails on an error, a cover not hit, or a run past the limit, and keeps the
 checker's output and any trace in ``build/murphi/RUN.log``. ``make model-counterexamples`` does the same for the rule
 variants. Both need the Debian package ``rumur`` and run outside CI. ``MODEL_THREADS`` sets the verifier's threads
-(2 by default).
+(2 by default, 3 for the figures above).
