@@ -8,7 +8,8 @@ case.
 The findings DR-1 to DR-16 come from that review, R2-1 to R2-5 from a second review held the same way, and R3-1 to
 R3-7 from a review of the floorplan change that the first routes called for (run r06), held the same way on the
 requirements and the plan alone. F1 to F8 come from a reading of the routed and signed-off design at commit b7d69a5
-against the requirements, and G4 from a reading of release 1.0 at commit a932a19. Every fix
+against the requirements, and G4 from a reading of release 1.0 at commit a932a19. H1 to H6 come from a review of the plan's data-flow
+floorplan for the 48% outline, held the same way. Every fix
 below is in the implementation plan or the interface specification, except where the row says it is open. The status
 is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16 and of the flow runs in runs/.
 
@@ -328,6 +329,61 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - ``make proof-next-page``, ``make proof-rx-active`` and their failing cases in CI, ``make proof-clock-gate``
        (run r14)
      - 26 and 90 proved; 12 open, listed
+   * - H1
+     - The cut script numbered rows from the south, so the worse cut is page row 2 (592 nets on 505 tracks in r12).
+       An APB register file in the north spine would send its rate table, own address and counters, and bank 1's
+       register access, across that cut: about 850 nets on 505 tracks.
+     - serious
+     - The APB slave and register file stay in the middle, the rate table entry is selected in ``apb_regs`` by the
+       reply's rate index, and the cut script names rows north to south.
+     - cut table by unit at the north cut, runs r16c and r16d (``runs/cut_tables/r16*``)
+     - fixed
+   * - H2
+     - Bank 0 with the APB registers (at least about 100,000 um2) does not fit the 96,400 um2 of spine rows north of
+       the cut, so the region would spill and the bank's own buses would cross uncounted.
+     - serious
+     - A region holds a bank alone, bounded at the cut and the spine, and refuses a density over 0.80. Bank regions
+       were measured at 0.61 (run r16a) and then left out: without them the placer put bank 0 north of the cut by
+       itself and the cuts came out lower (run r16c).
+     - region density in the placement log, run r16a; cut tables of r16a to r16d
+     - fixed, regions not used
+   * - H3
+     - Stage 2 of the lookup was the worst placed path at 32 sessions (-0.046 ns, run r05), and the far bank's result
+       drives the bitmap RAM's address directly.
+     - serious
+     - Three lookup stages: TA compare and bank result registered in each bank, the bank choice registered in the
+       middle. The key leaves the parser a cycle earlier, so the immediate BAR still replies after 12 cycles.
+     - bench latency (12 of 16), placed timing of r16c (+0.173 ns at global route); signed-off timing of the 48%
+       layout not yet run
+     - open until the 48% layout signs off
+   * - H4
+     - A read merge where no read pins are, or a registered merge stage outside the release queue's credit, would
+       overwrite the queue under back-pressure and survive a link reset.
+     - serious
+     - The outer RAMs' read data are merged into ``read_north`` (RAMs 0 and 4) and ``read_south`` (3 and 7), which
+       replace the one read register, so no stage is added and the credit is unchanged. The placer put both in their
+       bands (run r16c).
+     - bench back-pressure and emulator-reset runs, cut tables of r16c and r16d
+     - fixed
+   * - H5
+     - A global route with no overflow as the screen would reject what routed before: 42% started detailed routing
+       7,068 tracks short and ended clean, and the cut count leaves out nets inside a packed region.
+     - serious
+     - Screens of at most 0.85 nets a track at each cut, a global route no worse than 7,068 tracks short and each
+       region's density; acceptance on a detailed route with no marker and a die within 3,581,000 um2.
+     - run r16: the cuts pass from r16c on; r16c's global route was 11,419 short and left 1,805 markers
+     - open
+   * - H6
+     - Bank bounds must follow ``SESSIONS`` (8 to 32), exactly one bank must answer an unmapped session, duplicate
+       agreements across banks keep the lower index, each bank needs its own clock gates, the 85-bit lookup header
+       stays in the middle, the region matcher needs bank instances, and ``buffer_receive``'s pointer selection
+       moves into the buffer lists too.
+     - minor
+     - All as stated: bank 1 ends at ``SESSIONS`` and answers every unmapped session, bank 0 wins in the middle's
+       choice, 63 clock gates a bank, the header waits in the middle, regions claim registers by instance name.
+     - bench at ``SESSIONS`` 8, 16, 30 and 32; the bench has no duplicate agreement across banks, so the lower index
+       is not tested there (listed, waits for the next bench release)
+     - fixed, one case untested
 
 Surviving mutants
 -----------------

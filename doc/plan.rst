@@ -1044,5 +1044,20 @@ bank boundary: the write-back session compare of session 21 is a gap of the benc
 ``u_bank_1`` is equivalent, because the APB slave raises ``reg_session_request`` only for the session block. The
 review table's section Surviving mutants lists them.
 
-The placement with regions was not run again on this RTL, so the cut count after the change is still to be
-measured.
+Floorplan of the 48% outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We placed each RTL step at 48% and 30 sessions and judged it by cut lines and global route (run r16). Holding each
+bank in a placement region in the spine beyond its page-row cut (``flow/trials/t48_banks.tcl``) raised the north cut
+to 655 nets, because it put more of the session logic beside the cut than the placer chose to. Splitting the scan
+enable, reset and write-data trees at the region's cut (``flow/global_place.tcl``) took it to 544. Without regions the
+placer put bank 0 and both read merges where this plan puts them, and the cuts came out lower: 455 and 407 nets on
+542 tracks, then 449 and 428 on 557 once the banks decoded their own access, with a first global route only 46 tracks
+short. So the 48% trial runs without regions, and the region and split code stays in the flow, unused unless
+``placement_regions`` is set.
+
+The 48% layout is not accepted yet. With the banks that decode their own access, the synthesized cell area is
+442,632 um2, and the die at 48.0% is 1,546.52 x 2,320.16 um (3,588,193 um2), 0.2% over the specification's
+3,581,000. The route of the step before it started detailed routing 11,419 tracks short, against 7,068 for the 42%
+layout that routed clean, and left 1,805 markers; its crowded gcells lie in the middle channels at the PHY and
+emulator pin mouths and beside the bitmap and link RAMs' pins.

@@ -30,3 +30,7 @@ r11_eco,aa123b7,sign-off,0.330,0.000,0.058,,0,522451,43220
 r12_t48_s30,b2b4401,detailed route,,,,28943,214562,,
 r13_handoff,efb8bce,hand-off views,,,,,,,
 r15_eco,e17e08a,sign-off,0.060,0.000,0.062,,0,521634,43033
+r16a_t48_banks,b567527,global placement,,,,10930,,,
+r16b_t48_banks_split,5247ef3,global placement,,,,4221,,,
+r16c_t48,5247ef3,detailed route,0.173,0.000,0.059,11419,1805,,
+r16d_t48,dcfe231,detailed route,0.853,0.000,0.022,8092,16,,

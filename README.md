@@ -17,8 +17,15 @@ The design is routed to GDS at 42% utilization, and both levels have been throug
 is signed off, because the die is 2.8% over the specification's outline. That is the only open item of either run:
 the frozen design ends SIGNOFF OPEN with 29 checks passed, and the kit update's ECO ends SIGNOFF OPEN with 29 passed
 in the run that wrote its record, each with the die area as its one pending goal (signoff/pending). Every timing, electrical, DRC, LVS, antenna,
-equivalence, bench and frozen-layout check passes on both. The RTL is frozen at commit 028a458 with one later
-change, the session count (30, commit 1a48333, reason in its message and in the plan).
+equivalence, bench and frozen-layout check passes on both.
+
+The figures below are those of the RTL of release 1.0 (frozen at commit 028a458, 30 sessions from commit 1a48333).
+For the 48% outline the RTL has since changed, for the reason that the cut-line table gives (doc/plan.rst, RTL change
+for the 48% outline): three wide interfaces are narrowed at their source, the session table stands in two banks that
+decode their own register access, and the outer page RAMs' read data are merged by position. That RTL passes the
+bench (12 of 12, reply latency 12), coverage, the mutation run and the equivalence proof, and CI's placement at 42%,
+but no layout of it has been routed at 42% or signed off yet. At 48% it meets the cut-line screen and starts detailed
+routing 8,092 tracks short (run r16, runs/r16_outline_data_flow.rst).
 
 | target | specification | frozen design | ECO at the updated kit | run |
 |---|---|---|---|---|
@@ -49,26 +56,31 @@ runs of its layout passed 29 checks each with the outline open. `make signoff` h
 
 ## Open
 
-- Outline: 42% utilization, not 48%. About 570 nets must cross each page row through the spine, which offers 549
-  tracks at 48%; three kinds of floorplan were tried at 48% (run r08). The best of them, routed in detail at 48%,
-  left 214,562 markers after four rounds (run r12), and 45% left 147,436 after three (run r09). Listed in
-  signoff/pending with the die area, for both levels.
+- Outline: 42% utilization, not 48%, listed in signoff/pending with the die area for both levels. Three kinds of
+  macro floorplan failed at 48% (runs r08, r09, r12; r12 left 214,562 markers). The third kind, logic placed by the
+  data flow with the narrowed RTL (run r16), meets the cut-line screen (at most 0.81 nets a track) and routes far
+  better, but it is not accepted yet: the route of r16c left 1,805 markers, and the added bank registers of r16d
+  make the die at 48.0% 3,588,193 um2, 0.2% over the 3,581,000 limit.
 - Clock trees: `clk_core` reaches its registers 4.72 ns after its pin at ss with 0.60 ns of skew (5.04 ns and 0.69 ns
   in the ECO); the aim of 2.5 ns is not reached (doc/plan.rst, Clock trees, says why).
-- Mutants: three survive the mutation run. Two are proved equal to the RTL at the ports by k-induction (mutant 26 in
-  `buffer_release`, mutant 90 in `rx_parser`, `make proofs`, run r14). Mutant 12, the inverted clock pin of the
-  state FIFO's entry-1 clock gate, is not equal: on the final netlist it misses its falling-edge capture by
-  2.419 ns at ss when the emulator's inputs use their whole 10 ns budget (`make proof-clock-gate`), so it stays a
-  surviving mutant. The bench drives the state link early in the cycle; a case that drives it at the end of the
-  budget waits for the next bench release (doc/design_review.rst, Surviving mutants).
+- Mutants: on the release 1.0 RTL three survived. Two are proved equal to the RTL at the ports by k-induction
+  (mutant 26 in `buffer_release`, mutant 90 in `rx_parser`, `make proofs`, run r14; both proofs pass on the current
+  RTL in CI). Mutant 12, the inverted clock pin of the state FIFO's entry-1 clock gate, is not equal: on the final
+  netlist it misses its falling-edge capture by 2.419 ns at ss when the emulator's inputs use their whole 10 ns
+  budget (`make proof-clock-gate`), so it stays a surviving mutant. On the current RTL the run catches 28 of 30 and
+  16 of 20; two of its survivors (the resume term and the `WinStart` write-back compare of a bank 1 session) are
+  real faults that the bench does not reach, and one (`bank_block` held at 1) is argued equivalent, not proved. The
+  bench is locked, so the cases that would catch them wait for the next bench release (doc/design_review.rst,
+  Surviving mutants).
 - ECO setup at ss is +0.060 ns (r15). The limits step buffers nets over their slew limit without looking at their
   slack, and two such buffers took 0.58 ns from one APB read path; a setup repair after that step is not tried.
 - The hand-off views of the ECO (doc/integration.rst) are still those of the r11 ECO.
-- The protocol model now runs the specification's release rules and found two limits that the specification did
-  not state: window updates must stay under 2,048 SNs past `WinStart`, and the pointer and every listed MPDU under
-  4,096 past the list's oldest unreleased SN. The interface specification now states both, and the release beyond
-  them is not defined; the bench has no case there (doc/protocol_models.rst). The model's two-session run still
-  leaves out give-ups, window updates, pauses and resets, which take it past its five-minute limit.
+- The protocol model found two limits that the specification did not state (window updates under 2,048 SNs past
+  `WinStart`, the pointer and every listed MPDU under 4,096 past the list's oldest unreleased SN); the interface
+  specification now states both, and the bench has no case beyond them. In two sessions it now checks give-ups,
+  window updates, pauses and emulator resets in four runs on smaller page pools, each within five minutes; give-ups
+  together with window updates or pauses, and lost replies with both, are still left out (doc/protocol_models.rst).
+  The scoreboard's cycle model runs with the third lookup stage and shows that it needs no bypass.
 - The timing models' clock-to-output arcs carry no derate, so the chip must derate the block's delay arcs by 5%
   as its own cells (doc/integration.rst, How the models are made); their check arcs already hold it.
 - The locked limits give a planned size of 72,000 cells, twice the 36,000 of the specification; that bar is looser
