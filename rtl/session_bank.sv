@@ -67,14 +67,14 @@ module session_bank
 
   // REGISTERS AT THE BANK BOUNDARY
   // The access and the session events are registered as they enter the bank and decoded from
-  // these registers alone, so the other bank shares no decode and the write data tree starts
-  // here. Everything lands one cycle later than its strobe, and in the same order.
+  // these registers alone, so the other bank shares no decode. Everything lands one cycle later
+  // than its strobe, and in the same order. The write data is taken as it comes, because the
+  // APB side holds it until the acknowledge, a cycle after the bank acts.
   logic        bank_write;
   logic        bank_read;
   logic        bank_block;
   session_t    bank_session;
   logic [1:0]  bank_offset;
-  logic [31:0] bank_data;
   logic        bank_nonempty;
   logic        access_clk;
 
@@ -107,10 +107,6 @@ module session_bank
       bank_offset <= access_offset;
       bank_nonempty <= access_nonempty;
     end
-  end
-
-  always_ff @(posedge access_clk) begin
-    bank_data <= write_data;
   end
 
   logic     bank_fresh_clear_valid;
@@ -170,7 +166,7 @@ module session_bank
   assign in_bank = access_hit != '0;
   assign answers = OPEN_END ? !(bank_block && (int'(bank_session) < FIRST)) : in_bank;
   assign access_enabled = (access_hit & entry_enable) != '0;
-  assign enable_bit = bank_data[0];
+  assign enable_bit = write_data[0];
 
   // Enabled: only a disable is taken. Disabled: every write is taken but an enable while
   // the session still has buffered MPDUs.
@@ -211,14 +207,14 @@ module session_bank
 
   // Buffer size 0 reads as 1 and is limited to the bitmap length
   always_comb begin
-    if (bank_data[24:16] == 9'd0) begin
+    if (write_data[24:16] == 9'd0) begin
       buffer_size = 9'd1;
-    end else if (!bank_data[1] && bank_data[24:16] > 9'd64) begin
+    end else if (!write_data[1] && write_data[24:16] > 9'd64) begin
       buffer_size = 9'd64;
-    end else if (bank_data[24:16] > 9'd256) begin
+    end else if (write_data[24:16] > 9'd256) begin
       buffer_size = 9'd256;
     end else begin
-      buffer_size = bank_data[24:16];
+      buffer_size = write_data[24:16];
     end
   end
 
@@ -282,7 +278,7 @@ module session_bank
       if (!rst_n) begin
         ta_low <= '0;
       end else begin
-        ta_low <= bank_data;
+        ta_low <= write_data;
       end
     end
 
@@ -290,7 +286,7 @@ module session_bank
       if (!rst_n) begin
         ta_high <= '0;
       end else begin
-        ta_high <= bank_data[15:0];
+        ta_high <= write_data[15:0];
       end
     end
 
@@ -300,8 +296,8 @@ module session_bank
         bitmap_256 <= 1'b0;
         win_size <= '0;
       end else begin
-        tid <= bank_data[7:4];
-        bitmap_256 <= bank_data[1];
+        tid <= write_data[7:4];
+        bitmap_256 <= write_data[1];
         win_size <= buffer_size;
       end
     end
@@ -313,7 +309,7 @@ module session_bank
       end else if (win_start_from_scoreboard) begin
         win_start <= bank_win_start;
       end else begin
-        win_start <= bank_data[SN_BITS-1:0];
+        win_start <= write_data[SN_BITS-1:0];
       end
     end
 
@@ -535,6 +531,8 @@ module session_bank
     !(bank_write && (key_ta_valid || key_tid_valid)));
   event_in_lookup: assert property (@(posedge clk) disable iff (!rst_n)
     !(key_tid_valid && (bank_win_start_valid || bank_fresh_clear_valid)));
+  write_data_held: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_write |-> $stable(write_data));
   write_meets_writeback: assert property (@(posedge clk) disable iff (!rst_n)
     !(bank_write && bank_win_start_valid));
 
