@@ -38,6 +38,31 @@ foreach gap [lmap index $outer_gaps {lindex $gaps $index}] {
   }
 }
 
+# CORNERS OF THE MIDDLE CHANNELS
+# Wires turn out of the middle channels into the spine at the macros' inner corners, and the routes
+# of the first 48% trials crowded there. Soft blockages of corner_keepout um along the channel
+# beside each such corner keep the global placer's cells back from it.
+if {$corner_keepout > 0} {
+  set keepout [dbu $corner_keepout]
+  foreach index $middle_gaps {
+    lassign [lindex $gaps $index] bottom top
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box yMax] != $bottom && [$box yMin] != $top} continue
+      if {[$box xMin] < [$core xMax] / 2} {
+        set west [expr {[$box xMax] - $keepout}]
+        set east [$box xMax]
+      } else {
+        set west [$box xMin]
+        set east [expr {[$box xMin] + $keepout}]
+      }
+      set blockage [odb::dbBlockage_create $block $west $bottom $east $top]
+      $blockage setSoft
+    }
+  }
+}
+
 # PLACEMENT REGIONS
 # A region takes the registers whose names match its patterns, then every cell whose loads all lie
 # in that region, found backwards from the registers, so the logic ahead of them goes along. Only
@@ -137,6 +162,17 @@ proc region_box {kind args} {
       set south [macro_row_box $south_row]
       return [list [$core xMin] [expr {([$south yMin] + [$south yMax]) / 2}] \
         [$core xMax] [expr {([$north yMin] + [$north yMax]) / 2}]]
+    }
+    middle {
+      # A box of the given size in um in the spine beside row 3, its centre that many um north of the row's
+      lassign $args width height north
+      set box [macro_row_box 3]
+      set x [expr {([$core xMin] + [$core xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2 + [dbu $north]}]
+      set half_width [expr {[dbu $width] / 2}]
+      set half_height [expr {[dbu $height] / 2}]
+      return [list [expr {$x - $half_width}] [expr {$y - $half_height}] [expr {$x + $half_width}] \
+        [expr {$y + $half_height}]]
     }
     band {
       lassign $args side

@@ -113,6 +113,8 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # PLACEMENT
 set place_density 0.60
 set outer_gaps {0 1 4 5}                ;# south band, channel 4, channel 1, north band
+set middle_gaps {2 3}                   ;# channels 3 and 2
+set corner_keepout 0                    ;# um of each middle channel kept free beside the macros' inner corners
 # Units placed in one part of the core: name, units, the macro row that bounds the part, and the
 # core edge it runs to. The units' registers and every cell that feeds only them go there.
 set placement_regions {}

@@ -1,0 +1,3 @@
+# 48% OUTLINE, ROOM AT THE MIDDLE CHANNELS' CORNERS
+set utilization 0.48
+set corner_keepout 40.0
