@@ -291,6 +291,54 @@ foreach net [$block getNets] {
 }
 puts "split $split_count nets at the region cuts"
 
+# NETS SHARED BY UNITS
+# A net whose loads lie in several of split_units gets one buffer for each such unit's loads, so that
+# each unit's tree starts inside it and the net itself runs once between the units. Units are found
+# as regions are, from their registers backwards, but steer nothing else.
+if {[llength $split_units]} {
+  set unit_claims {}
+  foreach unit $split_units {
+    lappend unit_claims $unit [list $unit.*]
+  }
+  set unit_of [dict create]
+  dict for {unit cells} [claim_cells $unit_claims] {
+    foreach inst $cells {
+      dict set unit_of [$inst getId] $unit
+    }
+  }
+  set core_centre [list [microns [expr {([$core xMin] + [$core xMax]) / 2}]] \
+    [microns [expr {([$core yMin] + [$core yMax]) / 2}]]]
+  set unit_split_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads [dict create]
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] in $clock_pins} {
+        set clocked 1
+        break
+      }
+      set id [[$iterm getInst] getId]
+      if {[dict exists $unit_of $id]} {
+        dict lappend loads [dict get $unit_of $id] $iterm
+      }
+    }
+    if {$clocked} continue
+    set shared [dict filter $loads script {unit inside} {expr {[llength $inside] >= $split_unit_least}}]
+    if {[dict size $shared] < 2} continue
+    dict for {unit inside} $shared {
+      set name [string map {. _} $unit]
+      set buffer [insert_buffer -buffer_cell $split_buffer -load_pins [lmap iterm $inside {sta::db_to_sta_pin $iterm}] \
+        -location $core_centre -buffer_name ${name}_split -net_name ${name}_split]
+      set_dont_touch $buffer
+      lappend split_buffers $buffer
+      incr unit_split_count
+    }
+  }
+  puts "split $unit_split_count loads of nets shared by [join $split_units {, }]"
+}
+
 # GLOBAL PLACEMENT
 # Routability-driven placement swells cells where the routes crowd, at the macro corners by the spine
 set_placement_padding -masters $tie_cell -left 1 -right 1
