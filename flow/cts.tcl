@@ -23,6 +23,40 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK LEAVES
+# Sign-off holds every register clock pin to 150 ps at tt, which is about 240 ps at ss. The tree
+# builder left leaves of the session table's entry registers at 157 ps at tt once routed, so every
+# leaf driver whose registers pass clock_leaf_slew at ss on the placement's estimate, which routing
+# adds to, goes up one size.
+set larger {clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16 clkinv_2 clkinv_4 clkinv_4 clkinv_8
+  clkinv_8 clkinv_16}
+set leaf_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} continue
+  with_output_to_variable text {report_slews -corner slow -digits 4 $pin}
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "no slew at the slow corner for [get_full_name $pin]: $text"
+  }
+  if {max($rise, $fall) <= $clock_leaf_slew} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  dict set leaf_drivers [get_full_name [get_cells -of_objects $driver]] [expr {max($rise, $fall)}]
+}
+set resized 0
+dict for {name slew} $leaf_drivers {
+  set master [string map {sky130_fd_sc_hd__ {}} [[[$block findInst $name] getMaster] getName]]
+  if {![dict exists $larger $master]} {
+    puts [format "clock leaves: %s (%s, %.3f ns at ss) has no larger size" $name $master $slew]
+    continue
+  }
+  if {![replace_cell $name sky130_fd_sc_hd__[dict get $larger $master]]} {
+    error "$name could not become [dict get $larger $master]"
+  }
+  incr resized
+}
+puts "clock leaves: $resized of [dict size $leaf_drivers] drivers over $clock_leaf_slew ns at ss one size up"
+estimate_parasitics -placement
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin

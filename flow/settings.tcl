@@ -92,6 +92,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 20
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
+set clock_leaf_slew 0.200               ;# ns at ss on the placement's estimate, for 150 ps at tt once routed
 
 # REPAIR
 set setup_margin 0.2                    ;# for extraction against the estimates
@@ -123,6 +124,8 @@ set split_fanout 64                     ;# nets with this many loads get a buffe
 set split_least 16                      ;# loads in the region that earn it
 set split_buffer sky130_fd_sc_hd__buf_8
 set split_inset 10.0                    ;# um inside the region from its cut
+set split_units {}                      ;# units whose shared nets get a buffer each
+set split_unit_least 8                  ;# loads in a unit that earn it
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
 set max_fanout 24
