@@ -93,8 +93,8 @@ puts "npc spacing: [dict size $touched] nets of the swapped cells routed again"
 # rules, buffers or resizes those drivers, and routes the changed nets again. The router's extraction
 # reads long nets up to 13% lighter than sign-off's, so the margin is 30%. A first pass on sign-off's
 # own extraction of the routed design found 144 nets and rerouted 364, which left markers at the
-# bitmap and link RAM corners for the rounds below to chase (run r09). Hold is left alone: the tree
-# and route stages repair it, and the timing report by mode reads it on sign-off's extraction.
+# bitmap and link RAM corners for the rounds below to chase (run r09). Hold is left alone here: the tree
+# and route stages repair it, and the step below repairs what its clock leaves change.
 set kit_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set limit_margin 30                     ;# percent below the slew and load limits
 repair_routed_timing -skip_hold -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
@@ -109,6 +109,139 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
   detailed_route -output_drc $out/5_3_repair_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
     -droute_time_limit $route_round_limit
 }
+
+# CLOCK LEAVES ON THE ROUTED DESIGN
+# Sign-off holds register clock pins to 150 ps at tt, about 240 ps at ss. The tree stage sizes leaves
+# on the placement's estimate, and two leaves of the first routed 48% layout still read 152 ps at tt.
+# On the extraction, every leaf driver whose registers pass leaf_slew at ss goes up one size, in
+# place with every other cell locked, and its nets are routed again.
+set leaf_slew 0.225                     ;# ns at ss, about 139 ps at tt
+set leaf_displacement 10.0              ;# um a larger leaf may move
+set leaf_window 30.0                    ;# um around it in which cells may move to make room
+set larger {clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16 clkinv_2 clkinv_4 clkinv_4 clkinv_8
+  clkinv_8 clkinv_16}
+extract_parasitics -for_timing -ext_model_file $kit_rules
+set leaf_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} continue
+  with_output_to_variable text {report_slews -corner slow -digits 4 $pin}
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "no slew at the slow corner for [get_full_name $pin]: $text"
+  }
+  if {max($rise, $fall) <= $leaf_slew} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  dict set leaf_drivers [get_full_name [get_cells -of_objects $driver]] [expr {max($rise, $fall)}]
+}
+set resized {}
+set kept {}
+set origins [dict create]
+if {[dict size $leaf_drivers]} {
+  global_route -start_incremental -allow_congestion
+  dict for {name slew} $leaf_drivers {
+    set inst [$block findInst $name]
+    set master_name [[$inst getMaster] getName]
+    set master [string map {sky130_fd_sc_hd__ {}} $master_name]
+    if {![dict exists $larger $master]} {
+      puts [format "clock leaves: %s (%s, %.3f ns at ss) has no larger size" $name $master $slew]
+      continue
+    }
+    if {![replace_cell $name sky130_fd_sc_hd__[dict get $larger $master]]} {
+      error "$name could not become [dict get $larger $master]"
+    }
+    dict set origins [$inst getName] [list $master_name {*}[$inst getLocation] [$inst getOrient]]
+    lappend resized $inst
+    puts [format "clock leaves: %s %s to %s, %.3f ns at ss" $name $master [dict get $larger $master] $slew]
+  }
+  # Cells within leaf_window of a larger leaf may make room for it; every other cell is locked
+  set window [dbu $leaf_window]
+  set boxes {}
+  foreach inst $resized {
+    lassign [$inst getLocation] x y
+    lappend boxes [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+  }
+  set locked {}
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      lappend free [list $inst $x $y]
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  # A larger leaf that found no room near it went far (212 um in run r17, with every other cell
+  # locked) and drove a longer wire than before, so it goes back to its own size and place.
+  set kept {}
+  foreach inst $resized {
+    lassign [dict get $origins [$inst getName]] master x y orient
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) <= [dbu $leaf_displacement]} {
+      lappend kept $inst
+      continue
+    }
+    if {![replace_cell [$inst getName] $master]} {
+      error "[$inst getName] could not become $master again"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    puts "clock leaves: [$inst getName] back to $master, no room within $leaf_displacement um"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  set moved {}
+  foreach entry $free {
+    lassign $entry inst x y
+    if {[$inst getLocation] ne [list $x $y] || $inst in $resized} {
+      lappend moved $inst
+    }
+  }
+  puts "clock leaves: [llength $moved] cells moved or resized"
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/5_3_repair_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_time_limit $route_round_limit
+  for {set round 1} {$round <= $route_rounds} {incr round} {
+    set left [finish_route]
+    puts "clock leaves round $round: $left markers left"
+    if {$left == 0} break
+    detailed_route -output_drc $out/5_3_repair_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+      -droute_time_limit $route_round_limit
+  }
+  # The larger leaves arrive earlier, so hold is repaired for what they change
+  repair_routed_timing -skip_design -hold_margin $hold_margin -extract_args [list -ext_model_file $kit_rules] \
+    -route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_round_limit]
+  for {set round 1} {$round <= $route_rounds} {incr round} {
+    set left [finish_route]
+    puts "clock leaves hold round $round: $left markers left"
+    if {$left == 0} break
+    detailed_route -output_drc $out/5_3_repair_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+      -droute_time_limit $route_round_limit
+  }
+}
+puts "clock leaves: [llength $kept] of [dict size $leaf_drivers] drivers over $leaf_slew ns at ss one size up"
+
 extract_parasitics -for_timing -ext_model_file $kit_rules
 report_check_types -max_slew -max_capacitance -violators
 write_db $out/5_3_repair.odb
