@@ -16,7 +16,7 @@ set site_width 0.46
 
 # FLOORPLAN
 # Utilization is the synthesized cell area with scan flops over the core less the macros.
-set utilization 0.48
+set utilization 0.42
 set aspect 1.5                          ;# height over width, long side north to south
 set strip 11.96                         ;# west and east strips for the outward control pins
 set core_margin 2.72                    ;# die beyond the core north and south: rails inside the die, north pins clear of them
@@ -25,7 +25,7 @@ set channel_shares {0.11 0.31 0.31 0.11} ;# of the free height, channels 1 to 4;
 set macro_grid 6.9                      ;# macro top edges sit 0.8 um above this grid
 set macro_grid_offset 0.8
 set pin_edge_keepout 5.44               ;# rows kept clear above and below each macro
-set pin_side_keepout 5.52               ;# and beside it, where its control pins face the spine and wires turn out of the channels
+set pin_side_keepout 2.76               ;# and beside it, where its control pins face the spine
 
 # MACROS
 set macro_script flow/macros.tcl
@@ -124,7 +124,7 @@ set split_fanout 64                     ;# nets with this many loads get a buffe
 set split_least 16                      ;# loads in the region that earn it
 set split_buffer sky130_fd_sc_hd__buf_8
 set split_inset 10.0                    ;# um inside the region from its cut
-set split_units {u_session_table.u_bank_0 u_session_table.u_bank_1} ;# units whose shared nets get a buffer each
+set split_units {}                      ;# units whose shared nets get a buffer each
 set split_unit_least 8                  ;# loads in a unit that earn it
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_4
