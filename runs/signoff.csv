@@ -1,19 +1,19 @@
 name,figure,value
 ack_proxy,bench_reply_latency_cycles,6
 ack_proxy,bench_rx_gbps,2.56
-ack_proxy,cell_area_um2,516962
-ack_proxy,core_area_um2,3.67241e+06
-ack_proxy,die_area_um2,3.68093e+06
+ack_proxy,cell_area_um2,515675
+ack_proxy,core_area_um2,3.6971e+06
+ack_proxy,die_area_um2,3.70564e+06
 ack_proxy,excepted_endpoints,630
 ack_proxy,exceptions,35
-ack_proxy,hold_slack_ns,0.046542
+ack_proxy,hold_slack_ns,0.050721
 ack_proxy,max_delays_ns,12.5
 ack_proxy,period_ns,12.5
-ack_proxy,power_mw,125.37
-ack_proxy,setup_slack_ns,1.28775
-ack_proxy,synth_cells,31200
-ack_proxy,timed_endpoints,44407
-ack_proxy,wire_length_um,3.14478e+06
+ack_proxy,power_mw,126.809
+ack_proxy,setup_slack_ns,1.32526
+ack_proxy,synth_cells,31614
+ack_proxy,timed_endpoints,45663
+ack_proxy,wire_length_um,3.01881e+06
 ack_proxy_eco,bench_reply_latency_cycles,6
 ack_proxy_eco,bench_rx_gbps,2.56
 ack_proxy_eco,cell_area_um2,521634
