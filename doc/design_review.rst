@@ -353,9 +353,9 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - serious
      - Three lookup stages: TA compare and bank result registered in each bank, the bank choice registered in the
        middle. The key leaves the parser a cycle earlier, so the immediate BAR still replies after 12 cycles.
-     - bench latency (12 of 16), placed timing of r16c (+0.173 ns at global route); signed-off timing of the 48%
-       layout not yet run
-     - open until the 48% layout signs off
+     - bench latency (12 of 16), placed timing of r16c (+0.173 ns at global route), sign-off timing of the 48%
+       layout (setup +0.284 ns at ss, run r17h) and of the released 42% layout
+     - fixed
    * - H4
      - A read merge where no read pins are, or a registered merge stage outside the release queue's credit, would
        overwrite the queue under back-pressure and survive a link reset.
@@ -371,8 +371,10 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - serious
      - Screens of at most 0.85 nets a track at each cut, a global route no worse than 7,068 tracks short and each
        region's density; acceptance on a detailed route with no marker and a die within 3,581,000 um2.
-     - run r16: the cuts pass from r16c on; r16c's global route was 11,419 short and left 1,805 markers
-     - open
+     - runs r16 and r17: the layout of r17h reads 0.95 nets a track at the north cut and starts detailed routing
+       8,171 tracks short, so both screens fail narrowly, and its detailed route ends with no marker and a die of
+       3,573,389 um2; the kit update's ECO on it left 1,881 markers, so the release stays at 42%
+     - open: the frozen level is accepted on its detailed route, the ECO level does not route
    * - H6
      - Bank bounds must follow ``SESSIONS`` (8 to 32), exactly one bank must answer an unmapped session, duplicate
        agreements across banks keep the lower index, each bank needs its own clock gates, the 85-bit lookup header
@@ -412,6 +414,10 @@ among its five survivors, and two more:
   for the next bench release. ``u_session_table.u_bank_1.bank_block`` held at 1 is equivalent by argument, not proof: the APB slave raises
   ``reg_session_request`` only for an address in the session block, and holds that address until the acknowledge, so
   the registered flag is 1 whenever a strobe is. The resume term was not drawn in that run.
+- The run on the RTL in which the banks take the write data as it comes (run r17) drew six survivors: the clock-gate
+  pin (13), ``next_page[1]`` (27), ``rx_active`` (90), the ``WinStart`` write-back compare of session 21 (91),
+  ``bank_block`` of ``u_bank_1`` held at 1 (100) and the ``request_lost`` term of ``CORE_ACCESS`` (108), all
+  described above. It caught 28 of 30 and 16 of 20.
 
 .. list-table::
    :header-rows: 1

@@ -325,10 +325,11 @@ The design has 30 sessions. The specification plans about 36,000 cells as placed
 tree gave 37,596 cells at 32 sessions and 36,623 at 30 (run r09), and synthesis 31,800 and 31,210. We use 30, the
 count nearer the plan. The clock tree, the repairs and the hold cells add about 4,500 cells more to the routed
 design. The synthesized netlist with scan flops has 0.4262 mm2 of cells. At 48% the script gave a core of
-1,545.14 x 2,312.00 um (run r05, 32 sessions), which did not route (see Routing and the outline below). The floorplan
-is sized at 42%: a core of 1,566.30 x 2,344.64 um, a spine of 176.2 um beside the page RAMs and 582.8 um beside
-row 3, channels of 32.0, 87.2, 85.5 and 32.0 um from north to south, and bands of 21.3 and 23.1 um (run r09).
-The table below keeps the first version's arithmetic at 48%.
+1,545.14 x 2,312.00 um (run r05, 32 sessions), which did not route (see Routing and the outline below). Release 1.0
+was sized at 42% (run r09). At 48% the RTL of the 48% outline (436,052 um2 of cells) gives a die of 1,543.76 x 2,314.72 um, a core 2,309.28 um
+high, a spine of 153.6 um beside the page RAMs and 560.3 um beside row 3, channels of 25.1, 73.4, 78.6 and 25.1 um
+from north to south, and bands of 20.4 and 23.1 um (run r17h); release 1.1 stays at 42% (see Floorplan of the 48%
+outline). The table below keeps the first version's arithmetic at 48%.
 
 The long side runs north to south so that the 683.1 um page RAMs fit two abreast and five high without turning them. A
 west to east long side fits only three abreast, and a macro turned by 90 degrees would lay its met4 supply pins
@@ -480,8 +481,9 @@ third of the cells. At 40% the spine offers 667 tracks and the design routed at 
 
 The column floorplan as built was then routed in detail at 48% and 30 sessions (run r12): 1.17 and 1.05 nets a
 track at page rows 2 and 4, and 214,562 markers after four rounds. The next floors were routed in detail too (run
-r09). 42% routed with no marker left after three rounds, and 45% did not close. The floorplan is therefore sized at 42%, a die 2.8% larger in area than the
-3,581,000 um2 of the specification's 48% outline, and the miss stands in the sign-off pending list with these runs as its reason.
+r09). 42% routed with no marker left after three rounds, and 45% did not close. Release 1.0 was therefore sized at 42%,
+a die 2.8% larger in area than the 3,581,000 um2 of the specification's 48% outline. The RTL change and the
+placement of the next section route the frozen level at 48%, but not the ECO (runs r16 and r17).
 
 Routability-driven placement swells the cells where the routes crowd, which are the corners of the bitmap and link
 RAMs by the wide spine. The router is followed by rounds of marker repair and further detailed routing until no marker
@@ -1056,8 +1058,16 @@ placer put bank 0 and both read merges where this plan puts them, and the cuts c
 short. So the 48% trial runs without regions, and the region and split code stays in the flow, unused unless
 ``placement_regions`` is set.
 
-The 48% layout is not accepted yet. With the banks that decode their own access, the synthesized cell area is
-442,632 um2, and the die at 48.0% is 1,546.52 x 2,320.16 um (3,588,193 um2), 0.2% over the specification's
-3,581,000. The route of the step before it started detailed routing 11,419 tracks short, against 7,068 for the 42%
-layout that routed clean, and left 1,805 markers; its crowded gcells lie in the middle channels at the PHY and
-emulator pin mouths and beside the bitmap and link RAMs' pins.
+The banks then copied the register write data into flops of their own, which the APB side already holds until the
+acknowledge. Without the copies the cell area with scan flops is 436,052 um2 and the die at 48% is 1,543.76 x
+2,314.72 um (3,573,389 um2), inside the limit. Each bit of the write data and of the lookup key was then one net
+with loads in both banks, and the placer took the APB registers north and spread bank 0 over the north cut (0.97
+nets a track). Each bank now gets its own buffer on the nets that the banks share (``split_units``), so its tree
+starts inside it as the copies' did, and rows stop 5.52 um from the macros' sides, where the last shorts of the
+detailed route lay (trial ``t48_split_halo``, run r17h). The north cut reads 0.95 nets a track and the global route
+before detailed routing is 8,171 tracks short, so both screens fail narrowly, but the detailed route ends with no
+marker after three rounds, and the frozen level's sign-off run leaves only 29 clock pins 1.7 ps over the tt slew
+limit. The kit update's ECO on that layout does not route: its 586 hold buffers at ff crowd the west pin mouths of
+the middle channels and channel 3 at the bitmap RAM, the incremental route left 2,551 markers and a full reroute
+1,881. The release therefore stays at 42% with the narrowed RTL, which routes there with room to spare. A fence for the APB registers in the middle,
+blockages at the middle channels' corners and open outer gaps all placed worse (run r17).

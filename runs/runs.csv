@@ -34,3 +34,11 @@ r16a_t48_banks,b567527,global placement,,,,10930,,,
 r16b_t48_banks_split,5247ef3,global placement,,,,4221,,,
 r16c_t48,5247ef3,detailed route,0.173,0.000,0.059,11419,1805,,
 r16d_t48,dcfe231,detailed route,0.853,0.000,0.022,8092,16,,
+r17a_t48,9fe2d26,detailed route,0.335,0.000,0.015,11643,2473,,
+r17b_t48_middle,cb1eee1,global route,-0.002,,-0.066,98268,,,
+r17c_t48_corners,cb1eee1,global route,-2.697,,-0.043,20834,,,
+r17d_t48_middle_corners,cb1eee1,global route,-0.149,,-0.109,75275,,,
+r17e_t48_open,cb1eee1,global route,0.756,,-0.098,33360,,,
+r17f_42,b615a73,sign-off,1.325,0.000,0.051,3549,0,,
+r17g_t48_split,9b9ebdf,detailed route,1.131,0.000,0.037,8614,16,,
+r17h_t48_split_halo,276408f,detailed route,0.111,0.000,0.061,8171,0,,
