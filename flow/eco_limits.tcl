@@ -71,10 +71,11 @@ proc violators {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   return [regexp -all -line {VIOLATED} $text]
 }
-for {set round 1} {$round <= 3} {incr round} {
+# Three rounds left 3 pins over on the ECO of run r17, a buffer 487 fF from its load among them
+for {set round 1} {$round <= 6} {incr round} {
   set count [violators]
   puts "eco limits round $round: $count pins over their limits at ss"
-  if {$count == 0 || $round == 3} break
+  if {$count == 0 || $round == 6} break
   global_route -start_incremental -allow_congestion
   protect_clock_network 1
   repair_design -slew_margin 10 -cap_margin 10
