@@ -178,10 +178,23 @@ The 42% layout of the current RTL
 For comparison, the flow's 42% settings of release 1.0 placed and routed the current RTL too (r17f, commit b615a73):
 the row cuts read 0.63, 0.77, 0.52, 0.64 and 0.38 nets a track, the global route before detailed routing was 3,549
 tracks short (7,068 for release 1.0's RTL) and the detailed route ended clean. The sign-off command gave SIGNOFF OPEN
-with 28 checks passed, setup +1.325 ns and hold +0.051 ns, and the die of 1,571.36 x 2,358.24 um (3,705,643 um2) as its one open goal.
+with 28 checks passed, setup +1.325 ns and hold +0.051 ns, and the die of 1,571.36 x 2,358.24 um (3,705,643 um2) as
+its one open goal. The kit update's ECO on it edits 1,131 cells of the 3,300 allowed (42,182 cells), once its slew
+and load repair may take a fourth round (commit ecabe26: three rounds left 3 pins over their limits), and its
+sign-off run gave SIGNOFF OPEN with 29 checks passed, setup +0.914 ns at ss and hold +0.073 ns at ff, the die again
+its one open goal. Both runs wrote the record (runs/signoff.csv), and the flow's own settings now make this layout.
+
+::
+
+    SIGNOFF OPEN ack_proxy (not signed off): 28 passed; open: goals
+    PASS edits: 1131 cells added, removed or resized, of the 3300 that 8% of 41259 allow (2.74%)
+    SIGNOFF OPEN ack_proxy_eco (not signed off): 29 passed; open: goals
 
 What was not run
 ----------------
 
 r17b to r17e were stopped at global route. r17a and r17g were stopped after the route stage, with the repair stage
-and the sign-off command not run on them. The screens of r17a to r17g were judged on the flow's own estimates.
+and the sign-off command not run on them. The screens of r17a to r17g were judged on the flow's own estimates. The
+ECO of r17h's layout was stopped after its route stage, and neither its sign-off run nor its hand-off views were
+made. No ``make signoff`` from a clean checkout was run on either layout; the hand-off views of the 42% layout were
+not made.

@@ -16,16 +16,16 @@ ack_proxy,timed_endpoints,45663
 ack_proxy,wire_length_um,3.01881e+06
 ack_proxy_eco,bench_reply_latency_cycles,6
 ack_proxy_eco,bench_rx_gbps,2.56
-ack_proxy_eco,cell_area_um2,521634
-ack_proxy_eco,core_area_um2,3.67241e+06
-ack_proxy_eco,die_area_um2,3.68093e+06
+ack_proxy_eco,cell_area_um2,518614
+ack_proxy_eco,core_area_um2,3.6971e+06
+ack_proxy_eco,die_area_um2,3.70564e+06
 ack_proxy_eco,excepted_endpoints,630
 ack_proxy_eco,exceptions,35
-ack_proxy_eco,hold_slack_ns,0.062342
+ack_proxy_eco,hold_slack_ns,0.072989
 ack_proxy_eco,max_delays_ns,12.5
 ack_proxy_eco,period_ns,12.5
-ack_proxy_eco,power_mw,126.529
-ack_proxy_eco,setup_slack_ns,0.060092
-ack_proxy_eco,synth_cells,31200
-ack_proxy_eco,timed_endpoints,44407
-ack_proxy_eco,wire_length_um,3.15485e+06
+ack_proxy_eco,power_mw,127.962
+ack_proxy_eco,setup_slack_ns,0.913857
+ack_proxy_eco,synth_cells,31614
+ack_proxy_eco,timed_endpoints,45663
+ack_proxy_eco,wire_length_um,3.02549e+06

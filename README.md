@@ -13,68 +13,67 @@ in two columns, the bitmap and link RAMs in the middle row, and the logic in the
 
 ## Status
 
-The design is routed to GDS at 42% utilization, and both levels have been through the whole sign-off command. Neither
-is signed off, because the die is 2.8% over the specification's outline. That is the only open item of either run:
-the frozen design ends SIGNOFF OPEN with 29 checks passed, and the kit update's ECO ends SIGNOFF OPEN with 29 passed
-in the run that wrote its record, each with the die area as its one pending goal (signoff/pending). Every timing, electrical, DRC, LVS, antenna,
-equivalence, bench and frozen-layout check passes on both.
+The design is routed to GDS at 42% utilization with the RTL narrowed for the 48% outline, and both levels have been
+through the whole sign-off command. Neither is signed off, because the die is 3.5% over the specification's outline.
+That is the only open item of either run: the frozen design ends SIGNOFF OPEN with 28 checks passed, and the kit
+update's ECO ends SIGNOFF OPEN with 29 passed, each with the die area as its one pending goal
+(signoff/pending). Every timing, electrical, clock, DRC, LVS, antenna, equivalence, bench and frozen-layout check
+passes on both.
 
-The figures below are those of the RTL of release 1.0 (frozen at commit 028a458, 30 sessions from commit 1a48333).
-For the 48% outline the RTL has since changed, for the reason that the cut-line table gives (doc/plan.rst, RTL change
-for the 48% outline): three wide interfaces are narrowed at their source, the session table stands in two banks that
-decode their own register access, and the outer page RAMs' read data are merged by position. That RTL passes the
-bench (12 of 12, reply latency 12), coverage, the mutation run and the equivalence proof, and CI's placement at 42%,
-but no layout of it has been routed at 42% or signed off yet. At 48% it meets the cut-line screen and starts detailed
-routing 8,092 tracks short (run r16, runs/r16_outline_data_flow.rst).
+At 48% the frozen level now routes with no marker and a die inside the limit (run r17h, trial
+`flow/trials/t48_split_halo.tcl`), and its sign-off run leaves only 29 clock pins 1.7 ps over the tt slew limit. The
+kit update's ECO on that layout does not route (1,881 markers after a full reroute), so the released layout stays at
+42% (runs/r17_outline_48.rst).
 
 | target | specification | frozen design | ECO at the updated kit | run |
 |---|---|---|---|---|
-| setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.288 ns (func), +8.407 ns (shift) | +0.060 ns (func), +8.288 ns (shift) | r11, r15 |
-| hold, ss and ff | met | +0.293 ns at ss, +0.047 ns at ff | +0.332 ns at ss, +0.062 ns at ff | r11, r15 |
-| reply latency | at most 16 cycles | 12 (immediate BAR), 6 for other replies, on the RTL and the final netlist | 12 and 6 on the ECO netlist | bench, r11 hand-off |
+| setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.325 ns (func), +8.784 ns (shift) | +0.914 ns (func), +8.707 ns (shift) | r17 |
+| hold, ss and ff | met | +0.294 ns at ss, +0.051 ns at ff | +0.366 ns at ss, +0.073 ns at ff | r17 |
+| reply latency | at most 16 cycles | 12 (immediate BAR), 6 for other replies, on the RTL and in the netlist simulation of the sign-off run | as frozen | bench, r17 |
 | RX throughput | at least 2.56 Gb/s | 2.560 Gb/s | as frozen (same function) | bench |
-| port budgets, skew at port registers | within 3% or 500 ps | port skew 0.237 ns, clock skew 0.602 ns | port skew 0.242 ns, clock skew 0.691 ns | r11, r15 |
-| slew, load, fanout | Liberty and SDC limits | met | met | r11, r15 |
-| static IR drop, fed at the met5 straps' ends | 3% per rail, 6 mW per SRAM | 0.12% on the worst rail (2.08 mV), estimate | 0.12% (2.09 mV), estimate | r11, r15 |
-| DRC, LVS, antennas, router markers | clean | clean | clean | r11, r15 |
-| outline | 3:2 at 48% starting utilization (die at most 3,581,000 um2) | 3:2 at 42%, die 1,566.30 x 2,350.08 um, 3,680,930 um2 (pending) | as frozen (pending) | r08, r09, r12 |
-| size | about 36,000 cells | 31,200 synthesized, 36,623 placed before the clock tree, 41,607 routed without fill or taps | 43,033 routed without fill or taps | r09, r15 |
-| banned cells and edits | none banned, at most 8% edited | 175 delay cells (the frozen kit allows them) | no banned cell; 1,687 edits against 3,328 (8% of 41,607) | r11, r15 |
-| layers | signals met1 to met4, power met4 and met5 | as specified | as specified, grid unchanged | r11, r15 |
-| equivalence, crossings, structure, frozen layout | proved, listed, kept | pass | pass | r11, r15 |
-| bench on RTL and netlists, coverage, mutants | all pass, 90% | 12 of 12 runs; lines 98.8%, branches 97.8%; 28 of 30 and 19 of 20 caught | as frozen | r11, r15 |
-| power on the workload | reported | 125.4 mW, of it 101.7 mW SRAMs (estimate) | 126.5 mW (estimate) | r11, r15 |
-| flow timing against sign-off | within 50 ps | within 1 ps at every mode and corner | within 1 ps at every mode and corner | r09, r15 |
+| port budgets, skew at port registers | within 3% or 500 ps | port skew 0.173 ns, clock skew 0.519 ns | port skew 0.208 ns, clock skew 0.596 ns | r17 |
+| slew, load, fanout, clock slew | Liberty and SDC limits, 150 ps on clock pins at tt | met (clock pins at most 144.6 ps) | met (clock pins at most 136.0 ps) | r17 |
+| static IR drop, fed at the met5 straps' ends | 3% per rail, 6 mW per SRAM | 0.11% on the worst rail (2.00 mV), estimate | 0.11% (2.00 mV), estimate | r17 |
+| DRC, LVS, antennas, router markers | clean | clean | clean | r17 |
+| outline | 3:2 at 48% starting utilization (die at most 3,581,000 um2) | 3:2 at 42%, die 1,571.36 x 2,358.24 um, 3,705,644 um2 (pending); at 48% 1,543.76 x 2,314.72 um, 3,573,389 um2, frozen level only (r17h) | as frozen (pending) | r17 |
+| size | about 36,000 cells | 31,614 synthesized, 41,259 routed without fill or taps | 42,182 routed without fill or taps | r17 |
+| banned cells and edits | none banned, at most 8% edited | 111 delay cells (the frozen kit allows them) | no banned cell; 1,131 edits against 3,300 (8% of 41,259) | r17 |
+| layers | signals met1 to met4, power met4 and met5 | as specified | as specified, grid unchanged | r17 |
+| equivalence, crossings, structure, frozen layout | proved, listed, kept | pass | pass | r17 |
+| bench on RTL and netlists, coverage, mutants | all pass, 90% | 12 of 12 runs; lines 98.98%, branches 98.05%; 28 of 30 and 16 of 20 caught | as frozen | r17 |
+| power on the workload | reported | 126.8 mW, of it 101.7 mW SRAMs (estimate) | 128.0 mW (estimate) | r17 |
 
 Slow-corner figures on SRAM paths, and the power and IR drop, are estimates, because the SRAMs have typical-only
-views (timed with a 10% derate). The figures of run r11 come from the whole sign-off runs on the layouts that the
-flow and the ECO at commit aa123b7 made (runs/r11_eco_signoff.rst, runs/signoff.csv). `make signoff` from a clean
-checkout of commit 0e214ef and again at commit de2c234, tagged 1.0, gave the same figures and verdicts, and its own
-checks passed at de2c234 (runs/release_1.0.rst). The ECO's figures come from run r15 (runs/r15_eco_repeat.rst): the
-ECO now repeats byte for byte from one frozen database and times on sign-off's extraction, and two whole sign-off
-runs of its layout passed 29 checks each with the outline open. `make signoff` has not been run since.
+views (timed with a 10% derate). The figures come from the whole sign-off runs that wrote the record
+(runs/signoff.csv) on the layout that the flow and the ECO made at commit ecabe26 (run r17,
+runs/r17_outline_48.rst). The RTL of release 1.0 and its figures are in runs/release_1.0.rst.
 
 ## Open
 
 - Outline: 42% utilization, not 48%, listed in signoff/pending with the die area for both levels. Three kinds of
-  macro floorplan failed at 48% (runs r08, r09, r12; r12 left 214,562 markers). The third kind, logic placed by the
-  data flow with the narrowed RTL (run r16), meets the cut-line screen (at most 0.81 nets a track) and routes far
-  better, but it is not accepted yet: the route of r16c left 1,805 markers, and the added bank registers of r16d
-  make the die at 48.0% 3,588,193 um2, 0.2% over the 3,581,000 limit.
-- Clock trees: `clk_core` reaches its registers 4.72 ns after its pin at ss with 0.60 ns of skew (5.04 ns and 0.69 ns
-  in the ECO); the aim of 2.5 ns is not reached (doc/plan.rst, Clock trees, says why).
+  floorplan were tried at 48%. The macro rows of the plan and the column floorplan did not route (runs r08, r09 and
+  r12; r12 left 214,562 markers). Logic placed by the data flow with the narrowed RTL routes the frozen level with
+  no marker and a die of 3,573,389 um2 (run r17h), and its sign-off run leaves only 29 clock pins 1.7 ps over the tt
+  slew limit; but the kit update's ECO on it adds 586 hold buffers at the west pin mouths and the bitmap RAM, and
+  its route left 2,551 markers, then 1,881 after a full reroute (run r17). The 48% settings are kept as a trial.
+- Release 1.1: `make signoff` has not been run from a clean checkout on this layout, so there is no release note and
+  no tag 1.1 yet; the figures above come from the in-tree runs that wrote the record.
+- Clock trees: `clk_core` reaches its registers 4.59 ns after its pin at ss on average with 0.52 ns of skew
+  (sign-off, run r17); the aim of 2.5 ns and 0.3 ns is not reached (doc/plan.rst, Clock trees, and run r17 say why).
 - Mutants: on the release 1.0 RTL three survived. Two are proved equal to the RTL at the ports by k-induction
   (mutant 26 in `buffer_release`, mutant 90 in `rx_parser`, `make proofs`, run r14; both proofs pass on the current
   RTL in CI). Mutant 12, the inverted clock pin of the state FIFO's entry-1 clock gate, is not equal: on the final
   netlist it misses its falling-edge capture by 2.419 ns at ss when the emulator's inputs use their whole 10 ns
   budget (`make proof-clock-gate`), so it stays a surviving mutant. On the current RTL the run catches 28 of 30 and
-  16 of 20; two of its survivors (the resume term and the `WinStart` write-back compare of a bank 1 session) are
-  real faults that the bench does not reach, and one (`bank_block` held at 1) is argued equivalent, not proved. The
-  bench is locked, so the cases that would catch them wait for the next bench release (doc/design_review.rst,
-  Surviving mutants).
-- ECO setup at ss is +0.060 ns (r15). The limits step buffers nets over their slew limit without looking at their
-  slack, and two such buffers took 0.58 ns from one APB read path; a setup repair after that step is not tried.
-- The hand-off views of the ECO (doc/integration.rst) are still those of the r11 ECO.
+  16 of 20; the `WinStart` write-back compare of a bank 1 session is a real fault that the bench does not reach (and
+  the resume term of a bank 1 session, drawn in an earlier run), and `bank_block` held at 1 and the `request_lost`
+  term of the APB slave are argued equivalent, not proved. The bench is locked, so the cases that would catch them
+  wait for the next bench release (doc/design_review.rst, Surviving mutants).
+- The ECO's limits step buffers nets over their slew limit without looking at their slack (in run r15 two such
+  buffers took 0.58 ns from one APB read path); a setup repair after that step is not tried.
+- The hand-off views (doc/integration.rst) and the pin order table have not been made for this layout: the views,
+  figures and pin coordinates there are those of release 1.0 (runs r11 and r13, die 1,566.30 x 2,350.08 um). The pin
+  order is unchanged; the coordinates follow the new die.
 - The protocol model found two limits that the specification did not state (window updates under 2,048 SNs past
   `WinStart`, the pointer and every listed MPDU under 4,096 past the list's oldest unreleased SN); the interface
   specification now states both, and the bench has no case beyond them. In two sessions it now checks give-ups,
