@@ -5,7 +5,7 @@ Animas-ACK integration notes
 edge and the emulator links on its east edge, answers received frames with an ACK or a block ack within 16 core
 cycles, and buffers accepted MPDUs for the emulator. Its ports, frames, registers and reset behaviour are given in the
 interface specification. These notes give what the chip needs to place, connect and time it. The outline comes from
-the block's LEF, about 1,549 by 2,323 um before the first synthesis fixes it.
+the block's LEF: 1,571.36 by 2,358.24 um in release 1.1.
 
 Clocks
 ------
@@ -219,7 +219,7 @@ How the models are made
   shows. The clock-to-output arcs hold none, because the model writer leaves the derates out of them. The chip must
   therefore derate the block's delay arcs by 5% early and late, as it derates its own cells
   (``set_timing_derate -early 0.95`` and ``-late 1.05``), and must not derate the check arcs. Without the derate the
-  models read every output about 5% early for setup and late for hold, up to 0.44 ns at ss on the frozen level.
+  models read every output about 5% early for setup and late for hold, about 0.4 ns at ss for the latest outputs.
 - The model writer leaves out path exceptions that name a ``-to`` or ``-through`` point. In these constraints only
   the crossings between registers inside the block have such exceptions, and no port arc passes them.
 - The functional models also hold setup and hold arcs at ``scan_in``, because the scan flops keep their checks on
@@ -282,7 +282,7 @@ Checks
   last register and at every other output, are then timed through the models in the wrapper with the same delay of
   zero at the ports. Every figure must be on the same clock and within 20 ps of the flat one. An input that no logic
   reads must have no arc. The output arcs are tables over the load, and the model interpolates between their points
-  at 15 fF. We allow 20 ps, well inside the 50 ps of hold uncertainty, and the largest difference in run r13 is
+  at 15 fF. We allow 20 ps, well inside the 50 ps of hold uncertainty, and the largest difference in run r20 is
   12 ps. A path in one and not the other fails, as does a file that can't be read. ``make handoff-compare-case``
   runs the comparison on ``tests/cases/model_figures_flat.txt`` and ``tests/cases/bad_model_figures.txt``, which
   hold one fault of each kind, and expects all of them.
@@ -298,55 +298,51 @@ Checks
 Views of both levels
 ~~~~~~~~~~~~~~~~~~~~
 
-We made the views of both levels from the layouts of run r11 (flow at commit aa123b7) on four threads: the frozen
-final database, and the ECO database made from it under the updated kit. Each corner took under 30 s to extract and
-3 s to model, and the twelve testbench runs took under 30 s together. Run r13 made the views again from the same two
-databases on two threads, with the shift models and the comparison with flat timing. Every view of r11 came out the
-same, byte for byte but for the date in the SPEF headers. Each shift model and each flat timing session took 2 to
-5 s.
+The views of release 1.1 were made from the layouts of run r20, a clean checkout of commit 0ab24f4 (the tag 1.1)
+built by ``make signoff`` and then ``make handoff`` for each level on eight threads: the frozen final database, and
+the ECO database made from it under the updated kit. Each corner took about 24 s to extract and 2 to 3 s to model,
+each shift model and each flat timing session 1 to 3 s, and the twelve testbench runs 26 s together. The views of
+release 1.0 (runs r11 and r13, die 1,566.30 x 2,350.08 um) are replaced by these.
 
-The ECO of run r15 (43,033 cells, setup at ss +0.060 ns in sign-off) replaces that of run r11, and its views have not
-been made yet. Until they are, the ECO's figures below are those of run r11.
-
-.. list-table:: Views of runs r11 and r13, size in MB
+.. list-table:: Views of run r20, size in MB
    :header-rows: 1
 
    * - file
      - frozen
      - ECO
    * - ``ack_proxy.gds``
-     - 110.6
-     - 109.8
+     - 103.4
+     - 106.2
    * - ``ack_proxy.lef``
      - 0.14
-     - 0.15
+     - 0.14
    * - ``ack_proxy.v``, ``ack_proxy_physical.v``
-     - 7.2, 17.0
-     - 7.3, 17.2
+     - 7.4, 17.7
+     - 7.4, 17.8
    * - ``ack_proxy_func.sdc``, ``ack_proxy_shift.sdc``
-     - 0.30 each
-     - 0.30 each
+     - 0.29 each
+     - 0.29 each
    * - ``ack_proxy_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 0.70, 0.81, 0.83
      - 0.70, 0.81, 0.82
+     - 0.69, 0.80, 0.82
    * - ``ack_proxy_shift_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 0.71, 0.83, 0.84
-     - 0.71, 0.82, 0.84
+     - 0.71, 0.82, 0.83
+     - 0.70, 0.81, 0.83
    * - ``ack_proxy_ss_100C_1v60.spef``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 86.1, 84.6, 83.5
-     - 86.0, 84.4, 83.3
+     - 79.0, 77.7, 76.7
+     - 80.6, 79.2, 78.2
    * - ``ack_proxy_pins.txt``
      - 0.02
      - 0.02
 
-.. list-table:: Checks of the views of run r13
+.. list-table:: Checks of the views of run r20
    :header-rows: 1
 
    * - view
      - frozen
      - ECO
    * - abstract
-     - 1,566.30 x 2,350.08 um, 309 signal pins, supplies ``VDD`` and ``VSS``
+     - 1,571.36 x 2,358.24 um, 309 signal pins, supplies ``VDD`` and ``VSS``
      - the same
    * - functional models, each corner
      - 309 pins, 143 setup and 140 hold checks (none for hold at the three resets), 272 clock-to-output arcs (early
@@ -357,12 +353,14 @@ been made yet. Until they are, the ECO's figures below are those of run r11.
        tree delay for each clock
      - the same arcs
    * - latest output at ss, tt and ff with 15 fF and the 5% derate (ns)
-     - ``clk_core`` 9.343, 5.007, 3.183 in both modes; ``clk_emu`` 8.678, 4.648, 2.971 in ``shift`` (``scan_out[6]``)
-     - ``clk_core`` 9.933, 5.315, 3.363 (``func``) and 9.939, 5.371, 3.389 (``shift``)
+     - ``clk_core`` 8.835, 4.717, 2.995 (``func``) and 8.998, 4.766, 2.995 (``shift``); ``clk_emu`` 7.554, 4.028,
+       2.573 in ``shift`` (``scan_out[6]``)
+     - ``clk_core`` 9.391, 5.005, 3.164 (``func``) and 9.590, 5.072, 3.171 (``shift``); ``clk_emu`` 8.278, 4.390,
+       2.759
    * - SPEF, each corner
-     - 41,833 drivers with loads, all annotated; 507 drivers without a load (unused SRAM read ports, tie cells,
+     - 41,423 drivers with loads, all annotated; 539 drivers without a load (unused SRAM read ports, tie cells,
        antenna loads), unannotated
-     - 43,230 drivers with loads, all annotated; 553 without a load
+     - 42,242 drivers with loads, all annotated; 550 without a load
    * - pin order
      - 105 pins on the north edge (met2), 70 on the east and 134 on the west (met3), none on the south
      - identical file
@@ -371,7 +369,7 @@ been made yet. Until they are, the ECO's figures below are those of run r11.
        runs, against the limit of 16
      - the same
 
-.. list-table:: Timing in the model sessions, run r11 (estimates: the SRAMs have typical views only)
+.. list-table:: Timing in the model sessions, run r20 (estimates: the SRAMs have typical views only)
    :header-rows: 1
 
    * - corner
@@ -380,72 +378,50 @@ been made yet. Until they are, the ECO's figures below are those of run r11.
      - ECO setup WNS (ns)
      - ECO hold WNS (ns)
    * - ``ss_100C_1v60``
-     - +1.289
-     - +0.236
+     - +1.306
+     - +0.256
+     - +0.897
      - +0.330
-     - +0.305
    * - ``tt_025C_1v80``
-     - +3.188
-     - +0.082
-     - +2.764
-     - +0.120
+     - +3.260
+     - +0.101
+     - +3.067
+     - +0.135
    * - ``ff_n40C_1v95``
-     - +4.018
-     - +0.028
-     - +3.739
-     - +0.053
+     - +4.153
+     - +0.033
+     - +4.039
+     - +0.061
 
 The slacks are read on the hand-off's SPEF, from OpenROAD's extraction as in sign-off, with the functional
-constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.047 ns frozen and +0.058 ns ECO
+constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.051 ns frozen and +0.073 ns ECO
 at ff), whose constraints keep the drivers. The sign-off figures are given in Animas-ACK acknowledgment proxy,
-section Status. The shift model sessions of run r13 read setup WNS of +8.408, +10.488 and +11.290 ns at ss, tt and ff
-on the frozen level and +8.285, +10.395 and +11.250 ns on the ECO, and the same hold WNS as the functional ones.
+section Status. The shift model sessions read setup WNS of +8.784, +10.695 and +11.555 ns at ss, tt and ff on the
+frozen level and +8.707, +10.670 and +11.502 ns on the ECO, and the same hold WNS as the functional ones.
 
-The comparison of the models with the flat timing passed on both levels at every corner. The slacks below count
-from a delay of zero at the port against the clock at the block's clock pin, so they are figures for the comparison
-and not the block's budgets. Hold from ``scan_in[0]`` reads -3.3 ns because the 4.4 ns of clock tree is not in that
-delay, while ``ack_proxy_shift.sdc`` counts the budgets from the mean clock arrival.
+The comparison of the models with the flat timing passed on both levels at every corner. The figures count from a
+delay of zero at the port against the clock at the block's clock pin, so they are figures for the comparison and not
+the block's budgets; hold from ``scan_in[0]`` reads -3.86 ns at ss on the frozen level because the clock tree is not
+in that delay, while ``ack_proxy_shift.sdc`` counts the budgets from the mean clock arrival.
 
-.. list-table:: Shift models against flat timing at ss, run r13 (ns)
-   :header-rows: 1
-
-   * - path
-     - frozen, flat and model
-     - ECO, flat and model
-   * - ``scan_in[0]`` to the first register of chain 0, setup slack
-     - 50.6502, 50.6502
-     - 51.2125, 51.2125
-   * - the same, hold slack
-     - -3.3262, -3.3262
-     - -3.8060, -3.8060
-   * - last register of chain 0 to ``scan_out[0]``, latest arrival
-     - 8.0557, 8.0618
-     - 8.5005, 8.5057
-   * - the same, earliest arrival
-     - 7.2022, 7.2014
-     - 7.6505, 7.6465
-   * - ``phy_tx_valid``, latest and earliest arrival
-     - 9.3376, 9.3427 and 7.7817, 7.7760
-     - 9.9286, 9.9334 and 8.2362, 8.2303
-
-.. list-table:: Largest difference, model less flat, over the three corners, run r13 (ns)
+.. list-table:: Largest difference, model less flat, over the three corners and both modes, run r20 (ns)
    :header-rows: 1
 
    * - figures
      - frozen
      - ECO
-   * - setup and hold slack of the 8 scan inputs, both modes
+   * - setup and hold slack of the 8 scan inputs
      - 0.0001 either way
      - 0.0001 either way
-   * - setup and hold slack of the 132 other inputs that logic reads, both modes
+   * - setup and hold slack of the 132 other inputs that logic reads
      - 0.0001 either way
      - 0.0001 either way
    * - arrival at the 8 scan outputs, ``shift``
-     - +0.0095 (``scan_out[6]``, latest, ss)
-     - +0.0093 (``scan_out[6]``, latest, ss)
-   * - arrival at the 136 other outputs, both modes
-     - +0.0115 (``emu_rel_data[25]``, latest, ss)
-     - +0.0116 (``emu_rel_data[25]``, latest, ss)
+     - +0.0090 (``scan_out[2]``, latest, ss)
+     - +0.0090 (``scan_out[2]``, latest, ss)
+   * - arrival at the 136 other outputs
+     - +0.0106 (``emu_rel_data[0]``, latest, ss)
+     - +0.0122 (``emu_rel_valid``, latest, ss)
    * - figures compared, three corners
      - 1,656 ``func``, 1,704 ``shift``
      - the same
@@ -456,13 +432,16 @@ Changes from the frozen level to the ECO
 - Outline, pins, pin order, macros and the met4 and met5 supply grid are the same, so the abstract's pins and
   obstructions match and the chip's floorplan need not change.
 - The ECO's parasitics and models come from the updated kit, with met1 to met4 capacitance 12% higher. The ECO
-  stage's own timing of the frozen layout under the updated kit reads +0.60 ns of setup at ss, against +1.29 ns in
-  sign-off at the kit's capacitance.
-- No delay cell, ``clkbuf_1`` or ``mux4`` remains. 175 delay cells became ``buf_1``, and hold was repaired with
-  1,321 plain buffers. 25 clock leaf drivers went from ``clkbuf_8`` to ``clkbuf_16`` to hold the clock slew limit at
-  tt, which moves the clock arrival at the registers. ``clk_core`` reaches its registers 0.32 ns later at ss (5.03
-  against 4.72 ns), and the latest outputs move by up to 0.96 ns at ss.
-- Every signal net was routed again, so the SPEF of the two levels differs everywhere but on the clock network.
+  stage's own timing of the frozen layout under the updated kit reads +0.965 ns of setup at ss, against +1.325 ns in
+  sign-off at the kit's capacitance (run r20).
+- No delay cell, ``clkbuf_1`` or ``mux4`` remains. The 124 delay cells of the frozen level (111 ``dlygate4sd*`` and
+  13 ``clkdlybuf4s*``) became ``buf_1``, and hold was repaired with plain buffers: the ECO added 923 cells (748
+  ``buf_1``, 82 larger buffers, 93 antenna diodes) and resized 208, 1,131 edits of the 3,300 allowed. Five clock leaf
+  drivers went from ``clkbuf_8`` to ``clkbuf_16`` to hold the clock slew limit at tt, which moves the clock arrival
+  at the registers. ``clk_core`` reaches its registers 0.32 ns later at ss (4.905 against 4.586 ns), and the latest
+  outputs move by up to 0.72 ns at ss.
+- Every signal net was routed again (after the incremental route left 25 markers), so the SPEF of the two levels
+  differs everywhere but on the clock network.
 - The logical netlist differs only by buffers and cell sizes. The ECO's sign-off run proves it equivalent to the
   synthesized netlist and checks it against the RTL.
 
