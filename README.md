@@ -13,12 +13,14 @@ in two columns, the bitmap and link RAMs in the middle row, and the logic in the
 
 ## Status
 
-The design is routed to GDS at 42% utilization with the RTL narrowed for the 48% outline, and both levels have been
-through the whole sign-off command. Neither is signed off, because the die is 3.5% over the specification's outline.
+Release 1.1 (tag 1.1, commit 0ab24f4; runs/release_1.1.rst) is the design routed to GDS at 42% utilization with the
+RTL narrowed for the 48% outline. A clean checkout of it ran `make signoff` in 57.5 minutes (run r20), and both
+levels went through the whole sign-off command. Neither is signed off, because the die is 3.5% over the
+specification's outline.
 That is the only open item of either run: the frozen design ends SIGNOFF OPEN with 28 checks passed, and the kit
 update's ECO ends SIGNOFF OPEN with 29 passed, each with the die area as its one pending goal
 (signoff/pending). Every timing, electrical, clock, DRC, LVS, antenna, equivalence, bench and frozen-layout check
-passes on both.
+passes on both, and so do the ten own checks. The hand-off views of both levels come from the same run (doc/integration.rst).
 
 At 48% the frozen level now routes with no marker and a die inside the limit (run r17h, trial
 `flow/trials/t48_split_halo.tcl`), and its sign-off run leaves only 29 clock pins 1.7 ps over the tt slew limit. The
@@ -27,26 +29,26 @@ kit update's ECO on that layout does not route (1,881 markers after a full rerou
 
 | target | specification | frozen design | ECO at the updated kit | run |
 |---|---|---|---|---|
-| setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.325 ns (func), +8.784 ns (shift) | +0.914 ns (func), +8.707 ns (shift) | r17 |
-| hold, ss and ff | met | +0.294 ns at ss, +0.051 ns at ff | +0.366 ns at ss, +0.073 ns at ff | r17 |
-| reply latency | at most 16 cycles | 12 (immediate BAR), 6 for other replies, on the RTL and in the netlist simulation of the sign-off run | as frozen | bench, r17 |
+| setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.325 ns (func), +8.784 ns (shift) | +0.914 ns (func), +8.707 ns (shift) | r20 |
+| hold, ss and ff | met | +0.294 ns at ss, +0.051 ns at ff | +0.366 ns at ss, +0.073 ns at ff | r20 |
+| reply latency | at most 16 cycles | 12 (immediate BAR), 6 for other replies, on the RTL and in the netlist simulation of the sign-off run | as frozen | bench, r20 |
 | RX throughput | at least 2.56 Gb/s | 2.560 Gb/s | as frozen (same function) | bench |
-| port budgets, skew at port registers | within 3% or 500 ps | port skew 0.173 ns, clock skew 0.519 ns | port skew 0.208 ns, clock skew 0.596 ns | r17 |
-| slew, load, fanout, clock slew | Liberty and SDC limits, 150 ps on clock pins at tt | met (clock pins at most 144.6 ps) | met (clock pins at most 136.0 ps) | r17 |
-| static IR drop, fed at the met5 straps' ends | 3% per rail, 6 mW per SRAM | 0.11% on the worst rail (2.00 mV), estimate | 0.11% (2.00 mV), estimate | r17 |
-| DRC, LVS, antennas, router markers | clean | clean | clean | r17 |
-| outline | 3:2 at 48% starting utilization (die at most 3,581,000 um2) | 3:2 at 42%, die 1,571.36 x 2,358.24 um, 3,705,644 um2 (pending); at 48% 1,543.76 x 2,314.72 um, 3,573,389 um2, frozen level only (r17h) | as frozen (pending) | r17 |
-| size | about 36,000 cells | 31,614 synthesized, 41,259 routed without fill or taps | 42,182 routed without fill or taps | r17 |
-| banned cells and edits | none banned, at most 8% edited | 111 delay cells (the frozen kit allows them) | no banned cell; 1,131 edits against 3,300 (8% of 41,259) | r17 |
-| layers | signals met1 to met4, power met4 and met5 | as specified | as specified, grid unchanged | r17 |
-| equivalence, crossings, structure, frozen layout | proved, listed, kept | pass | pass | r17 |
-| bench on RTL and netlists, coverage, mutants | all pass, 90% | 12 of 12 runs; lines 98.98%, branches 98.05%; 28 of 30 and 16 of 20 caught | as frozen | r17 |
-| power on the workload | reported | 126.8 mW, of it 101.7 mW SRAMs (estimate) | 128.0 mW (estimate) | r17 |
+| port budgets, skew at port registers | within 3% or 500 ps | port skew 0.173 ns, clock skew 0.519 ns | port skew 0.208 ns, clock skew 0.596 ns | r20 |
+| slew, load, fanout, clock slew | Liberty and SDC limits, 150 ps on clock pins at tt | met (clock pins at most 144.6 ps) | met (clock pins at most 136.0 ps) | r20 |
+| static IR drop, fed at the met5 straps' ends | 3% per rail, 6 mW per SRAM | 0.11% on the worst rail (2.00 mV), estimate | 0.11% (2.00 mV), estimate | r20 |
+| DRC, LVS, antennas, router markers | clean | clean | clean | r20 |
+| outline | 3:2 at 48% starting utilization (die at most 3,581,000 um2) | 3:2 at 42%, die 1,571.36 x 2,358.24 um, 3,705,644 um2 (pending); at 48% 1,543.76 x 2,314.72 um, 3,573,389 um2, frozen level only (r17h) | as frozen (pending) | r20 |
+| size | about 36,000 cells | 31,614 synthesized, 41,259 routed without fill or taps | 42,182 routed without fill or taps | r20 |
+| banned cells and edits | none banned, at most 8% edited | 124 delay cells (111 `dlygate4sd*`, 13 `clkdlybuf4s*`; the frozen kit allows them) | no banned cell; 1,131 edits against 3,300 (8% of 41,259) | r20 |
+| layers | signals met1 to met4, power met4 and met5 | as specified | as specified, grid unchanged | r20 |
+| equivalence, crossings, structure, frozen layout | proved, listed, kept | pass | pass | r20 |
+| bench on RTL and netlists, coverage, mutants | all pass, 90% | 12 of 12 runs; lines 98.98%, branches 98.05%; 28 of 30 and 16 of 20 caught | as frozen | r20 |
+| power on the workload | reported | 126.8 mW, of it 101.7 mW SRAMs (estimate) | 128.0 mW (estimate) | r20 |
 
 Slow-corner figures on SRAM paths, and the power and IR drop, are estimates, because the SRAMs have typical-only
-views (timed with a 10% derate). The figures come from the whole sign-off runs that wrote the record
-(runs/signoff.csv) on the layout that the flow and the ECO made at commit ecabe26 (run r17,
-runs/r17_outline_48.rst). The RTL of release 1.0 and its figures are in runs/release_1.0.rst.
+views (timed with a 10% derate). The figures come from run r20, `make signoff` on a clean clone of commit 0ab24f4
+(runs/release_1.1.rst); the in-tree runs of run r17 at commit ecabe26, which wrote the record (runs/signoff.csv), gave
+the same figures. The RTL of release 1.0 and its figures are in runs/release_1.0.rst.
 
 ## Open
 
@@ -56,10 +58,8 @@ runs/r17_outline_48.rst). The RTL of release 1.0 and its figures are in runs/rel
   no marker and a die of 3,573,389 um2 (run r17h), and its sign-off run leaves only 29 clock pins 1.7 ps over the tt
   slew limit; but the kit update's ECO on it adds 586 hold buffers at the west pin mouths and the bitmap RAM, and
   its route left 2,551 markers, then 1,881 after a full reroute (run r17). The 48% settings are kept as a trial.
-- Release 1.1: `make signoff` has not been run from a clean checkout on this layout, so there is no release note and
-  no tag 1.1 yet; the figures above come from the in-tree runs that wrote the record.
 - Clock trees: `clk_core` reaches its registers 4.59 ns after its pin at ss on average with 0.52 ns of skew
-  (sign-off, run r17); the aim of 2.5 ns and 0.3 ns is not reached (doc/plan.rst, Clock trees, and run r17 say why).
+  (sign-off, run r20); the aim of 2.5 ns and 0.3 ns is not reached (doc/plan.rst, Clock trees, and run r17 say why).
 - Mutants: on the release 1.0 RTL three survived. Two are proved equal to the RTL at the ports by k-induction
   (mutant 26 in `buffer_release`, mutant 90 in `rx_parser`, `make proofs`, run r14; both proofs pass on the current
   RTL in CI). Mutant 12, the inverted clock pin of the state FIFO's entry-1 clock gate, is not equal: on the final
@@ -71,9 +71,6 @@ runs/r17_outline_48.rst). The RTL of release 1.0 and its figures are in runs/rel
   wait for the next bench release (doc/design_review.rst, Surviving mutants).
 - The ECO's limits step buffers nets over their slew limit without looking at their slack (in run r15 two such
   buffers took 0.58 ns from one APB read path); a setup repair after that step is not tried.
-- The hand-off views (doc/integration.rst) and the pin order table have not been made for this layout: the views,
-  figures and pin coordinates there are those of release 1.0 (runs r11 and r13, die 1,566.30 x 2,350.08 um). The pin
-  order is unchanged; the coordinates follow the new die.
 - The protocol model found two limits that the specification did not state (window updates under 2,048 SNs past
   `WinStart`, the pointer and every listed MPDU under 4,096 past the list's oldest unreleased SN); the interface
   specification now states both, and the bench has no case beyond them. In two sessions it now checks give-ups,
@@ -115,7 +112,7 @@ command `signoff`, which is the project's sign-off. Only its verdict SIGNOFF PAS
 - `make signoff` rebuilds everything from the RTL to GDS, runs the whole sign-off command, then the kit update's ECO
   on the final database and the sign-off command on the ECO level, and then the own checks (layout targets, scan shift,
   four-state reset, ECO trial extraction and edit count, IR feed points, correlation of the flow's timing with
-  sign-off). The layout takes about 25 minutes on 8 threads, the ECO about 40 and each sign-off run about 15.
+  sign-off). On 8 threads the whole target took 57.5 minutes for release 1.1 (run r20).
 - `make handoff` builds the hand-off views of the frozen design (`HANDOFF_LEVEL=eco` for the ECO's): GDS, abstract
   LEF, Liberty of the `func` and `shift` modes at ss, tt and ff, netlists, SPEF per corner, SDC per mode, the pin
   order table and the reply latency measured on the final netlist, and holds the models against the flat timing
