@@ -483,7 +483,7 @@ The column floorplan as built was then routed in detail at 48% and 30 sessions (
 track at page rows 2 and 4, and 214,562 markers after four rounds. The next floors were routed in detail too (run
 r09). 42% routed with no marker left after three rounds, and 45% did not close. Release 1.0 was therefore sized at 42%,
 a die 2.8% larger in area than the 3,581,000 um2 of the specification's 48% outline. The RTL change and the
-placement of the next section route the frozen level at 48%, but not the ECO (runs r16 and r17).
+placement of the next section route the frozen level at 48%, but not the ECO (runs r16 to r18).
 
 Routability-driven placement swells the cells where the routes crowd, which are the corners of the bitmap and link
 RAMs by the wide spine. The router is followed by rounds of marker repair and further detailed routing until no marker

@@ -43,6 +43,10 @@ r17f_42,b615a73,sign-off,1.325,0.000,0.051,3549,0,,
 r17g_t48_split,9b9ebdf,detailed route,1.131,0.000,0.037,8614,16,,
 r17h_t48_split_halo,276408f,detailed route,0.111,0.000,0.061,8171,0,,
 r18_t48_eco_hold,0ab24f4,eco repair,0.056,0.000,0.060,,,,
-r19_t48_port_leaves_slew,0ab24f4 and trial code,detailed route,0.961,0.000,0.028,,11,,
+r19_t48_port_leaves_slew,0ab24f4 and trial code,final,0.961,0.000,0.028,,11,,
 r20_release_1.1,0ab24f4,sign-off,1.325,0.000,0.051,,0,,41259
 r20_release_1.1_eco,0ab24f4,sign-off,0.914,0.000,0.073,,0,,42182
+r21_t48_port_leaves,0ab24f4 and trial code,detailed route (stopped),,,,,1403,,
+r22_t48_port_leaves_slew,0ab24f4 and trial code,detailed route (stopped),,,,,1180,,
+r23_t48_eco_port_leaves,0ab24f4 and trial code,eco repair,0.056,0.000,0.060,,,,
+r24_42_eco_port_leaves,0ab24f4 and trial code,eco repair,0.965,0.000,0.066,,,,
