@@ -373,9 +373,10 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
        region's density; acceptance on a detailed route with no marker and a die within 3,581,000 um2.
      - runs r16 and r17: the layout of r17h reads 0.95 nets a track at the north cut and starts detailed routing
        8,171 tracks short, so both screens fail narrowly, and its detailed route ends with no marker and a die of
-       3,573,389 um2; the kit update's ECO on it left 1,881 markers, so the release stays at 42%; runs r18 to r24
+       3,573,389 um2; the kit update's ECO on it left 1,881 markers, so the release stays at 42%; runs r18 to r25
        find the ECO's hold buffers at the PHY RX pin mouth, caused by the timing derates on the clock that the port
-       registers and the port budget's reference do not share, and no clock change that routes at 48%
+       registers and the port budget's reference do not share; no clock change and no frozen hold repair by plain
+       buffers routes at 48%
      - open, listed: the frozen level is accepted on its detailed route, the ECO level does not route; release 1.1
        stays at 42% (signoff/pending)
    * - H6

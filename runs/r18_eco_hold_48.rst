@@ -1,4 +1,4 @@
-r18 to r24: the ECO's hold buffers at 48%, and the clock at the port registers
+r18 to r25: the ECO's hold buffers at 48%, and the clock at the port registers
 ===============================================================================
 
 Run r17 left the 48% outline with a frozen level that routes with no marker and an ECO that does not route: the kit
@@ -6,7 +6,7 @@ update's ECO inserted 586 hold buffers, and its route left 1,881 markers after a
 mouths of the middle channels. These runs find where the buffers go and why, and try to need fewer of them by
 moving the clock of the registers concerned. None of them makes the ECO route at 48%, and the release stays at 42%
 (run r20, runs/release_1.1.rst). All runs have 30 sessions and start from commit 0ab24f4; the code of the trials in
-r19 and r21 to r24 was not kept in the project, and this record describes it.
+r19 and r21 to r25 was not kept in the project, and this record describes it.
 
 Where the hold buffers go (r18)
 -------------------------------
@@ -84,6 +84,16 @@ With the tree as built, the step ran in the ECO only, aimed at the mean at ff.
   step was not kept: the release's ECO was already routed and signed off, and the step changes the frozen clock tree,
   which the ECO keeps but for the leaves it sizes.
 
+Hold by plain buffers in the frozen level (r25)
+-----------------------------------------------
+
+The other way to spare the ECO is a frozen level whose hold does not rest on delay cells. r25 ran r17h's settings
+with the flow's hold repairs (after the tree and after global routing) barred from every delay cell, as the ECO's
+is. They inserted 418 plain buffers after the tree and 308 after global routing, where r17h's flow had used delay
+cells. The detailed route ended with 6 markers, setup +0.935 ns and hold +0.039 ns; the repair stage then left 2
+markers after two rounds, and its slew and load round on the routed design was undone because most of its cells did
+not route (219 pins at or over their limits). The run was stopped there, with no ECO and no sign-off run.
+
 Outcome
 -------
 
@@ -98,5 +108,5 @@ well-founded runs). Of the three kinds of floorplan tried at 48%:
   leave 1,881 markers (runs r17, r18).
 
 The limit is the same for all: a die of at most 3,581,000 um2 at 48%. The released layout is the 42% one, 3,705,644
-um2. What would address the ECO's miss is room for about 600 buffers at the PHY RX mouth that the frozen 48% layout
-does not leave, or a frozen level whose hold at those ports does not rest on delay cells; neither was run.
+um2. What would address the ECO's miss is room for about 600 buffers at the PHY RX mouth, which the 48% layout does
+not leave whether the buffers come in the ECO or in the frozen level (r25).

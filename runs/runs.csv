@@ -50,3 +50,4 @@ r21_t48_port_leaves,0ab24f4 and trial code,detailed route (stopped),,,,,1403,,
 r22_t48_port_leaves_slew,0ab24f4 and trial code,detailed route (stopped),,,,,1180,,
 r23_t48_eco_port_leaves,0ab24f4 and trial code,eco repair,0.056,0.000,0.060,,,,
 r24_42_eco_port_leaves,0ab24f4 and trial code,eco repair,0.965,0.000,0.066,,,,
+r25_t48_plain_hold,ed2bf45 and trial code,repair (stopped),0.935,0.000,0.039,,2,,

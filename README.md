@@ -56,11 +56,12 @@ the same figures. The RTL of release 1.0 and its figures are in runs/release_1.0
   floorplan were tried at 48%. The macro rows of the plan and the column floorplan did not route (runs r08, r09 and
   r12; r12 left 214,562 markers). Logic placed by the data flow with the narrowed RTL routes the frozen level with
   no marker and a die of 3,573,389 um2 (run r17h), and its sign-off run leaves only 29 clock pins 1.7 ps over the tt
-  slew limit; but the kit update's ECO on it adds 586 hold buffers at the west pin mouths and the bitmap RAM, and
-  its route left 2,551 markers, then 1,881 after a full reroute (run r17). Runs r18 to r24 trace those buffers to the
-  PHY RX input registers, whose hold at the ports rests on the timing derates of 1.8 ns of clock tree at ff; hanging
-  their clock leaves nearer the mean arrival either changed nothing or made the frozen route fail at 48%
-  (runs/r18_eco_hold_48.rst). The 48% settings are kept as a trial.
+  slew limit; but the kit update's ECO on it adds 586 hold buffers, nearly all for the PHY RX input registers at
+  their pin mouth, and its route left 2,551 markers, then 1,881 after a full reroute (run r17). Those registers'
+  hold at the ports rests on the timing derates of 1.8 ns of clock tree at ff. Hanging their clock leaves nearer the
+  mean arrival changed nothing or made the frozen route fail at 48%, and a frozen level that repairs hold with plain
+  buffers alone did not route at 48% either (runs r18 to r25, runs/r18_eco_hold_48.rst). The 48% settings are kept
+  as a trial.
 - Clock trees: `clk_core` reaches its registers 4.59 ns after its pin at ss on average with 0.52 ns of skew
   (sign-off, run r20); the aim of 2.5 ns and 0.3 ns is not reached (doc/plan.rst, Clock trees, and run r17 say why).
 - Mutants: on the release 1.0 RTL three survived. Two are proved equal to the RTL at the ports by k-induction
