@@ -31,7 +31,7 @@ proc clock_report {file} {
   set lines [list "clock    corner  group          least    mean   most  spread  pins (ns)"]
   foreach clock {clk_core clk_emu clk_apb} {
     foreach corner {slow fast} {
-      set groups [dict create registers {} port_registers {} srams {}]
+      set groups [dict create registers {} port_registers {} early_registers {} srams {}]
       foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
         set at [clock_arrival $pin $corner]
         if {$at eq ""} continue
@@ -42,6 +42,12 @@ proc clock_report {file} {
           dict lappend groups registers $at
           if {[dict exists $port_names $cell]} {
             dict lappend groups port_registers $at
+          }
+          foreach pattern $::early_registers {
+            if {[string match $pattern $cell]} {
+              dict lappend groups early_registers $at
+              break
+            }
           }
         }
       }

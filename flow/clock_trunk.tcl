@@ -5,19 +5,25 @@
 # other clocks.
 set trunk_clocks {clk_core}
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_step 1300.0                   ;# um of trunk wire that one buffer drives at most
+set trunk_step 1300.0                  ;# um of trunk wire that one buffer drives at most
 set trunk_clearance 10.0                ;# um kept from the macros
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set gate_copy_span 250.0                ;# um of registers that one clock gate serves at most
 
 # Levels below the trunk, from the registers up: cell, loads at most, span at most (um)
 set leaf_level {sky130_fd_sc_hd__clkbuf_8 16 100.0}
+set macro_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set group_level {sky130_fd_sc_hd__clkbuf_16 8 500.0}
 set tap_level {sky130_fd_sc_hd__clkbuf_16 8 250.0}
 set gate_buffer sky130_fd_sc_hd__clkbuf_16
 set pad_buffer sky130_fd_sc_hd__clkbuf_4
 set branch_fanout 6                     ;# loads of each level above the taps, whose span doubles
+set wide_rule clock_wide
+set wide_span 1000.0                    ;# um of branch span from which a branch net takes the wide rule
 set skew_limit 0.25                     ;# ns at ss that a subtree may run ahead of the latest register
-set pad_delay 0.25                      ;# ns of one pad buffer at ss, driving a single clock input
+set pad_delay 0.30                      ;# ns of one pad buffer at ss, driving a single clock input
+set balance_rounds 4
+
 
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
@@ -145,9 +151,10 @@ proc is_tree_cell {inst} {
   regexp {__(clkbuf_|sdlclkp)} [[$inst getMaster] getName]
 }
 
-# Latest arrival at ss below each cell of the tree, kept in latest_below
+# Latest arrival at ss below each cell of the tree, kept in latest_below. An early register counts
+# as late as it would be at the mean, so that balancing leaves it its offset.
 proc latest_arrival {inst} {
-  global latest_below
+  global latest_below early_names early_offset
   set latest 0.0
   foreach iterm [clock_loads [[output_of $inst] getNet]] {
     set load [$iterm getInst]
@@ -157,6 +164,9 @@ proc latest_arrival {inst} {
       set arrival [clock_arrival [sta::db_to_sta_pin $iterm] slow]
       if {$arrival eq ""} {
         error "no clock arrival at [[$iterm getInst] getName]"
+      }
+      if {[dict exists $early_names [$load getName]]} {
+        set arrival [expr {$arrival + $early_offset}]
       }
     }
     set latest [expr {max($latest, $arrival)}]
@@ -203,8 +213,24 @@ foreach inst [$block getInsts] {
 }
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 
+# Registers fed by ports alone and driving no output port, clocked early by early_offset
+set early_names [dict create]
+foreach pattern $early_registers {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      dict set early_names [$inst getName] 1
+    }
+  }
+}
+
+# WIDE WIRES
+# The trunk and the branches that span a millimetre or more take twice the width and spacing,
+# which halves their resistance and cuts the coupling to their neighbours
+create_ndr -name $wide_rule -width {met2:met4 *2} -spacing {met2:met4 *2}
+
 set clock_tree_nets {}
 foreach clock $trunk_clocks {
+  set wide_nets {}
   set port [$block findBTerm $clock]
   set net [$port getNet]
   set gated_nets [gated_nets_below $net]
@@ -215,41 +241,104 @@ foreach clock $trunk_clocks {
   # GATED REGISTERS
   # Every gate gets the drive-4 cell and one large buffer beside it, which feeds the leaves.
   set sinks {}
+  set copies 0
   foreach gated $gated_nets {
     set gate [driver_of $gated]
     $gate swapMaster $gate_master
-    set loads [lmap iterm [clock_loads $gated] {point $iterm}]
-    lappend sinks {*}[lmap item $loads {if {[is_clock_gate [[lindex $item 2] getInst]]} continue; set item}]
-    drive_clusters [clusters $loads $leaf_count $leaf_span] $leaf_cell ${clock}_leaf
-    insert_buffer -net [sta::db_net_to_sta $gated] -buffer_cell $gate_buffer \
-      -location [free_point {*}[lrange [point [$gate findITerm CLK]] 0 1]] -buffer_name ${clock}_gated -net_name ${clock}_gated
+
+    # A gate whose registers spread wide gets a copy for each cluster of them, placed with it.
+    # Only gates on the clock's own net are copied, so that no copy lands behind another gate.
+    set built [list $gated]
+    if {[[[$gate findITerm CLK] getNet] getName] eq [$net getName]} {
+      set parts [clusters [lmap iterm [clock_loads $gated] {point $iterm}] [llength [clock_loads $gated]] $gate_copy_span]
+      foreach part [lrange $parts 1 end] {
+        set name [$gate getName]_copy[incr copies]
+        set copy [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK GATE SCE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block ${name}_clock]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach item $part {
+          set iterm [lindex $item 2]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        lassign [free_point {*}[centroid $part]] x y
+        $copy setLocation [dbu $x] [dbu $y]
+        $copy setPlacementStatus PLACED
+        lappend built $copy_net
+      }
+    }
+
+    foreach gated $built {
+      set gate [driver_of $gated]
+      set loads [lmap iterm [clock_loads $gated] {point $iterm}]
+      lappend sinks {*}[lmap item $loads {if {[is_clock_gate [[lindex $item 2] getInst]]} continue; set item}]
+      drive_clusters [clusters $loads $leaf_count $leaf_span] $leaf_cell ${clock}_leaf
+      insert_buffer -net [sta::db_net_to_sta $gated] -buffer_cell $gate_buffer \
+        -location [free_point {*}[lrange [point [$gate findITerm CLK]] 0 1]] -buffer_name ${clock}_gated -net_name ${clock}_gated
+    }
   }
+  puts "$clock: $copies copies of clock gates whose registers spread over $gate_copy_span um"
 
   # FREE REGISTERS AND MACROS
   # Leaves in groups behind a pad buffer, which stands in for a gate so that every register sees
   # the same levels
   set gates {}
   set free {}
+  set early {}
+  set macros {}
   foreach iterm [clock_loads $net] {
-    if {[is_clock_gate [$iterm getInst]]} {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
       lappend gates [point $iterm]
+    } elseif {[dict exists $early_names [$inst getName]]} {
+      lappend early [point $iterm]
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend macros [point $iterm]
     } else {
       lappend free [point $iterm]
     }
   }
-  lappend sinks {*}$free
+  lappend sinks {*}$free {*}$early
   set leaves [drive_clusters [clusters $free $leaf_count $leaf_span] $leaf_cell ${clock}_leaf]
   set groups [drive_clusters [clusters $leaves $group_count $group_span] $group_cell ${clock}_group]
   set pads [drive_clusters [lmap group $groups {list $group}] $pad_buffer ${clock}_pad]
+
+  # An SRAM clock pin loads a leaf like a dozen registers, so each gets a large leaf of its own,
+  # hung at the taps, which balancing then pads
+  lappend pads {*}[drive_clusters [lmap macro $macros {list $macro}] $macro_leaf_cell ${clock}_macro_leaf]
+
+  # EARLY REGISTERS
+  # Leaves and a group of their own, which join the tree early_level levels above the taps. The
+  # levels they skip are large buffers on long wires, and balancing at ss puts back small pad
+  # buffers, which are slower against them at ss than at ff, so the registers run early at ff
+  # by more than early_offset gives at ss.
+  set early_groups {}
+  if {[llength $early]} {
+    set early_leaves [drive_clusters [clusters $early $leaf_count $leaf_span] $leaf_cell ${clock}_early_leaf]
+    set early_groups [drive_clusters [clusters $early_leaves $group_count $group_span] $group_cell ${clock}_early_group]
+  }
 
   # TAPS AND BRANCHES
   set inputs [drive_clusters [clusters [concat $gates $pads] $tap_count $tap_span] $tap_cell ${clock}_tap]
   set span $tap_span
   set levels 1
   while {[llength $inputs] > $branch_fanout} {
+    if {$levels == $early_level} {
+      lappend inputs {*}$early_groups
+    }
     set span [expr {2 * $span}]
     set inputs [drive_clusters [clusters $inputs $branch_fanout $span] $trunk_buffer ${clock}_branch]
+    if {$span >= $wide_span} {
+      lappend wide_nets {*}[lmap item $inputs {[output_of [[lindex $item 2] getInst]] getNet}]
+    }
     incr levels
+  }
+  if {$levels <= $early_level} {
+    error "$clock has $levels levels of taps and branches, none at early_level $early_level"
   }
 
   # TRUNK
@@ -279,18 +368,32 @@ foreach clock $trunk_clocks {
       -buffer_name ${clock}_trunk -net_name ${clock}_trunk]
     set trunk_net [[output_of [sta::sta_to_db_inst $buffer]] getNet]
     $trunk_net setSigType CLOCK
+    lappend wide_nets $trunk_net
   }
+  foreach wide $wide_nets {
+    assign_ndr -ndr $wide_rule -net [$wide getName]
+  }
+  puts "$clock: [llength $wide_nets] trunk and branch nets on the rule $wide_rule"
 
   # BALANCE
   # Subtrees near the trunk's end or with few levels of wire run early, so they get pad buffers.
-  # A second round takes up what the first one's estimate of a pad missed.
+  # The target stays the latest register before any pad, and each round pads only what the last
+  # one left early, since a pad behind a slow edge takes up to twice its estimate.
   set_propagated_clock [get_clocks $clock]
   set trunk_end [driver_of $trunk_net]
+  estimate_parasitics -placement
+  set latest_below [dict create]
+  set target [latest_arrival $trunk_end]
   set balance_pads 0
-  foreach round {1 2} {
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set added [pad_subtrees $trunk_net $target 0.0 ${clock}_balance]
+    incr balance_pads $added
     estimate_parasitics -placement
     set latest_below [dict create]
-    incr balance_pads [pad_subtrees $trunk_net [latest_arrival $trunk_end] 0.0 ${clock}_balance]
+    latest_arrival $trunk_end
+    puts [format "%s: balance round %d, %d pads, latest %.3f ns against %.3f" $clock $round $added \
+      [dict get $latest_below $trunk_end] $target]
+    if {$added == 0} break
   }
   puts [format "%s: trunk of %d buffers over %.0f um to (%.0f, %.0f), %d levels of taps and branches, %d gates, %d sinks" \
     $clock [expr {$steps + 1}] $length $end_x $end_y $levels [llength $gated_nets] [llength $sinks]]

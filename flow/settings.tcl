@@ -92,7 +92,14 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 20
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
-set clock_leaf_slew 0.200               ;# ns at ss on the placement's estimate, for 150 ps at tt once routed
+set clock_leaf_slew 0.185               ;# ns at ss on the placement's estimate, for 130 ps at tt once routed at the raised capacitance
+# Port registers clocked early. The port budgets count from the mean arrival, and hold times the
+# reference early and the register late with no common path between them, so a register at the
+# mean loses about a tenth of the insertion delay to the derates. Only registers fed by ports
+# alone and driving no output port are moved, so that no output's hold pays for it.
+set early_registers {u_rx_parser.input_*}
+set early_offset 0.35                   ;# ns at ss before the latest register, for balancing
+set early_level 2                       ;# levels above the taps where they join the tree
 
 # REPAIR
 set setup_margin 0.2                    ;# for extraction against the estimates
