@@ -17,6 +17,31 @@ proc spread {values} {
   format "%7.3f %7.3f %7.3f %7.3f %6d" $low $mean $high [expr {$high - $low}] [llength $values]
 }
 
+# The tree's cells from the clock pin up to the port, with the arrival at each one's output
+proc tree_stages {pin corner} {
+  set rows {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} break
+    set cell [get_cells -of_objects $driver]
+    set at [clock_arrival $driver $corner]
+    if {$at eq ""} {
+      error "no clock arrival at [get_full_name $driver]"
+    }
+    set rows [linsert $rows 0 [list $at [get_full_name $cell] [string map {sky130_fd_sc_hd__ {}} [get_property $cell ref_name]]]]
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $input] > 1} {
+      set input [get_pins -quiet -of_objects $cell -filter "direction == input && name == CLK"]
+    }
+    if {[llength $input] != 1} break
+    set net [get_nets -of_objects $input]
+  }
+  set at [clock_arrival $pin $corner]
+  lappend rows [list $at [get_full_name $pin] register]
+  return $rows
+}
+
 # Insertion delay and spread per clock and corner: at every register, at the registers on port
 # paths, and at the SRAM clock pins
 proc clock_report {file} {
@@ -32,9 +57,13 @@ proc clock_report {file} {
   foreach clock {clk_core clk_emu clk_apb} {
     foreach corner {slow fast} {
       set groups [dict create registers {} port_registers {} early_registers {} srams {}]
+      set latest ""
       foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
         set at [clock_arrival $pin $corner]
         if {$at eq ""} continue
+        if {$latest eq "" || $at > [lindex $latest 0]} {
+          set latest [list $at $pin]
+        }
         set cell [get_full_name [$pin instance]]
         if {[string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
           dict lappend groups srams $at
@@ -55,6 +84,24 @@ proc clock_report {file} {
         if {[llength $values]} {
           lappend lines [format "%-8s %-7s %-14s %s" $clock $corner $group [spread $values]]
         }
+      }
+      if {$latest ne ""} {
+        dict set stages $clock $corner [tree_stages [lindex $latest 1] $corner]
+      }
+    }
+  }
+
+  # STAGES TO THE LATEST REGISTER
+  # Arrival at each cell of the tree on the way to the clock's latest register, and what each
+  # stage adds, its wire included
+  dict for {clock corners} $stages {
+    dict for {corner rows} $corners {
+      lappend lines "" "$clock $corner: [llength $rows] stages to the latest register"
+      set previous 0.0
+      foreach row $rows {
+        lassign $row at name cell
+        lappend lines [format "  %7.3f %+7.3f  %-16s %s" $at [expr {$at - $previous}] $cell $name]
+        set previous $at
       }
     }
   }

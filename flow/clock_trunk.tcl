@@ -3,27 +3,6 @@
 # every register, gated or not, and pad buffers where a subtree runs early. The tree builder spent
 # 11 to 15 levels on clk_core, and as many again below a trunk of our own, so it is left the
 # other clocks.
-set trunk_clocks {clk_core}
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_step 1300.0                  ;# um of trunk wire that one buffer drives at most
-set trunk_clearance 10.0                ;# um kept from the macros
-set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set gate_copy_span 250.0                ;# um of registers that one clock gate serves at most
-
-# Levels below the trunk, from the registers up: cell, loads at most, span at most (um)
-set leaf_level {sky130_fd_sc_hd__clkbuf_8 16 100.0}
-set macro_leaf_cell sky130_fd_sc_hd__clkbuf_16
-set group_level {sky130_fd_sc_hd__clkbuf_16 8 500.0}
-set tap_level {sky130_fd_sc_hd__clkbuf_16 8 250.0}
-set gate_buffer sky130_fd_sc_hd__clkbuf_16
-set pad_buffer sky130_fd_sc_hd__clkbuf_4
-set branch_fanout 6                     ;# loads of each level above the taps, whose span doubles
-set wide_rule clock_wide
-set wide_span 1000.0                    ;# um of branch span from which a branch net takes the wide rule
-set skew_limit 0.25                     ;# ns at ss that a subtree may run ahead of the latest register
-set pad_delay 0.30                      ;# ns of one pad buffer at ss, driving a single clock input
-set balance_rounds 4
-
 
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
@@ -226,7 +205,9 @@ foreach pattern $early_registers {
 # WIDE WIRES
 # The trunk and the branches that span a millimetre or more take twice the width and spacing,
 # which halves their resistance and cuts the coupling to their neighbours
-create_ndr -name $wide_rule -width {met2:met4 *2} -spacing {met2:met4 *2}
+if {$wide_rule ne ""} {
+  create_ndr -name $wide_rule -width {met2:met4 *2} -spacing {met2:met4 *2}
+}
 
 set clock_tree_nets {}
 foreach clock $trunk_clocks {
@@ -370,10 +351,12 @@ foreach clock $trunk_clocks {
     $trunk_net setSigType CLOCK
     lappend wide_nets $trunk_net
   }
-  foreach wide $wide_nets {
-    assign_ndr -ndr $wide_rule -net [$wide getName]
+  if {$wide_rule ne ""} {
+    foreach wide $wide_nets {
+      assign_ndr -ndr $wide_rule -net [$wide getName]
+    }
+    puts "$clock: [llength $wide_nets] trunk and branch nets on the rule $wide_rule"
   }
-  puts "$clock: [llength $wide_nets] trunk and branch nets on the rule $wide_rule"
 
   # BALANCE
   # Subtrees near the trunk's end or with few levels of wire run early, so they get pad buffers.

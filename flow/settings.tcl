@@ -92,6 +92,27 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 20
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
+# The trunked clocks' own trees: trunk, levels and balancing
+set trunk_clocks {clk_core}
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_step 1300.0                  ;# um of trunk wire that one buffer drives at most
+set trunk_clearance 10.0                ;# um kept from the macros
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set gate_copy_span 250.0                ;# um of registers that one clock gate serves at most
+
+# Levels below the trunk, from the registers up: cell, loads at most, span at most (um)
+set leaf_level {sky130_fd_sc_hd__clkbuf_8 16 100.0}
+set macro_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set group_level {sky130_fd_sc_hd__clkbuf_16 8 500.0}
+set tap_level {sky130_fd_sc_hd__clkbuf_16 8 250.0}
+set gate_buffer sky130_fd_sc_hd__clkbuf_16
+set pad_buffer sky130_fd_sc_hd__clkbuf_4
+set branch_fanout 6                     ;# loads of each level above the taps, whose span doubles
+set wide_rule clock_wide
+set wide_span 1000.0                    ;# um of branch span from which a branch net takes the wide rule
+set skew_limit 0.25                     ;# ns at ss that a subtree may run ahead of the latest register
+set pad_delay 0.30                      ;# ns of one pad buffer at ss, driving a single clock input
+set balance_rounds 4
 set clock_leaf_slew 0.185               ;# ns at ss on the placement's estimate, for 130 ps at tt once routed at the raised capacitance
 # Port registers clocked early. The port budgets count from the mean arrival, and hold times the
 # reference early and the register late with no common path between them, so a register at the
