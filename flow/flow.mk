@@ -64,7 +64,7 @@ define timed
 	  if [ $$status -ne 0 ]; then tail -n 40 $(3); echo "$(1) failed, see $(3)"; exit $$status; fi
 endef
 
-.PHONY: FORCE timing-report synth floorplan global-place place cts route repair final route-probe picture equiv-synth equiv-place \
+.PHONY: FORCE timing-report hold-budget synth floorplan global-place place cts route repair final route-probe picture equiv-synth equiv-place \
   signoff-early check-layout check-layout-case versions ci-flow ci-equiv ci-early ci-layout
 
 # MACRO VIEWS
@@ -205,6 +205,43 @@ $(FLOW_OUT)/timing/6_final_%.txt: $(PARASITICS)/6_final_slow.spef $(PARASITICS)/
 
 timing-report: $(TIMING_REPORTS)
 	@grep -h "setup\|limit" $(TIMING_REPORTS)
+
+# HOLD BUDGET OF THE PORT REGISTERS
+# The input port registers, the output ports and the paths and scan hops out of the port
+# registers, by mode at ss and ff, on any routed level. An ECO level names its DEF after the cell
+# swap, its own extraction (HOLD_BUDGET_SPEF_slow.spef and _fast.spef) and the updated kit's
+# libraries, and its layer settings (HOLD_BUDGET_RC) for the nets that its extraction leaves
+# without connections. A missing input fails the session; nothing is extracted here.
+HOLD_BUDGET_DEF ?= $(FLOW_OUT)/6_final.def
+HOLD_BUDGET_SPEF ?= $(PARASITICS)/6_final
+HOLD_BUDGET_SLOW_LIB ?= $(SLOW_LIB)
+HOLD_BUDGET_FAST_LIB ?= $(FAST_LIB)
+HOLD_BUDGET_RC ?=
+HOLD_BUDGET_OUT ?= $(BUILD)/hold_budget
+HOLD_BUDGET_NOTE ?= Hold budget of $(HOLD_BUDGET_DEF)
+HOLD_BUDGET_REPORTS := $(foreach session,func_slow func_fast shift_slow shift_fast,$(HOLD_BUDGET_OUT)/$(session).txt)
+
+$(HOLD_BUDGET_OUT)/%.txt: FORCE flow/hold_budget.tcl
+	@mkdir -p $(dir $@)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  lib=$$([ $$corner = slow ] && echo $(HOLD_BUDGET_SLOW_LIB) || echo $(HOLD_BUDGET_FAST_LIB)); \
+	  spef=$(HOLD_BUDGET_SPEF)_$$corner.spef; \
+	  if [ -n "$(HOLD_BUDGET_RC)" ] && [ -f $$spef ]; then \
+	    awk '/^\*D_NET/ { if (net != "" && joined) printf "%s", net; net = ""; held = 1; joined = 0 } \
+	      /^\*(I|P) / && held { joined = 1 } \
+	      held { net = net $$0 "\n"; next } { print } \
+	      END { if (net != "" && joined) printf "%s", net }' $$spef > $(HOLD_BUDGET_OUT)/$${mode}_$${corner}.spef; \
+	    spef=$(HOLD_BUDGET_OUT)/$${mode}_$${corner}.spef; \
+	  fi; \
+	  env MODE=$$mode CORNER=$$corner DEF=$(HOLD_BUDGET_DEF) SPEF=$$spef LIB=$$lib RC_SETTINGS=$(HOLD_BUDGET_RC) REPORT=$@ \
+	    $(OPENROAD) -threads 1 -no_splash -exit flow/hold_budget.tcl > $@.log 2>&1 || \
+	    { rm -f $@; grep -v STA-3192 $@.log | tail -n 20; echo "hold budget $* failed, see $@.log"; exit 1; }
+
+hold-budget: $(HOLD_BUDGET_REPORTS)
+	@{ echo "$(HOLD_BUDGET_NOTE)"; \
+	  for section in session input output launch; do grep -h "^$$section " $^ | awk '!seen[$$0]++'; done; } \
+	  > $(HOLD_BUDGET_OUT)/hold_budget.txt
+	@cat $(HOLD_BUDGET_OUT)/hold_budget.txt
 
 # GLOBAL ROUTE PROBE
 # Not a stage: a first global route of the placed design, reported as overflow in runs/.
