@@ -41,6 +41,23 @@ dict for {clock numbers} $scan_clocks {
     set band [lrange $flops 0 [expr {$length - 1}]]
     set flops [lrange $flops $length end]
     set order [order_band $band $scan_strip]
+
+    # The registers clocked early run as one part of the chain, where the first of them stands,
+    # so that only the hop out of the part crosses to a later clock
+    set early {}
+    set other {}
+    foreach flop $order {
+      set name [$flop getName]
+      if {[llength [lmap pattern $early_registers {if {![string match $pattern $name]} continue; set pattern}]]} {
+        lappend early $flop
+      } else {
+        lappend other $flop
+      }
+    }
+    if {[llength $early]} {
+      set first [lsearch -exact $order [lindex $early 0]]
+      set order [concat [lrange $other 0 $first-1] $early [lrange $other $first end]]
+    }
     # No chain ends on a synchronizer stage: the last other flop takes the end
     if {[sync_stage [lindex $order end]]} {
       for {set i [expr {[llength $order] - 1}]} {$i >= 0 && [sync_stage [lindex $order $i]]} {incr i -1} {}
@@ -103,6 +120,12 @@ dict for {number chain} $chains {
   }
   lappend chain_report [format "chain %d %-8s %5d flops  %s to %s" $number $clock [llength $order] \
     [plain_name [lindex $order 0]] [plain_name [lindex $order end]]]
+  set positions [lsearch -all -regexp [lmap flop $order {$flop getName}] [join [lmap pattern $early_registers {
+    string map {. \\. * .*} ^$pattern}] |]]
+  if {[llength $positions]} {
+    lappend chain_report [format "chain %d early registers %d at positions %d to %d" $number [llength $positions] \
+      [lindex $positions 0] [lindex $positions end]]
+  }
 }
 set report [open $::env(FLOW_OUT)/scan_chains.txt w]
 puts $report [join $chain_report \n]
