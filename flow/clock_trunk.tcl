@@ -277,7 +277,7 @@ foreach clock $trunk_clocks {
       lappend gates [point $iterm]
     } elseif {[dict exists $early_names [$inst getName]]} {
       lappend early [point $iterm]
-    } elseif {[[$inst getMaster] isBlock]} {
+    } elseif {$macro_leaf_cell ne "" && [[$inst getMaster] isBlock]} {
       lappend macros [point $iterm]
     } else {
       lappend free [point $iterm]
