@@ -71,19 +71,116 @@ proc violators {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   return [regexp -all -line {VIOLATED} $text]
 }
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Worst setup at ss of each capture clock, and the five worst paths. Every endpoint is read, since
+# the recovery checks of all clocks share one path group.
+proc setup_lines {label} {
+  set worst [dict create]
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set clock [get_property $path endpoint_clock]
+    set name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    if {![dict exists $worst $name]} {
+      dict set worst $name [get_property $path slack]
+    }
+  }
+  set lines {}
+  foreach name [lsort [dict keys $worst]] {
+    lappend lines [format "%-6s func setup at ss %-9s %7.3f ns" $label $name [dict get $worst $name]]
+  }
+  foreach path [lrange $paths 0 4] {
+    lappend lines [format "%-6s func path %7.3f ns from %s to %s" $label [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  return $lines
+}
+
+set lines [setup_lines before]
+set setup_before [worst_slack -max -corner slow]
+set hold_before [worst_slack -min -corner fast]
+set masters_before [cell_masters]
+set sized 0
+
+# SETUP BY SIZING
+# repair_design does not look at slack, and the step's buffers once took the worst setup path at
+# ss from 0.64 to 0.06 ns (run r15). Each round therefore sizes cells after the repair, and nothing
+# else, until no endpoint is below the worst setup slack at ss that the step started from. At a
+# 20% margin on this layout the buffers took a page RAM read path from 1.06 to 0.30 ns, and three
+# sizing moves brought the worst setup slack at ss back to 0.92 ns. Slacks are compared to the
+# picosecond, as the reports print them.
 # Three rounds left 3 pins over on the ECO of run r17, a buffer 487 fF from its load among them
 for {set round 1} {$round <= 6} {incr round} {
   set count [violators]
-  puts "eco limits round $round: $count pins over their limits at ss"
-  if {$count == 0 || $round == 6} break
+  set setup [worst_slack -max -corner slow]
+  set behind [expr {round($setup * 1000) < round($setup_before * 1000)}]
+  puts [format "eco limits round %d: %d pins over their limits at ss, setup %.3f ns" $round $count $setup]
+  if {($count == 0 && !$behind) || $round == 6} break
   global_route -start_incremental -allow_congestion
   protect_clock_network 1
-  repair_design -slew_margin 10 -cap_margin 10
+  if {$count} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  set masters [cell_masters]
+  repair_timing -setup -sequence size -setup_margin $setup_before -skip_last_gasp
+  dict for {name master} [cell_masters] {
+    if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+      incr sized
+    }
+  }
   protect_clock_network 0
   place_only [changed_cells]
   global_route -end_incremental
   route_changed $out/7_6_limits_drc.rpt
   extract_corners 7_6_limits slow
+}
+
+# STEP RESULT
+# Hold and the clock slew limit are read again at ff and tt, which the rounds do not extract
+extract_corners 7_6_limits {fast typical}
+set count [violators]
+set setup [worst_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+set new_buffers 0
+set new_diodes 0
+set resized 0
+dict for {name master} [cell_masters] {
+  if {[dict exists $masters_before $name]} {
+    if {[dict get $masters_before $name] ne $master} {
+      incr resized
+    }
+  } elseif {[string match *diode* $master]} {
+    incr new_diodes
+  } else {
+    incr new_buffers
+  }
+}
+lappend lines {*}[setup_lines after]
+lappend lines [format "setup at ss %.3f ns before the step, %.3f ns after" $setup_before $setup]
+lappend lines [format "hold at ff %.3f ns before the step, %.3f ns after" $hold_before $hold]
+lappend lines "$new_buffers buffers and $new_diodes diodes added, $resized cells resized, $sized sizing moves for setup"
+lappend lines "$count pins over their limits at ss, ff and tt"
+set report [open $out/7_6_limits.txt w]
+puts $report [join $lines \n]
+close $report
+foreach line $lines {
+  puts "eco limits: $line"
+}
+if {$count} {
+  error "eco limits: $count pins over their limits after $round rounds"
+}
+if {round($setup * 1000) < round($setup_before * 1000)} {
+  error [format "eco limits: setup at ss %.3f ns, below %.3f ns before the step" $setup $setup_before]
+}
+if {$hold < 0} {
+  error [format "eco limits: hold at ff %.3f ns" $hold]
 }
 puts "eco limits: [check_antennas -report_file $out/7_6_antennas.rpt] antenna violations"
 save_eco 7_6_limits
