@@ -163,7 +163,7 @@ proc pad_subtrees {net target ahead name} {
     set inst [$iterm getInst]
     if {![is_tree_cell $inst]} continue
     set early [expr {$target - [dict get $latest_below $inst] - $ahead}]
-    set pads [expr {$early > $skew_limit ? int($early / $pad_delay) : 0}]
+    set pads [expr {$early > $skew_limit ? int(round($early / $pad_delay)) : 0}]
     set location [free_point {*}[lrange [point $iterm] 0 1]]
     set pin $iterm
     for {set pad 0} {$pad < $pads} {incr pad} {
