@@ -163,7 +163,7 @@ proc pad_subtrees {net target ahead name} {
     set inst [$iterm getInst]
     if {![is_tree_cell $inst]} continue
     set early [expr {$target - [dict get $latest_below $inst] - $ahead}]
-    set pads [expr {$early > $skew_limit ? int(round($early / $pad_delay)) : 0}]
+    set pads [expr {$early > $skew_limit ? int($early / $pad_delay) : 0}]
     set location [free_point {*}[lrange [point $iterm] 0 1]]
     set pin $iterm
     for {set pad 0} {$pad < $pads} {incr pad} {
@@ -222,47 +222,15 @@ foreach clock $trunk_clocks {
   # GATED REGISTERS
   # Every gate gets the drive-4 cell and one large buffer beside it, which feeds the leaves.
   set sinks {}
-  set copies 0
   foreach gated $gated_nets {
     set gate [driver_of $gated]
     $gate swapMaster $gate_master
-
-    # A gate whose registers spread wide gets a copy for each cluster of them, placed with it.
-    # Only gates on the clock's own net are copied, so that no copy lands behind another gate.
-    set built [list $gated]
-    if {[[[$gate findITerm CLK] getNet] getName] eq [$net getName]} {
-      set parts [clusters [lmap iterm [clock_loads $gated] {point $iterm}] [llength [clock_loads $gated]] $gate_copy_span]
-      foreach part [lrange $parts 1 end] {
-        set name [$gate getName]_copy[incr copies]
-        set copy [odb::dbInst_create $block $gate_master $name]
-        foreach pin {CLK GATE SCE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set copy_net [odb::dbNet_create $block ${name}_clock]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
-        foreach item $part {
-          set iterm [lindex $item 2]
-          $iterm disconnect
-          $iterm connect $copy_net
-        }
-        lassign [free_point {*}[centroid $part]] x y
-        $copy setLocation [dbu $x] [dbu $y]
-        $copy setPlacementStatus PLACED
-        lappend built $copy_net
-      }
-    }
-
-    foreach gated $built {
-      set gate [driver_of $gated]
-      set loads [lmap iterm [clock_loads $gated] {point $iterm}]
-      lappend sinks {*}[lmap item $loads {if {[is_clock_gate [[lindex $item 2] getInst]]} continue; set item}]
-      drive_clusters [clusters $loads $leaf_count $leaf_span] $leaf_cell ${clock}_leaf
-      insert_buffer -net [sta::db_net_to_sta $gated] -buffer_cell $gate_buffer \
-        -location [free_point {*}[lrange [point [$gate findITerm CLK]] 0 1]] -buffer_name ${clock}_gated -net_name ${clock}_gated
-    }
+    set loads [lmap iterm [clock_loads $gated] {point $iterm}]
+    lappend sinks {*}[lmap item $loads {if {[is_clock_gate [[lindex $item 2] getInst]]} continue; set item}]
+    drive_clusters [clusters $loads $leaf_count $leaf_span] $leaf_cell ${clock}_leaf
+    insert_buffer -net [sta::db_net_to_sta $gated] -buffer_cell $gate_buffer \
+      -location [free_point {*}[lrange [point [$gate findITerm CLK]] 0 1]] -buffer_name ${clock}_gated -net_name ${clock}_gated
   }
-  puts "$clock: $copies copies of clock gates whose registers spread over $gate_copy_span um"
 
   # FREE REGISTERS AND MACROS
   # Leaves in groups behind a pad buffer, which stands in for a gate so that every register sees
@@ -270,15 +238,12 @@ foreach clock $trunk_clocks {
   set gates {}
   set free {}
   set early {}
-  set macros {}
   foreach iterm [clock_loads $net] {
     set inst [$iterm getInst]
     if {[is_clock_gate $inst]} {
       lappend gates [point $iterm]
     } elseif {[dict exists $early_names [$inst getName]]} {
       lappend early [point $iterm]
-    } elseif {$macro_leaf_cell ne "" && [[$inst getMaster] isBlock]} {
-      lappend macros [point $iterm]
     } else {
       lappend free [point $iterm]
     }
@@ -288,15 +253,10 @@ foreach clock $trunk_clocks {
   set groups [drive_clusters [clusters $leaves $group_count $group_span] $group_cell ${clock}_group]
   set pads [drive_clusters [lmap group $groups {list $group}] $pad_buffer ${clock}_pad]
 
-  # An SRAM clock pin loads a leaf like a dozen registers, so each gets a large leaf of its own,
-  # hung at the taps, which balancing then pads
-  lappend pads {*}[drive_clusters [lmap macro $macros {list $macro}] $macro_leaf_cell ${clock}_macro_leaf]
-
   # EARLY REGISTERS
-  # Leaves and a group of their own, which join the tree early_level levels above the taps. The
-  # levels they skip are large buffers on long wires, and balancing at ss puts back small pad
-  # buffers, which are slower against them at ss than at ff, so the registers run early at ff
-  # by more than early_offset gives at ss.
+  # Leaves and a group of their own, which join the tree early_level levels above the taps, so that
+  # balancing can leave them early_offset before the rest at ss. Their offset is made of cells, and
+  # comes out at ff at about a third of that at ss.
   set early_groups {}
   if {[llength $early]} {
     set early_leaves [drive_clusters [clusters $early $leaf_count $leaf_span] $leaf_cell ${clock}_early_leaf]

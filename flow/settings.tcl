@@ -98,11 +98,9 @@ set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step 1300.0                  ;# um of trunk wire that one buffer drives at most
 set trunk_clearance 10.0                ;# um kept from the macros
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set gate_copy_span 400.0                ;# um of registers that one clock gate serves at most
 
 # Levels below the trunk, from the registers up: cell, loads at most, span at most (um)
 set leaf_level {sky130_fd_sc_hd__clkbuf_8 16 100.0}
-set macro_leaf_cell sky130_fd_sc_hd__clkbuf_16   ;# empty: SRAM clock pins share the registers' leaves
 set group_level {sky130_fd_sc_hd__clkbuf_16 8 500.0}
 set tap_level {sky130_fd_sc_hd__clkbuf_16 8 250.0}
 set gate_buffer sky130_fd_sc_hd__clkbuf_16
