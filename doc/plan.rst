@@ -248,16 +248,34 @@ on the placed 30-session design), because it joins sinks two to four at a time o
 
 ``clk_core`` therefore gets a tree of our own (``flow/clock_trunk.tcl``), built before the tree builder runs: two
 ``clkbuf_16`` trunk stages down the spine to the registers' centroid, then branches, taps and leaves with the same
-number of levels to every register, gated or not. Every gate is an ``sdlclkp_4``, and a pad buffer goes ahead of any
-subtree that runs more than 0.25 ns early. The tree builder then builds only the trees of ``clk_emu`` and ``clk_apb``,
-whose gated trees are built first so that it balances their roots against them.
+number of levels to every register, gated or not. Every gate is an ``sdlclkp_4``. The tree builder then builds only
+the trees of ``clk_emu`` and ``clk_apb``, whose gated trees are built first so that it balances their roots against
+them.
 
-On the placed design the mean insertion of ``clk_core`` at ss fell from 6.17 to 4.24 ns, with a spread of 0.28 ns.
-The aim of 2.5 ns is not reached. At ss one ``clkbuf_16`` stage costs 0.27 ns unloaded and 0.5 to 0.7 ns over 0.5 to
-1 mm of wire, so the southern registers need at least three long stages before the tap, the gate, its buffer and the
-leaf, about 3 ns, and balancing lifts the rest to that. Gates whose registers spread over 300 to 700 um (the session
-entries, the lookup, the link data) set the latest arrivals. Placing each gate's registers together, or one copy of a
-gate for each cluster, would shorten the tree.
+- Balancing. The latest register before any pad sets the target. Each round pads every subtree that runs more than
+  0.25 ns early with whole 0.30 ns pad buffers (``clkbuf_4``), rounded down, and the next round measures again,
+  up to four rounds. A pad behind a slow edge takes up to twice its nominal delay, so a target taken afresh after
+  each round, as the first version did, climbed with every round.
+- Wide wires. The trunk and the branches that span 1 mm or more (12 nets at 42%) take a rule of twice the width and
+  spacing on met2 to met4.
+- Port registers clocked early. The port budgets count from the mean arrival, and hold times the reference early
+  and the capture register late with no common path between them, so a register at the mean loses about a tenth of
+  the insertion delay to the derates. The PHY RX input registers (``u_rx_parser.input_*``), which ports alone feed
+  and which drive no output port, get leaves and a group of their own, hung two levels above the taps and balanced
+  to 0.35 ns before the latest register. The offset is made of cells, so at ff it is about a third of that at ss.
+  The handshake registers behind ``emu_rel_ready``, ``emu_st_valid``, ``apb_penable`` and ``phy_tx_ready`` drive
+  output ports and stay at the mean, as do the APB hold registers (``u_apb_regs.held_*``), which are on
+  ``clk_apb`` with 0.43 ns of insertion at ff and meet hold without delay cells by 0.05 ns.
+- Leaves. A leaf driver whose registers pass 185 ps at ss on the placement's estimate goes up one size, so that the
+  routed leaves read about 130 ps at tt and the kit update's 12% of capacitance leaves them under the ECO's 140 ps.
+
+The aim of 2.5 ns mean insertion at ss is not reached. At ss one ``clkbuf_16`` stage costs 0.25 ns unloaded and 0.5
+to 0.8 ns on the wire of a trunk or upper branch, and the trunk and three branch levels take about 3.4 ns before the
+taps. Two further changes were built and measured on the placement of release 1.1 and taken out again (run r26): a
+copy of each clock gate for every 250 or 400 um cluster of its registers, and large leaves of their own for the
+SRAM clock pins. Both added loads at the taps, the copies a fourth branch level, and the mean insertion on the
+placement's estimate rose from 4.29 ns without either to 4.65 ns with both. At 48% the copies added up to 3,400 tracks
+to the first global route.
 
 Scan and test
 -------------
@@ -277,7 +295,9 @@ placement into eight chains.
    * - 7
      - ``clk_apb``
 
-Each chain stays on one clock, so no lockup latch is needed. No chain ends on a synchronizer's first stage. In the
+Each chain stays on one clock, so no lockup latch is needed. The registers clocked early (see Clock trees) run as
+one part of their chain, where the first of them stands, so that only the hop out of that part crosses to a later
+clock, and its hold is in the hold budget of the port registers. No chain ends on a synchronizer's first stage. In the
 ``shift`` mode every clock runs at 20 MHz with ``scan_en`` and ``test_mode`` high. The scan ports stand in the RTL
 with ``scan_out`` tied low until the chains are stitched, and the sign-off configuration lists them as inserted.
 

@@ -7,13 +7,15 @@ set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_* sky13
 
 # UPDATED KIT
 # Liberty copies with the banned cells marked, timed at ss and ff, and at tt for the clock slew
-# limit. The SRAMs keep their typical view.
-define_corners slow fast typical
-read_liberty -corner slow $::env(ECO_SLOW_LIB)
-read_liberty -corner fast $::env(ECO_FAST_LIB)
-read_liberty -corner typical $::env(ECO_TYPICAL_LIB)
-foreach lib $macro_libs {
-  foreach corner {slow fast typical} {
+# limit. The SRAMs keep their typical view. The repair steps leave tt out (ECO_CORNERS), because
+# hold is signed off at ss and ff only, and at tt the derates on the longer clock tree put the
+# port registers furthest from their reference.
+set eco_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast typical}}]
+set corner_libs [dict create slow $::env(ECO_SLOW_LIB) fast $::env(ECO_FAST_LIB) typical $::env(ECO_TYPICAL_LIB)]
+define_corners {*}$eco_corners
+foreach corner $eco_corners {
+  read_liberty -corner $corner [dict get $corner_libs $corner]
+  foreach lib $macro_libs {
     read_liberty -corner $corner $lib
   }
 }
@@ -165,7 +167,7 @@ proc time_mode {mode} {
   set ::clock_tree_built 1
   source $::env(ECO_RC_SETTINGS)
   estimate_parasitics -placement
-  extract_corners $mode {slow fast typical}
+  extract_corners $mode $::eco_corners
   with_output_to_variable text {read_sdc constraints/$mode.sdc}
   # The port delays time the design first, and the timer then tells of loads that the extraction
   # left unjoined to their drivers. Before the ECO's route these are loads on nets that a repair

@@ -148,25 +148,29 @@ endef
 
 # BANNED CELLS REPLACED
 $(ECO_OUT)/7_1_swap.sha: FORCE $(ECO_FROZEN).odb $(ECO_KIT)
-	$(call stamp,$(ECO_FROZEN).odb $(ECO_SCRIPTS) flow/eco_swap.tcl $(ECO_KIT),$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_FROZEN).odb $(ECO_SCRIPTS) flow/eco_swap.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
 
 $(ECO_OUT)/7_1_swap.odb: $(ECO_OUT)/7_1_swap.sha
 	$(call eco_timed,eco-swap,$(ECO_ENV) ECO_INPUT=$(ECO_FROZEN).odb $(ECO_PNR) flow/eco_swap.tcl,$(ECO_OUT)/7_1_swap.log)
 	@cat $(ECO_OUT)/7_1_swap.txt
 
 # FUNCTIONAL MODE, THEN SHIFT MODE
+# Hold is signed off at ss and ff, so the repairs time those two corners only; tt, where the clock
+# tree is longer and its derates put the port registers furthest from their reference, asked
+# 611 hold buffers of the 42% layout where ss and ff had 3 endpoints under 0 (run r27)
+ECO_REPAIR_CORNERS := slow fast
 $(ECO_OUT)/7_2_func.sha: FORCE $(ECO_OUT)/7_1_swap.odb
-	$(call stamp,$(ECO_OUT)/7_1_swap.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
+	$(call stamp,$(ECO_OUT)/7_1_swap.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD) $(ECO_REPAIR_CORNERS))
 
 $(ECO_OUT)/7_2_func.odb: $(ECO_OUT)/7_2_func.sha
-	$(call eco_timed,eco-func,$(ECO_ENV) ECO_MODE=func ECO_INPUT=$(ECO_OUT)/7_1_swap.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_2_func.log)
+	$(call eco_timed,eco-func,$(ECO_ENV) ECO_CORNERS="$(ECO_REPAIR_CORNERS)" ECO_MODE=func ECO_INPUT=$(ECO_OUT)/7_1_swap.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_2_func.log)
 	@cat $(ECO_OUT)/7_2_func.txt
 
 $(ECO_OUT)/7_3_shift.sha: FORCE $(ECO_OUT)/7_2_func.odb
-	$(call stamp,$(ECO_OUT)/7_2_func.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
+	$(call stamp,$(ECO_OUT)/7_2_func.odb $(ECO_SCRIPTS) flow/eco_repair.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD) $(ECO_REPAIR_CORNERS))
 
 $(ECO_OUT)/7_3_shift.odb: $(ECO_OUT)/7_3_shift.sha
-	$(call eco_timed,eco-shift,$(ECO_ENV) ECO_MODE=shift ECO_INPUT=$(ECO_OUT)/7_2_func.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_3_shift.log)
+	$(call eco_timed,eco-shift,$(ECO_ENV) ECO_CORNERS="$(ECO_REPAIR_CORNERS)" ECO_MODE=shift ECO_INPUT=$(ECO_OUT)/7_2_func.odb $(ECO_PNR) flow/eco_repair.tcl,$(ECO_OUT)/7_3_shift.log)
 	@cat $(ECO_OUT)/7_3_shift.txt
 
 # INCREMENTAL ROUTE AND ANTENNAS
