@@ -2,6 +2,10 @@ source flow/settings.tcl
 source flow/common.tcl
 
 set out $::env(ECO_OUT)
+# The ECO repairs hold on the extraction of the routed layout, so only the route of the nets that it
+# changes moves its figures before sign-off
+set eco_hold_margin 0.02
+set eco_hold_rounds 20
 set frozen_cells $out/frozen_cells.tsv
 set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__decap_*}
 

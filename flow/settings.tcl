@@ -123,10 +123,6 @@ set early_level 2                       ;# levels above the taps where they join
 # REPAIR
 set setup_margin 0.2                    ;# for extraction against the estimates
 set hold_margin 0.05
-# The ECO repairs on the extraction of the routed layout, so only the route of the nets it changes
-# moves its figures before sign-off
-set eco_hold_margin 0.02
-set eco_hold_rounds 20
 
 # ROUTING
 set signal_layers met1-met4
