@@ -9,7 +9,8 @@ The findings DR-1 to DR-16 come from that review, R2-1 to R2-5 from a second rev
 R3-7 from a review of the floorplan change that the first routes called for (run r06), held the same way on the
 requirements and the plan alone. F1 to F8 come from a reading of the routed and signed-off design at commit b7d69a5
 against the requirements, and G4 from a reading of release 1.0 at commit a932a19. H1 to H6 come from a review of the plan's data-flow
-floorplan for the 48% outline, held the same way. Every fix
+floorplan for the 48% outline, held the same way. J1 to J5 come from a reading of release 1.1 at commit 64c3108, and K1
+to K5 from a review of the plan's section on the clock tree and the port registers' hold, held the same way. Every fix
 below is in the implementation plan or the interface specification, except where the row says it is open. The status
 is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16 and of the flow runs in runs/.
 
@@ -390,6 +391,88 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - bench at ``SESSIONS`` 8, 16, 30 and 32; the bench has no duplicate agreement across banks, so the lower index
        is not tested there (listed, waits for the next bench release)
      - fixed, one case untested
+   * - J1
+     - The 48% ECO put 586 plain hold buffers before the PHY RX input registers at channel 2's west mouth (-0.129 ns
+       at ff), and its route ended with 1,881 markers. The timing derates on the clock tree that those registers and
+       the port budget's reference do not share put the capture about a tenth of the insertion after the reference.
+     - serious
+     - The PHY RX input registers hang two levels above the taps, balanced to 0.35 ns before the latest register,
+       and the trunk and upper branches take a wide rule. Gate copies were built and taken out, since they lengthened
+       the tree.
+     - hold budget (runs/hold_budget_r20_r18.txt and the release's), clock report, ECO hold buffers (36 at 42%, run
+       r27; 177 at 48% with release 1.1's tree, run r28), 48% detailed routes (runs r26, r28)
+     - fixed at 42%; open at 48%, listed: the tree with early registers does not route at 48%, and release 1.1's
+       tree leaves an ECO whose route fails at the PHY RX mouth
+   * - J2
+     - The 48% frozen route holds with one exact tree only: larger leaves left 27 markers, own leaves for the port
+       registers over 1,300, and it routed with both screens failed.
+     - serious
+     - Markers located for each tree before a cure; acceptance on the detailed routes of both levels at 48%.
+     - runs r26a to r26g: every new tree left 1,163 to 2,443 markers at both ends of channel 3 and of channel 2;
+       release 1.1's tree routes again (r26f)
+     - open, listed; the PHY RX registers were not held in a bounded box
+   * - J3
+     - 586 buffers on 64 endpoints at -0.129 ns with a 0.05 ns margin is about 20 ps a buffer, not the 50 ps quoted.
+     - minor
+     - Find the binding corner and where the delay goes.
+     - hold budget: ss misses by more (-0.233 ns) and ff needs more buffers (0.08 ns each at ff, 0.24 at ss); about
+       280 of the buffers went to scan data pins that had not missed. One call of the repair overshoots (611 buffers
+       for ends within 0.058 ns of its margin at 42%); single passes need 36 (run r27).
+     - fixed: the ECO repairs one pass at a time
+   * - J4
+     - The ECO's limits step buffers nets without looking at slack; two buffers took 0.58 ns from an APB read path.
+     - minor
+     - After each round of slew and load repair, sizing until setup is back at the step's starting figure; the step
+       fails if it is not.
+     - the step's report (``build/eco/7_6_limits.txt``) with the worst paths before and after; a forced case with a
+       20% margin lost 0.77 ns without the sizing and ended 0.06 ns above the start with it
+     - fixed
+   * - J5
+     - The locked bench does not reach the bank 1 ``WinStart`` write-back compare or the bank 1 resume term, and the
+       clock-gate mutant survives unequal.
+     - minor
+     - Cases in the next bench release.
+     - mutant run of that release
+     - open, listed: the bench is locked
+   * - K1
+     - An offset equal to the derate gap at every corner is about 0.45 ns at ss, which leaves 20 to 50 ps of the
+       500 ps window for registers on port paths. All failures of the ECO were put at ff.
+     - serious
+     - The offset is sized at ff from the hold budget, and ss holds the offset plus the group's spread inside the
+       window on both levels.
+     - clock report (0.31 ns before the mean at ss, 0.12 at ff, run r27), sign-off ``port_skew_ns`` of both levels
+     - fixed at 42%
+   * - K2
+     - The registers on the handshake ports drive output ports, so clocking them early doubles the output hold gap
+       and moves repair to the east mouths and the north edge.
+     - serious
+     - Only the PHY RX input registers move. The APB hold registers stay too, since they are on ``clk_apb``, whose
+       0.43 ns of insertion at ff leaves a gap of 0.04 ns, and the ECO covers them with a few buffers.
+     - hold budget: output hold at ff at least +0.248 ns on both levels, launched paths at least +0.12 ns
+     - fixed
+   * - K3
+     - A new tree changes the 48% route more than the port leaves did, wide wires in the spine can only use met4, and
+       such rules on clock nets stopped the tree builder before.
+     - serious
+     - The frozen 48% route of each new tree as the first screen, markers located; the rule applied by our own
+       tree script, where the router takes it.
+     - runs r26a to r26g; the 42% routes with the rule end clean (run r27)
+     - open, listed: the rule's met4 tracks were not added to the cut-line table, since no layout with it routes at
+       48%
+   * - K4
+     - The ECO sizes every leaf over 140 ps at tt under the raised capacitance, and at 48% a resized leaf with no
+       room went 212 um away.
+     - serious
+     - Frozen leaves sized from 185 ps at ss on the placement's estimate, so that the ECO sizes none; the ECO's list
+       of frozen-tree exceptions made again.
+     - ECO leaf count (none at 42%, run r27), clock slew at tt on both levels in sign-off
+     - fixed at 42%
+   * - K5
+     - Chains are stitched by location, so each hop from an early register into an ordinary one loses the offset.
+     - minor
+     - The early registers run as one part of their chain, and the hop at its end is in the hold budget.
+     - chain report (one run per chain), hold budget shift rows, scan shift simulation
+     - fixed
 
 Surviving mutants
 -----------------

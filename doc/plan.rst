@@ -256,8 +256,8 @@ them.
   0.25 ns early with whole 0.30 ns pad buffers (``clkbuf_4``), rounded down, and the next round measures again,
   up to four rounds. A pad behind a slow edge takes up to twice its nominal delay, so a target taken afresh after
   each round, as the first version did, climbed with every round.
-- Wide wires. The trunk and the branches that span 1 mm or more (12 nets at 42%) take a rule of twice the width and
-  spacing on met2 to met4.
+- Wide wires. The trunk and the branches that span 1 mm or more (six nets at 42%) take a rule of twice the width
+  and spacing on met2 to met4.
 - Port registers clocked early. The port budgets count from the mean arrival, and hold times the reference early
   and the capture register late with no common path between them, so a register at the mean loses about a tenth of
   the insertion delay to the derates. The PHY RX input registers (``u_rx_parser.input_*``), which ports alone feed
@@ -265,17 +265,21 @@ them.
   to 0.35 ns before the latest register. The offset is made of cells, so at ff it is about a third of that at ss.
   The handshake registers behind ``emu_rel_ready``, ``emu_st_valid``, ``apb_penable`` and ``phy_tx_ready`` drive
   output ports and stay at the mean, as do the APB hold registers (``u_apb_regs.held_*``), which are on
-  ``clk_apb`` with 0.43 ns of insertion at ff and meet hold without delay cells by 0.05 ns.
+  ``clk_apb``, whose 0.43 ns of insertion at ff leaves a derate gap of 0.04 ns that the ECO covers with a few
+  buffers.
 - Leaves. A leaf driver whose registers pass 185 ps at ss on the placement's estimate goes up one size, so that the
   routed leaves read about 130 ps at tt and the kit update's 12% of capacitance leaves them under the ECO's 140 ps.
 
-The aim of 2.5 ns mean insertion at ss is not reached. At ss one ``clkbuf_16`` stage costs 0.25 ns unloaded and 0.5
-to 0.8 ns on the wire of a trunk or upper branch, and the trunk and three branch levels take about 3.4 ns before the
-taps. Two further changes were built and measured on the placement of release 1.1 and taken out again (run r26): a
-copy of each clock gate for every 250 or 400 um cluster of its registers, and large leaves of their own for the
-SRAM clock pins. Both added loads at the taps, the copies a fourth branch level, and the mean insertion on the
-placement's estimate rose from 4.29 ns without either to 4.65 ns with both. At 48% the copies added up to 3,400 tracks
-to the first global route.
+The aim of 2.5 ns mean insertion at ss is not reached. At ss one ``clkbuf_16`` stage costs 0.25 ns unloaded and 0.6
+to 0.9 ns on the wire of a trunk or upper branch. On the routed 42% layout the trunk and two branch levels take 2.87
+ns, and the latest sink is an SRAM clock pin behind a ``clkbuf_8`` that its two clock pins load to 0.83 ns (run
+r27). Without the wide rule the same tree reads 4.547 ns instead of 4.478 ns at ss on OpenROAD's extraction.
+
+Two further changes were built and measured on the placement of release 1.1 and taken out again (run r27): a copy
+of each clock gate for every 250 or 400 um cluster of its registers, and large leaves of their own for the SRAM
+clock pins. Both added loads at the taps, the copies a fourth branch level, and the mean insertion on the
+placement's estimate rose from 4.29 ns without either to 4.65 ns with both. At 48% the copies added up to 3,400
+tracks to the first global route.
 
 Scan and test
 -------------
@@ -731,11 +735,12 @@ so a rerun starts at the step whose inputs changed.
      - work
    * - swap
      - ``7_1_swap``
-     - fill removed, each banned cell replaced (same pins in place, a mux4 by three mux2)
+     - fill removed, each banned cell replaced (same pins in place, a mux4 by three mux2); clock leaves sized for
+       the clock slew limit at tt
    * - func, shift
      - ``7_2_func``, ``7_3_shift``
      - the mode's own constraints at ss (raised max rules) and ff (raised min rules): slew and load, setup by
-       sizing only, hold by plain buffers with a 0.05 ns margin
+       sizing only, hold by plain buffers to a 0.02 ns margin, one pass of the repair at a time
    * - route
      - ``7_4_route``
      - every net on a new, resized or moved cell routed again; if markers remain, every signal net outside the
@@ -745,8 +750,9 @@ so a rerun starts at the step whose inputs changed.
      - every net with wire within 3, 6 and then 10 um of a marker that the route left is routed again
    * - limits
      - ``7_6_limits``
-     - diodes at SRAM inputs that OpenROAD's antenna check names; then up to three rounds that extract the routed
-       design at ss with the raised rules, repair slew and load, and route the changed nets
+     - diodes at SRAM inputs that OpenROAD's antenna check names; then up to six rounds that extract the routed
+       design at ss with the raised rules, repair slew and load, size cells until setup is back at the step's
+       starting figure, and route the changed nets
    * - final
      - ``7_eco``
      - fill, DEF, netlist, netlist without physical cells, GDS
@@ -758,14 +764,20 @@ so a rerun starts at the step whose inputs changed.
 - The clock network is dont-touch during every repair. It is found by a walk from the clock ports through buffers,
   inverters and clock gates, since gated clock nets keep the signal type that synthesis gave them. In the full route
   the clock nets keep their wires, so insertion and skew stay as frozen.
-- At 12% more wire capacitance some clock leaves pass the 150 ps clock slew limit at tt. Before hold repair, every
+- At 12% more wire capacitance some clock leaves pass the 150 ps clock slew limit at tt. In the swap step, every
   clock driver whose register pins pass 140 ps at tt goes one size up. Those drivers are listed as exceptions of the
-  frozen clock tree in the ECO's sign-off configuration.
+  frozen clock tree in the ECO's sign-off configuration. The frozen leaves are sized so that none passes there
+  (see Clock trees).
+- The repairs time ss and ff only, where hold is signed off. Hold is repaired one pass at a time, each placed
+  before the next is timed. One call of the repair on the 42% layout inserted 611 buffers for ends that missed its
+  0.05 ns margin by at most 0.058 ns, where single passes met a 0.02 ns margin with 36 (run r27). The margin is
+  smaller than the frozen flow's because the ECO repairs on the extraction of the routed layout, and only the route
+  of the nets that it changes moves the figures before sign-off.
 - Macros, pins and the supply grid are never touched. ``scripts/eco_count.py`` compares the frozen and ECO DEFs:
   cells added, removed or resized within 8%, no banned instance, and macros, pins, supply wiring and outline
   unchanged. ``make eco-count-case`` shows it failing a bad ECO.
-- Each timing of the ECO extracts the step's DEF with OpenROAD at ss, ff and tt on the raised rules, as sign-off
-  does, and reads the SPEF before the constraints. ``make eco-timing`` times each mode in its own session on the
+- Each timing of the ECO extracts the step's DEF with OpenROAD on the raised rules, as sign-off does, and reads the
+  SPEF before the constraints. ``make eco-timing`` times each mode in its own session on the
   frozen and the ECO database, and ``make eco-correlation`` holds the ECO's figures within 50 ps of the ECO level's
   sign-off run.
 - Detailed routes end on their iteration count and have no time limit, and OpenROAD runs on one thread, so that the
@@ -1091,3 +1103,19 @@ limit. The kit update's ECO on that layout does not route: its 586 hold buffers 
 the middle channels and channel 3 at the bitmap RAM, the incremental route left 2,551 markers and a full reroute
 1,881. The release therefore stays at 42% with the narrowed RTL, which routes there with room to spare. A fence for the APB registers in the middle,
 blockages at the middle channels' corners and open outer gaps all placed worse (run r17).
+
+Clock and hold at 48%
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's buffers at 48% came from two causes. The PHY RX input registers need about 0.2 ns at ss and 0.15 ns at ff
+without delay cells, because the derates on the clock tree that they and the port budget's reference do not share
+put their capture late. And one call of the ECO's hold repair inserts several times the buffers that the ends need
+(section ECO stage). The tree of section Clock trees clocks those registers early, and the ECO now repairs one pass
+at a time.
+
+At 42% the two together leave the ECO 36 hold buffers and 241 edits, against 695 and 1,131 in release 1.1. At 48%
+neither is enough (run r26, r28). Every tree that clocks the PHY RX registers early, with or without the wide rule,
+gate copies or SRAM leaves, left 1,163 to 1,854 markers on the frozen level's detailed route, at both ends of
+channel 3 beside the bitmap and link RAMs and at the mouths of channel 2. Release 1.1's tree still routes there
+(trial ``t48_release_tree``), and its ECO then needs 177 hold buffers at the PHY RX pin mouth, where the route
+left 2,245 markers. The 48% outline stays listed with these figures.

@@ -51,3 +51,15 @@ r22_t48_port_leaves_slew,0ab24f4 and trial code,detailed route (stopped),,,,,118
 r23_t48_eco_port_leaves,0ab24f4 and trial code,eco repair,0.056,0.000,0.060,,,,
 r24_42_eco_port_leaves,0ab24f4 and trial code,eco repair,0.965,0.000,0.066,,,,
 r25_t48_plain_hold,ed2bf45 and trial code,repair (stopped),0.935,0.000,0.039,,2,,
+r26a_t48_tree_copies,58cc477,detailed route,,,,12049,2443,,
+r26c_t48_tree_copies_400,8e5b42b,detailed route,,,,9478,1163,,
+r26d_t48_tree_plain,9912829 and trial file,detailed route (stopped),,,,10876,1510,,
+r26e_t48_tree,b884f1f,detailed route,,,,10693,1854,,
+r26f_t48_release_tree,7d855c7,final,0.159,0.000,0.051,8171,0,,
+r26g_t48_release_tree_early,7872960,detailed route (stopped),,,,11230,1831,,
+r27a_42_tree_copies_400,8e5b42b,final,0.872,0.000,0.055,,0,,
+r27a_42_eco_one_call,cef5c57,ECO final,0.727,0.000,0.083,,0,,41955
+r27c_42_tree,b884f1f,sign-off timing,1.129,0.000,0.047,2867,0,,41225
+r27c_42_eco,dfffe68,ECO final,0.727,0.000,0.040,,0,,41297
+r27d_42_tree_no_wide_rule,dfffe68 and trial file,final,1.362,0.000,0.069,3047,0,,
+r28_t48_release_tree_eco,9cc720b,ECO route (stopped),,,,,2245,,
