@@ -20,9 +20,7 @@ gds = "$eco.gds"
 start = "$frozen.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["via4", "met5"]
-# The clock leaf drivers that the ECO sizes up for the clock slew limit at the raised capacitance
-except = ["clk_core_leaf8133", "clk_core_leaf8045", "clk_core_leaf7667", "clk_core_leaf6287", "clk_core_leaf6271"]
-reason = "the kit update changes no function: the ECO only replaces banned cells by buffers of the same function and repairs timing by sizing and buffers, while macros, pins and the met5 straps with their vias stay as frozen; the clock tree keeps every cell, place and sink except the listed leaf drivers, which go up one size because their register pins pass 140 ps at tt, within 10 ps of the 150 ps clock slew limit, once met1 to met4 capacitance rises 12%"
+reason = "the kit update changes no function: the ECO only replaces banned cells by buffers of the same function and repairs timing by sizing and buffers, while macros, pins and the met5 straps with their vias stay as frozen; the clock tree keeps every cell, place and sink, since the frozen leaves are sized so that none passes 140 ps at tt once met1 to met4 capacitance rises 12%"
 
 # UPDATED KIT
 # The technology LEF with met1 to met4 capacitance raised 12%, the extraction rules raised alike and
