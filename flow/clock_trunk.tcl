@@ -278,7 +278,7 @@ foreach clock $trunk_clocks {
     }
     incr levels
   }
-  if {$levels <= $early_level} {
+  if {[llength $early_groups] && $levels <= $early_level} {
     error "$clock has $levels levels of taps and branches, none at early_level $early_level"
   }
 
@@ -329,6 +329,9 @@ foreach clock $trunk_clocks {
   set target [latest_arrival $trunk_end]
   set balance_pads 0
   for {set round 1} {$round <= $balance_rounds} {incr round} {
+    if {$balance_retarget} {
+      set target [dict get $latest_below $trunk_end]
+    }
     set added [pad_subtrees $trunk_net $target 0.0 ${clock}_balance]
     incr balance_pads $added
     estimate_parasitics -placement

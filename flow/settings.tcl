@@ -111,6 +111,7 @@ set wide_span 1000.0                    ;# um of branch span from which a branch
 set skew_limit 0.25                     ;# ns at ss that a subtree may run ahead of the latest register
 set pad_delay 0.30                      ;# ns of one pad buffer at ss, driving a single clock input
 set balance_rounds 4
+set balance_retarget 0                  ;# 1: each round pads to the latest register as it then stands
 set clock_leaf_slew 0.185               ;# ns at ss on the placement's estimate, for 130 ps at tt once routed at the raised capacitance
 # Port registers clocked early. The port budgets count from the mean arrival, and hold times the
 # reference early and the register late with no common path between them, so a register at the
