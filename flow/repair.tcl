@@ -110,5 +110,73 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
     -droute_time_limit $route_round_limit
 }
 extract_parasitics -for_timing -ext_model_file $kit_rules
+
+# CLOCK LEAVES ON THE ROUTED DESIGN
+# Sign-off holds register clock pins to 150 ps at tt. The 48% layout of run r17h left two leaves at
+# 151 and 152 ps, which read 245 and 248 ps at ss on the kit's maximum rules, where the next leaf
+# read 244 ps and 149 ps at tt. A leaf driver whose registers pass routed_leaf_slew at ss goes up one
+# size in place, the rest of the design locked, and its nets are routed again.
+set routed_leaf_slew 0.240              ;# ns at ss on the kit's maximum rules
+set larger {clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16}
+set leaf_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} continue
+  with_output_to_variable text {report_slews -corner slow -digits 4 $pin}
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "no slew at the slow corner for [get_full_name $pin]: $text"
+  }
+  if {max($rise, $fall) <= $routed_leaf_slew} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  dict set leaf_drivers [get_full_name [get_cells -of_objects $driver]] [expr {max($rise, $fall)}]
+}
+set resized {}
+dict for {name slew} $leaf_drivers {
+  set inst [$block findInst $name]
+  set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+  if {![dict exists $larger $master]} {
+    error "clock leaf $name ($master) reads [format %.3f $slew] ns at ss and has no larger size"
+  }
+  if {![replace_cell $name sky130_fd_sc_hd__[dict get $larger $master]]} {
+    error "$name could not become [dict get $larger $master]"
+  }
+  lappend resized $inst
+  puts [format "clock leaves: %s %s to %s, %.3f ns at ss" $name $master [dict get $larger $master] $slew]
+}
+if {[llength $resized]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -start_incremental -allow_congestion
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/5_3_repair_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_time_limit $route_round_limit
+  for {set round 1} {$round <= $route_rounds} {incr round} {
+    set left [finish_route]
+    puts "leaf round $round: $left markers left"
+    if {$left == 0} break
+    detailed_route -output_drc $out/5_3_repair_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+      -droute_time_limit $route_round_limit
+  }
+  extract_parasitics -for_timing -ext_model_file $kit_rules
+}
+puts "clock leaves: [llength $resized] drivers over $routed_leaf_slew ns at ss one size up"
 report_check_types -max_slew -max_capacitance -violators
 write_db $out/5_3_repair.odb
