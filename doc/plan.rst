@@ -849,7 +849,8 @@ sign-off command on the ECO with the updated kit. SRAM paths at ss are estimates
   database give the same files (run r15, 25 and 28 minutes on 8 threads).
 - The limits step found 23 pins over their slew or load limit at ss, 4 after its first repair round and none after
   the second. Its buffers take no account of slack: two of them on one APB read path leave the ECO's worst setup at
-  +0.060 ns, against +0.641 ns on that path in run r11.
+  +0.060 ns, against +0.641 ns on that path in run r11. The step now sizes cells after each round until setup is
+  back at its starting figure (section ECO stage).
 - The ECO of a copy of the r07 layout (32 sessions, 40%, run r10) gave +0.562 ns setup at ss and +0.079 ns hold at
   ff in sign-off's timing group.
 

@@ -166,6 +166,11 @@ next is timed, reached 0 ns with 15 buffers and the 0.02 ns margin with 36 in si
      - 241
      - 0.276, 0.040
 
+Of the 36 buffers, 13 stand at the PHY RX pin mouth before 13 of the 63 early registers, 14 at the east mouth of
+channel 2 before the emulator's state link entries and their input buffers, 6 at the north edge before APB hold and
+scan registers, and 3 elsewhere, none in a chain of more than two. None of the paths that the early registers
+launch needs one: after the swap their worst is +0.120 ns at ff, and the one scan hop out of their run +0.198 ns.
+
 The ECO's repairs now time ss and ff only, where hold is signed off, size the clock leaves in the swap step, and
 repair hold one pass at a time to 0.02 ns (``flow/eco_repair.tcl``). The kept tree left no clock leaf for the ECO to
 size at 42%.
