@@ -63,3 +63,5 @@ r27c_42_tree,b884f1f,sign-off timing,1.129,0.000,0.047,2867,0,,41225
 r27c_42_eco,dfffe68,ECO final,0.727,0.000,0.040,,0,,41297
 r27d_42_tree_no_wide_rule,dfffe68 and trial file,final,1.362,0.000,0.069,3047,0,,
 r28_t48_release_tree_eco,9cc720b,ECO route (stopped),,,,,2245,,
+r29_release_1.2,8576ba1,sign-off,1.129,0.000,0.047,,0,,41225
+r29_release_1.2_eco,8576ba1,sign-off,0.731,0.000,0.044,,0,,41297

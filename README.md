@@ -13,57 +13,58 @@ in two columns, the bitmap and link RAMs in the middle row, and the logic in the
 
 ## Status
 
-Release 1.1 (tag 1.1, commit 0ab24f4; runs/release_1.1.rst) is the design routed to GDS at 42% utilization with the
-RTL narrowed for the 48% outline. A clean checkout of it ran `make signoff` in 57.5 minutes (run r20), and both
-levels went through the whole sign-off command. Neither is signed off, because the die is 3.5% over the
-specification's outline.
-That is the only open item of either run: the frozen design ends SIGNOFF OPEN with 28 checks passed, and the kit
-update's ECO ends SIGNOFF OPEN with 29 passed, each with the die area as its one pending goal
-(signoff/pending). Every timing, electrical, clock, DRC, LVS, antenna, equivalence, bench and frozen-layout check
-passes on both, and so do the ten own checks. The hand-off views of both levels come from the same run (doc/integration.rst).
+Release 1.2 (tag 1.2; runs/release_1.2.rst) is the design routed to GDS at 42% utilization with a new `clk_core`
+tree, in which the PHY RX input registers are clocked early, and with an ECO whose hold repair runs one pass at a
+time. A clean checkout of it ran `make signoff` in 54.8 minutes (run r29), and both levels went through the whole
+sign-off command.
+Neither is signed off, because the die is 3.5% over the specification's outline. That is the only open item of
+either run: the frozen design and the kit update's ECO each end SIGNOFF OPEN with the die area as their one pending
+goal (signoff/pending). Every timing, electrical, clock, DRC, LVS, antenna, equivalence, bench and frozen-layout check
+passes on both, and so do the own checks. The hand-off views of both levels come from the same run
+(doc/integration.rst).
 
-At 48% the frozen level now routes with no marker and a die inside the limit (run r17h, trial
-`flow/trials/t48_split_halo.tcl`), and its sign-off run leaves only 29 clock pins 1.7 ps over the tt slew limit. The
-kit update's ECO on that layout does not route (1,881 markers after a full reroute), so the released layout stays at
-42% (runs/r17_outline_48.rst).
+Against release 1.1 the ECO needs 36 hold buffers instead of 695 and 241 edits instead of 1,131, sizes no clock
+leaf, and `clk_core` reaches its registers 0.11 ns sooner at ss (runs/r26_clock_tree_eco_hold.rst). At 48% the
+trees that clock the PHY RX registers early break the frozen level's route, and release 1.1's tree, which routes
+there, leaves the new ECO 177 hold buffers at the PHY RX pin mouth, where its route fails (runs r26 and r28).
 
 | target | specification | frozen design | ECO at the updated kit | run |
 |---|---|---|---|---|
-| setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.325 ns (func), +8.784 ns (shift) | +0.914 ns (func), +8.707 ns (shift) | r20 |
-| hold, ss and ff | met | +0.294 ns at ss, +0.051 ns at ff | +0.366 ns at ss, +0.073 ns at ff | r20 |
-| reply latency | at most 16 cycles | 12 (immediate BAR), 6 for other replies, on the RTL and in the netlist simulation of the sign-off run | as frozen | bench, r20 |
+| setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.129 ns (func), +8.731 ns (shift) | +0.731 ns (func), +8.580 ns (shift) | r29 |
+| hold, ss and ff | met | +0.264 ns at ss, +0.047 ns at ff | +0.271 ns at ss, +0.044 ns at ff | r29 |
+| reply latency | at most 16 cycles | 12 (immediate BAR), 6 for other replies, on the RTL and in the netlist simulation of the sign-off run | as frozen | bench, r29 |
 | RX throughput | at least 2.56 Gb/s | 2.560 Gb/s | as frozen (same function) | bench |
-| port budgets, skew at port registers | within 3% or 500 ps | port skew 0.173 ns, clock skew 0.519 ns | port skew 0.208 ns, clock skew 0.596 ns | r20 |
-| slew, load, fanout, clock slew | Liberty and SDC limits, 150 ps on clock pins at tt | met (clock pins at most 144.6 ps) | met (clock pins at most 136.0 ps) | r20 |
-| static IR drop, fed at the met5 straps' ends | 3% per rail, 6 mW per SRAM | 0.11% on the worst rail (2.00 mV), estimate | 0.11% (2.00 mV), estimate | r20 |
-| DRC, LVS, antennas, router markers | clean | clean | clean | r20 |
-| outline | 3:2 at 48% starting utilization (die at most 3,581,000 um2) | 3:2 at 42%, die 1,571.36 x 2,358.24 um, 3,705,644 um2 (pending); at 48% 1,543.76 x 2,314.72 um, 3,573,389 um2, frozen level only (r17h) | as frozen (pending) | r20 |
-| size | about 36,000 cells | 31,614 synthesized, 41,259 routed without fill or taps | 42,182 routed without fill or taps | r20 |
-| banned cells and edits | none banned, at most 8% edited | 124 delay cells (111 `dlygate4sd*`, 13 `clkdlybuf4s*`; the frozen kit allows them) | no banned cell; 1,131 edits against 3,300 (8% of 41,259) | r20 |
-| layers | signals met1 to met4, power met4 and met5 | as specified | as specified, grid unchanged | r20 |
-| equivalence, crossings, structure, frozen layout | proved, listed, kept | pass | pass | r20 |
-| bench on RTL and netlists, coverage, mutants | all pass, 90% | 12 of 12 runs; lines 98.98%, branches 98.05%; 28 of 30 and 16 of 20 caught | as frozen | r20 |
-| power on the workload | reported | 126.8 mW, of it 101.7 mW SRAMs (estimate) | 128.0 mW (estimate) | r20 |
+| port budgets, skew at port registers | within 3% or 500 ps | port skew 0.374 ns, clock skew 0.645 ns (the PHY RX input registers 0.29 ns early on purpose) | port skew 0.391 ns, clock skew 0.713 ns | r29 |
+| slew, load, fanout, clock slew | Liberty and SDC limits, 150 ps on clock pins at tt | met (clock pins at most 120.2 ps) | met (clock pins at most 124.9 ps) | r29 |
+| static IR drop, fed at the met5 straps' ends | 3% per rail, 6 mW per SRAM | 0.11% on the worst rail (2.00 mV), estimate | 0.11% (2.01 mV), estimate | r29 |
+| DRC, LVS, antennas, router markers | clean | clean | clean | r29 |
+| outline | 3:2 at 48% starting utilization (die at most 3,581,000 um2) | 3:2 at 42%, die 1,571.36 x 2,358.24 um, 3,705,644 um2 (pending); at 48% 1,543.76 x 2,314.72 um, 3,573,389 um2, frozen level only, with release 1.1's tree (r26f) | as frozen (pending) | r29 |
+| size | about 36,000 cells | 31,614 synthesized, 41,225 routed without fill or taps | 41,297 routed without fill or taps | r29 |
+| banned cells and edits | none banned, at most 8% edited | 143 delay cells (the frozen kit allows them) | no banned cell; 241 edits against 3,298 (8% of 41,225), 36 of them hold buffers | r29 |
+| layers | signals met1 to met4, power met4 and met5 | as specified | as specified, grid unchanged | r29 |
+| equivalence, crossings, structure, frozen layout | proved, listed, kept | pass | pass, the clock tree kept without exception | r29 |
+| bench on RTL and netlists, coverage, mutants | all pass, 90% | 12 of 12 runs; lines 98.98%, branches 98.05%; 28 of 30 and 16 of 20 caught | as frozen | r29 |
+| power on the workload | reported | 127.2 mW (estimate) | 128.1 mW (estimate) | r29 |
 
 Slow-corner figures on SRAM paths, and the power and IR drop, are estimates, because the SRAMs have typical-only
-views (timed with a 10% derate). The figures come from run r20, `make signoff` on a clean clone of commit 0ab24f4
-(runs/release_1.1.rst); the in-tree runs of run r17 at commit ecabe26, which wrote the record (runs/signoff.csv), gave
-the same figures. The RTL of release 1.0 and its figures are in runs/release_1.0.rst.
+views (timed with a 10% derate). The figures come from run r29, `make signoff` on a clean clone of commit 8576ba1
+(runs/release_1.2.rst); the in-tree runs of run r27c, which wrote the record (runs/signoff.csv), gave the same
+figures. Releases 1.0 and 1.1 are described in runs/release_1.0.rst and runs/release_1.1.rst.
 
 ## Open
 
-- Outline: 42% utilization, not 48%, listed in signoff/pending with the die area for both levels. Three kinds of
-  floorplan were tried at 48%. The macro rows of the plan and the column floorplan did not route (runs r08, r09 and
+- Outline: 42% utilization, not 48%, listed in signoff/pending with the die area for both levels. Four kinds of
+  attempt were made at 48%. The macro rows of the plan and the column floorplan did not route (runs r08, r09 and
   r12; r12 left 214,562 markers). Logic placed by the data flow with the narrowed RTL routes the frozen level with
-  no marker and a die of 3,573,389 um2 (run r17h), and its sign-off run leaves only 29 clock pins 1.7 ps over the tt
-  slew limit; but the kit update's ECO on it adds 586 hold buffers, nearly all for the PHY RX input registers at
-  their pin mouth, and its route left 2,551 markers, then 1,881 after a full reroute (run r17). Those registers'
-  hold at the ports rests on the timing derates of 1.8 ns of clock tree at ff. Hanging their clock leaves nearer the
-  mean arrival changed nothing or made the frozen route fail at 48%, and a frozen level that repairs hold with plain
-  buffers alone did not route at 48% either (runs r18 to r25, runs/r18_eco_hold_48.rst). The 48% settings are kept
-  as a trial.
-- Clock trees: `clk_core` reaches its registers 4.59 ns after its pin at ss on average with 0.52 ns of skew
-  (sign-off, run r20); the aim of 2.5 ns and 0.3 ns is not reached (doc/plan.rst, Clock trees, and run r17 say why).
+  no marker and a die of 3,573,389 um2 (run r17h), but the kit update's ECO on it added 586 hold buffers and its
+  route left 1,881 markers (runs r17, r18). With the PHY RX input registers clocked early the frozen level's route
+  left 1,163 to 1,854 markers at both ends of channels 2 and 3 in four trees (run r26), and with release 1.1's tree
+  the new ECO still needs 177 hold buffers at the PHY RX pin mouth, where its incremental route left 2,245 markers
+  (run r28). That layout also keeps two clock leaves at 151 and 152 ps at tt. The 48% settings are kept as trials.
+- Clock trees: `clk_core` reaches its registers 4.48 ns after its pin at ss on average (sign-off, run r29); the aim
+  of 2.5 ns is not reached. The trunk and two branch levels take 2.87 ns, and the latest sink is an SRAM clock pin
+  behind a leaf that its pins load to 0.83 ns (doc/plan.rst, Clock trees). Copies of the spread clock gates were
+  built and lengthened the tree, so they are not used.
 - Mutants: on the release 1.0 RTL three survived. Two are proved equal to the RTL at the ports by k-induction
   (mutant 26 in `buffer_release`, mutant 90 in `rx_parser`, `make proofs`, run r14; both proofs pass on the current
   RTL in CI). Mutant 12, the inverted clock pin of the state FIFO's entry-1 clock gate, is not equal: on the final
@@ -73,8 +74,8 @@ the same figures. The RTL of release 1.0 and its figures are in runs/release_1.0
   the resume term of a bank 1 session, drawn in an earlier run), and `bank_block` held at 1 and the `request_lost`
   term of the APB slave are argued equivalent, not proved. The bench is locked, so the cases that would catch them
   wait for the next bench release (doc/design_review.rst, Surviving mutants).
-- The ECO's limits step buffers nets over their slew limit without looking at their slack (in run r15 two such
-  buffers took 0.58 ns from one APB read path); a setup repair after that step is not tried.
+- The ECO's limits step now sizes for setup after each round, but it holds only the functional mode's worst slack,
+  not each endpoint's: on the release 1.1 layout it still took 1.32 ns from `emu_rel_data[8]`, which kept 4.83 ns.
 - The protocol model found two limits that the specification did not state (window updates under 2,048 SNs past
   `WinStart`, the pointer and every listed MPDU under 4,096 past the list's oldest unreleased SN); the interface
   specification now states both, and the bench has no case beyond them. In two sessions it now checks give-ups,
@@ -116,7 +117,10 @@ command `signoff`, which is the project's sign-off. Only its verdict SIGNOFF PAS
 - `make signoff` rebuilds everything from the RTL to GDS, runs the whole sign-off command, then the kit update's ECO
   on the final database and the sign-off command on the ECO level, and then the own checks (layout targets, scan shift,
   four-state reset, ECO trial extraction and edit count, IR feed points, correlation of the flow's timing with
-  sign-off). On 8 threads the whole target took 57.5 minutes for release 1.1 (run r20).
+  sign-off). On 8 threads the whole target took 54.8 minutes for release 1.2 (run r29).
+- `make hold-budget` times the port registers of a routed level by mode and corner: the reference's and the capture
+  clock's arrivals, the input path and the slack with and without delay cells, output hold, and the paths and scan
+  hops out of the PHY RX and APB hold registers (runs/hold_budget_r27.txt).
 - `make handoff` builds the hand-off views of the frozen design (`HANDOFF_LEVEL=eco` for the ECO's): GDS, abstract
   LEF, Liberty of the `func` and `shift` modes at ss, tt and ff, netlists, SPEF per corner, SDC per mode, the pin
   order table and the reply latency measured on the final netlist, and holds the models against the flat timing
