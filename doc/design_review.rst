@@ -399,8 +399,8 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - The PHY RX input registers hang two levels above the taps, balanced to 0.35 ns before the latest register,
        and the trunk and upper branches take a wide rule. Gate copies were built and taken out, since they lengthened
        the tree.
-     - hold budget (runs/hold_budget_r20_r18.txt and the release's), clock report, ECO hold buffers (36 at 42%, run
-       r27; 177 at 48% with release 1.1's tree, run r28), 48% detailed routes (runs r26, r28)
+     - hold budgets (runs/hold_budget_r20_r18.txt, runs/hold_budget_r27.txt), clock report, ECO hold buffers (36 at
+       42%, runs r27 and r29; 177 at 48% with release 1.1's tree, run r28), 48% detailed routes (runs r26, r28)
      - fixed at 42%; open at 48%, listed: the tree with early registers does not route at 48%, and release 1.1's
        tree leaves an ECO whose route fails at the PHY RX mouth
    * - J2
@@ -440,7 +440,8 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - serious
      - The offset is sized at ff from the hold budget, and ss holds the offset plus the group's spread inside the
        window on both levels.
-     - clock report (0.31 ns before the mean at ss, 0.12 at ff, run r27), sign-off ``port_skew_ns`` of both levels
+     - clock report (0.31 ns before the mean at ss, 0.12 at ff, run r27), sign-off ``port_skew_ns`` of 0.374 and
+       0.391 ns on the two levels (run r29)
      - fixed at 42%
    * - K2
      - The registers on the handshake ports drive output ports, so clocking them early doubles the output hold gap
@@ -465,7 +466,8 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - serious
      - Frozen leaves sized from 185 ps at ss on the placement's estimate, so that the ECO sizes none; the ECO's list
        of frozen-tree exceptions made again.
-     - ECO leaf count (none at 42%, run r27), clock slew at tt on both levels in sign-off
+     - ECO leaf count (none at 42%, runs r27 and r29), clock slew at tt in sign-off at most 120.2 and 124.9 ps on the
+       two levels (run r29)
      - fixed at 42%
    * - K5
      - Chains are stitched by location, so each hop from an early register into an ordinary one loses the offset.
