@@ -5,7 +5,7 @@ Animas-ACK integration notes
 edge and the emulator links on its east edge, answers received frames with an ACK or a block ack within 16 core
 cycles, and buffers accepted MPDUs for the emulator. Its ports, frames, registers and reset behaviour are given in the
 interface specification. These notes give what the chip needs to place, connect and time it. The outline comes from
-the block's LEF: 1,571.36 by 2,358.24 um in release 1.1.
+the block's LEF: 1,571.36 by 2,358.24 um in release 1.2.
 
 Clocks
 ------
@@ -282,8 +282,8 @@ Checks
   last register and at every other output, are then timed through the models in the wrapper with the same delay of
   zero at the ports. Every figure must be on the same clock and within 20 ps of the flat one. An input that no logic
   reads must have no arc. The output arcs are tables over the load, and the model interpolates between their points
-  at 15 fF. We allow 20 ps, well inside the 50 ps of hold uncertainty, and the largest difference in run r20 is
-  12 ps. A path in one and not the other fails, as does a file that can't be read. ``make handoff-compare-case``
+  at 15 fF. We allow 20 ps, well inside the 50 ps of hold uncertainty, and the largest difference in run r29 is
+  13 ps. A path in one and not the other fails, as does a file that can't be read. ``make handoff-compare-case``
   runs the comparison on ``tests/cases/model_figures_flat.txt`` and ``tests/cases/bad_model_figures.txt``, which
   hold one fault of each kind, and expects all of them.
 - Each SPEF is read on the physical netlist. It must name no net or pin that the netlist lacks, and every driver with
@@ -298,44 +298,43 @@ Checks
 Views of both levels
 ~~~~~~~~~~~~~~~~~~~~
 
-The views of release 1.1 were made from the layouts of run r20, a clean checkout of commit 0ab24f4 (the tag 1.1)
+The views of release 1.2 were made from the layouts of run r29, a clean checkout of commit 8576ba1 (the tag 1.2)
 built by ``make signoff`` and then ``make handoff`` for each level on eight threads: the frozen final database, and
-the ECO database made from it under the updated kit. Each corner took about 24 s to extract and 2 to 3 s to model,
-each shift model and each flat timing session 1 to 3 s, and the twelve testbench runs 26 s together. The views of
-release 1.0 (runs r11 and r13, die 1,566.30 x 2,350.08 um) are replaced by these.
+the ECO database made from it under the updated kit. The outline, pins and pin order are those of release 1.1, so
+the chip's floorplan need not change; the views of release 1.1 (run r20) are replaced by these.
 
-.. list-table:: Views of run r20, size in MB
+.. list-table:: Views of run r29, size in MB
    :header-rows: 1
 
    * - file
      - frozen
      - ECO
    * - ``ack_proxy.gds``
+     - 103.3
      - 103.4
-     - 106.2
    * - ``ack_proxy.lef``
      - 0.14
      - 0.14
    * - ``ack_proxy.v``, ``ack_proxy_physical.v``
+     - 7.4, 17.6
      - 7.4, 17.7
-     - 7.4, 17.8
    * - ``ack_proxy_func.sdc``, ``ack_proxy_shift.sdc``
-     - 0.29 each
-     - 0.29 each
+     - 0.30 each
+     - 0.30 each
    * - ``ack_proxy_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
      - 0.70, 0.81, 0.82
-     - 0.69, 0.80, 0.82
+     - 0.70, 0.81, 0.82
    * - ``ack_proxy_shift_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
      - 0.71, 0.82, 0.83
-     - 0.70, 0.81, 0.83
+     - 0.71, 0.82, 0.83
    * - ``ack_proxy_ss_100C_1v60.spef``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 79.0, 77.7, 76.7
-     - 80.6, 79.2, 78.2
+     - 79.2, 77.8, 76.8
+     - 79.4, 78.0, 77.0
    * - ``ack_proxy_pins.txt``
      - 0.02
      - 0.02
 
-.. list-table:: Checks of the views of run r20
+.. list-table:: Checks of the views of run r29
    :header-rows: 1
 
    * - view
@@ -353,23 +352,22 @@ release 1.0 (runs r11 and r13, die 1,566.30 x 2,350.08 um) are replaced by these
        tree delay for each clock
      - the same arcs
    * - latest output at ss, tt and ff with 15 fF and the 5% derate (ns)
-     - ``clk_core`` 8.835, 4.717, 2.995 (``func``) and 8.998, 4.766, 2.995 (``shift``); ``clk_emu`` 7.554, 4.028,
-       2.573 in ``shift`` (``scan_out[6]``)
-     - ``clk_core`` 9.391, 5.005, 3.164 (``func``) and 9.590, 5.072, 3.171 (``shift``); ``clk_emu`` 8.278, 4.390,
-       2.759
+     - ``clk_core`` 9.046, 4.798, 3.060 (``func``) and 9.046, 4.842, 3.067 (``shift``); ``clk_emu`` 8.001, 4.312,
+       2.800 in ``shift``
+     - ``clk_core`` 9.564, 5.063, 3.220 (``func``) and 9.564, 5.105, 3.236 (``shift``); ``clk_emu`` 9.009, 4.758,
+       3.037 in ``shift``
    * - SPEF, each corner
-     - 41,423 drivers with loads, all annotated; 539 drivers without a load (unused SRAM read ports, tie cells,
+     - 41,422 drivers with loads, all annotated; 513 drivers without a load (unused SRAM read ports, tie cells,
        antenna loads), unannotated
-     - 42,242 drivers with loads, all annotated; 550 without a load
+     - 41,489 drivers with loads, all annotated; 515 without a load
    * - pin order
      - 105 pins on the north edge (met2), 70 on the east and 134 on the west (met3), none on the south
      - identical file
    * - reply latency on ``ack_proxy.v``
-     - 12 of 12 runs pass, worst 12 cycles (``+test=latency`` and ``+test=random``, immediate BAR), 6 in the other
-       runs, against the limit of 16
+     - 12 of 12 runs pass, worst 12 cycles (``+test=latency``, immediate BAR), against the limit of 16
      - the same
 
-.. list-table:: Timing in the model sessions, run r20 (estimates: the SRAMs have typical views only)
+.. list-table:: Timing in the model sessions, run r29 (estimates: the SRAMs have typical views only)
    :header-rows: 1
 
    * - corner
@@ -378,70 +376,50 @@ release 1.0 (runs r11 and r13, die 1,566.30 x 2,350.08 um) are replaced by these
      - ECO setup WNS (ns)
      - ECO hold WNS (ns)
    * - ``ss_100C_1v60``
-     - +1.306
-     - +0.256
-     - +0.897
-     - +0.330
+     - +1.114
+     - +0.220
+     - +0.716
+     - +0.084
    * - ``tt_025C_1v80``
-     - +3.260
-     - +0.101
-     - +3.067
-     - +0.135
+     - +3.161
+     - +0.090
+     - +2.931
+     - -0.016
    * - ``ff_n40C_1v95``
-     - +4.153
-     - +0.033
-     - +4.039
-     - +0.061
+     - +4.042
+     - +0.034
+     - +3.901
+     - -0.026
 
 The slacks are read on the hand-off's SPEF, from OpenROAD's extraction as in sign-off, with the functional
-constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.051 ns frozen and +0.073 ns ECO
-at ff), whose constraints keep the drivers. The sign-off figures are given in Animas-ACK acknowledgment proxy,
-section Status. The shift model sessions read setup WNS of +8.784, +10.695 and +11.555 ns at ss, tt and ff on the
-frozen level and +8.707, +10.670 and +11.502 ns on the ECO, and the same hold WNS as the functional ones.
+constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.047 ns frozen and +0.044 ns ECO
+at ff), whose constraints keep the specified ``sky130_fd_sc_hd__buf_2`` at every data input. On the ECO level the
+sessions read hold at -0.026 ns at ff and -0.016 ns at tt (totals -0.388 and -0.123 ns): the ECO repairs hold to
+0.02 ns with the specified drivers, and the sharper edge of an ideal driver takes more than that from its input
+paths. The chip must therefore drive the block's inputs with an edge no faster than that buffer's, or keep 0.03 ns
+of input hold on its side, when it integrates the ECO level. The shift model sessions read setup WNS of +8.731,
++10.715 and +11.519 ns at ss, tt and ff on the frozen level and +8.580, +10.650 and +11.463 ns on the ECO, and the
+same hold WNS as the functional ones.
 
-The comparison of the models with the flat timing passed on both levels at every corner. The figures count from a
-delay of zero at the port against the clock at the block's clock pin, so they are figures for the comparison and not
-the block's budgets; hold from ``scan_in[0]`` reads -3.86 ns at ss on the frozen level because the clock tree is not
-in that delay, while ``ack_proxy_shift.sdc`` counts the budgets from the mean clock arrival.
-
-.. list-table:: Largest difference, model less flat, over the three corners and both modes, run r20 (ns)
-   :header-rows: 1
-
-   * - figures
-     - frozen
-     - ECO
-   * - setup and hold slack of the 8 scan inputs
-     - 0.0001 either way
-     - 0.0001 either way
-   * - setup and hold slack of the 132 other inputs that logic reads
-     - 0.0001 either way
-     - 0.0001 either way
-   * - arrival at the 8 scan outputs, ``shift``
-     - +0.0090 (``scan_out[2]``, latest, ss)
-     - +0.0090 (``scan_out[2]``, latest, ss)
-   * - arrival at the 136 other outputs
-     - +0.0106 (``emu_rel_data[0]``, latest, ss)
-     - +0.0122 (``emu_rel_valid``, latest, ss)
-   * - figures compared, three corners
-     - 1,656 ``func``, 1,704 ``shift``
-     - the same
+The comparison of the models with the flat timing passed on both levels at every corner, every figure within 0.02
+ns. The figures count from a delay of zero at the port against the clock at the block's clock pin, so they are
+figures for the comparison and not the block's budgets. The largest difference, model less flat, is +0.0121 ns on
+the frozen level and +0.0128 ns on the ECO, both at the latest arrival of ``phy_tx_data[21]`` at ss; the slacks of
+the inputs and scan inputs agree within 0.0001 ns.
 
 Changes from the frozen level to the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Outline, pins, pin order, macros and the met4 and met5 supply grid are the same, so the abstract's pins and
   obstructions match and the chip's floorplan need not change.
-- The ECO's parasitics and models come from the updated kit, with met1 to met4 capacitance 12% higher. The ECO
-  stage's own timing of the frozen layout under the updated kit reads +0.965 ns of setup at ss, against +1.325 ns in
-  sign-off at the kit's capacitance (run r20).
-- No delay cell, ``clkbuf_1`` or ``mux4`` remains. The 124 delay cells of the frozen level (111 ``dlygate4sd*`` and
-  13 ``clkdlybuf4s*``) became ``buf_1``, and hold was repaired with plain buffers: the ECO added 923 cells (748
-  ``buf_1``, 82 larger buffers, 93 antenna diodes) and resized 208, 1,131 edits of the 3,300 allowed. Five clock leaf
-  drivers went from ``clkbuf_8`` to ``clkbuf_16`` to hold the clock slew limit at tt, which moves the clock arrival
-  at the registers. ``clk_core`` reaches its registers 0.32 ns later at ss (4.905 against 4.586 ns), and the latest
-  outputs move by up to 0.72 ns at ss.
-- Every signal net was routed again (after the incremental route left 25 markers), so the SPEF of the two levels
-  differs everywhere but on the clock network.
+- The ECO's parasitics and models come from the updated kit, with met1 to met4 capacitance 12% higher.
+- No delay cell, ``clkbuf_1`` or ``mux4`` remains. The 143 delay cells of the frozen level became ``buf_1``, and hold
+  was repaired with 36 plain buffers: the ECO added 72 cells (51 ``buf_1``, 18 larger buffers, 3 antenna diodes) and
+  resized 169, 241 edits of the 3,298 allowed. No clock leaf was resized, so the clock tree is the frozen one, and
+  ``clk_core`` reaches its registers 0.24 ns later at ss (4.715 against 4.479 ns) through the raised wire
+  capacitance alone. The latest outputs move by 0.52 ns on ``clk_core`` at ss, and by 1.01 ns at ``scan_out[6]`` on
+  ``clk_emu`` in ``shift``.
+- The incremental route of the 409 changed nets left no marker, so every other net keeps its frozen wiring.
 - The logical netlist differs only by buffers and cell sizes. The ECO's sign-off run proves it equivalent to the
   synthesized netlist and checks it against the RTL.
 

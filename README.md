@@ -82,6 +82,9 @@ figures. Releases 1.0 and 1.1 are described in runs/release_1.0.rst and runs/rel
   window updates, pauses and emulator resets in four runs on smaller page pools, each within five minutes; give-ups
   together with window updates or pauses, and lost replies with both, are still left out (doc/protocol_models.rst).
   The scoreboard's cycle model runs with the third lookup stage and shows that it needs no bypass.
+- The ECO repairs hold to 0.02 ns with the specified `buf_2` driving every data input. Timed with ideal drivers, as
+  the hand-off models' sessions are, the ECO level misses hold by 0.026 ns at ff (doc/integration.rst, Views of both
+  levels), so the chip must not drive the block's inputs with a faster edge than that buffer's.
 - The timing models' clock-to-output arcs carry no derate, so the chip must derate the block's delay arcs by 5%
   as its own cells (doc/integration.rst, How the models are made); their check arcs already hold it.
 - The locked limits give a planned size of 72,000 cells, twice the 36,000 of the specification; that bar is looser
