@@ -12,6 +12,9 @@ PNR ?= laypnr
 PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
 # $(call PNR_THREADS_RUN,N) runs the router on N threads, for stages that share the machine
 PNR_THREADS_RUN = $(PNR) -no_splash -threads $(1) -exit
+# Procs around the router's own commands, for the layout scripts
+ROUTER_HOOKS := tools/router.tcl
+export ROUTER_HOOKS
 
 # SIMULATOR
 SIM ?= poppy
