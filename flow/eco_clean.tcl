@@ -1,4 +1,5 @@
 source flow/eco.tcl
+source $::env(ROUTER_HOOKS)
 
 # MARKERS LEFT BY THE ROUTE
 # The markers that the route's rounds leave sit where rerouted nets crowd past the corner of the
@@ -52,7 +53,7 @@ foreach round {1 2 3} reach {3 6 10} {
   global_route -end_incremental
   puts "eco clean round $round: [dict size $freed] nets within $reach um routed again"
   route_eco $out/7_5_clean_drc.rpt
-  puts "eco clean round $round: [finish_route] markers left"
+  puts "eco clean round $round: [mend_markers] markers left"
 }
 
 # The nets routed again are checked against the antenna rules once more

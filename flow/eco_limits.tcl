@@ -1,4 +1,5 @@
 source flow/eco.tcl
+source $::env(ROUTER_HOOKS)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -6,7 +7,7 @@ proc route_changed {report} {
   global route_rounds
   route_eco $report
   for {set round 1} {$round <= $route_rounds} {incr round} {
-    set left [finish_route]
+    set left [mend_markers]
     puts "eco limits: $left markers left"
     if {$left == 0 || $round == $route_rounds} break
     route_eco $report

@@ -1,4 +1,5 @@
 source flow/eco.tcl
+source $::env(ROUTER_HOOKS)
 
 # INCREMENTAL ROUTE
 # Every net on a new, resized or moved cell loses its wires and is routed again; the rest stay.
@@ -22,7 +23,7 @@ foreach net [dict values $touched] {
 global_route -end_incremental
 puts "eco route: [dict size $touched] nets routed again"
 route_eco $out/7_4_route_drc.rpt
-set left [finish_route]
+set left [mend_markers]
 puts "eco route: $left markers left after the incremental route"
 
 # FULL ROUTE
@@ -52,7 +53,7 @@ if {$left > 0} {
   puts "eco route: $freed signal nets routed again in full"
   route_eco $out/7_4_route_drc.rpt
   for {set round 1} {$round <= $route_rounds} {incr round} {
-    set left [finish_route]
+    set left [mend_markers]
     puts "eco route round $round: $left markers left"
     if {$left == 0 || $round == $route_rounds} break
     route_eco $out/7_4_route_drc.rpt

@@ -131,7 +131,7 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.sha
 cts: $(FLOW_OUT)/5_cts.odb
 
 # ROUTING
-ROUTE_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl $(ROUTER_HOOKS) flow/route.tcl
 
 $(FLOW_OUT)/5_route.sha: FORCE $(FLOW_OUT)/5_cts.odb
 	$(call stamp,$(FLOW_OUT)/5_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS),$(PNR) $(THREADS))
@@ -142,7 +142,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_route.sha
 route: $(FLOW_OUT)/5_2_route.odb
 
 # REPAIR OF SLEW AND LOAD ON THE ROUTED DESIGN
-REPAIR_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl flow/repair.tcl
+REPAIR_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl $(ROUTER_HOOKS) flow/repair.tcl
 
 # The router's antenna check is laxer than sign-off's on SRAM inputs, so OpenROAD checks the routed
 # design with sign-off's reading and the repair stage gets the nets by name

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source $::env(ROUTER_HOOKS)
 
 read_corner_views
 read_db $::env(FLOW_OUT)/5_2_route.odb
@@ -97,13 +98,11 @@ puts "npc spacing: [dict size $touched] nets of the swapped cells routed again"
 # and route stages repair it, and the timing report by mode reads it on sign-off's extraction.
 set kit_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set limit_margin 30                     ;# percent below the slew and load limits
-repair_routed_timing -skip_hold -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
-  -extract_args [list -ext_model_file $kit_rules] \
-  -route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_round_limit]
+repair_routed_limits $limit_margin $kit_rules $route_round_limit {-bottom_routing_layer met1 -top_routing_layer met4}
 
 # The repair's own routes may leave markers, which the same rounds as in routing mend
 for {set round 1} {$round <= $route_rounds} {incr round} {
-  set left [finish_route]
+  set left [mend_markers]
   puts "repair round $round: $left markers left"
   if {$left == 0} break
   detailed_route -output_drc $out/5_3_repair_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \

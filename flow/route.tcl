@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source $::env(ROUTER_HOOKS)
 
 read_corner_views
 read_db $::env(FLOW_OUT)/5_cts.odb
@@ -40,10 +41,10 @@ write_db $out/5_1_grt.odb
 detailed_route -output_drc $out/5_2_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -droute_time_limit $route_time_limit
 
-# The router leaves markers where wires crowd at the macro corners. finish_route mends most of
+# The router leaves markers where wires crowd at the macro corners. Its mending pass clears most of
 # them, and a further detailed route goes on from what is left.
 for {set round 1} {$round <= $route_rounds} {incr round} {
-  set left [finish_route]
+  set left [mend_markers]
   puts "route round $round: $left markers left"
   if {$left == 0} break
   detailed_route -output_drc $out/5_2_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \

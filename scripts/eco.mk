@@ -175,7 +175,7 @@ $(ECO_OUT)/7_3_shift.odb: $(ECO_OUT)/7_3_shift.sha
 
 # INCREMENTAL ROUTE AND ANTENNAS
 $(ECO_OUT)/7_4_route.sha: FORCE $(ECO_OUT)/7_3_shift.odb
-	$(call stamp,$(ECO_OUT)/7_3_shift.odb $(ECO_SCRIPTS) flow/eco_route.tcl,$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_3_shift.odb $(ECO_SCRIPTS) $(ROUTER_HOOKS) flow/eco_route.tcl,$(PNR) $(ECO_THREADS))
 
 $(ECO_OUT)/7_4_route.odb: $(ECO_OUT)/7_4_route.sha
 	$(call eco_timed,eco-route,$(ECO_ENV) ECO_INPUT=$(ECO_OUT)/7_3_shift.odb $(ECO_PNR) flow/eco_route.tcl,$(ECO_OUT)/7_4_route.log)
@@ -183,7 +183,7 @@ $(ECO_OUT)/7_4_route.odb: $(ECO_OUT)/7_4_route.sha
 
 # MARKERS LEFT BY THE ROUTE
 $(ECO_OUT)/7_5_clean.sha: FORCE $(ECO_OUT)/7_4_route.odb
-	$(call stamp,$(ECO_OUT)/7_4_route.odb $(ECO_SCRIPTS) flow/eco_clean.tcl,$(PNR) $(ECO_THREADS))
+	$(call stamp,$(ECO_OUT)/7_4_route.odb $(ECO_SCRIPTS) $(ROUTER_HOOKS) flow/eco_clean.tcl,$(PNR) $(ECO_THREADS))
 
 $(ECO_OUT)/7_5_clean.odb: $(ECO_OUT)/7_5_clean.sha
 	$(call eco_timed,eco-clean,$(ECO_ENV) ECO_INPUT=$(ECO_OUT)/7_4_route.odb $(ECO_PNR) flow/eco_clean.tcl,$(ECO_OUT)/7_5_clean.log)
@@ -205,7 +205,7 @@ $(ECO_ANTENNA_NETS): $(ECO_OUT)/antenna/7_5_clean.sha
 # SLEW, LOAD AND ANTENNA DIODES ON THE ROUTED ECO
 # Each round reads the layout at ss through OpenROAD's extraction, as every timing of the ECO does
 $(ECO_OUT)/7_6_limits.sha: FORCE $(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS)
-	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) flow/eco_limits.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
+	$(call stamp,$(ECO_OUT)/7_5_clean.odb $(ECO_ANTENNA_NETS) $(ECO_SCRIPTS) $(ROUTER_HOOKS) flow/eco_limits.tcl $(ECO_TIMING) $(ECO_KIT) $(ECO_SDC),$(PNR) $(ECO_THREADS) $(ECO_OPENROAD))
 
 $(ECO_OUT)/7_6_limits.odb: $(ECO_OUT)/7_6_limits.sha
 	$(call eco_timed,eco-limits,$(ECO_ENV) ECO_ANTENNA_NETS=$(ECO_ANTENNA_NETS) ECO_INPUT=$(ECO_OUT)/7_5_clean.odb $(ECO_PNR) flow/eco_limits.tcl,$(ECO_OUT)/7_6_limits.log)
