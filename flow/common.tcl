@@ -140,6 +140,81 @@ proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# HOLD ROOM
+# Registers that the ECO must buffer for hold keep free sites on their input side (hold_room),
+# since the ECO legalizes each new cell with every other cell locked and a full row sends it far
+# away. The first register of each scan chain keeps chain_head_room sites.
+proc hold_room_registers {} {
+  global hold_room chain_head_room
+  set block [ord::get_db_block]
+  set rooms [dict create]
+  foreach inst [$block getInsts] {
+    foreach {pattern sites} $hold_room {
+      if {[string match $pattern [$inst getName]]} {
+        dict set rooms $inst $sites
+        break
+      }
+    }
+  }
+  if {!$chain_head_room} {
+    return $rooms
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          dict set rooms $inst $chain_head_room
+        } elseif {[regexp {__buf_} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return $rooms
+}
+
+# The kept sites become placement blockages, so that later legalizing leaves them free. Only the
+# ECO's hold repair removes them, for the registers that it buffers.
+proc reserve_hold_room {rooms} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set short 0
+  set sites_kept 0
+  dict for {inst sites} $rooms {
+    set box [$inst getBBox]
+    set right [$box xMin]
+    set left [expr {$right - $sites * $site_width}]
+    foreach span [dict get $occupied [$box yMin]] {
+      lassign $span x0 x1
+      if {$x1 <= $right && $x1 > $left} {
+        set left $x1
+      }
+    }
+    set kept [expr {($right - $left) / $site_width}]
+    incr sites_kept $kept
+    if {$kept < $sites} {
+      incr short
+      puts "hold room: [plain_name $inst] keeps $kept of $sites sites"
+    }
+    if {$kept > 0} {
+      odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]
+    }
+  }
+  puts "hold room: $sites_kept sites beside [dict size $rooms] registers, $short short of their room"
+}
+
 # HOLD REPAIR
 # The port buffers keep their cells, because hold repair would otherwise make one of them a delay
 # cell that drives the whole wire from the port to its registers. The delay goes near the load.

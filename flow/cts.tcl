@@ -61,8 +61,17 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+
+# HOLD ROOM
+# Kept once the tree is built and repaired, so that the tree grows from the placement as it would
+# without the room
+set rooms [hold_room_registers]
+dict for {inst sites} $rooms {
+  set_placement_padding -instances [get_cells [plain_name $inst]] -left $sites
+}
 detailed_placement
 check_placement -verbose
+reserve_hold_room $rooms
 global_connect
 
 # REPORTS

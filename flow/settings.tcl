@@ -121,6 +121,11 @@ set early_registers {u_rx_parser.input_*}
 set early_offset 0.35                   ;# ns at ss before the latest register, for balancing
 set early_level 2                       ;# levels above the taps where they join the tree
 
+# HOLD ROOM
+# Free sites kept on the input side of registers that the ECO buffers for hold: pattern, sites
+set hold_room {}
+set chain_head_room 0                   ;# sites for the first register of each scan chain
+
 # REPAIR
 set setup_margin 0.2                    ;# for extraction against the estimates
 set hold_margin 0.05
