@@ -242,3 +242,182 @@ proc protect_clock_network {protect} {
   }
   return [llength $nets]
 }
+
+# HOLD ROOM
+# The frozen placement keeps free sites as placement blockages on the input side of the registers
+# that the ECO buffers for hold. Each hold buffer is put beside the frozen pin that it leads to, and
+# that register's blockage is removed first, so that legalizing gives it those sites. The pin is
+# found through the chain of buffers that ends on it. Buffers of registers without room stay
+# where the repair put them.
+proc served_pin {inst} {
+  for {set hop 0} {$hop < 16} {incr hop} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return [lindex $loads 0]
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {![regexp {__buf_} [[$inst getMaster] getName]]} {
+      return $load
+    }
+  }
+  return ""
+}
+
+# A register's room is the nearest hard blockage in its row, up to 8 um away: repairs after the
+# tree stage may resize a register or shift it by a few sites. A neighbouring register with a room
+# of its own is at least a register's width away.
+proc room_beside {inst} {
+  set box [$inst getBBox]
+  set best ""
+  set reach [dbu 8.0]
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} continue
+    set room [$blockage getBBox]
+    if {[$room yMin] != [$box yMin]} continue
+    set gap [expr {max([$room xMin] - [$box xMax], [$box xMin] - [$room xMax], 0)}]
+    if {$gap <= $reach} {
+      set best $blockage
+      set reach $gap
+    }
+  }
+  return $best
+}
+
+proc rooms_kept {} {
+  set count 0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set released_rooms [dict create]
+proc release_room {register} {
+  if {[$register findITerm CLK] eq "NULL"} {
+    return 0
+  }
+  set room [room_beside $register]
+  if {$room eq ""} {
+    return 0
+  }
+  odb::dbBlockage_destroy $room
+  dict set ::released_rooms [$register getName] 1
+  return 1
+}
+
+# Rooms of the registers whose hold misses the margin at ss or ff, before the repair looks for sites
+proc release_missing_rooms {margin} {
+  set released 0
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+      set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+      set register [[ord::get_db_block] findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+      if {$register ne "NULL"} {
+        incr released [release_room $register]
+      }
+    }
+  }
+  return $released
+}
+
+proc place_in_room {cells} {
+  set released 0
+  foreach inst $cells {
+    set pin [served_pin $inst]
+    if {$pin eq ""} continue
+    set register [$pin getInst]
+    incr released [release_room $register]
+    if {![dict exists $::released_rooms [$register getName]]} continue
+    set box [$register getBBox]
+    $inst setOrient [$register getOrient]
+    $inst setLocation [expr {[$box xMin] - [[$inst getMaster] getWidth]}] [$box yMin]
+  }
+  return $released
+}
+
+# NEW CELLS AND THEIR DISTANCE
+# Every cell that the ECO added, with the distance from its centre to the nearest pin that its
+# output drives. For a hold buffer that is the pin that it delays, and the aim is about 10 um.
+# Port buffers keep their frozen cells but for banned ones.
+proc new_cell_report {path} {
+  set frozen [read_frozen]
+  set lines {}
+  set kinds [dict create]
+  set hold {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $frozen [$inst getName]] || [physical [$master getName]] || [$master isBlock]} continue
+    regsub {[0-9_]+$} [plain_name $inst] {} kind
+    dict incr kinds $kind
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    if {$best eq ""} continue
+    if {[string match hold* $kind]} {
+      lappend hold [lindex $best 0]
+    }
+    lappend lines [format "%8.1f um  %-10s %-10s %s to %s" [lindex $best 0] $kind \
+      [string map {sky130_fd_sc_hd__ {}} [$master getName]] [plain_name $inst] [lindex $best 1]]
+  }
+
+  set swapped 0
+  set port_changes {}
+  foreach cell [port_buffers] {
+    set name [get_full_name $cell]
+    set inst [[ord::get_db_block] findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    set key [$inst getName]
+    if {![dict exists $frozen $key]} continue
+    set was [lindex [dict get $frozen $key] 0]
+    if {$was eq [[$inst getMaster] getName]} continue
+    if {$was in $::banned} {
+      incr swapped
+    } else {
+      lappend port_changes "port buffer $name $was -> [[$inst getMaster] getName]"
+    }
+  }
+
+  set far 0
+  foreach distance $hold {
+    if {$distance > 10.0} {
+      incr far
+    }
+  }
+  set count [llength $hold]
+  set summary [list [format "hold buffers: %d, distance to the pin delayed at most %.1f um, mean %.1f um, %d over 10 um" \
+    $count [expr {$count ? [tcl::mathfunc::max {*}$hold] : 0}] \
+    [expr {$count ? [tcl::mathop::+ {*}$hold] / $count : 0}] $far]]
+  set others {}
+  dict for {kind number} $kinds {
+    if {![string match hold* $kind]} {
+      lappend others "$number $kind"
+    }
+  }
+  lappend summary "other new cells: [join $others {, }]"
+  lappend summary "port buffers changed by repairs: [llength $port_changes], swapped for banned cells: $swapped"
+  set stream [open $path w]
+  puts $stream [join [concat $summary $port_changes] \n]
+  puts $stream [join [lsort -real -decreasing -index 0 $lines] \n]
+  close $stream
+  return [join $summary \n]
+}

@@ -10,6 +10,7 @@ fill_metal_holes $out 7_eco
 
 detailed_route -check_only -output_drc $out/7_eco_drc.rpt
 check_antennas -report_file $out/7_eco_antennas.rpt
+puts [new_cell_report $out/7_eco_cells.txt]
 write_db $out/7_eco.odb
 write_def $out/7_eco.def
 write_verilog -remove_cells $tap_cell $out/7_eco.v

@@ -126,11 +126,14 @@ for {set round 1} {$round <= 6} {incr round} {
   if {($count == 0 && !$behind) || $round == 6} break
   global_route -start_incremental -allow_congestion
   protect_clock_network 1
+  set held [port_buffers]
+  set_dont_touch $held
   if {$count} {
     repair_design -slew_margin 10 -cap_margin 10
   }
   set masters [cell_masters]
   repair_timing -setup -sequence size -setup_margin $setup_before -skip_last_gasp
+  unset_dont_touch $held
   dict for {name master} [cell_masters] {
     if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
       incr sized

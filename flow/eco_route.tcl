@@ -25,6 +25,7 @@ puts "eco route: [dict size $touched] nets routed again"
 route_eco $out/7_4_route_drc.rpt
 set left [mend_markers]
 puts "eco route: $left markers left after the incremental route"
+file copy -force $out/7_4_route_drc.rpt $out/7_4_incremental_drc.rpt
 
 # FULL ROUTE
 # At 42% the nets routed again crowd past the corners of the bitmap and link RAMs, where the frozen
