@@ -8,14 +8,14 @@ set before [mode_summary $mode]
 puts [join $before \n]
 
 # Slew and load first, then setup by sizing alone. The clock network and the port buffers are
-# left as they are: a port buffer grown by one size takes about 0.15 ns from its input's hold at ff.
+# left as they are in every repair of the step: a port buffer grown by one size takes about 0.15 ns
+# from its input's hold at ff, and the hold repair made one buf_4 a buf_1 at 48% (run r30i).
 puts "clock network: [protect_clock_network 1] nets left to the clock tree"
 set held [port_buffers]
 set_dont_touch $held
 puts "port buffers: [llength $held] held"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -sequence size -setup_margin 0.05 -skip_last_gasp
-unset_dont_touch $held
 
 # Hold takes plain buffers only: every other buffer is barred for this repair. The buffers
 # go before the endpoints, where the locked placement gives them the nearest free sites.
@@ -75,6 +75,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   place_only [changed_cells]
   set hold_rounds $round
 }
+unset_dont_touch $held
 set hold_line [format "hold repair: %d buffers in %d rounds, %d rooms released, %d kept, worst hold %.3f ns at ss and %.3f ns at ff" \
   [expr {[llength [$block getInsts]] - $cells_before}] $hold_rounds $rooms_released [rooms_kept] \
   [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
