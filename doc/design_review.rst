@@ -10,7 +10,9 @@ R3-7 from a review of the floorplan change that the first routes called for (run
 requirements and the plan alone. F1 to F8 come from a reading of the routed and signed-off design at commit b7d69a5
 against the requirements, and G4 from a reading of release 1.0 at commit a932a19. H1 to H6 come from a review of the plan's data-flow
 floorplan for the 48% outline, held the same way. J1 to J5 come from a reading of release 1.1 at commit 64c3108, and K1
-to K5 from a review of the plan's section on the clock tree and the port registers' hold, held the same way. Every fix
+to K5 from a review of the plan's section on the clock tree and the port registers' hold, held the same way. L1 to L4
+come from a reading of release 1.2 at commit 8838161, and M1 to M7 from a review of the plan's section on room for the
+ECO at the port registers, held the same way. Every fix
 below is in the implementation plan or the interface specification, except where the row says it is open. The status
 is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16 and of the flow runs in runs/.
 
@@ -474,6 +476,86 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - minor
      - The early registers run as one part of their chain, and the hop at its end is in the hold budget.
      - chain report (one run per chain), hold budget shift rows, scan shift simulation
+     - fixed
+   * - L1
+     - At 48% the ECO's hold buffers go to the nearest free site with every other cell locked, up to 101 um away in
+       full rows, and 177 of them at the PHY RX mouth left 2,245 markers. The frozen layout plans no room for them.
+     - serious
+     - Room in the tree stage beside each register that the ECO buffers, kept as placement blockages that only the
+       hold pass removes, for the registers that miss; each hold buffer put beside its register.
+     - hold budgets (runs/hold_budget_r28.txt, runs/hold_budget_r30a.txt), ECO hold buffer distances (mean 11.4 um
+       against 34.8 um without room, runs r30e and r30h), ECO route at 48% (1,349 markers, none at the PHY RX mouth)
+     - open at 48%, listed: the ECO's markers moved to the ends of channel 3 and of channel 2
+   * - L2
+     - The 48% layout that routes keeps two leaves at 151 and 152 ps at tt, and its ECO sizes 9 leaves.
+     - serious
+     - Every frozen leaf sized in the tree stage to the ECO's rule, judged on the frozen route.
+     - calibration on r26f (leaves under 0.125 ns at ss on the estimate read at most 0.102 ns at tt once routed at
+       the raised capacitance); frozen routes r30, r30b, r30c (890 markers and more)
+     - open, listed: with the leaves sized the frozen level does not route at 48%; with release 1.1's leaves the ECO
+       sizes 4 (run r30a)
+   * - L3
+     - The tools notes say that the layout scripts keep to OpenROAD's commands, but the repair, route and ECO stages
+       call the router's own detailed-route finish and routed timing repair outside tools/.
+     - minor
+     - Both calls stand in tools/router.tcl, which flow/ sources through ``ROUTER_HOOKS``.
+     - code read, CI, run r31
+     - fixed for the two commands; six of the router's own options on OpenROAD's commands stay in flow/ (tools/README.rst)
+   * - L4
+     - The ECO holds 0.02 ns of hold margin with ``buf_2`` on every input, and misses by 0.026 ns at ff with ideal
+       drivers.
+     - minor
+     - Listed, with the drive requirement in the pin order table.
+     - hand-off notes
+     - open, listed
+   * - M1
+     - Letting the ECO shift neighbours brings back r11's failure of the frozen tree check and r17's 363 rerouted
+       nets.
+     - serious
+     - Lever dropped: the ECO shifts no neighbour, and its legalization locks every frozen cell.
+     - ECO frozen check (run r31)
+     - fixed
+   * - M2
+     - Sizing only the two leaves over 150 ps leaves the ECO to size about 7 more, and a grown leaf has no
+       same-footprint size.
+     - serious
+     - Every leaf to the ECO's rule; a grown leaf is a tree change judged on the frozen route.
+     - ECO leaves sized (4 on r30a), frozen routes r30 to r30d
+     - open, listed: every run that sized more leaves than r26f failed its frozen route
+   * - M3
+     - Moving the 63 PHY RX registers rebuilds the leaves and groups of their band and their scan order.
+     - serious
+     - Distance only if room is not enough.
+     - not needed: the ECO's buffers left the PHY RX mouth with room alone (run r30h)
+     - not built
+   * - M4
+     - Wire added to the input paths is taken from the 437 paths that these registers launch, which keep +0.090 ns at
+       ff.
+     - serious
+     - Launch rows screened with the input rows.
+     - hold budget launch rows: +0.108 ns at ff on r30a
+     - not built, as M3
+   * - M5
+     - The swap step removes every filler, and slew, load and setup repair legalize before hold repair, so they take
+       the reserved sites first.
+     - serious
+     - The room is a placement blockage that only the hold pass removes.
+     - ECO report of rooms released and kept (70 released, 122 kept on r30a, run r30h)
+     - fixed
+   * - M6
+     - A port buffer chosen at the frozen limit is grown by the ECO's slew repair, which takes about 0.15 ns from the
+       input's hold at ff.
+     - minor
+     - The frozen repair's 30% margin on the kit's maximum rules covers the ECO's 10% at 12% more capacitance; the
+       ECO's repairs hold the port buffers.
+     - ECO cell report: no port buffer changed by a repair at 48% (run r30h) or at 42% (run r31)
+     - fixed
+   * - M7
+     - The first register of each scan chain misses hold in shift on the 48% ECO (-0.072 ns at ff) and was not in the
+       room list.
+     - minor
+     - Added to the room list (6 sites), and an end that the repair leaves gets a buffer before its pin.
+     - hold budget shift rows; the chain head at -0.069 ns that the repair left for 17 rounds is mended (run r30h)
      - fixed
 
 Surviving mutants

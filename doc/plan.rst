@@ -765,14 +765,25 @@ so a rerun starts at the step whose inputs changed.
   inverters and clock gates, since gated clock nets keep the signal type that synthesis gave them. In the full route
   the clock nets keep their wires, so insertion and skew stay as frozen.
 - At 12% more wire capacitance some clock leaves pass the 150 ps clock slew limit at tt. In the swap step, every
-  clock driver whose register pins pass 140 ps at tt goes one size up. Those drivers are listed as exceptions of the
-  frozen clock tree in the ECO's sign-off configuration. The frozen leaves are sized so that none passes there
-  (see Clock trees).
+  clock driver whose register pins pass 140 ps at tt goes one size up. A sized leaf would be an exception of the
+  frozen clock tree, so the frozen leaves are sized so that none passes there (see Clock trees), and the ECO's
+  sign-off configuration keeps the whole tree.
 - The repairs time ss and ff only, where hold is signed off. Hold is repaired one pass at a time, each placed
   before the next is timed. One call of the repair on the 42% layout inserted 611 buffers for ends that missed its
   0.05 ns margin by at most 0.058 ns, where single passes met a 0.02 ns margin with 36 (run r27). The margin is
   smaller than the frozen flow's because the ECO repairs on the extraction of the routed layout, and only the route
-  of the nets that it changes moves the figures before sign-off.
+  of the nets that it changes moves the figures before sign-off. A round that adds nothing leaves ends that the
+  repair gives up on, and each of them gets a ``buf_1`` before its pin.
+- The frozen layout can keep room for the hold buffers: free sites on the input side of named registers, held as
+  placement blockages (settings ``hold_room`` and ``chain_head_room``, none at 42%). Before each hold round the
+  rooms of the registers that miss are removed, and each new hold buffer is put beside the register that it
+  delays, found through its chain of buffers, before the locked legalization. The slew, load and setup repairs
+  therefore never take those sites.
+- The port buffers are dont-touch in every repair of the ECO, since a port buffer grown or shrunk by one size moves
+  its input's hold by about 0.15 ns at ff.
+- Each repair step and the final step list every new cell with its distance from the nearest pin that it drives
+  (``7_2_func_cells.txt``, ``7_3_shift_cells.txt``, ``7_eco_cells.txt``), the hold buffers' distances summed up, and
+  every port buffer whose cell changed.
 - Macros, pins and the supply grid are never touched. ``scripts/eco_count.py`` compares the frozen and ECO DEFs:
   cells added, removed or resized within 8%, no banned instance, and macros, pins, supply wiring and outline
   unchanged. ``make eco-count-case`` shows it failing a bad ECO.
@@ -1119,4 +1130,30 @@ neither is enough (run r26, r28). Every tree that clocks the PHY RX registers ea
 gate copies or SRAM leaves, left 1,163 to 1,854 markers on the frozen level's detailed route, at both ends of
 channel 3 beside the bitmap and link RAMs and at the mouths of channel 2. Release 1.1's tree still routes there
 (trial ``t48_release_tree``), and its ECO then needs 177 hold buffers at the PHY RX pin mouth, where the route
-left 2,245 markers. The 48% outline stays listed with these figures.
+left 2,245 markers.
+
+Room for the ECO at 48%
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth attempt keeps release 1.1's tree and plans the ECO's needs into the frozen layout (trial ``t48_room``, runs
+r30 to r30j, runs/r30_room_for_the_eco.rst):
+
+- Room. Three ``buf_1`` of free sites at each PHY RX input register, one at each state link entry and APB hold
+  register and two at each scan chain's first register, sized from the hold budget of r28's ECO (PHY RX at -0.144 ns
+  at ff, one ``buf_1`` beside its register about 0.07 ns): 963 sites beside 192 registers. Kept at detailed
+  placement, the room changed the tree that grew from it, and the global route ended 1,800 tracks further short, so
+  it is kept after the tree stage's repairs.
+- Leaves. On r26f's layout every leaf at or under 0.125 ns at ss on the placement's estimate read at most 0.102 ns
+  at tt once routed at the raised capacitance, against the ECO's 140 ps. Sizing leaves from 0.125 or 0.150 ns
+  grows 109 to 325 of them, and every such frozen route ended with 890 markers or more at the ends of channel 3 and
+  of channel 2. With release 1.1's leaves and the room the frozen route came down to 19 markers at the bitmap RAM's
+  inner corner (run r30a), and its ECO sized 4 leaves.
+- ECO. On that layout the ECO put 179 hold buffers within 11.6 um of their pins on average (34.8 um without room),
+  held every port buffer, and met hold at +0.194 ns at ss and +0.027 ns at ff in six rounds. Its incremental route
+  left 1,168 to 1,393 markers, none of them at the PHY RX mouth any more, and nearly all at the west end of channel 3
+  beside the bitmap RAM, at its east end and at the east end of channel 2, where the frozen route had no margin.
+- Wider middle channels (one macro grid step from each outer channel to each middle one) took about 2,300 tracks off
+  the global route but left 901 and 910 markers in the detailed route (runs r30b, r30d).
+- Moving the PHY RX registers along channel 2 was not built: room alone took the ECO's buffers out of the mouth.
+
+The 48% outline stays listed with these figures, and the flow stays at 42%.

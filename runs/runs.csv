@@ -65,3 +65,14 @@ r27d_42_tree_no_wide_rule,dfffe68 and trial file,final,1.362,0.000,0.069,3047,0,
 r28_t48_release_tree_eco,9cc720b,ECO route (stopped),,,,,2245,,
 r29_release_1.2,8576ba1,sign-off,1.129,0.000,0.047,,0,,41225
 r29_release_1.2_eco,8576ba1,sign-off,0.731,0.000,0.044,,0,,41297
+r30_t48_room_at_placement,before 32fe086,route (stopped),,,,10146,1177,,
+r30a_t48_room_after_tree,before 32fe086,repair,0.878,0.000,0.032,8268,19,,
+r30b_t48_room_leaves_channels,before 32fe086,repair,,,,7864,890,,
+r30c_t48_room_leaves_150,before 32fe086,route (stopped),,,,9991,1149,,
+r30d_t48_room_channels,32fe086 and trial file,route (stopped),,,,7867,910,,
+r30e_r26f_eco_beside_registers,before 49919f7,ECO route (stopped),,,0.024,,1531,,
+r30f_r30a_eco_room_on_landing,before 49919f7,ECO route (stopped),,,-0.069,,1289,,
+r30g_r30a_eco_room_released,before 49919f7,ECO route (stopped),,,-0.069,,1393,,
+r30h_r30a_eco_ends_mended,before 49919f7,ECO route (stopped),,,0.024,,1349,,
+r30i_r30a_eco_chains,49919f7,ECO route (stopped),,,0.024,,1168,,
+r30j_r30a_eco_ports_held,0165f90,ECO shift,,,0.024,,,,

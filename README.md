@@ -28,6 +28,14 @@ leaf, and `clk_core` reaches its registers 0.11 ns sooner at ss (runs/r26_clock_
 trees that clock the PHY RX registers early break the frozen level's route, and release 1.1's tree, which routes
 there, leaves the new ECO 177 hold buffers at the PHY RX pin mouth, where its route fails (runs r26 and r28).
 
+Since the release the ECO's hold pass puts each hold buffer beside the register that it delays when the frozen
+layout keeps room there, mends the ends that the repair gives up on, holds the port buffers in every repair, and
+lists every new cell with its distance from its pin; the router's own commands moved into tools/. A fifth 48%
+attempt kept that room beside the port registers (runs/r30_room_for_the_eco.rst). It brought the ECO's hold
+buffers to 11.6 um of their pins on average and out of the PHY RX mouth, but neither level routes at 48%. At 42%
+none of this moves a figure: run r31, `make signoff` in the working tree at commit 0165f90, whose layout scripts
+are those of the current commit, repeated every figure of the table below.
+
 | target | specification | frozen design | ECO at the updated kit | run |
 |---|---|---|---|---|
 | setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.129 ns (func), +8.731 ns (shift) | +0.731 ns (func), +8.580 ns (shift) | r29 |
@@ -49,7 +57,9 @@ there, leaves the new ECO 177 hold buffers at the PHY RX pin mouth, where its ro
 Slow-corner figures on SRAM paths, and the power and IR drop, are estimates, because the SRAMs have typical-only
 views (timed with a 10% derate). The figures come from run r29, `make signoff` on a clean clone of commit 8576ba1
 (runs/release_1.2.rst); the in-tree runs of run r27c, which wrote the record (runs/signoff.csv), gave the same
-figures. Releases 1.0 and 1.1 are described in runs/release_1.0.rst and runs/release_1.1.rst.
+figures. Run r31, `make signoff` in the working tree at commit 0165f90 on 8 threads, gave every figure of the
+table again, both verdicts (29 and 30 checks passed, the die open), 241 edits, and 10 of 10 own checks; the record
+check passed. Releases 1.0 and 1.1 are described in runs/release_1.0.rst and runs/release_1.1.rst.
 
 ## Open
 
@@ -60,7 +70,11 @@ figures. Releases 1.0 and 1.1 are described in runs/release_1.0.rst and runs/rel
   route left 1,881 markers (runs r17, r18). With the PHY RX input registers clocked early the frozen level's route
   left 1,163 to 1,854 markers at both ends of channels 2 and 3 in four trees (run r26), and with release 1.1's tree
   the new ECO still needs 177 hold buffers at the PHY RX pin mouth, where its incremental route left 2,245 markers
-  (run r28). That layout also keeps two clock leaves at 151 and 152 ps at tt. The 48% settings are kept as trials.
+  (run r28). That layout also keeps two clock leaves at 151 and 152 ps at tt. Room for the ECO's hold buffers beside
+  the port registers (trial `t48_room`, runs r30 to r30j) took those buffers out of the mouth, within 11.6 um of
+  their pins, but the frozen level then kept 19 markers at the bitmap RAM's corner with release 1.1's leaves and 890
+  or more with leaves sized to the ECO's clock slew rule, and the ECO on the layout with 19 left 1,168 markers or
+  more at the ends of channel 3 and the east end of channel 2. The 48% settings are kept as trials.
 - Clock trees: `clk_core` reaches its registers 4.48 ns after its pin at ss on average (sign-off, run r29); the aim
   of 2.5 ns is not reached. The trunk and two branch levels take 2.87 ns, and the latest sink is an SRAM clock pin
   behind a leaf that its pins load to 0.83 ns (doc/plan.rst, Clock trees). Copies of the spread clock gates were
@@ -87,6 +101,8 @@ figures. Releases 1.0 and 1.1 are described in runs/release_1.0.rst and runs/rel
   levels), so the chip must not drive the block's inputs with a faster edge than that buffer's.
 - The timing models' clock-to-output arcs carry no derate, so the chip must derate the block's delay arcs by 5%
   as its own cells (doc/integration.rst, How the models are made); their check arcs already hold it.
+- Six options that the router adds to OpenROAD's commands are still passed by the layout scripts (tools/README.rst);
+  only the router's own commands stand in tools/.
 - The locked limits give a planned size of 72,000 cells, twice the 36,000 of the specification; that bar is looser
   than the specification, not tighter.
 
