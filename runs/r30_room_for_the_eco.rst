@@ -203,8 +203,10 @@ On r30a's frozen layout, whose 19 markers stay in its route:
      - 11.2, 66.4 um, 74
      - 1,168
 
-In r30h the ECO's hold ends at +0.194 ns at ss and +0.027 ns at ff, and its port buffers kept their cells (8 of them
-were delay cells and became ``buf_1`` in the swap). The PHY RX mouth is no longer a marker site: of the 1,655
+In r30h the ECO's hold ends at +0.194 ns at ss and +0.027 ns at ff. In r30i the hold repair made one port buffer
+(a ``buf_4``) a ``buf_1``, so the port buffers are now held through the hold pass as well: r30j, otherwise as r30i,
+needs 179 hold buffers in 6 rounds (mean distance 11.6 um, at most 66.4 um, 78 over 10 um) and changes no port
+buffer but the 8 delay cells that the swap makes ``buf_1``. The PHY RX mouth is no longer a marker site: of the 1,655
 markers in the incremental route's report, about 1,100 lie at the west end of channel 3 beside the bitmap RAM, 190 at
 its east end and 180 at the east end of channel 2, the sites where the frozen route already had none to spare. The
 ECO reroutes about 970 nets there: its 172 slew buffers from the raised capacitance and the hold buffers' nets.
@@ -223,6 +225,8 @@ Outcome
   ends of channel 3 and of channel 2.
 - The distance measure was not needed: room alone was not the limit, and the registers stayed at the mouth.
 - The flow stays at 42%, where no register gets room. The ECO's new hold pass, the port buffers that it holds and
-  its report of new cells are part of the 42% flow as well (run r31).
+  its report of new cells are part of the 42% flow as well. Run r31, ``make signoff`` in the working tree at commit
+  0165f90, repeated every figure of release 1.2 (run r29): the same 36 hold buffers, now at a mean of 6.2 um from
+  their pins, 241 edits, no port buffer changed by a repair, both levels open on the die alone, own checks 10 of 10.
 - Not done: a bounded box for the PHY RX registers, a frozen route of the wider channels with room at the bitmap
   RAM's corner, and an ECO that keeps its slew repair out of channel 3.

@@ -76,3 +76,5 @@ r30g_r30a_eco_room_released,before 49919f7,ECO route (stopped),,,-0.069,,1393,,
 r30h_r30a_eco_ends_mended,before 49919f7,ECO route (stopped),,,0.024,,1349,,
 r30i_r30a_eco_chains,49919f7,ECO route (stopped),,,0.024,,1168,,
 r30j_r30a_eco_ports_held,0165f90,ECO shift,,,0.024,,,,
+r31_42_eco_hold_room_ports_held,0165f90,sign-off,1.129,0.000,0.047,,0,,41225
+r31_42_eco_hold_room_ports_held_eco,0165f90,sign-off,0.731,0.000,0.044,,0,,41297
