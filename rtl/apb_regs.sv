@@ -489,20 +489,14 @@ module apb_regs
     .gated_clk   (response_clk)
   );
 
+  // The response has no reset. The APB side can still end the transfer on its synchronized
+  // acknowledge after a core reset has cleared it, so the response must hold until it is taken.
   always_ff @(posedge response_clk) begin
     if (core_state == CORE_SESSION) begin
       response_data <= (capture_write || reg_session_error) ? 32'd0 : reg_session_read_data;
+      response_error <= reg_session_error;
     end else begin
       response_data <= (capture_write || !register_mapped) ? 32'd0 : register_read;
-    end
-  end
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      response_error <= 1'b0;
-    end else if (response_load && (core_state == CORE_SESSION)) begin
-      response_error <= reg_session_error;
-    end else if (response_load) begin
       response_error <= !register_mapped || (capture_write && !register_writable);
     end
   end

@@ -40,7 +40,7 @@ module session_bank
   output logic [31:0]  answer_data,             // zero unless this bank answered a read
   output logic         enable_event,
   output logic         disable_event,
-  output sn_t          change_start_sn          // WinStart of the session that changed in this bank
+  output sn_t          change_start_sn          // starting SN of the session that changed in this bank
 );
 
   localparam int LAST = FIRST + COUNT;
@@ -61,7 +61,8 @@ module session_bank
   logic [COUNT-1:0][3:0]         entry_tid;
   logic [COUNT-1:0]              entry_bitmap_256;
   logic [COUNT-1:0][8:0]         entry_win_size;
-  logic [COUNT-1:0][SN_BITS-1:0] entry_win_start;  // the starting SN while disabled
+  logic [COUNT-1:0][SN_BITS-1:0] entry_start_sn;   // last SESSION_SN write
+  logic [COUNT-1:0][SN_BITS-1:0] entry_win_start;  // running WinStart
   logic [COUNT-1:0]              entry_fresh;
   logic [COUNT-1:0]              entry_paused;
 
@@ -226,17 +227,20 @@ module session_bank
     logic        ta_lo_write;
     logic        ta_hi_write;
     logic        fields_write;
+    logic        start_sn_write;
     logic        win_start_load;
     logic        win_start_from_scoreboard;
     logic        ta_lo_clk;
     logic        ta_hi_clk;
     logic        fields_clk;
+    logic        start_sn_clk;
     logic        win_start_clk;
     logic [31:0] ta_low;
     logic [15:0] ta_high;
     logic [3:0]  tid;
     logic        bitmap_256;
     logic [8:0]  win_size;
+    sn_t         start_sn;
     sn_t         win_start;
 
     assign selected = bank_write && access_hit[e];
@@ -244,7 +248,8 @@ module session_bank
     assign ta_hi_write = selected && do_ta_hi;
     assign fields_write = selected && do_fields;
     assign win_start_from_scoreboard = bank_win_start_valid && (bank_win_start_session == INDEX);
-    assign win_start_load = (selected && do_sn) || win_start_from_scoreboard;
+    assign start_sn_write = selected && do_sn;
+    assign win_start_load = (selected && (do_sn || do_enable)) || win_start_from_scoreboard;
 
     clock_gate u_ta_lo_gate (
       .clk         (clk),
@@ -265,6 +270,13 @@ module session_bank
       .enable      (fields_write),
       .test_enable (test_enable),
       .gated_clk   (fields_clk)
+    );
+
+    clock_gate u_start_sn_gate (
+      .clk         (clk),
+      .enable      (start_sn_write),
+      .test_enable (test_enable),
+      .gated_clk   (start_sn_clk)
     );
 
     clock_gate u_win_start_gate (
@@ -302,14 +314,25 @@ module session_bank
       end
     end
 
-    // The scoreboard writes back only while busy, so it never meets a register write.
+    always_ff @(posedge start_sn_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_sn <= '0;
+      end else begin
+        start_sn <= write_data[SN_BITS-1:0];
+      end
+    end
+
+    // The scoreboard writes back only while busy, so it never meets a register write. The
+    // write-back moves WinStart alone: each enable starts again from the written starting SN.
     always_ff @(posedge win_start_clk or negedge rst_n) begin
       if (!rst_n) begin
         win_start <= '0;
       end else if (win_start_from_scoreboard) begin
         win_start <= bank_win_start;
-      end else begin
+      end else if (do_sn) begin
         win_start <= write_data[SN_BITS-1:0];
+      end else begin
+        win_start <= start_sn;
       end
     end
 
@@ -318,6 +341,7 @@ module session_bank
     assign entry_tid[e] = tid;
     assign entry_bitmap_256[e] = bitmap_256;
     assign entry_win_size[e] = win_size;
+    assign entry_start_sn[e] = start_sn;
     assign entry_win_start[e] = win_start;
 
     // Enable, fresh and pause flags
@@ -397,14 +421,14 @@ module session_bank
   // SESSION CHANGES
   logic change_now;
   logic change_clk;
-  sn_t  access_win_start;
+  sn_t  access_start_sn;
 
   assign change_now = bank_write && (do_enable || do_disable);
 
   always_comb begin
-    access_win_start = '0;
+    access_start_sn = '0;
     for (int e = 0; e < COUNT; e++) begin
-      access_win_start = access_win_start | ({SN_BITS{access_hit[e]}} & entry_win_start[e]);
+      access_start_sn = access_start_sn | ({SN_BITS{access_hit[e]}} & entry_start_sn[e]);
     end
   end
 
@@ -419,7 +443,7 @@ module session_bank
     if (!rst_n) begin
       change_start_sn <= '0;
     end else begin
-      change_start_sn <= access_win_start;
+      change_start_sn <= access_start_sn;
     end
   end
 

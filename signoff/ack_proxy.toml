@@ -117,7 +117,7 @@ reason = "the APB side holds address, direction and data from before it raises t
 scheme = "qualified"
 from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
 to = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
-reason = "the core holds the response from the edge that raises the acknowledge, and the APB side takes it once the synchronized acknowledge is high"
+reason = "the core holds the response, which has no reset, from the edge that raises the acknowledge until it captures the next request, so through a core reset too, and the APB side takes it once the synchronized acknowledge is high"
 
 # STRUCTURE
 [[allow]]

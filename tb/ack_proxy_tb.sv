@@ -1406,6 +1406,39 @@ module ack_proxy_tb;
       transmit(single_ppdu(plain_frame(FC_DATA, OWN, peer_address(9), 4, 77, random)));
       drain();
       check_counters();
+
+      // an error response outlasts a core reset that falls after the core served the access: unmapped reads and
+      // writes and read-only writes, with rst_core_n asserted from before the setup phase to after the transfer
+      for (int step = 0; step < 120; step++) begin
+        bit [11:0] unmapped[8] = '{'h020, 'h03C, 'h064, 'h0FC, 'h140, 'h1FC, 'h400, 'hFFC};
+        bit [11:0] read_only[4] = '{REG_ID, REG_BUFFER_STATUS, REG_PARAMETERS, REG_CNT_PPDU};
+        bit [11:0] address = step % 3 == 2 ? read_only[step % 4] : unmapped[step % 8];
+        bit write = step % 3 != 0;
+        fork
+          begin
+            apb_transfer(write, address, 32'hA5A50000 + 32'(step), value, error, done);
+            if (done && (error !== 1'b1 || (!write && value !== 32'd0)))
+              fail($sformatf("%s of %03h with rst_core_n asserted %0d ns after the transfer began: apb_pslverr %0d, data %08h",
+                             write ? "write" : "read", address, 4 * step, error, value));
+          end
+          begin
+            #(4ns * step);
+            // away from every clock edge, so that no domain sees the assertion and its own edge at once
+            while ($realtime - core_edge_time < 0.3 || core_edge_time + core_period - $realtime < 0.3
+                   || $realtime - emu_edge_time < 0.3 || emu_edge_time + emu_period - $realtime < 0.3
+                   || $realtime - apb_edge_time < 0.3 || apb_edge_time + apb_period - $realtime < 0.3)
+              #(0.4ns);
+            rst_core_n = 1'b0;
+            core_reset_asserted();
+            #(100ns);
+            core_step();
+            #(0.7ns);
+            rst_core_n = 1'b1;
+          end
+        join
+        core_step(40);
+      end
+      check_counters();
     endtask
 
     // TEST: EMULATOR RESET
@@ -1684,6 +1717,19 @@ module ack_proxy_tb;
       transmit(single_ppdu(session_mpdu(2, 703, 100)));
       drain();
       check_session(1);
+      check_counters();
+
+      // a session enabled again with no SESSION_SN write starts at its starting SN, the value last written
+      enable_session(3, peer_address(3), 5, 1'b0, 64, 1700);
+      transmit(single_ppdu(session_mpdu(3, 1900, 60)));
+      drain();
+      disable_session(3);
+      drain();
+      write_register(session_register(3, 0), {7'd0, 9'd64, 8'd0, 4'd5, 2'b00, 1'b0, 1'b1});
+      read_register(session_register(3, 12));
+      transmit(single_ppdu(session_mpdu(3, 1700, 60)));
+      drain();
+      check_session(3);
       check_counters();
     endtask
 
