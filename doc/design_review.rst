@@ -126,7 +126,7 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
    * - DR-14
      - Suspected: a QoS Null matches its session and moves ``WinStart`` with a meaningless SN.
      - minor
-     - QoS Null frames are acknowledged and do not touch the scoreboard.
+     - A QoS Null can fix the PPDU's session, but it is never buffered and changes neither a bitmap nor ``WinStart``.
      - ``+test=window`` (QoS Null between data MPDUs)
      - passes
    * - DR-15

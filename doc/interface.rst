@@ -187,9 +187,10 @@ The PSDU fills ``ceil(length / 4)`` words, and the last word holds 1 to 4 valid 
 ignored. A PPDU that ends before its PSDU length is *truncated*: the MPDU in progress is dropped as if its FCS had
 failed.
 
-A non-aggregated PSDU is one MPDU. An A-MPDU is a run of subframes, each made of a delimiter word, the MPDU, and
-padding up to the next word boundary. Because every subframe starts on a word boundary, a delimiter always fills one
-word.
+A non-aggregated PSDU is one MPDU, and one of length 0 holds no MPDU. An MPDU is at most 16,383 bytes long, and a
+longer non-aggregated PSDU is dropped as if its FCS had failed. An A-MPDU is a run of subframes, each made of a
+delimiter word, the MPDU, and padding up to the next word boundary. Because every subframe starts on a word boundary,
+a delimiter always fills one word.
 
 .. list-table:: MPDU delimiter word
    :header-rows: 1
@@ -214,7 +215,9 @@ order, complemented, and sent with the remainder's bit 7 first, that is in bit 1
 zero-length subframe is 0x4E140000, and that of a 100-byte MPDU is 0x4EA40640. A delimiter is valid when its
 signature and CRC-8 match. A valid delimiter of length zero is padding and is skipped. After an invalid delimiter the
 parser takes the next word as a candidate delimiter, until it finds a valid one or the PSDU ends, and counts one
-delimiter error for every invalid candidate. An MPDU whose length passes the end of the PSDU is truncated.
+delimiter error for every invalid candidate. A last word of 1 to 3 bytes where a delimiter is due counts as an
+invalid delimiter. An MPDU whose length passes the end of the PSDU is truncated. An MPDU of which no byte was received
+is not counted.
 
 An MPDU's last four bytes are its FCS: the CRC-32 of IEEE 802.3 (the function ``crc32`` of zlib) over the bytes
 before it, least significant byte first. An MPDU shorter than 4 bytes fails its FCS.
@@ -254,7 +257,8 @@ Every other MPDU falls into one of the classes below, in this order.
      - looked up in the session table by TA and TID, see below
    * - QoS Null
      - type data, subtype 12
-     - acknowledged, never buffered, does not touch the scoreboard
+     - looked up in the session table by TA and TID like QoS data, so it can fix the PPDU's session. It is
+       acknowledged and never buffered, and changes no bitmap.
    * - plain
      - type data with subtype 0, or type management
      - buffered on the default queue, ACK in a non-aggregated PPDU
@@ -275,10 +279,11 @@ receive bitmap of 64 or 256 bits, which keeps one bit for each SN in the window.
 SN ``n`` sits at position ``n mod 64`` or ``n mod 256``. ``WinSize`` is at most the bitmap length.
 
 One agreement is served per PPDU. The PPDU's session is fixed by the first MPDU that matches an enabled session and
-passes its FCS. MPDUs that match another session in the same PPDU are neither buffered nor acknowledged, so the peer
-retries them. An MPDU that matches a session but fails its FCS does not fix the session.
+passes its FCS. Where two enabled sessions have the same TA and TID, the one with the lower index matches. MPDUs that
+match another session in the same PPDU are neither buffered nor acknowledged, so the peer retries them. An MPDU that
+matches a session but fails its FCS does not fix the session.
 
-An MPDU of the PPDU's session that passed its FCS is classified by its SN against the window at that moment:
+A QoS data MPDU of the PPDU's session that passed its FCS is classified by its SN against the window at that moment:
 
 .. list-table::
    :header-rows: 1
@@ -357,13 +362,15 @@ the last word at zero. ``phy_tx_vector`` is valid with every word: bits 19:0 giv
 Once the first word is presented, ``phy_tx_valid`` stays high until the last word is taken.
 
 Reply latency is the number of ``clk_core`` rising edges from the edge that samples ``phy_rx_end`` to the edge after
-which ``phy_tx_valid`` is first high. With ``phy_tx_ready`` high it is at most 16 for every reply kind. The slowest
-reply, the block ack to an immediate BAR, takes 12.
+which ``phy_tx_valid`` is first high. With ``phy_tx_ready`` high it is at most 16 for every reply kind, and the design
+takes no more than 12 for any of them.
 
-The PHY starts the next PPDU no earlier than 32 cycles after ``phy_rx_end`` and no earlier than 8 cycles after the
-last reply word was taken. A PPDU that starts earlier, or while ``RX_ENABLE`` is clear, is ignored whole and counted
-in ``CNT_RX_IGNORED``, and so is a ``phy_rx_start`` inside a PPDU, which is otherwise ignored. These gaps are far shorter than the SIFS and the reply's airtime, so a real PHY never comes near
-them.
+The PHY starts the next PPDU no earlier than 32 cycles after ``phy_rx_end`` and no earlier than 4 cycles after the
+last reply word was taken. A PPDU that starts less than 32 cycles after ``phy_rx_end``, before the last reply word was
+taken, or while ``RX_ENABLE`` is clear is ignored whole and counted in ``CNT_RX_IGNORED``, and so is a
+``phy_rx_start`` inside a PPDU, which is otherwise ignored. A PPDU that starts less than 4 cycles after the last reply
+word was taken is either ignored and counted in this way or received. These gaps are far shorter than the SIFS and the
+reply's airtime, so a real PHY never comes near them.
 
 Buffering
 ---------
@@ -428,8 +435,9 @@ included, with unused bytes of the last word undefined.
    * - 31:20
      - SN from the MPDU's sequence control field
 
-The emulator may hold ``emu_rel_ready`` low for any time. A page is freed only when the emulator has taken the last
-word of its MPDU.
+The emulator may hold ``emu_rel_ready`` low for any time. Outside a reset, ``emu_rel_valid``, ``emu_rel_first``,
+``emu_rel_last`` and ``emu_rel_data`` hold until the word is taken. A page is freed only when the emulator has taken
+the last word of its MPDU.
 
 Release timing
 --------------
@@ -501,12 +509,19 @@ A window update moves the session's release pointer to the SN when that is later
 its new MPDUs are not accepted, so they are not acknowledged. Resume clears it. A message for a disabled or unmapped
 session is ignored.
 
+A pause or resume acts on every MPDU of the session whose TID word (word 6) is sampled 8 or more ``clk_core`` cycles
+after the ``clk_emu`` edge that takes the message, and on none whose TID word is sampled 5 or fewer cycles after that
+edge, or before it. An emulator reset clears the pauses for every MPDU whose TID word is sampled 10 or more cycles
+after ``rst_emu_n`` falls, and for none whose TID word is sampled 7 or fewer cycles after it falls.
+
 APB registers
 -------------
 
 The APB slave follows AMBA 3 APB. Every transfer takes several ``clk_apb`` cycles, because registers live in the core
 domain. An access to an unmapped address, a write to a read-only register, and any access while the core domain is in
-reset end with ``apb_pslverr`` high; such a write changes nothing and such a read returns 0.
+reset end with ``apb_pslverr`` high. Such a write changes nothing and such a read returns 0. A transfer that ends
+inside a core reset ends with ``apb_pslverr`` and read data 0, or with the response of its own access where the core
+carried out that access before the reset. Which of the two it gets is not specified. Bits without a field read as 0, and writes to them are ignored.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -609,7 +624,9 @@ reset end with ``apb_pslverr`` high; such a write changes nothing and such a rea
      - bits 3:0 reply rate index, 15:8 ACK airtime, 23:16 64-bit block ack airtime, 31:24 256-bit block ack
        airtime, in microseconds; entry i serves PPDUs received at rate index i
 
-Counters are 32 bits, wrap, and are cleared by the core reset alone.
+Counters are 32 bits, wrap, and are cleared by the core reset alone. A global register write takes effect at one
+``clk_core`` edge before its transfer ends, and a PPDU received across that edge may use the old value in one place
+and the new value in another.
 
 .. list-table:: Session registers, s = 0 to SESSIONS - 1
    :header-rows: 1
@@ -634,8 +651,9 @@ Counters are 32 bits, wrap, and are cleared by the core reset alone.
    * - 0x20C + 16s
      - ``SESSION_SN``
      - RW
-     - write: bits 11:0, the starting SN. Read: bits 11:0 ``WinStart``, bits 27:16 release pointer, bit 30 MPDUs
-       buffered, bit 31 paused
+     - write: bits 11:0, the starting SN, which only the next such write changes. Read: bits 11:0 ``WinStart``,
+       bits 27:16 release pointer, bit 30 MPDUs buffered, bit 31 paused. While the session is disabled, bits 27:0 of
+       a read have no specified value.
 
 All session registers reset to 0. The rules below decide what a session write does:
 
@@ -690,9 +708,9 @@ outputs idle (``phy_tx_valid``, ``emu_rel_valid``, ``emu_st_ready`` and ``apb_pr
   value, until a PPDU is received or ``RATE[0]`` is written. ``phy_tx_data`` and ``phy_tx_last`` stay zero until the
   first reply. Between replies the vector has no other specified value. APB accesses during the reset end with
   ``apb_pslverr``, and so may an access that starts less than four ``clk_apb`` cycles after the reset ends, because the
-APB side sees the core's reset through a synchronizer; later accesses wait until the core is ready and are served.
-The release link stops within three ``clk_emu`` cycles; an MPDU cut short on it is ended by the next
-  ``emu_rel_first``, and the emulator must drop it. Both link FIFOs are emptied.
+  APB side sees the core's reset through a synchronizer; later accesses wait until the core is ready and are served.
+  The release link stops within three ``clk_emu`` cycles and may begin a new MPDU in them. An MPDU cut short on it is
+  ended by the next ``emu_rel_first``, and the emulator must drop it. Both link FIFOs are emptied.
 - ``rst_emu_n`` alone empties both link FIFOs and clears every pause. The core then sends again, from its descriptor
   word, every MPDU that the emulator had not taken whole, oldest first. An MPDU whose last word the emulator took before
   the reset is never sent again, however close the reset came: the count of words taken is held through the reset
@@ -701,10 +719,11 @@ The release link stops within three ``clk_emu`` cycles; an MPDU cut short on it 
   request that it had already seen, and acts on no request whose address and data were not held stable, so an APB reset
   never writes a register.
 
-A domain's reset ends at the second rising edge of its clock after its reset input rises, when the reset
-synchronizer releases it. Input transfers sampled before that edge are ignored, and a PPDU that started then is
-ignored whole without being counted. An access in the first cycle after a reset ends is served normally: a PPDU whose
-``phy_rx_start`` is sampled at the third ``clk_core`` edge after ``rst_core_n`` rises (it is then counted in
-``CNT_RX_IGNORED`` if ``RX_ENABLE`` is clear, as it is after a core reset), an APB transfer whose setup phase is
-sampled at the third ``clk_apb`` edge after ``rst_apb_n`` rises, and a state message or release handshake as soon as
-``emu_st_ready`` or ``emu_rel_valid`` is high after ``rst_emu_n`` rises.
+A domain's reset ends at the second rising edge of its clock after its reset input rises, when the reset synchronizer
+releases it. Input transfers sampled before that edge are ignored, and a PPDU that started then is ignored whole
+without being counted. A ``phy_rx_start`` sampled at that edge is ignored with its PPDU and not counted, while an APB
+transfer whose setup phase is sampled at it is served. An access in the first cycle after a reset ends is served
+normally: a PPDU whose ``phy_rx_start`` is sampled at the third ``clk_core`` edge after ``rst_core_n`` rises (it is
+then counted in ``CNT_RX_IGNORED`` if ``RX_ENABLE`` is clear, as it is after a core reset), an APB transfer whose
+setup phase is sampled at the third ``clk_apb`` edge after ``rst_apb_n`` rises, and a state message or release
+handshake as soon as ``emu_st_ready`` or ``emu_rel_valid`` is high after ``rst_emu_n`` rises.

@@ -81,7 +81,8 @@ Rules that span units:
 - Session register writes are carried out between PPDUs, after the reply and the write-back, so every PPDU sees one
   session state from its start to its end. Enabling makes a session fresh, and its first bitmap load returns zeros.
   Enabling a session whose list is not yet empty ends with PSLVERR.
-- QoS Null frames are acknowledged and never touch the scoreboard.
+- A QoS Null frame is looked up by TA and TID like QoS data and can fix the PPDU's session. It is acknowledged, never
+  buffered, and changes no bitmap.
 
 The outcome of requests that meet on one address or resource is given in the interface specification, section
 Requests that meet.

@@ -198,7 +198,10 @@ tree starts inside each bank. The registered inputs are:
 - the scoreboard's ``WinStart`` write-back and fresh clear, each with its session
 - pause and resume with their session, and ``link_reset``
 
-Every input is therefore acted on one ``clk_core`` cycle after it arrives, in the order in which it arrived. Session
+Every input is therefore acted on one ``clk_core`` cycle after it arrives, in the order in which it arrived. Each
+entry keeps the starting SN of the last ``SESSION_SN`` write in a register of its own. The write-back moves only the
+running ``WinStart``, and an enable loads ``WinStart`` from the starting SN and hands the starting SN to the buffer
+lists as the release pointer. Session
 register writes wait in the middle for ``!rx_active && !scoreboard_busy``. A read is taken in the cycle of its
 request.
 
@@ -351,3 +354,5 @@ The APB side holds address, data and direction and raises a request level; the c
 synchronized request rises, checks three cycles later that the request is still high, carries out the access and
 raises an acknowledge level, which the APB side waits for before it ends the transfer with ``apb_pready``. Both sides
 then return to idle. A reset of either side drops its level, so the other side finishes and discards the handshake.
+The response data and error bit have no reset. For up to two ``clk_apb`` edges after a core reset the APB side's
+synchronized acknowledge can still be high, and a transfer that it ends then gets the response of its own access.

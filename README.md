@@ -40,7 +40,7 @@ are those of the current commit, repeated every figure of the table below.
 |---|---|---|---|---|
 | setup, ss 100 C 1.60 V, extracted, 5% OCV | met | +1.129 ns (func), +8.731 ns (shift) | +0.731 ns (func), +8.580 ns (shift) | r29 |
 | hold, ss and ff | met | +0.264 ns at ss, +0.047 ns at ff | +0.271 ns at ss, +0.044 ns at ff | r29 |
-| reply latency | at most 16 cycles | 12 (immediate BAR), 6 for other replies, on the RTL and in the netlist simulation of the sign-off run | as frozen | bench, r29 |
+| reply latency | at most 16 cycles | at most 12 for every reply kind, on the RTL and in the netlist simulation of the sign-off run | as frozen | bench, r29 |
 | RX throughput | at least 2.56 Gb/s | 2.560 Gb/s | as frozen (same function) | bench |
 | port budgets, skew at port registers | within 3% or 500 ps | port skew 0.374 ns, clock skew 0.645 ns (the PHY RX input registers 0.29 ns early on purpose) | port skew 0.391 ns, clock skew 0.713 ns | r29 |
 | slew, load, fanout, clock slew | Liberty and SDC limits, 150 ps on clock pins at tt | met (clock pins at most 120.2 ps) | met (clock pins at most 124.9 ps) | r29 |
