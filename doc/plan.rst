@@ -135,8 +135,8 @@ word 4 of a BAR). The load is eight reads on port 1, starting with the word that
 arrive during the load are held, at most four, and applied one a cycle after it. A reply starts only when the working
 register is complete and every held accept is applied, because a PHY frame cannot pause once it has started.
 
-The worst case is an MPDU whose TID arrives in the word before the FCS. The table follows an immediate BAR, and
-an ACK to a QoS data MPDU or QoS Null with no body takes as long. Cycles count from E, the cycle that
+The worst case is an MPDU whose TID arrives in the word before the FCS. The table follows an immediate BAR. An ACK to
+a short QoS data MPDU or QoS Null waits for the same load and can take as long. Cycles count from E, the cycle that
 samples ``phy_rx_end``, as in Unit interfaces.
 
 .. list-table::
