@@ -355,7 +355,9 @@ design. The synthesized netlist with scan flops has 0.4262 mm2 of cells. At 48% 
 was sized at 42% (run r09). At 48% the RTL of the 48% outline (436,052 um2 of cells) gives a die of 1,543.76 x 2,314.72 um, a core 2,309.28 um
 high, a spine of 153.6 um beside the page RAMs and 560.3 um beside row 3, channels of 25.1, 73.4, 78.6 and 25.1 um
 from north to south, and bands of 20.4 and 23.1 um (run r17h); release 1.1 stays at 42% (see Floorplan of the 48%
-outline). The table below keeps the first version's arithmetic at 48%.
+outline). The flow keeps release 1.1's outline of 1,571.36 x 2,358.24 um (setting ``die_outline``), so that the
+chip's floorplan and pin places hold, and the current netlist's cells with scan flops (450,756 um2) fill it to 43.4%.
+The table below keeps the first version's arithmetic at 48%.
 
 The long side runs north to south so that the 683.1 um page RAMs fit two abreast and five high without turning them. A
 west to east long side fits only three abreast, and a macro turned by 90 degrees would lay its met4 supply pins

@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 
 # OUTLINE
 # The core is the macro area plus the cell area at the target utilization, every flop counted
-# as its scan twin. The die is a 3:2 rectangle whose long side runs north to south, and the core
-# fills it but for a margin along the north and south edges.
+# as its scan twin, unless the outline is given. The die is a 3:2 rectangle whose long side runs
+# north to south, and the core fills it but for a margin along the north and south edges.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,11 +24,16 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {$macro_area + $cell_area / $utilization}]
 set margins [expr {2 * $core_margin}]
-set width [expr {($margins + sqrt($margins ** 2 + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set width [expr {round($width / $site_width) * $site_width}]
-set height [expr {round(($width * $aspect - $margins) / $row_height) * $row_height}]
+if {[llength $die_outline] == 2} {
+  lassign $die_outline width die_height
+  set height [expr {round(($die_height - $margins) / $row_height) * $row_height}]
+} else {
+  set core_area [expr {$macro_area + $cell_area / $utilization}]
+  set width [expr {($margins + sqrt($margins ** 2 + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+  set width [expr {round($width / $site_width) * $site_width}]
+  set height [expr {round(($width * $aspect - $margins) / $row_height) * $row_height}]
+}
 set core_top [expr {$core_margin + $height}]
 set die_height [expr {$core_top + $core_margin}]
 set width [format %.2f $width]

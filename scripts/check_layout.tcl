@@ -56,8 +56,13 @@ foreach layer [list $pin_layer_side $pin_layer_north] {
 }
 verdict settings [expr {![llength $settings_faults]}] [expr {[llength $settings_faults] ? [join $settings_faults {, }] : "3:2, eight chains, mux4 barred, pins on met1 to met4"}]
 
-# The specification sizes the outline at 48% starting utilization
-verdict floorplan_utilization [near $utilization 0.48 0.0001] [format "the floorplan is sized at %.0f%%, against 48%%" [expr {100.0 * $utilization}]]
+# The specification sizes the outline at 48% starting utilization. A given outline is not sized
+# from the utilization at all.
+if {[llength $die_outline] == 2} {
+  verdict floorplan_utilization 0 "the floorplan keeps the outline of [join $die_outline { x }] um, sized at [format %.0f [expr {100.0 * $utilization}]]% for earlier cells, against 48%"
+} else {
+  verdict floorplan_utilization [near $utilization 0.48 0.0001] [format "the floorplan is sized at %.0f%%, against 48%%" [expr {100.0 * $utilization}]]
+}
 
 # OUTLINE
 set die [$block getDieArea]

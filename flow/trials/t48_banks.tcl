@@ -1,6 +1,7 @@
 # 48% OUTLINE, LOGIC PLACED BY THE DATA FLOW
 # The session banks in the spine beyond the page-row cuts, the outer page RAMs' read merge in the bands
 set utilization 0.48
+set die_outline {}
 set placement_regions {
   bank_0     spine {north 2} {u_session_table.u_bank_0.*}
   bank_1     spine {south 4} {u_session_table.u_bank_1.*}

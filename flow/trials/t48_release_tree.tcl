@@ -4,6 +4,7 @@
 # then stands, and leaves sized from 200 ps at ss. That tree's frozen route ended with no marker
 # (run r17h), and every tree tried since broke it (runs r19, r21, r22, r26).
 set utilization 0.48
+set die_outline {}
 set split_units {u_session_table.u_bank_0 u_session_table.u_bank_1}
 set pin_side_keepout 5.52
 set early_registers {}

@@ -2,6 +2,7 @@
 # Release 1.1's tree (trial t48_release_tree) with every leaf sized to the ECO's clock slew rule,
 # free sites beside the registers that the ECO buffers for hold, and wider middle channels.
 set utilization 0.48
+set die_outline {}
 set split_units {u_session_table.u_bank_0 u_session_table.u_bank_1}
 set pin_side_keepout 5.52
 set early_registers {}
