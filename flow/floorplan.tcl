@@ -28,6 +28,13 @@ set margins [expr {2 * $core_margin}]
 if {[llength $die_outline] == 2} {
   lassign $die_outline width die_height
   set height [expr {round(($die_height - $margins) / $row_height) * $row_height}]
+  # The layout check holds the placed design to the stated fill, so a netlist that no longer
+  # gives it stops here.
+  set fill [expr {$cell_area / ($width * $height - $macro_area)}]
+  if {abs($fill - $outline_utilization) > 0.005} {
+    error [format "the netlist fills the kept outline to %.1f%%, not the %.1f%% of the settings" \
+      [expr {100.0 * $fill}] [expr {100.0 * $outline_utilization}]]
+  }
 } else {
   set core_area [expr {$macro_area + $cell_area / $utilization}]
   set width [expr {($margins + sqrt($margins ** 2 + 4 * $aspect * $core_area)) / (2 * $aspect)}]

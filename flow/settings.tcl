@@ -21,6 +21,7 @@ set utilization 0.42
 # The cells fill it to a little over the utilization. An empty outline sizes the die from the
 # utilization.
 set die_outline {1571.36 2358.24}       ;# width and height, um
+set outline_utilization 0.434           ;# the netlist's cells with scan flops in that outline
 set aspect 1.5                          ;# height over width, long side north to south
 set strip 11.96                         ;# west and east strips for the outward control pins
 set core_margin 2.72                    ;# die beyond the core north and south: rails inside the die, north pins clear of them

@@ -103,7 +103,7 @@ foreach net [$block getNets] {
 set allowance [expr {$routed ? 10.0 : 8.0}]
 set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set placed_utilization [expr {100.0 * $cell_area / $free}]
-set target [expr {100.0 * $utilization}]
+set target [expr {100.0 * ([llength $die_outline] == 2 ? $outline_utilization : $utilization)}]
 verdict utilization [expr {$placed_utilization >= $target - 1.0 && $placed_utilization <= $target + $allowance}] \
   [format "%.1f%% of the core less macros, %s, target %.0f%% at synthesis and up to %.0f points more" \
     $placed_utilization [expr {$routed ? "routed" : "placed"}] $target $allowance]
