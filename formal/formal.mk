@@ -50,10 +50,10 @@ proof-rx-active-case: $(PROOF_SOURCES) $(RX_ACTIVE_CASE)
 	$(call prove_case,rx_active,$(RX_ACTIVE_CASE),--invariants $(RX_ACTIVE_CASE))
 
 # CLOCK GATE OF THE STATE FIFO
-# Mutant 12 inverts the clock pin of the gate of the state FIFO's entry 1. The final netlist is
-# timed at ss on sign-off's extraction as it is and with an inverter at that pin, which is the
-# mutant at gate level. The unchanged netlist must meet timing there; the target passes only if
-# the mutant does too. It runs outside CI, which stops at placement.
+# The surviving mutant that inverts the clock pin of the gate of the state FIFO's entry 1. The
+# final netlist is timed at ss on sign-off's extraction as it is and with an inverter at that pin,
+# which is the mutant at gate level. The unchanged netlist must meet timing there; the target
+# passes only if the mutant does too. It runs outside CI, which stops at placement.
 GATE_FLOW ?= $(FLOW_OUT)
 GATE_SPEF ?= $(BUILD)/signoff/ack_proxy/parasitics/ss_100C_1v60.spef
 GATE_INSTANCE := u_emu_link.u_state_fifo.g_entry[1].u_gate.u_cell
