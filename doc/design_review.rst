@@ -507,7 +507,8 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - minor
      - Listed, with the drive requirement in the pin order table.
      - hand-off notes
-     - open, listed
+     - met by 0.006 ns at ff with ideal drivers in run r33, by the layout's margin and not by a fix; the drive
+       advice stays in the integration notes
    * - M1
      - Letting the ECO shift neighbours brings back r11's failure of the frozen tree check and r17's 363 rerouted
        nets.

@@ -282,8 +282,8 @@ Checks
   last register and at every other output, are then timed through the models in the wrapper with the same delay of
   zero at the ports. Every figure must be on the same clock and within 20 ps of the flat one. An input that no logic
   reads must have no arc. The output arcs are tables over the load, and the model interpolates between their points
-  at 15 fF. We allow 20 ps, well inside the 50 ps of hold uncertainty, and the largest difference in run r29 is
-  13 ps. A path in one and not the other fails, as does a file that can't be read. ``make handoff-compare-case``
+  at 15 fF. We allow 20 ps, well inside the 50 ps of hold uncertainty, and the largest difference in run r33 is
+  11 ps. A path in one and not the other fails, as does a file that can't be read. ``make handoff-compare-case``
   runs the comparison on ``tests/cases/model_figures_flat.txt`` and ``tests/cases/bad_model_figures.txt``, which
   hold one fault of each kind, and expects all of them.
 - Each SPEF is read on the physical netlist. It must name no net or pin that the netlist lacks, and every driver with
@@ -298,43 +298,43 @@ Checks
 Views of both levels
 ~~~~~~~~~~~~~~~~~~~~
 
-The views of release 1.2 were made from the layouts of run r29, a clean checkout of commit 8576ba1 (the tag 1.2)
-built by ``make signoff`` and then ``make handoff`` for each level on eight threads: the frozen final database, and
-the ECO database made from it under the updated kit. The outline, pins and pin order are those of release 1.1, so
-the chip's floorplan need not change; the views of release 1.1 (run r20) are replaced by these.
+The views below were made from the layouts of run r33, built by ``make signoff`` on eight threads in the working tree
+at commit 367f565 and then by ``make handoff`` for each level on four threads: the frozen final database, and the
+ECO database made from it under the updated kit. The outline, pins and pin order are those of release 1.1, so the
+chip's floorplan need not change. These views replace those of release 1.2 (run r29).
 
-.. list-table:: Views of run r29, size in MB
+.. list-table:: Views of run r33, size in MB
    :header-rows: 1
 
    * - file
      - frozen
      - ECO
    * - ``ack_proxy.gds``
-     - 103.3
-     - 103.4
+     - 114.0
+     - 114.2
    * - ``ack_proxy.lef``
      - 0.14
      - 0.14
    * - ``ack_proxy.v``, ``ack_proxy_physical.v``
-     - 7.4, 17.6
-     - 7.4, 17.7
+     - 7.7, 17.9
+     - 7.7, 17.9
    * - ``ack_proxy_func.sdc``, ``ack_proxy_shift.sdc``
      - 0.30 each
      - 0.30 each
    * - ``ack_proxy_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 0.70, 0.81, 0.82
-     - 0.70, 0.81, 0.82
+     - 0.69, 0.81, 0.81
+     - 0.69, 0.80, 0.81
    * - ``ack_proxy_shift_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 0.71, 0.82, 0.83
-     - 0.71, 0.82, 0.83
+     - 0.70, 0.82, 0.83
+     - 0.70, 0.82, 0.83
    * - ``ack_proxy_ss_100C_1v60.spef``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 79.2, 77.8, 76.8
-     - 79.4, 78.0, 77.0
+     - 89.0, 87.4, 86.3
+     - 89.3, 87.7, 86.6
    * - ``ack_proxy_pins.txt``
      - 0.02
      - 0.02
 
-.. list-table:: Checks of the views of run r29
+.. list-table:: Checks of the views of run r33
    :header-rows: 1
 
    * - view
@@ -352,22 +352,21 @@ the chip's floorplan need not change; the views of release 1.1 (run r20) are rep
        tree delay for each clock
      - the same arcs
    * - latest output at ss, tt and ff with 15 fF and the 5% derate (ns)
-     - ``clk_core`` 9.046, 4.798, 3.060 (``func``) and 9.046, 4.842, 3.067 (``shift``); ``clk_emu`` 8.001, 4.312,
-       2.800 in ``shift``
-     - ``clk_core`` 9.564, 5.063, 3.220 (``func``) and 9.564, 5.105, 3.236 (``shift``); ``clk_emu`` 9.009, 4.758,
-       3.037 in ``shift``
+     - ``clk_core`` 9.934, 5.233, 3.271 and ``clk_emu`` 7.754, 4.125, 2.601, the same in ``func`` and ``shift``
+     - ``clk_core`` 10.576, 5.552, 3.462 and ``clk_emu`` 8.229, 4.375, 2.748, the same in both modes
    * - SPEF, each corner
-     - 41,422 drivers with loads, all annotated; 513 drivers without a load (unused SRAM read ports, tie cells,
+     - 43,891 drivers with loads, all annotated; 525 drivers without a load (unused SRAM read ports, tie cells,
        antenna loads), unannotated
-     - 41,489 drivers with loads, all annotated; 515 without a load
+     - 44,025 drivers with loads, all annotated; 532 without a load
    * - pin order
      - 105 pins on the north edge (met2), 70 on the east and 134 on the west (met3), none on the south
      - identical file
    * - reply latency on ``ack_proxy.v``
-     - 12 of 12 runs pass, worst 12 cycles (``+test=latency``, immediate BAR), against the limit of 16
+     - 12 of 12 runs pass, worst 12 cycles in ``+test=latency`` (immediate BAR) and ``+test=random``, 6 in the
+       other runs, against the limit of 16
      - the same
 
-.. list-table:: Timing in the model sessions, run r29 (estimates: the SRAMs have typical views only)
+.. list-table:: Timing in the model sessions, run r33 (estimates: the SRAMs have typical views only)
    :header-rows: 1
 
    * - corner
@@ -376,36 +375,35 @@ the chip's floorplan need not change; the views of release 1.1 (run r20) are rep
      - ECO setup WNS (ns)
      - ECO hold WNS (ns)
    * - ``ss_100C_1v60``
-     - +1.114
-     - +0.220
-     - +0.716
-     - +0.084
+     - +0.963
+     - +0.247
+     - +0.578
+     - +0.128
    * - ``tt_025C_1v80``
-     - +3.161
-     - +0.090
-     - +2.931
-     - -0.016
+     - +3.050
+     - +0.095
+     - +2.842
+     - +0.028
    * - ``ff_n40C_1v95``
-     - +4.042
-     - +0.034
-     - +3.901
-     - -0.026
+     - +4.012
+     - +0.032
+     - +3.889
+     - +0.006
 
 The slacks are read on the hand-off's SPEF, from OpenROAD's extraction as in sign-off, with the functional
-constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.047 ns frozen and +0.044 ns ECO
-at ff), whose constraints keep the specified ``sky130_fd_sc_hd__buf_2`` at every data input. On the ECO level the
-sessions read hold at -0.026 ns at ff and -0.016 ns at tt (totals -0.388 and -0.123 ns): the ECO repairs hold to
-0.02 ns with the specified drivers, and the sharper edge of an ideal driver takes more than that from its input
-paths. The chip must therefore drive the block's inputs with an edge no faster than that buffer's, or keep 0.03 ns
-of input hold on its side, when it integrates the ECO level. The shift model sessions read setup WNS of +8.731,
-+10.715 and +11.519 ns at ss, tt and ff on the frozen level and +8.580, +10.650 and +11.463 ns on the ECO, and the
-same hold WNS as the functional ones.
+constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.049 ns frozen and +0.048 ns ECO
+at ff), whose constraints keep the specified ``sky130_fd_sc_hd__buf_2`` at every data input. The sharper edge of an
+ideal driver takes most of the ECO level's hold margin at ff, but no session of either level reads below zero. The
+ECO level meets hold with ideal drivers by 0.006 ns at ff and 0.028 ns at tt. That margin is thin and not designed
+in, so the chip should still drive the block's inputs with an edge no faster than that buffer's where it can. The shift model sessions read setup WNS of +8.616, +10.652 and +11.536 ns
+at ss, tt and ff on the frozen level and +8.431, +10.577 and +11.498 ns on the ECO, and the same hold WNS as the
+functional ones.
 
 The comparison of the models with the flat timing passed on both levels at every corner, every figure within 0.02
 ns. The figures count from a delay of zero at the port against the clock at the block's clock pin, so they are
-figures for the comparison and not the block's budgets. The largest difference, model less flat, is +0.0121 ns on
-the frozen level and +0.0128 ns on the ECO, both at the latest arrival of ``phy_tx_data[21]`` at ss; the slacks of
-the inputs and scan inputs agree within 0.0001 ns.
+figures for the comparison and not the block's budgets. The largest difference, model less flat, is +0.0100 ns on
+the frozen level at the latest arrival of ``emu_rel_data[21]`` and +0.0110 ns on the ECO at that of
+``emu_rel_data[31]``, both at ss. The slacks of the inputs and scan inputs agree within 0.0001 ns.
 
 Changes from the frozen level to the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,13 +411,15 @@ Changes from the frozen level to the ECO
 - Outline, pins, pin order, macros and the met4 and met5 supply grid are the same, so the abstract's pins and
   obstructions match and the chip's floorplan need not change.
 - The ECO's parasitics and models come from the updated kit, with met1 to met4 capacitance 12% higher.
-- No delay cell, ``clkbuf_1`` or ``mux4`` remains. The 143 delay cells of the frozen level became ``buf_1``, and hold
-  was repaired with 36 plain buffers: the ECO added 72 cells (51 ``buf_1``, 18 larger buffers, 3 antenna diodes) and
-  resized 169, 241 edits of the 3,298 allowed. No clock leaf was resized, so the clock tree is the frozen one, and
-  ``clk_core`` reaches its registers 0.24 ns later at ss (4.715 against 4.479 ns) through the raised wire
-  capacitance alone. The latest outputs move by 0.52 ns on ``clk_core`` at ss, and by 1.01 ns at ``scan_out[6]`` on
-  ``clk_emu`` in ``shift``.
-- The incremental route of the 409 changed nets left no marker, so every other net keeps its frozen wiring.
+- No delay cell, ``clkbuf_1`` or ``mux4`` remains. The 347 delay cells of the frozen level became ``buf_1``, and hold
+  was repaired with 80 plain buffers. The ECO added 148 cells (95 ``buf_1``, 46 larger buffers and 7 antenna diodes)
+  and resized 397, which makes 545 edits of the 3,497 allowed. No clock leaf was resized, so the clock tree is the
+  frozen one, and ``clk_core`` reaches its registers 0.24 ns later at ss (4.950 against 4.708 ns) through the raised
+  wire capacitance alone. At ss the latest outputs move by 0.64 ns on ``clk_core`` (``phy_tx_data[21]``) and by
+  0.48 ns on ``clk_emu`` (``emu_rel_data[12]``), in both modes.
+- The incremental route of the 884 changed nets left no marker, nor did the 10 nets routed again after the repair of
+  slew and capacitance limits. The sign-off comparison with the frozen level counts 5,095 rerouted nets, and every
+  other net keeps its frozen wiring.
 - The logical netlist differs only by buffers and cell sizes. The ECO's sign-off run proves it equivalent to the
   synthesized netlist and checks it against the RTL.
 
