@@ -12,7 +12,8 @@ against the requirements, and G4 from a reading of release 1.0 at commit a932a19
 floorplan for the 48% outline, held the same way. J1 to J5 come from a reading of release 1.1 at commit 64c3108, and K1
 to K5 from a review of the plan's section on the clock tree and the port registers' hold, held the same way. L1 to L4
 come from a reading of release 1.2 at commit 8838161, and M1 to M7 from a review of the plan's section on room for the
-ECO at the port registers, held the same way. Every fix
+ECO at the port registers, held the same way. N1 to N3 come from a reading of the repairs of the session starting
+SN and the APB response, the documents that came with them and the kept outline (commits e08ef5f to c797f8e). Every fix
 below is in the implementation plan or the interface specification, except where the row says it is open. The status
 is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16 and of the flow runs in runs/.
 
@@ -558,6 +559,29 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - Added to the room list (6 sites), and an end that the repair leaves gets a buffer before its pin.
      - hold budget shift rows; the chain head at -0.069 ns that the repair left for 17 rounds is mended (run r30h)
      - fixed
+   * - N1
+     - A read of ``ID`` whose acknowledge the APB side's first synchronizer stage has taken when ``rst_core_n`` falls
+       ends after the reset with its own data and ``apb_pslverr`` low, which the APB paragraph's "any access while the
+       core domain is in reset" contradicts. The bench's reset loop uses unmapped and read-only addresses only.
+     - minor
+     - The APB paragraph says what a transfer in progress when ``rst_core_n`` falls gets however late it ends, and
+       that the error applies to an access whose setup phase falls in the reset.
+     - none: the locked bench has no mapped read across a core reset
+     - documents fixed, no test
+   * - N2
+     - The plan still said that the floorplan script derives the core from the netlist, while the outline is given.
+     - minor
+     - The plan names the given outline.
+     - document read
+     - fixed
+   * - N3
+     - ``emu_st_ready`` stays high for up to three ``clk_emu`` edges after ``rst_core_n`` falls. Messages taken then
+       are lost, against the rule that no port accepts a transfer while the logic behind it is in reset. The core
+       reset disables every session, so no state is lost with them.
+     - minor
+     - The State link section states the window. The RTL is not changed.
+     - none
+     - open, listed
 
 Surviving mutants
 -----------------

@@ -488,7 +488,8 @@ State link
 ----------
 
 The emulator sends 32-bit messages on the state link (``clk_emu``). The state FIFO holds four messages, and
-``emu_st_ready`` is low while it is full, during a reset of either domain and for a few cycles after. Messages are
+``emu_st_ready`` is low while it is full, during a reset of either domain and for a few cycles after, except for up
+to three ``clk_emu`` cycles after ``rst_core_n`` falls, in which it can stay high. Messages taken then are lost. Messages are
 taken at up to one in two ``clk_emu`` cycles when sent back to back.
 
 .. list-table:: State message
@@ -518,10 +519,11 @@ APB registers
 -------------
 
 The APB slave follows AMBA 3 APB. Every transfer takes several ``clk_apb`` cycles, because registers live in the core
-domain. An access to an unmapped address, a write to a read-only register, and any access while the core domain is in
-reset end with ``apb_pslverr`` high. Such a write changes nothing and such a read returns 0. A transfer that ends
-inside a core reset ends with ``apb_pslverr`` and read data 0, or with the response of its own access where the core
-carried out that access before the reset. Which of the two it gets is not specified. Bits without a field read as 0, and writes to them are ignored.
+domain. An access to an unmapped address, a write to a read-only register, and any access whose setup phase falls
+while the core domain is in reset end with ``apb_pslverr`` high. Such a write changes nothing and such a read returns
+0. A transfer in progress when ``rst_core_n`` falls, however late it ends, gets ``apb_pslverr`` and read data 0, or
+the response of its own access where the core carried out that access before the reset. Which of the two it gets is
+not specified. Bits without a field read as 0, and writes to them are ignored.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -706,8 +708,8 @@ outputs idle (``phy_tx_valid``, ``emu_rel_valid``, ``emu_st_ready`` and ``apb_pr
   (``phy_tx_valid``, ``phy_tx_last``, ``phy_tx_data`` and ``phy_tx_vector``) in the reset and up to the edge at which
   it ends. From the next edge ``phy_tx_vector`` is 0x0000000E, the vector of an ACK with every register at its reset
   value, until a PPDU is received or ``RATE[0]`` is written. ``phy_tx_data`` and ``phy_tx_last`` stay zero until the
-  first reply. Between replies the vector has no other specified value. APB accesses during the reset end with
-  ``apb_pslverr``, and so may an access that starts less than four ``clk_apb`` cycles after the reset ends, because the
+  first reply. Between replies the vector has no other specified value. APB accesses that start during the reset
+  end with ``apb_pslverr``, those in progress when it starts end as the APB registers section gives, and so may an access that starts less than four ``clk_apb`` cycles after the reset ends, because the
   APB side sees the core's reset through a synchronizer; later accesses wait until the core is ready and are served.
   The release link stops within three ``clk_emu`` cycles and may begin a new MPDU in them. An MPDU cut short on it is
   ended by the next ``emu_rel_first``, and the emulator must drop it. Both link FIFOs are emptied.

@@ -344,7 +344,8 @@ taps, fill or clock tree, over the core area less the macro footprints. The macr
      - 1,549 x 2,323 um
 
 The cell area is the plan's estimate. The first synthesis replaces it, and the floorplan script derives the core and
-everything below from the netlist it reads, rounded to the site and row grid. Rounding up gives 47.8% here.
+everything below from the netlist it reads, rounded to the site and row grid, unless the outline is given (see the
+end of this section). Rounding up gives 47.8% here.
 
 The design has 30 sessions. The specification plans about 36,000 cells as placed, and each session adds 135 registers
 (9,416 at 32 sessions, 9,146 at 30) with their compare and select logic. On the 42% floorplan, detailed placement before the clock
