@@ -78,3 +78,8 @@ r30i_r30a_eco_chains,49919f7,ECO route (stopped),,,0.024,,1168,,
 r30j_r30a_eco_ports_held,0165f90,ECO shift,,,0.024,,,,
 r31_42_eco_hold_room_ports_held,0165f90,sign-off,1.129,0.000,0.047,,0,,41225
 r31_42_eco_hold_room_ports_held_eco,0165f90,sign-off,0.731,0.000,0.044,,0,,41297
+r32_starting_sn_die_from_cells,e08ef5f,sign-off (stopped before the ECO),0.532,0.000,0.029,,0,,42790
+r33_starting_sn_kept_outline,367f565,sign-off,0.981,0.000,0.049,,0,,43713
+r33_starting_sn_kept_outline_eco,367f565,sign-off,0.596,0.000,0.048,,0,,43861
+r34_starting_sn_clean_checkout,6dd3bea,sign-off,0.981,0.000,0.049,,0,,43713
+r34_starting_sn_clean_checkout_eco,6dd3bea,sign-off,0.596,0.000,0.048,,0,,43861
