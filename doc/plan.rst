@@ -1162,4 +1162,4 @@ r30 to r30j, runs/r30_room_for_the_eco.rst):
   the global route but left 901 and 910 markers in the detailed route (runs r30b, r30d).
 - Moving the PHY RX registers along channel 2 was not built: room alone took the ECO's buffers out of the mouth.
 
-The 48% outline stays listed with these figures, and the flow stays at 42%.
+The 48% outline stays listed with these figures, and the flow keeps the outline sized at 42%.
