@@ -67,7 +67,10 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 # The reset pins are asynchronous. Each must reach its synchronizers within one core period,
-# and their removal is left to the synchronizers, so hold is not timed from them.
+# and their removal is left to the synchronizers, so hold is not timed from them. rst_core_n
+# also clears a synchronizer on clk_emu that stops the state link's write side, so emu_st_ready
+# falls between clk_emu edges when rst_core_n falls. Its release leaves that synchronizer on a
+# clk_emu edge and is timed as a clk_emu path.
 set reset_pins [get_ports {rst_core_n rst_emu_n rst_apb_n}]
 set_max_delay 12.5 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

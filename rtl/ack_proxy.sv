@@ -56,6 +56,7 @@ module ack_proxy
   logic core_rst_n;
   logic emu_rst_n;
   logic apb_rst_n;
+  logic core_rst_emu_n;                        // core reset, released on clk_emu
 
   reset_sync u_core_reset (
     .clk       (clk_core),
@@ -69,6 +70,15 @@ module ack_proxy
     .rst_in_n  (rst_emu_n),
     .test_mode (test_mode),
     .rst_out_n (emu_rst_n)
+  );
+
+  // The state link stops taking messages as soon as rst_core_n falls, so the pin also has a
+  // synchronizer on clk_emu
+  reset_sync u_core_reset_emu (
+    .clk       (clk_emu),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_emu_n)
   );
 
   reset_sync u_apb_reset (
@@ -376,6 +386,7 @@ module ack_proxy
     .core_rst_n       (core_rst_n),
     .clk_emu          (clk_emu),
     .emu_rst_n        (emu_rst_n),
+    .core_rst_emu_n   (core_rst_emu_n),
     .test_enable      (scan_en),
     .rel_valid        (rel_valid),
     .rel_ready        (rel_ready),

@@ -6,6 +6,7 @@ module emu_link
   input  logic          core_rst_n,
   input  logic          clk_emu,
   input  logic          emu_rst_n,
+  input  logic          core_rst_emu_n,        // core reset on clk_emu: asserted with it, released on the clock
   input  logic          test_enable,
 
   // CORE SIDE
@@ -176,7 +177,16 @@ module emu_link
   assign emu_rel_data = release_head.data;
 
   // STATE FIFO
-  // The core takes every message in the cycle after it reaches the head
+  // emu_active learns of a core reset only through the request synchronizer, two or three
+  // clk_emu edges late. The core reset itself therefore gates the write enable and
+  // emu_st_ready, which falls between clk_emu edges, so that no message is taken once
+  // rst_core_n is low. The core takes every message in the cycle after it reaches the head.
+  logic state_write_valid;
+  logic state_write_ready;
+
+  assign state_write_valid = emu_st_valid && core_rst_emu_n;
+  assign emu_st_ready = state_write_ready && core_rst_emu_n;
+
   async_fifo #(
     .WIDTH (32),
     .DEPTH (4)
@@ -184,8 +194,8 @@ module emu_link
     .write_clk          (clk_emu),
     .write_rst_n        (emu_rst_n),
     .write_active       (emu_active),
-    .write_valid        (emu_st_valid),
-    .write_ready        (emu_st_ready),
+    .write_valid        (state_write_valid),
+    .write_ready        (state_write_ready),
     .write_data         (emu_st_data),
     .write_count_enable (1'b0),
     .write_read_count   (),

@@ -112,9 +112,9 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_emu_n", "rst_apb_n"]
-to = ["u_core_reset.stage", "u_emu_reset.stage", "u_apb_reset.stage"]
+to = ["u_core_reset.stage", "u_emu_reset.stage", "u_apb_reset.stage", "u_core_reset_emu.stage"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released by the two-stage reset synchronizer on its own clock"
+reason = "each reset pin is asserted asynchronously and released by the two-stage reset synchronizer on its own clock; rst_core_n also has one on clk_emu, whose output gates the state link's write enable and emu_st_ready, so emu_st_ready falls between clk_emu edges as soon as rst_core_n falls and rises again on a clk_emu edge"
 
 [[crossing]]
 scheme = "synchroniser"

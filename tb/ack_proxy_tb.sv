@@ -115,6 +115,7 @@ module ack_proxy_tb;
   longint st_ready_due = 0;
   longint st_last_taken_edge = -1000;
   int st_taken_recent = 0;                    // messages taken since the state FIFO was last drained
+  int st_taken_total = 0;
 
   int_queue_t no_sns;
 
@@ -247,9 +248,23 @@ module ack_proxy_tb;
       fail("phy_tx_valid changed between clk_core edges");
   end
 
-  always @(emu_rel_valid or emu_st_ready) begin
+  always @(emu_rel_valid) begin
     if (checking && $realtime != emu_edge_time && $realtime != emu_reset_time)
-      fail("emu_rel_valid or emu_st_ready changed between clk_emu edges");
+      fail("emu_rel_valid changed between clk_emu edges");
+  end
+
+  // emu_st_ready also falls with rst_core_n, because no message may be taken once the core reset has begun
+  always @(emu_st_ready) begin
+    if (checking && $realtime != emu_edge_time && $realtime != emu_reset_time && !(rst_core_n === 1'b0 && emu_st_ready === 1'b0))
+      fail("emu_st_ready changed between clk_emu edges");
+  end
+
+  // STATE LINK IN A CORE RESET
+  always @(posedge clk_emu) begin
+    if (checking && !finished && rst_core_n === 1'b0 && rst_emu_n === 1'b1 && $realtime - core_reset_time > 1.0
+        && emu_st_ready !== 1'b0)
+      fail(emu_st_valid === 1'b1 ? "a state message was taken at a clk_emu edge after rst_core_n fell"
+                                 : "emu_st_ready was high at a clk_emu edge after rst_core_n fell");
   end
 
   always @(apb_pready) begin
@@ -394,12 +409,12 @@ module ack_proxy_tb;
       fail("emu_rel_valid or emu_st_ready is unknown");
       return;
     end
-    if (rst_core_n !== 1'b1 && core_reset_emu_edges >= 3) begin
-      if (emu_rel_valid) fail("the release link still runs three clk_emu cycles into the core reset");
-      if (emu_st_ready) fail("emu_st_ready is high in the core reset");
+    if (rst_core_n !== 1'b1) begin
+      if (emu_rel_valid && core_reset_emu_edges >= 3) fail("the release link still runs three clk_emu cycles into the core reset");
+      if (emu_st_ready && $realtime - core_reset_time > 1.0) fail("emu_st_ready is high in the core reset");
     end
     // state link: ready may fall only in the cycle after a transfer, while the FIFO is full, or near a reset
-    if (emu_edge >= st_ready_due && !emu_st_ready) begin
+    if (emu_edge >= st_ready_due && !emu_st_ready && rst_core_n === 1'b1) begin
       if (emu_edge - st_last_taken_edge >= ST_DRAIN_CYCLES)
         fail($sformatf("emu_st_ready still low %0d clk_emu cycles after the last state message", ST_DRAIN_CYCLES));
       else if (st_taken_recent < ST_FIFO_DEPTH && st_last_taken_edge != emu_edge)
@@ -408,6 +423,7 @@ module ack_proxy_tb;
     if (emu_st_valid === 1'b1 && emu_st_ready === 1'b1) begin
       st_last_taken_edge = emu_edge + 1;
       st_taken_recent++;
+      st_taken_total++;
     end
     if (emu_rel_valid && !frame_open && model.expected_count() == 0 && flushed_count() == 0)
       fail("emu_rel_valid is high with no MPDU released");
@@ -1351,6 +1367,7 @@ module ack_proxy_tb;
     // TEST: CORE RESET
     task test_reset_core();
       ppdu_record long_ppdu;
+      int taken_before_resets;
       bit [31:0] value;
       bit error;
       bit done;
@@ -1438,6 +1455,32 @@ module ack_proxy_tb;
         join
         core_step(40);
       end
+      check_counters();
+
+      // no state message is taken once rst_core_n has fallen: messages offered back to back while rst_core_n
+      // falls at 0.7 ns steps across two clk_emu periods
+      taken_before_resets = st_taken_total;
+      for (int step = 0; step < 60; step++) begin
+        emu_step(2);
+        emu_st_valid = 1'b1;
+        emu_st_data = state_message(4'd3, 0, step);
+        #(5ns + 0.7ns * step);
+        while ($realtime - core_edge_time < 0.3 || core_edge_time + core_period - $realtime < 0.3
+               || $realtime - emu_edge_time < 0.3 || emu_edge_time + emu_period - $realtime < 0.3)
+          #(0.4ns);
+        rst_core_n = 1'b0;
+        core_reset_asserted();
+        emu_step(6);
+        emu_st_valid = 1'b0;
+        emu_st_data = noise.next();
+        core_step();
+        #(0.7ns);
+        rst_core_n = 1'b1;
+        core_step(40);
+        emu_step(30);
+      end
+      if (st_taken_total - taken_before_resets < 30)
+        fail($sformatf("only %0d state messages were taken ahead of the core resets", st_taken_total - taken_before_resets));
       check_counters();
     endtask
 
