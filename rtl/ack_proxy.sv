@@ -72,13 +72,17 @@ module ack_proxy
     .rst_out_n (emu_rst_n)
   );
 
-  // The state link stops taking messages as soon as rst_core_n falls, so the pin also has a
-  // synchronizer on clk_emu
-  reset_sync u_core_reset_emu (
-    .clk       (clk_emu),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_emu_n)
+  // The state link stops taking messages as soon as rst_core_n falls, so the pin also clears a
+  // synchronizer on clk_emu. Its output gates data, not a reset, so it has no test-mode bypass,
+  // which would give the timer a path from the pin to emu_st_ready.
+  sync_bit #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b0)
+  ) u_core_reset_emu (
+    .clk      (clk_emu),
+    .rst_n    (rst_core_n),
+    .data_in  (1'b1),
+    .data_out (core_rst_emu_n)
   );
 
   reset_sync u_apb_reset (

@@ -6,7 +6,7 @@ module emu_link
   input  logic          core_rst_n,
   input  logic          clk_emu,
   input  logic          emu_rst_n,
-  input  logic          core_rst_emu_n,        // core reset on clk_emu: asserted with it, released on the clock
+  input  logic          core_rst_emu_n,        // low from rst_core_n falling to the second clk_emu edge after it rises
   input  logic          test_enable,
 
   // CORE SIDE
