@@ -142,7 +142,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_route.sha
 route: $(FLOW_OUT)/5_2_route.odb
 
 # REPAIR OF SLEW AND LOAD ON THE ROUTED DESIGN
-REPAIR_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl $(ROUTER_HOOKS) flow/repair.tcl
+REPAIR_SCRIPTS := flow/settings.tcl $(FLOW_TRIAL) flow/common.tcl $(ROUTER_HOOKS) flow/repair.tcl flow/extract.tcl
 
 # The router's antenna check is laxer than sign-off's on SRAM inputs, so OpenROAD checks the routed
 # design with sign-off's reading and the repair stage gets the nets by name
@@ -155,10 +155,12 @@ $(ANTENNA_NETS): $(FLOW_OUT)/antenna/5_2_route.sha
 	$(call timed,antenna-check,env DEF=$(FLOW_OUT)/5_2_route.def REPORT=$(FLOW_OUT)/antenna/5_2_route.rpt NETS=$@ $(OPENROAD) -no_splash -exit flow/antenna_check.tcl,$(FLOW_OUT)/antenna/5_2_route.log)
 
 $(FLOW_OUT)/5_3_repair.sha: FORCE $(FLOW_OUT)/5_2_route.odb $(ANTENNA_NETS)
-	$(call stamp,$(FLOW_OUT)/5_2_route.odb $(ANTENNA_NETS) $(SDC_FILES) $(REPAIR_SCRIPTS),$(PNR) $(THREADS))
+	$(call stamp,$(FLOW_OUT)/5_2_route.odb $(ANTENNA_NETS) $(SDC_FILES) $(REPAIR_SCRIPTS) $(KIT_TECH_LEF),$(PNR) $(THREADS) $(OPENROAD))
 
 $(FLOW_OUT)/5_3_repair.odb: $(FLOW_OUT)/5_3_repair.sha
-	$(call timed,repair,env ANTENNA_NETS=$(ANTENNA_NETS) $(PNR_RUN) flow/repair.tcl,$(FLOW_OUT)/5_3_repair.log)
+	$(call timed,repair,env ANTENNA_NETS=$(ANTENNA_NETS) \
+	  EXTRACT_RUN="env KIT_TECH_LEF=$(KIT_TECH_LEF) $(OPENROAD) -no_splash -exit flow/extract.tcl" \
+	  $(PNR_RUN) flow/repair.tcl,$(FLOW_OUT)/5_3_repair.log)
 
 repair: $(FLOW_OUT)/5_3_repair.odb
 

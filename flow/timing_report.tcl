@@ -37,6 +37,22 @@ set violators [regexp -all {VIOLATED} $limits]
 lappend lines [format "%-6s %-5s %-9s limit violations %d" $mode $corner all $violators]
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > $::env(REPORT).paths
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $::env(REPORT).paths
+
+# CORE RESET AT THE STATE LINK
+# rst_core_n clears the state link's synchronizer on clk_emu, whose output gates emu_st_ready
+# between clk_emu edges. The timer follows clear arcs only when asked, so they are timed here for
+# this one path, which the interface specification's window must cover.
+if {$mode eq "func"} {
+  set sta_preset_clear_arcs_enabled 1
+  set reset_paths [find_timing_paths -from [get_ports rst_core_n] -fall_to [get_ports emu_st_ready] -path_delay max]
+  if {[llength $reset_paths] != 1} {
+    error "no path from rst_core_n to the fall of emu_st_ready"
+  }
+  set reset_arrival [get_property [lindex [get_property [lindex $reset_paths 0] points] end] arrival]
+  lappend lines [format "%-6s %-5s %-9s rst_core_n to emu_st_ready falling %.3f ns" $mode $corner all $reset_arrival]
+  report_checks -from [get_ports rst_core_n] -fall_to [get_ports emu_st_ready] -digits 3 >> $::env(REPORT).paths
+  set sta_preset_clear_arcs_enabled 0
+}
 puts $limits
 set report [open $::env(REPORT) w]
 puts $report [join $lines \n]
