@@ -13,7 +13,8 @@ floorplan for the 48% outline, held the same way. J1 to J5 come from a reading o
 to K5 from a review of the plan's section on the clock tree and the port registers' hold, held the same way. L1 to L4
 come from a reading of release 1.2 at commit 8838161, and M1 to M7 from a review of the plan's section on room for the
 ECO at the port registers, held the same way. N1 to N3 come from a reading of the repairs of the session starting
-SN and the APB response, the documents that came with them and the kept outline (commits e08ef5f to c797f8e). Every fix
+SN and the APB response, the documents that came with them and the kept outline (commits e08ef5f to c797f8e), and P1
+to P3 from a review of the plan's change to the core reset at the state link, held the same way. Every fix
 below is in the implementation plan or the interface specification, except where the row says it is open. The status
 is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16 and of the flow runs in runs/.
 
@@ -579,9 +580,40 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
        are lost, against the rule that no port accepts a transfer while the logic behind it is in reset. The core
        reset disables every session, so no state is lost with them.
      - minor
-     - The State link section states the window. The RTL is not changed.
-     - none
-     - open, listed
+     - ``rst_core_n`` also clears a two-stage synchronizer on ``clk_emu``, whose output gates the state FIFO's
+       write enable and ``emu_st_ready`` (plan section Clocks, resets and crossings).
+     - bench run ``reset_core``, which offers messages back to back while ``rst_core_n`` falls at 0.7 ns steps
+       (fails on the previous RTL, passes); run r35
+     - fixed
+   * - P1
+     - ``rst_core_n`` falls 0.5 ns before a ``clk_emu`` edge while a message is offered. The fall has not yet passed
+       the synchronizer's clear, the gate and the port buffer, so ``emu_st_ready`` is still high at that edge and the
+       message is taken in the reset, while the State link section gave no time for it. A later fall lands inside
+       the emulator's input budget.
+     - serious
+     - The State link section gives the window as a number, measured by the flow's timing report with clear arcs
+       on, and says that a message taken inside it is discarded with the FIFO. The ports table says that
+       ``emu_st_ready`` falls asynchronously in a core reset. The sign-off timer does not follow clear arcs, so the
+       path has no maximum delay of its own.
+     - flow timing report, line ``rst_core_n to emu_st_ready falling``; no netlist simulation with delays
+     - documents fixed, measured, no test
+   * - P2
+     - The synchronizer's clear reaches ``clk_emu`` data pins, the write pointer, ``write_ready`` and the storage
+       clock gates' enables, through a clear arc that the timer does not follow, so no check covers it, and the
+       plan's sentence that a path missing a synchronizer shows in timing was untrue for it.
+     - minor
+     - The plan lists the path among the crossings, with the measurement, and names it as the one path that the
+       timer leaves out.
+     - document read
+     - fixed
+   * - P3
+     - The fall reaches the write pointer 50 ps before a write edge. The pointer can go from 1 to 0 or 3, and a
+       storage gate can pass a short pulse, while the plan said only that the gate clears no flop.
+     - minor
+     - The plan states why the damage is contained (the same fall resets the core side, and the synchronous clear
+       by the link request repairs the write side inside the minimum reset) and that this clear must stay.
+     - document read
+     - fixed
 
 Surviving mutants
 -----------------
@@ -614,6 +646,8 @@ among its five survivors, and two more:
   pin (13), ``next_page[1]`` (27), ``rx_active`` (90), the ``WinStart`` write-back compare of session 21 (91),
   ``bank_block`` of ``u_bank_1`` held at 1 (100) and the ``request_lost`` term of ``CORE_ACCESS`` (108), all
   described above. It caught 28 of 30 and 16 of 20.
+- The run on the RTL with the core reset gate at the state link draws the same six survivors with the same numbers,
+  and catches 28 of 30 and 16 of 20.
 
 .. list-table::
    :header-rows: 1

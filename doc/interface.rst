@@ -123,7 +123,7 @@ Ports
      - in, out
      - 1
      - emu
-     - state link handshake
+     - state link handshake. ``emu_st_ready`` also falls asynchronously in a core reset (section State link).
    * - ``emu_st_data``
      - in
      - 32
@@ -488,9 +488,13 @@ State link
 ----------
 
 The emulator sends 32-bit messages on the state link (``clk_emu``). The state FIFO holds four messages, and
-``emu_st_ready`` is low while it is full, during a reset of either domain and for a few cycles after, except for up
-to three ``clk_emu`` cycles after ``rst_core_n`` falls, in which it can stay high. Messages taken then are lost. Messages are
+``emu_st_ready`` is low while it is full, during a reset of either domain and for a few cycles after. Messages are
 taken at up to one in two ``clk_emu`` cycles when sent back to back.
+
+A core reset stops the link at once. ``emu_st_ready`` falls at most 5 ns after ``rst_core_n`` falls, between
+``clk_emu`` edges, and stays low at every ``clk_emu`` edge until the reset has ended and the link is up again. A
+message taken at an edge inside those 5 ns is discarded with the FIFO, like the messages it already holds. The fall
+can meet the emulator's setup window at that one edge, so the emulator must take either outcome there.
 
 .. list-table:: State message
    :header-rows: 1

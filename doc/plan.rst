@@ -218,11 +218,16 @@ Crossings:
 - State FIFO, emu to core, 4 words of 32 bits, Gray pointers.
 - APB request and acknowledge levels through ``sync_bit``, with address, data and direction held stable while the
   request crosses.
-- The reset indications between the domains, and the three reset pins.
+- The reset indications between the domains, and the three reset pins, ``rst_core_n`` into both ``clk_core`` and
+  ``clk_emu``.
+- The assertion of ``u_core_reset_emu`` at the state FIFO's write side and at ``emu_st_ready``. It passes the
+  synchronizer's clear arc, which the timer does not follow, so the flow's timing report measures the path from
+  ``rst_core_n`` to ``emu_st_ready`` with clear arcs on, against the interface specification's window.
 
 Every crossing has ``clk_core`` on one side. Each is bounded in the constraints by a maximum delay of 12.5 ns that
 ignores clock latency, with no hold check, and each exception carries its reason. We use no clock groups and no
-blanket false paths, so a path that misses a synchronizer still shows in timing.
+blanket false paths, so a path that misses a synchronizer still shows in timing. The clear arc above is the one
+path that the timer leaves out.
 
 Resets:
 
@@ -232,8 +237,20 @@ Resets:
   interface specification, section Resets.
 - Each side of a link FIFO is reset asynchronously by its own domain and synchronously, through a two-stage
   ``sync_bit``, by the other domain. The surviving side therefore never has a flop cleared between its own clock edges.
-  When ``rst_core_n`` alone is asserted, ``emu_rel_valid`` and ``emu_st_ready`` fall on a ``clk_emu`` edge, inside
-  their port budget.
+  When ``rst_core_n`` alone is asserted, ``emu_rel_valid`` falls on a ``clk_emu`` edge, inside its port budget.
+- The state link must take no message once ``rst_core_n`` is low, but the request synchronizer tells the emulator
+  side two or three ``clk_emu`` edges late. ``rst_core_n`` therefore also clears a two-stage ``sync_bit`` on
+  ``clk_emu`` (``u_core_reset_emu``), whose output gates the state FIFO's write enable and ``emu_st_ready``. It gates
+  data, not a reset, so it has no ``test_mode`` bypass, which would give the timer a path from the pin to the port
+  through the bypass mux. ``emu_st_ready``
+  falls between ``clk_emu`` edges as soon as ``rst_core_n`` falls, and rises on a ``clk_emu`` edge once the link is
+  up again. The emulator can therefore see it fall inside its setup window at one edge, and a message offered there
+  is either taken and discarded with the FIFO or held.
+- That fall can also reach the write pointer and the storage clock gates just before a ``clk_emu`` edge, so a pointer
+  can take a wrong value and an entry a wrong word. The same fall resets the core side, which therefore reads
+  neither, and the write side's synchronous clear by the synchronized link request, two or three ``clk_emu`` edges
+  later and inside the 80 ns minimum reset, repairs both before the core side leaves reset. That clear must
+  therefore stay.
 - Gray pointers cross in three stages, one more than the reset indication. A reset can move a pointer only after the
   reset itself has changed, so the surviving side sees the indication no later than any pointer value that the reset
   produced. When a first stage goes metastable the two can arrive in the same cycle, so each side gates its use of
@@ -520,7 +537,11 @@ is left. A last stage on the routed design swaps the ``and2_0`` cells, which bre
 ``buf_1``, for ``and2_1`` of the same size. It then mends slew and load on the router's extraction with the kit's
 maximum rules, 30% inside the limits, because that extraction read one port net at 90 fF where sign-off read 103 fF
 (run r07). A pass on OpenROAD's extraction, which is sign-off's, found 144 slew and load violations and mended
-them, but rerouted 364 nets and left markers at the bitmap and link RAM corners, so it was dropped (run r09). The timing report by mode and corner then
+them, but rerouted 364 nets and left markers at the bitmap and link RAM corners, so it was dropped (run r09). In a
+crowded layout the router's repair keeps less than its margin, and a pin could still end just over a limit at sign-off
+(run r36). The stage therefore ends with rounds on OpenROAD's extraction that only give the driver of a net with a pin
+over its limit its next drive strength, placed with every other cell held, and fails if a pin is still over after
+four rounds. The timing report by mode and corner then
 reads OpenROAD's extraction of the final layout, and the correlation against sign-off checks it. Hold repair leaves
 the port buffers alone, so a delay goes in near its load and no delay cell at a port drives the whole wire to its
 register, as one did in run r07.

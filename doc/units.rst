@@ -1,7 +1,7 @@
 Unit interfaces
 ===============
 
-The top ``ack_proxy`` holds the three reset synchronizers, the seven units and the ten SRAM wrappers. Every unit but
+The top ``ack_proxy`` holds the three reset synchronizers and the state link's core reset gate, the seven units and the ten SRAM wrappers. Every unit but
 ``emu_link`` and ``apb_regs`` runs on ``clk_core`` with the synchronized core reset ``core_rst_n``. Records passed
 between units are the packed structs of ``ack_pkg``. A pulse is high for exactly one cycle. Cycle numbers below
 count ``clk_core`` edges, and "registered" means that the signal leaves a flop.
@@ -22,6 +22,11 @@ Top-level signals
      - ``reset_sync`` at the top
      - all units of the domain
      - asynchronous assertion, synchronous release, bypassed by ``test_mode``
+   * - ``core_rst_emu_n``
+     - ``sync_bit`` at the top, cleared by ``rst_core_n``
+     - ``emu_link``
+     - low from the fall of ``rst_core_n`` to the second ``clk_emu`` edge after its rise, with no ``test_mode``
+       bypass. It gates the state FIFO's write enable and ``emu_st_ready``.
    * - ``ppdu_start``, ``ppdu_info``
      - ``rx_parser``
      - ``scoreboard``
@@ -338,8 +343,10 @@ Emulator link
 
 The release FIFO holds 16 words of 34 bits and the state FIFO 4 words of 32 bits, both with Gray pointers. Each side of
 a FIFO is reset asynchronously by its own domain's reset and synchronously, through a two-stage synchronizer, by the
-other domain's reset. Pointers cross through three stages, one more than the reset indication, so the surviving side
-sees the reset before any pointer that it could move. The release FIFO's read pointer on the emulator side is the one
+other domain's reset. The state FIFO's write side also stops as soon as ``rst_core_n`` falls, since
+``core_rst_emu_n`` gates its write enable and ``emu_st_ready``. The synchronized reset indication alone would let it
+take messages for two or three more ``clk_emu`` edges. Pointers cross through three stages, one more than the reset
+indication, so the surviving side sees the reset before any pointer that it could move. The release FIFO's read pointer on the emulator side is the one
 exception to the emulator reset: it is held, not cleared, until the core has seen its last value, and then cleared by
 the link's own synchronous clear. So an MPDU whose last word was taken just before ``rst_emu_n`` is freed and never sent
 again. The core side stops taking release words in the cycle after it sees the emulator's reset, waits four
