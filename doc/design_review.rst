@@ -509,7 +509,7 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - minor
      - Listed, with the drive requirement in the pin order table.
      - hand-off notes
-     - met by 0.006 ns at ff with ideal drivers in run r33, by the layout's margin and not by a fix; the drive
+     - met by 0.021 ns at ff with ideal drivers in run r37, by the layout's margin and not by a fix; the drive
        advice stays in the integration notes
    * - M1
      - Letting the ECO shift neighbours brings back r11's failure of the frozen tree check and r17's 363 rerouted
@@ -583,7 +583,7 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - ``rst_core_n`` also clears a two-stage synchronizer on ``clk_emu``, whose output gates the state FIFO's
        write enable and ``emu_st_ready`` (plan section Clocks, resets and crossings).
      - bench run ``reset_core``, which offers messages back to back while ``rst_core_n`` falls at 0.7 ns steps
-       (fails on the previous RTL, passes); run r35
+       (fails on the previous RTL, passes); run r37
      - fixed
    * - P1
      - ``rst_core_n`` falls 0.5 ns before a ``clk_emu`` edge while a message is offered. The fall has not yet passed

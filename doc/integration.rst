@@ -58,6 +58,10 @@ with an MPDU that a reset cut short, is given in the interface specification, se
   their own clocks, and the release waits for two edges of the domain's clock.
 - Hold each reset low for at least 80 ns, two ``clk_apb`` periods, so that every other domain sees it.
 - ``test_mode`` bypasses the reset synchronizers, so in test the reset pins act on the flops directly.
+- ``rst_core_n`` also stops the state link at once: ``emu_st_ready`` falls within 5 ns of it, between ``clk_emu``
+  edges, through a synchronizer that the pin clears in every mode. The emulator can therefore see it change inside
+  its setup window at one edge, and must take a message offered there as either taken and lost with the reset or
+  still pending.
 
 Pin order
 ---------
@@ -99,7 +103,9 @@ the block's port registers. The sign-off holds the skew of those registers about
 against the mean arrival from the Liberty views. The least outside delay is 0.0 ns in both directions, so an input may
 change right at the clock edge and an output needs no hold time at the chip. The scan ports are timed in ``shift``
 against their chain's clock, as the shift constraints and the shift models of the hand-off set give. No path runs
-combinationally from an input port to an output port.
+combinationally from an input port to an output port. The one asynchronous path, from ``rst_core_n`` through a
+synchronizer's clear to the fall of ``emu_st_ready``, has no arc in the Liberty views. The flow's timing report
+measures it at 3.902 ns at ss and 1.246 ns at ff on run r37, against the 5 ns of the interface specification.
 
 The block is timed with every data input driven by ``sky130_fd_sc_hd__buf_2``, every clock input by
 ``sky130_fd_sc_hd__clkbuf_4`` and every output loaded with 15 fF, in both modes. A weaker driver or a larger load
@@ -282,8 +288,8 @@ Checks
   last register and at every other output, are then timed through the models in the wrapper with the same delay of
   zero at the ports. Every figure must be on the same clock and within 20 ps of the flat one. An input that no logic
   reads must have no arc. The output arcs are tables over the load, and the model interpolates between their points
-  at 15 fF. We allow 20 ps, well inside the 50 ps of hold uncertainty, and the largest difference in run r33 is
-  11 ps. A path in one and not the other fails, as does a file that can't be read. ``make handoff-compare-case``
+  at 15 fF. We allow 20 ps, well inside the 50 ps of hold uncertainty, and the largest difference in run r37 is
+  13 ps. A path in one and not the other fails, as does a file that can't be read. ``make handoff-compare-case``
   runs the comparison on ``tests/cases/model_figures_flat.txt`` and ``tests/cases/bad_model_figures.txt``, which
   hold one fault of each kind, and expects all of them.
 - Each SPEF is read on the physical netlist. It must name no net or pin that the netlist lacks, and every driver with
@@ -298,43 +304,44 @@ Checks
 Views of both levels
 ~~~~~~~~~~~~~~~~~~~~
 
-The views below were made from the layouts of run r33, built by ``make signoff`` on eight threads in the working tree
-at commit 367f565 and then by ``make handoff`` for each level on four threads: the frozen final database, and the
-ECO database made from it under the updated kit. The outline, pins and pin order are those of release 1.1, so the
-chip's floorplan need not change. These views replace those of release 1.2 (run r29).
+The views below were made from the layouts of run r37, built by ``make signoff`` on eight threads in the working tree
+at commit f87d2c6 and then by ``make handoff`` for each level on four threads: the frozen final database, and the
+ECO database made from it under the updated kit. The outline, pins and pin order are those of release 1.1 (the pin
+order file is the same byte for byte as run r33's), so the chip's floorplan need not change. These views replace
+those of run r33, whose RTL let the state link take messages in a core reset.
 
-.. list-table:: Views of run r33, size in MB
+.. list-table:: Views of run r37, size in MB
    :header-rows: 1
 
    * - file
      - frozen
      - ECO
    * - ``ack_proxy.gds``
-     - 114.0
-     - 114.2
+     - 113.0
+     - 109.9
    * - ``ack_proxy.lef``
      - 0.14
      - 0.14
    * - ``ack_proxy.v``, ``ack_proxy_physical.v``
-     - 7.7, 17.9
+     - 7.7, 17.8
      - 7.7, 17.9
    * - ``ack_proxy_func.sdc``, ``ack_proxy_shift.sdc``
      - 0.30 each
      - 0.30 each
    * - ``ack_proxy_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 0.69, 0.81, 0.81
-     - 0.69, 0.80, 0.81
+     - 0.71, 0.81, 0.83
+     - 0.71, 0.81, 0.82
    * - ``ack_proxy_shift_ss_100C_1v60.lib``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 0.70, 0.82, 0.83
-     - 0.70, 0.82, 0.83
+     - 0.72, 0.83, 0.84
+     - 0.72, 0.82, 0.84
    * - ``ack_proxy_ss_100C_1v60.spef``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - 89.0, 87.4, 86.3
-     - 89.3, 87.7, 86.6
+     - 88.7, 87.2, 86.1
+     - 84.3, 82.8, 81.7
    * - ``ack_proxy_pins.txt``
      - 0.02
      - 0.02
 
-.. list-table:: Checks of the views of run r33
+.. list-table:: Checks of the views of run r37
    :header-rows: 1
 
    * - view
@@ -344,20 +351,23 @@ chip's floorplan need not change. These views replace those of release 1.2 (run 
      - 1,571.36 x 2,358.24 um, 309 signal pins, supplies ``VDD`` and ``VSS``
      - the same
    * - functional models, each corner
-     - 309 pins, 143 setup and 140 hold checks (none for hold at the three resets), 272 clock-to-output arcs (early
-       and late for each of 136 outputs), and period, pulse width and tree delay for each clock
+     - 309 pins, 144 setup and 140 hold checks (none for hold at the three resets, and ``rst_core_n`` checked on
+       ``clk_core`` and ``clk_emu``), 272 clock-to-output arcs (early and late for each of 136 outputs), and period,
+       pulse width and tree delay for each clock
      - the same arcs
    * - shift models, each corner
      - 309 pins, 140 setup and 140 hold checks, 288 clock-to-output arcs (144 outputs), and period, pulse width and
        tree delay for each clock
      - the same arcs
    * - latest output at ss, tt and ff with 15 fF and the 5% derate (ns)
-     - ``clk_core`` 9.934, 5.233, 3.271 and ``clk_emu`` 7.754, 4.125, 2.601, the same in ``func`` and ``shift``
-     - ``clk_core`` 10.576, 5.552, 3.462 and ``clk_emu`` 8.229, 4.375, 2.748, the same in both modes
+     - ``func``: ``clk_core`` 9.170, 4.851, 3.070 and ``clk_emu`` 6.712, 3.612, 2.322. ``shift``: ``clk_core``
+       9.170, 4.930, 3.190 and ``clk_emu`` 6.788, 3.622, 2.333
+     - ``func``: ``clk_core`` 9.733, 5.171, 3.262 and ``clk_emu`` 7.138, 3.863, 2.467. ``shift``: ``clk_core``
+       9.873, 5.249, 3.296 and ``clk_emu`` 7.164, 3.863, 2.468
    * - SPEF, each corner
-     - 43,891 drivers with loads, all annotated; 525 drivers without a load (unused SRAM read ports, tie cells,
+     - 44,123 drivers with loads, all annotated. 494 drivers without a load (unused SRAM read ports, tie cells,
        antenna loads), unannotated
-     - 44,025 drivers with loads, all annotated; 532 without a load
+     - 44,257 drivers with loads, all annotated. 502 without a load
    * - pin order
      - 105 pins on the north edge (met2), 70 on the east and 134 on the west (met3), none on the south
      - identical file
@@ -366,7 +376,7 @@ chip's floorplan need not change. These views replace those of release 1.2 (run 
        other runs, against the limit of 16
      - the same
 
-.. list-table:: Timing in the model sessions, run r33 (estimates: the SRAMs have typical views only)
+.. list-table:: Timing in the model sessions, run r37 (estimates: the SRAMs have typical views only)
    :header-rows: 1
 
    * - corner
@@ -375,35 +385,34 @@ chip's floorplan need not change. These views replace those of release 1.2 (run 
      - ECO setup WNS (ns)
      - ECO hold WNS (ns)
    * - ``ss_100C_1v60``
-     - +0.963
-     - +0.247
-     - +0.578
-     - +0.128
+     - +1.409
+     - +0.281
+     - +0.914
+     - +0.174
    * - ``tt_025C_1v80``
-     - +3.050
-     - +0.095
-     - +2.842
-     - +0.028
+     - +3.275
+     - +0.109
+     - +3.273
+     - +0.064
    * - ``ff_n40C_1v95``
-     - +4.012
-     - +0.032
-     - +3.889
-     - +0.006
+     - +4.174
+     - +0.044
+     - +4.145
+     - +0.021
 
 The slacks are read on the hand-off's SPEF, from OpenROAD's extraction as in sign-off, with the functional
-constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.049 ns frozen and +0.048 ns ECO
-at ff), whose constraints keep the specified ``sky130_fd_sc_hd__buf_2`` at every data input. The sharper edge of an
-ideal driver takes most of the ECO level's hold margin at ff, but no session of either level reads below zero. The
-ECO level meets hold with ideal drivers by 0.006 ns at ff and 0.028 ns at tt. That margin is thin and not designed
-in, so the chip should still drive the block's inputs with an edge no faster than that buffer's where it can. The shift model sessions read setup WNS of +8.616, +10.652 and +11.536 ns
-at ss, tt and ff on the frozen level and +8.431, +10.577 and +11.498 ns on the ECO, and the same hold WNS as the
-functional ones.
+constraints less the port drivers. Hold therefore reads lower than in sign-off (+0.058 ns frozen and +0.025 ns ECO
+at ff), whose constraints keep the specified ``sky130_fd_sc_hd__buf_2`` at every data input. No session of either
+level reads below zero. The ECO level meets hold with ideal drivers by 0.021 ns at ff and 0.064 ns at tt. That
+margin is not designed in, so the chip should still drive the block's inputs with an edge no faster than that
+buffer's where it can. The shift model sessions read setup WNS of +9.063, +10.822 and +11.616 ns at ss, tt and ff on
+the frozen level and +8.962, +10.789 and +11.593 ns on the ECO, and the same hold WNS as the functional ones.
 
 The comparison of the models with the flat timing passed on both levels at every corner, every figure within 0.02
 ns. The figures count from a delay of zero at the port against the clock at the block's clock pin, so they are
-figures for the comparison and not the block's budgets. The largest difference, model less flat, is +0.0100 ns on
-the frozen level at the latest arrival of ``emu_rel_data[21]`` and +0.0110 ns on the ECO at that of
-``emu_rel_data[31]``, both at ss. The slacks of the inputs and scan inputs agree within 0.0001 ns.
+figures for the comparison and not the block's budgets. The largest difference, model less flat, is +0.0127 ns on
+the frozen level at the latest arrival of ``phy_tx_data[25]`` and +0.0125 ns on the ECO at that of
+``phy_tx_data[10]``, both at ss and in both modes. The slacks of the inputs and scan inputs agree within 0.0001 ns.
 
 Changes from the frozen level to the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,15 +420,15 @@ Changes from the frozen level to the ECO
 - Outline, pins, pin order, macros and the met4 and met5 supply grid are the same, so the abstract's pins and
   obstructions match and the chip's floorplan need not change.
 - The ECO's parasitics and models come from the updated kit, with met1 to met4 capacitance 12% higher.
-- No delay cell, ``clkbuf_1`` or ``mux4`` remains. The 347 delay cells of the frozen level became ``buf_1``, and hold
-  was repaired with 80 plain buffers. The ECO added 148 cells (95 ``buf_1``, 46 larger buffers and 7 antenna diodes)
-  and resized 397, which makes 545 edits of the 3,497 allowed. No clock leaf was resized, so the clock tree is the
-  frozen one, and ``clk_core`` reaches its registers 0.24 ns later at ss (4.950 against 4.708 ns) through the raised
-  wire capacitance alone. At ss the latest outputs move by 0.64 ns on ``clk_core`` (``phy_tx_data[21]``) and by
-  0.48 ns on ``clk_emu`` (``emu_rel_data[12]``), in both modes.
-- The incremental route of the 884 changed nets left no marker, nor did the 10 nets routed again after the repair of
-  slew and capacitance limits. The sign-off comparison with the frozen level counts 5,095 rerouted nets, and every
-  other net keeps its frozen wiring.
+- No delay cell, ``clkbuf_1`` or ``mux4`` remains. The 139 delay cells of the frozen level became ``buf_1``, and hold
+  was repaired with 51 plain buffers. The ECO added 238 cells, 96 of them antenna diodes and 81 ``buf_1``, and
+  resized 196, which makes 434 edits of the 3,510 allowed. No clock leaf was resized, so the clock tree is the frozen
+  one, and ``clk_core`` reaches its registers 0.29 ns later at ss (4.878 against 4.592 ns) through the raised wire
+  capacitance alone. At ss the latest outputs move by 0.56 ns on ``clk_core`` and 0.43 ns on ``clk_emu`` in ``func``,
+  and by 0.70 and 0.38 ns in ``shift``.
+- The incremental route of the 454 changed nets left 6 markers, so the ECO routed every signal net again (40,927
+  nets) on a new global route, as its route stage does when markers are left. The clock nets keep their frozen
+  wiring, and the full route ended with no marker.
 - The logical netlist differs only by buffers and cell sizes. The ECO's sign-off run proves it equivalent to the
   synthesized netlist and checks it against the RTL.
 

@@ -1152,7 +1152,7 @@ put their capture late. And one call of the ECO's hold repair inserts several ti
 at a time.
 
 At 42% the two together left the ECO 36 hold buffers and 241 edits in release 1.2, against 695 and 1,131 in
-release 1.1, and the current RTL, whose frozen layout has 347 delay cells, needs 80 and 545 (run r33). At 48%
+release 1.1, and the current RTL, whose frozen layout has 139 delay cells, needs 51 and 434 (run r37). At 48%
 neither is enough (run r26, r28). Every tree that clocks the PHY RX registers early, with or without the wide rule,
 gate copies or SRAM leaves, left 1,163 to 1,854 markers on the frozen level's detailed route, at both ends of
 channel 3 beside the bitmap and link RAMs and at the mouths of channel 2. Release 1.1's tree still routes there

@@ -83,3 +83,7 @@ r33_starting_sn_kept_outline,367f565,sign-off,0.981,0.000,0.049,,0,,43713
 r33_starting_sn_kept_outline_eco,367f565,sign-off,0.596,0.000,0.048,,0,,43861
 r34_starting_sn_clean_checkout,6dd3bea,sign-off,0.981,0.000,0.049,,0,,43713
 r34_starting_sn_clean_checkout_eco,6dd3bea,sign-off,0.596,0.000,0.048,,0,,43861
+r35_state_link_reset_sync_gate,517c882,frozen sign-off stopped (20 pins over slew),0.422,0.000,0.057,,0,,
+r36_state_link_sync_bit_gate,ed29728,frozen sign-off (1 pin over slew),1.411,0.000,0.058,,0,,
+r37_state_link_repair_limits,f87d2c6,sign-off,1.411,0.000,0.058,,0,,43885
+r37_state_link_repair_limits_eco,f87d2c6,sign-off,0.915,0.000,0.025,,0,,44123
