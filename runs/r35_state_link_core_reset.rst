@@ -54,7 +54,8 @@ was stopped during the ECO level's sign-off.
 Two endings of the repair stage were tried on r36's routed database (``5_2_route.odb``) outside the build:
 
 - Rounds on OpenROAD's extraction that call the resizer's repair with a 5% margin. Its buffers went to far sites in
-  the full rows, and the one pin over became 12, then 7 and 1 after four rounds.
+  the full rows, and the one pin over became 12, then 7 and 1 after four rounds, so the stage's closing check
+  stopped it with an error, as it must.
 - Rounds on OpenROAD's extraction that give the driver of each net with a pin over its limit the next drive
   strength. The first round took ``load_slew17244`` from ``buf_4`` to ``buf_6``, and the second found no pin over.
 
