@@ -583,7 +583,7 @@ is that of the bench run by the sign-off command on the RTL at ``SESSIONS`` = 16
      - ``rst_core_n`` also clears a two-stage synchronizer on ``clk_emu``, whose output gates the state FIFO's
        write enable and ``emu_st_ready`` (plan section Clocks, resets and crossings).
      - bench run ``reset_core``, which offers messages back to back while ``rst_core_n`` falls at 0.7 ns steps
-       (fails on the previous RTL, passes); run r37
+       (fails on the previous RTL, passes); runs r37 and r38
      - fixed
    * - P1
      - ``rst_core_n`` falls 0.5 ns before a ``clk_emu`` edge while a message is offered. The fall has not yet passed

@@ -1,4 +1,4 @@
-r35 to r37: the state link in a core reset, through the layout again
+r35 to r38: the state link in a core reset, through the layout again
 =====================================================================
 
 The state FIFO's write side learned of a core reset only through the link request, which reaches ``clk_emu`` in
@@ -158,6 +158,20 @@ register's clear (+0.915 ns, against +0.996 ns for that read). The frozen layout
 and at most 20.3 um from their pins). Its edits fall to 434, of which 96 are antenna diodes of its route. No clock
 leaf is sized, the frozen tree check passes with no change, and the incremental route ends with no marker. The ECO
 level keeps 0.025 ns of hold at ff, above the hold repair's 0.02 ns margin.
+
+Run r38: a clean checkout
+-------------------------
+
+Run r38 is ``make signoff`` on a clean clone of commit 50cd221 with an empty build folder, 8 threads, and an
+environment holding only the tool paths. It took 69 minutes while CI shared the machine::
+
+    SIGNOFF OPEN ack_proxy (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF OPEN ack_proxy_eco (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
+    10 passed, 0 failed
+
+The record check passed on both levels, every figure of both report.json files equals run r37's but the
+simulator's run time, and the final DEF of each level is byte for byte r37's. The clone stood apart from the lock,
+so the lock check was not applicable there. It passed in the working tree.
 
 Not run
 -------

@@ -87,3 +87,5 @@ r35_state_link_reset_sync_gate,517c882,frozen sign-off stopped (20 pins over sle
 r36_state_link_sync_bit_gate,ed29728,frozen sign-off (1 pin over slew),1.411,0.000,0.058,,0,,
 r37_state_link_repair_limits,f87d2c6,sign-off,1.411,0.000,0.058,,0,,43885
 r37_state_link_repair_limits_eco,f87d2c6,sign-off,0.915,0.000,0.025,,0,,44123
+r38_state_link_clean_checkout,50cd221,sign-off,1.411,0.000,0.058,,0,,43885
+r38_state_link_clean_checkout_eco,50cd221,sign-off,0.915,0.000,0.025,,0,,44123
